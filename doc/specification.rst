@@ -1,0 +1,419 @@
+Ellsworth-CFA specification
+===========================
+
+Ellsworth-CFA is the dynamic color-field allocator of a single-panel 4K
+field-sequential LCoS projector controller. It is one flat hard block,
+``ellsworth_cfa``, in IHP SG13G2. The chip carries one instance.
+
+The block takes ``LANES`` pixels per core clock from the upstream color
+pipeline and turns each pixel into seven 12-bit field drives (R, G, B, C, M,
+Y, W). Once per frame it computes a table of seven field durations and the
+field order from histograms of the pixel demands of the frame that has just
+ended, and gives that table to the lanes and to the field formatter. The
+interface is given in the interface document (ports, registers and the
+outcome of every conflict). This document gives the function, which the
+reference model ``model/cfa_model_pkg.sv`` follows bit for bit.
+
+``LANES`` is the only size parameter (2 to 4, set to 4). Fields are numbered
+R = 0, G = 1, B = 2, C = 3, M = 4, Y = 5 and W = 6 everywhere.
+
+Number formats
+--------------
+
+A format Um.n is an unsigned number with m integer and n fraction bits, and
+Sm.n is its two's-complement signed form. Wherever bits are dropped, the
+result is rounded half up: a value v shifted right by k bits becomes
+``(v + 2^(k-1)) >> k``, with an arithmetic shift for signed values, so a
+negative half rounds towards plus infinity. A division a / b of
+non-negative integers rounded half up is written ``div(a, b)`` and equals
+``floor((2a + b) / (2b))``.
+Saturation clamps to the range of the destination after rounding.
+
+====================  ======  ================================================
+Quantity              Format  Notes
+====================  ======  ================================================
+Input component       U12.0   linear R, G, B
+Matrix coefficient    S3.12   1.0 is 4096
+Demand                U12.0   seven per pixel, after the split
+Reciprocal seed       U1.15   64 entries
+Share                 U1.15   at most 1.0 (32768)
+Assigned demand       U12.4   white and secondary
+Primary demand        U12.4   after the unassigned share is returned
+Field gain            U4.12   1.0 is 4096
+Field capacity        U12.4   demand that drives its field to 4095
+Field drive           U12.0   output
+Duration              U0.16   fraction of the frame
+Percentile            U0.16
+Filter constant       U1.15   at most 1.0 (32768)
+====================  ======  ================================================
+
+Lane function
+-------------
+
+Each lane computes, for its pixel p of a beat, the following. Every step
+uses only the pixel and the lane's registered copy of the configuration
+and of the table constants.
+
+Matrix
+~~~~~~
+
+The pixel holds R in bits 11:0, G in bits 23:12 and B in bits 35:24. With
+coefficients ``c[0]`` to ``c[8]`` in row order::
+
+    R' = sat12((c[0] R + c[1] G + c[2] B + 2048) >>> 12)
+    G' = sat12((c[3] R + c[4] G + c[5] B + 2048) >>> 12)
+    B' = sat12((c[6] R + c[7] G + c[8] B + 2048) >>> 12)
+
+where ``sat12`` clamps to 0 to 4095. The products are 28-bit signed and
+the sums 30-bit signed, so nothing overflows before the clamp.
+
+Split
+~~~~~
+
+White is the common part, ``W = min(R', G', B')``. With ``r = R' - W``,
+``g = G' - W`` and ``b = B' - W`` at least one of the three is zero, and the
+secondary is the smaller of the other two:
+
+* ``b = 0``: yellow, ``Y = min(r, g)``
+* otherwise ``r = 0``: cyan, ``C = min(g, b)``
+* otherwise (``g = 0``): magenta, ``M = min(r, b)``
+
+The secondary's two primaries lose its value, and the residual primaries
+are what is left. At most one residual primary is nonzero, and the two
+secondaries not chosen are zero. The order of the tests settles the cases
+where more than one of r, g and b is zero. The seven demands, in field
+order, are ``d = (r_res, g_res, b_res, C, M, Y, W)``, each U12.0, and the
+secondary's field index ``k`` is 3, 4 or 5 (5 where the secondary is zero
+and b is zero, and so on by the same tests).
+
+Shares
+~~~~~~
+
+The solve finds the largest share ``s`` of white that the W field can show
+without its drive exceeding 4095, and likewise for the secondary in field
+``k``. For a demand ``x`` (W, or the secondary S) and the capacity ``cap``
+of its field (``cap[6]`` for white, ``cap[k]`` for the secondary)::
+
+    x1 = max(x, 1)
+    p  = position of the leading one of x1          (0 to 11)
+    m  = x1 << (15 - p)                             (U1.15, 32768 to 65535)
+    y0 = SEED[m[14:9]]                              (U1.15)
+    e  = (m * y0 + 2^14) >> 15                      (16 bits)
+    t  = 65536 - e                                  (16 bits)
+    y1 = (y0 * t + 2^14) >> 15                      (U1.15, about 1 / (m / 32768))
+    q  = cap * y1                                   (32 bits, U13.19)
+    s  = min(32768, (q + 2^(p+3)) >> (p + 4))       (U1.15)
+
+The seed table is ``SEED[i] = div(2^22, 129 + 2i)`` for i = 0 to 63, the
+division rounded half up. It is the reciprocal at the middle of each 1/64 interval of the mantissa, so
+SEED[0] = 32514 and SEED[63] = 16448. The step from y0 to y1 is one Newton
+step of the reciprocal. A zero demand is treated as 1 here, and its
+assigned demand below is zero whatever s is.
+
+Assigned and returned demand
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+::
+
+    aW = (sW * W + 2^10) >> 11                      (U12.4)
+    aS = (sS * S + 2^10) >> 11                      (U12.4)
+    uW = 16 W - aW
+    uS = 16 S - aS
+
+The unassigned white ``uW`` is returned to all three primaries, and the
+unassigned secondary ``uS`` to the secondary's two primaries (R and G for
+yellow, G and B for cyan, R and B for magenta)::
+
+    P[f] = 16 d[f] + uW + (f is a primary of the secondary ? uS : 0)    f = 0, 1, 2
+
+``P[f]`` is at most 16 R' (or G', B'), so it fits U12.4.
+
+Drives
+~~~~~~
+
+The field demand ``D`` is ``P[0..2]`` for R, G and B, ``aS`` for field
+``k`` and zero for the other two secondaries, and ``aW`` for W. The drive
+of field f is::
+
+    drive[f] = min(4095, (D[f] * gain[f] + 2^15) >> 16)
+
+with ``D`` in U12.4 and ``gain`` in U4.12, a 32-bit product.
+
+Lane constants
+~~~~~~~~~~~~~~
+
+The gain and capacity of each field are derived from the duration table
+by the analysis engine, with ``Dref = 9362``, the duration of a field in
+the equal table::
+
+    gain[f] = dur[f] = 0 ? 65535 : min(65535, div(9362 * 4096, dur[f]))
+    cap[f]  = min(65535, div(4095 * 65536, gain[f]))
+
+where div is the division rounded half up. The lanes use gain of all seven
+fields and cap of C, M, Y and W. For the reset table every gain is 4096
+and every cap is 65520, so the drives are the demands within rounding.
+
+Pipeline
+~~~~~~~~
+
+Each lane has sixteen register stages, S0 to S15, and a beat sampled at
+the input ports on a rising edge n leaves on the output ports after edge
+n + 15, where the formatter samples it at edge n + 16. ``LATENCY`` is
+therefore 16 core clocks, registered ports included.
+
+=======  ==================================================================
+Stage    Work
+=======  ==================================================================
+S0       input register
+S1       nine products of the matrix
+S2       three sums
+S3       round and saturate to R', G', B'
+S4       split into the seven demands, statistics tap
+S5       leading-one position, normalized mantissa, seed lookup (W and S)
+S6       e = m * y0
+S7       t = 65536 - e
+S8       y1 = y0 * t
+S9       q = cap * y1
+S10      s = min(1.0, q >> (p + 4))
+S11      assigned demands aW and aS
+S12      unassigned demand returned to the primaries
+S13      seven products of field demand and gain
+S14      round half up and saturate to 12 bits
+S15      output register
+=======  ==================================================================
+
+Every beat with ``s_axis_tvalid`` high enters the lanes, whatever the
+frame state. ``s_axis_tuser`` and ``s_axis_tlast`` travel with the beat
+and leave as ``m_axis_tuser`` and ``m_axis_tlast``. Cycles without a valid
+beat leave ``m_axis_tvalid`` low, and the other stream outputs then hold
+the values of the last beat that left.
+
+Statistics
+----------
+
+Beat and line counts
+~~~~~~~~~~~~~~~~~~~~
+
+The block counts beats within a line and lines within a frame. A beat with
+``tuser`` high is the first beat of a frame and of a line, and starts both
+counts at zero. Every beat after a beat with ``tlast`` high is the first of
+a line: the beat count restarts at zero and the line count goes up by one.
+The line count runs through the frame and wraps at 4096.
+
+The sampled lane of a beat is ``(beat count + line count) mod LANES``. In
+every ``LANES`` lines of 960 beats each column is sampled once, and the
+same holds for any number of beats a line, because the beat count restarts
+on each line.
+
+Frames
+~~~~~~
+
+A frame opens at its start-of-frame beat. It closes normally with the beat
+that carries its ``ACTIVE_LINES``-th ``tlast``, and it closes with a length
+error if the next start-of-frame beat comes first. With ``ACTIVE_LINES``
+equal to 0 every frame ends in a length error. Between the normal close
+of a frame and the next start of frame the input is in vertical blanking.
+Beats outside an open frame pass through the lanes and are not sampled.
+
+A frame is sampled if, at its start-of-frame beat, the memories are clean
+(the last clear or sweep pass has ended), the analysis engine is idle, and
+that beat did not close the previous frame with a length error. A sampled
+frame contributes one sample per beat, from the sampled lane, for every
+beat from its start-of-frame beat up to and including its closing beat. A
+beat that closes a frame with a length error belongs to the new frame.
+
+At each start-of-frame beat exactly one of these holds:
+
+* the frame is sampled
+* the beat closed an open frame with a length error: the length-error
+  count goes up by one, the new frame is not sampled, and if the closed
+  frame was sampled its memories are cleared by a clear pass
+* otherwise (engine busy or memories not yet clean): the overrun count goes
+  up by one and the frame is not sampled
+
+Only a sampled frame that closed normally is analyzed. A frame that is not
+analyzed leaves the table and the filter state as they were.
+
+Histograms
+~~~~~~~~~~
+
+Each sample carries the seven demands of its pixel. Memory f counts, in
+bin ``d[f] >> 3`` (0 to 511), the samples whose demand of field f falls in
+that bin. Counts are 32 bits and saturate at 2^32 - 1. A frame's sample
+count ``N`` is the number of its samples, the same for all seven memories.
+
+Each memory has its own read-modify-write pipeline: the bin is read on port
+A, and the incremented count is written on port B two clocks after the read.
+Two samples of one field that fall in the same bin one or two cycles apart
+are both counted, by forwarding the newer count.
+
+Analysis
+--------
+
+After a sampled frame closes normally, and every statistics stage is
+empty, the engine sweeps the memories: for k = 0 to 511 it reads bin k of
+all seven memories and writes zero to bin k. The sweep leaves the memories
+clean.
+
+Levels
+~~~~~~
+
+For field f with percentile ``pct[f]`` (U0.16) the threshold is::
+
+    T[f] = (pct[f] * N + 2^15) >> 16
+
+The field's bin ``b[f]`` is the first bin at which the running count of
+bins 0 to b reaches ``T[f]`` (so bin 0 where ``T[f]`` is 0), and its level
+is the upper edge of that bin, ``L[f] = 8 (b[f] + 1)``, 8 to 4096. Because
+``pct`` is below 1.0, ``T[f]`` is at most N and every field finds a bin.
+No level is zero.
+
+Durations
+~~~~~~~~~
+
+With ``Lsum`` the sum of the seven levels, the normalized duration is::
+
+    n[f] = min(65535, div(L[f] * 65536, Lsum))
+
+Each is filtered against the previous table's duration ``prev[f]`` with the
+rise constant where ``n[f] > prev[f]`` and the fall constant otherwise::
+
+    F[f] = prev[f] + ((k * (n[f] - prev[f]) + 2^14) >>> 15)
+
+The difference is 17-bit signed, and ``F[f]`` lies between ``prev[f]`` and
+``n[f]``. Where the sum ``Fsum`` of the seven exceeds 65535, they are scaled
+down together::
+
+    G[f] = Fsum > 65535 ? div(F[f] * 65535, Fsum) : F[f]
+
+and, where the sum of ``G`` still exceeds 65535 by rounding (by at most 3),
+the excess is taken from the longest field, the lowest index on a tie. The
+result is the new duration table ``dur[f]``. It never sums above 65535 and
+no duration underflows.
+
+Order
+~~~~~
+
+Slot j of ``order`` names the field of the j-th longest duration, ties in
+field order. So slot 0 holds the longest field.
+
+Filter state
+~~~~~~~~~~~~
+
+``prev`` is the table in force, the reset table after a core reset. The
+reset table is seven durations of 9362 and the order R, G, B, C, M, Y, W.
+
+Table swap
+~~~~~~~~~~
+
+A computed table, with its gains and capacities, is swapped in during
+vertical blanking with every lane empty: in one cycle the table registers,
+the table ports and every lane's copy take it, and ``tbl_valid`` pulses for
+that cycle. A table finished outside vertical blanking waits for the next
+vertical blanking, which may be that of a later frame. The engine is busy
+from the close of the analyzed frame until its table is swapped in, and
+then idle. A sweep and its computation take at least 530 and at most
+4,000 core clocks from the closing beat, so a table is swapped within
+4,000 cycles of the last active pixel when vertical blanking is longer
+than that.
+
+After every release of the core reset, ``tbl_valid`` pulses once with the
+reset table, before any drive can leave.
+
+Clear pass
+~~~~~~~~~~
+
+After a core reset, and after a sampled frame closed with a length error,
+the engine clears all seven memories in 512 cycles (zero written to every
+bin), since SRAM contents are not reset. No frame is sampled until the pass
+has ended. A clear pass does not make the engine busy for the overrun rule,
+but the memories are not clean during it.
+
+Configuration
+-------------
+
+The configuration is the nine matrix coefficients, the seven percentiles,
+the rise and fall constants and ``ACTIVE_LINES``. Software writes the APB
+registers and then the commit bit, which copies them into a commit set in
+the pclk domain and raises a request. The core takes the commit set at its
+next frame gap and acknowledges. A frame gap is a cycle with every lane
+empty, no frame open (after a core reset before any start of frame, or in
+vertical blanking) and the engine idle. A table waiting for its swap keeps
+the engine busy, so in one blanking interval the table is swapped first
+and a commit is taken in a later cycle. The
+lanes' copies of the coefficients load in the same cycle. A configuration
+therefore applies to whole frames. With a source that never leaves a frame
+open and idle, for example one that always ends frames in length errors,
+a commit stays pending.
+
+Configuration writes while a commit is pending are refused (pslverr) and
+change nothing, so the commit set is stable through the transfer whatever
+either reset does.
+
+Status
+------
+
+The core takes a status snapshot (frame count, overrun count, length-error
+count, the table in force) at every frame close, normal or not, and once
+after every release of the core reset, and sends it to the pclk domain by
+a handshake. A snapshot taken while the previous one is still in transfer
+is sent when that transfer ends, with the values at that time. The frame
+count counts normal closes. All three counts are 16 bits and wrap. The pclk
+side reads zero until its first snapshot after an APB reset.
+
+Resets
+------
+
+``core_rst_n`` and ``presetn`` are active low, asserted asynchronously and
+released through two-stage synchronizers in their own domain. In
+``test_mode`` the synchronizers are bypassed.
+
+==============  =============================================================
+Reset           Effect
+==============  =============================================================
+core_rst_n      Empties the lanes, restores the reset table, the filter
+                state and the core's configuration (the register defaults,
+                in the core and in every lane's copy), clears the counts
+                and starts a clear pass. Input beats are ignored while it is
+                asserted and for the two synchronizer cycles after its
+                release. Software must commit again after a core reset.
+presetn         Restores the APB registers to their defaults and the pclk
+                side's status to zero, and ends any transfer in progress
+                (``pready`` low and ``prdata`` zero while asserted). The
+                commit set is not reset, and the core keeps running on its
+                last committed configuration.
+==============  =============================================================
+
+Either can be asserted alone, and a level handshake returns to idle when
+either side alone is reset. A request pending at a core reset is taken
+again by the core once it leaves reset, from the stable commit set. A
+request pending at an APB reset is withdrawn. The minimum length of each
+reset is 4 cycles of the slower of the two clocks (80 ns at the functional
+clocks), long enough for both synchronizer chains of the handshake to
+clear.
+
+Modes
+-----
+
+============  ========  ==========  =========================================
+Mode          scan_en   test_mode   Clocks
+============  ========  ==========  =========================================
+func          0         0           core_clk 133.3125 MHz, pclk 50 MHz
+shift         1         1           core_clk and pclk 25 MHz
+============  ========  ==========  =========================================
+
+During shift the memory enables are held low, so shifting cannot write
+the memories. Scan uses 12 chains whose lengths differ by at most one
+flop.
+
+Performance
+-----------
+
+==============================  ============================================
+Figure                          Value
+==============================  ============================================
+Throughput                      LANES pixels per core clock, no stall
+Latency                         16 core clocks
+Table ready                     at most 4,000 core clocks after the last
+                                active pixel (40,000 required)
+==============================  ============================================
