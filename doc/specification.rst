@@ -242,6 +242,10 @@ bin ``d[f] >> 3`` (0 to 511), the samples whose demand of field f falls in
 that bin. Counts are 32 bits and saturate at 2^32 - 1. A frame's sample
 count ``N`` is the number of its samples, the same for all seven memories.
 
+The sample count and the running counts of the analysis are 32 bits wide.
+A frame of 3840 x 2160 pixels gives 2,073,600 samples at four lanes, so
+neither saturates in practice.
+
 Each memory has its own read-modify-write pipeline: the bin is read on port
 A, and the incremented count is written on port B two clocks after the read.
 Two samples of one field that fall in the same bin one or two cycles apart
@@ -280,14 +284,15 @@ rise constant where ``n[f] > prev[f]`` and the fall constant otherwise::
 
     F[f] = prev[f] + ((k * (n[f] - prev[f]) + 2^14) >>> 15)
 
-The difference is 17-bit signed, and ``F[f]`` lies between ``prev[f]`` and
+The difference is 17-bit signed and the product 34-bit signed, and ``F[f]`` lies between ``prev[f]`` and
 ``n[f]``. Where the sum ``Fsum`` of the seven exceeds 65535, they are scaled
 down together::
 
     G[f] = Fsum > 65535 ? div(F[f] * 65535, Fsum) : F[f]
 
 and, where the sum of ``G`` still exceeds 65535 by rounding (by at most 3),
-the excess is taken from the longest field, the lowest index on a tie. The
+the excess is taken from the longest of the ``G[f]``, the lowest index
+on a tie. The
 result is the new duration table ``dur[f]``. It never sums above 65535 and
 no duration underflows.
 

@@ -1,0 +1,160 @@
+Design review
+=============
+
+The plan was reviewed against the requirements by working concrete cases
+through it. Each fault below has its failing case, its severity, the fix
+that is now part of the specification, and the testbench run (``+test=``)
+or layout run that covers it. Runs are recorded in ``runs/``.
+
+First review
+------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 30 7 30 20
+
+   * - No.
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - 1
+     - With one clock gate per read-modify-write pipeline enabled by the
+       sample valid, the last two samples of a line or frame are never
+       written, or the next frame writes back counts read before the clear.
+     - high
+     - Every statistics stage has its own valid bit on the free clock and
+       its own gate enable. Memory enables only for a valid stage. Drained
+       means every stage valid is low.
+     - ``hazards``: back-to-back and distance-two hits at the end of a
+       line and of a frame, then blanking, tables against the model.
+   * - 2
+     - The memory read path has +0.015 ns before clock OCV and -0.04 ns
+       after it, on 224 endpoints with no logic to remove.
+     - high
+     - Capture flops within 30 um of the macro pins, their clock at least
+       400 ps after the macro clock, built by script after the tree.
+     - Slow-corner timing of the read paths at placement (lead modeled),
+       after the tree and at sign-off.
+   * - 3
+     - 2 - e before a 16x16 product, and min(1, x) after one, exceed the
+       logic time of a stage.
+     - high
+     - Both get stages of their own, so LATENCY is 16.
+     - Placed timing at the slow corner with scan, gates, OCV and
+       uncertainty, within 5% of the period.
+   * - 4
+     - After an overrun the swept memories are analyzed with a sample count
+       of 0, and a black frame gives a level sum of zero.
+     - high
+     - Only a sampled frame that closed normally is analyzed. A level is
+       the upper edge of its bin, so no level is zero.
+     - ``frames``: a black frame and the frame after an overrun.
+   * - 5
+     - A dropped tlast merges two frames into one histogram, and
+       ACTIVE_LINES above the frame height stops the tables for good.
+     - high
+     - The line count restarts at every start of frame. A frame closed by
+       a start of frame is a counted length error, cleared and not
+       analyzed.
+     - ``frames``: dropped tlast, short frame, extra start of frame,
+       ACTIVE_LINES above the height and zero.
+   * - 6
+     - presetn asserted just before the core's capture edge gives the core
+       a mix of old and default configuration bits.
+     - high
+     - The core captures from a commit set that presetn does not reset.
+       Pending is the request OR the synchronized acknowledge. The status
+       holding register has no reset.
+     - ``reset_sweep``: each reset alone and both, at minimum length, in
+       every cycle of a configuration and a status transfer.
+   * - 7
+     - Every line starts at lane 0, so only a quarter of the columns are
+       sampled.
+     - medium
+     - The sampled lane is (beat count + line count) mod LANES.
+     - ``columns``: 1-pixel vertical lines at each phase mod 16.
+   * - 8
+     - Six fields at bin 511 round to a duration sum of 65538.
+     - medium
+     - Each duration rounds half up and saturates. The excess over 65535 is
+       taken from the longest field.
+     - ``saturation``: six saturated fields and filter cases with halves.
+   * - 9
+     - Pending read from the last snapshot reads 0 after a commit, so the
+       next configuration write is lost.
+     - medium
+     - Pending is read live from the pclk side of the handshake.
+     - ``registers``: commit, read status at once, write during and after
+       pending.
+   * - 10
+     - The outline is sized before scan, so the lane bands start near 70 to
+       75% and end near 87%.
+     - medium
+     - The outline comes from the cell area with scan flops in. Trial
+       placement measures utilization per region.
+     - Utilization per region of the trial placement, in ``runs/``.
+   * - 11
+     - The cell ceiling of 210,000 passes a netlist that this machine cannot
+       sign off, and counting buffers could pick the wrong LANES.
+     - medium
+     - LANES is chosen on logic cells, buffers and ties aside, to come
+       nearest 105,000.
+     - The first synthesis' cell count per LANES value, in ``runs/``.
+
+Second review
+-------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 30 7 30 20
+
+   * - No.
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - 12
+     - A table finished after the next start of frame is swapped in at the
+       next horizontal blanking, so one frame sees two tables.
+     - high
+     - A table is swapped only in vertical blanking (no frame open) with
+       every lane empty. A late table waits for the next vertical blanking.
+     - ``frames``: a table finished after the next start of frame.
+   * - 13
+     - After a core reset the lanes use the reset table while the formatter
+       keeps the last table it captured.
+     - high
+     - tbl_valid pulses with the reset table after every release of the
+       core reset, before any drive can leave.
+     - ``core_reset``: tbl_valid and the reset table after the reset.
+   * - 14
+     - The core's configuration after a core reset is undefined.
+     - medium
+     - A core reset restores the register defaults in the core and in every
+       lane's copy. Software commits again.
+     - ``core_reset``: drives with the default matrix while APB reads the
+       old values.
+   * - 15
+     - With unequal filter constants, taking the excess from one field
+       underflows it (R at -38,043).
+     - high
+     - The filtered durations are scaled down together when their sum
+       exceeds 65535. The longest-field rule takes only the rounding excess.
+     - ``saturation``: rise 1.0 and fall 1/8 from thirds of R, G, B to
+       quarters of C, M, Y, W.
+   * - 16
+     - With three lanes, 1280 beats a line and counts that restart only at a
+       start of frame sample the same third of the columns on every line.
+     - medium
+     - The beat count restarts at every line. The line count runs through
+       the frame.
+     - ``columns`` at LANES = 4. LANES = 3 is not built, so the case is
+       covered by the rule in the specification only.
+   * - 17
+     - Status is captured only at table swaps, so error counts never change
+       while every frame has the error, and read random after power-up.
+     - medium
+     - A snapshot is taken at every frame close and after every core reset.
+       The pclk side reads zero until its first snapshot.
+     - ``frames`` and ``core_reset``: counts read over APB.
