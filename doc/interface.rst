@@ -106,7 +106,8 @@ Offset     Name                  Bits    Access    Reset      Meaning
 The matrix resets to the identity: MATRIX0, MATRIX4 and MATRIX8 are 0x1000
 and the others zero. A write of more than 0x8000 to FILTER_RISE or
 FILTER_FALL stores 0x8000. The read-only registers from 0x080 show the
-last status snapshot that reached the pclk domain, and read zero until the
+last status snapshot that reached the pclk domain (so a swapped table shows
+there from the next frame close on), and read zero until the
 first one after an APB reset.
 
 A read of CONTROL returns zero. A write of 1 to CONTROL bit 0 copies the
@@ -125,8 +126,8 @@ read of any mapped address                             data, pslverr low
 read of an unmapped address                            zero, pslverr low
 write of a configuration register, nothing pending     stored, pslverr low
 write of a configuration register while pending        pslverr high, nothing changes
-write of CONTROL while pending                         pslverr high, nothing changes
-write of CONTROL with bit 0 zero                       nothing changes, pslverr low
+write of CONTROL while pending, any value              pslverr high, nothing changes
+write of CONTROL with bit 0 zero, nothing pending      nothing changes, pslverr low
 write of a read-only or unmapped address               pslverr high, nothing changes
 =====================================================  ===================================
 

@@ -146,7 +146,7 @@ The gain and capacity of each field are derived from the duration table
 by the analysis engine, with ``Dref = 9362``, the duration of a field in
 the equal table::
 
-    gain[f] = dur[f] = 0 ? 65535 : min(65535, div(9362 * 4096, dur[f]))
+    gain[f] = (dur[f] == 0) ? 65535 : min(65535, div(9362 * 4096, dur[f]))
     cap[f]  = min(65535, div(4095 * 65536, gain[f]))
 
 where div is the division rounded half up. The lanes use gain of all seven
