@@ -1,0 +1,27 @@
+# Commands of the tools that run each step; everything that names them stays in this file.
+FLOW_HOME ?= /opt/orfs/flow
+PDK_ROOT ?= /opt/pdk
+PLATFORM_DIR ?= $(FLOW_HOME)/platforms/ihp-sg13g2
+SRAM_DIR ?= $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram
+THREADS ?= 8
+
+# synthesis: gatesyn, by tools/synth.tcl with the words TOP OUT_DIR SDC RTL_FILES
+SYNTH_CMD = PLATFORM_DIR=$(PLATFORM_DIR) SRAM_DIR=$(SRAM_DIR) SYNTH_THREADS=$(THREADS) gatesyn tools/synth.tcl
+
+# place and route: OpenROAD-flow-scripts with laypnr in place of openroad, fed gatesyn's netlist
+OPENROAD_EXE := $(shell command -v laypnr)
+FLOW_TOOL_VARS = OPENROAD_EXE=$(OPENROAD_EXE) PNR_TOOL=laypnr PNR_SEED=1
+FLOW_CMD = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile $(FLOW_TOOL_VARS)
+
+# laypnr writes the DEF of a stage; openroad can't read laypnr's databases
+DEF_CMD = $(OPENROAD_EXE) -no_init -exit
+
+# pictures: openroad, since laypnr draws none
+PICTURE_CMD = QT_QPA_PLATFORM=offscreen openroad -no_init -no_splash -exit
+
+# simulation: poppy
+SIM_CMD = poppy sim
+
+# equivalence: gatesyn writes the reference, eqcheck proves the netlist against it
+EQ_REF_CMD = gatesyn ref
+EQ_CMD = eqcheck --config
