@@ -1,0 +1,128 @@
+# sign-off names the mode in SIGNOFF_MODE; the flow and synthesis take the functional mode
+set mode func
+if {[info exists ::env(SIGNOFF_MODE)]} { set mode $::env(SIGNOFF_MODE) }
+if {[info exists ::SIGNOFF_MODE]} { set mode $::SIGNOFF_MODE }
+if {$mode ni {func shift}} { error "ellsworth_cfa.sdc: unknown mode $mode" }
+
+# clocks
+if {$mode eq "func"} {
+  create_clock -name core_clk -period 7.501 [get_ports core_clk]
+  create_clock -name pclk -period 20.0 [get_ports pclk]
+} else {
+  # pclk comes from the tester's source of core_clk, so the two clocks are timed together in shift
+  create_clock -name core_clk -period 40.0 [get_ports core_clk]
+  create_clock -name pclk -period 40.0 [get_ports pclk]
+}
+set_clock_uncertainty -setup 0.225 [get_clocks core_clk]
+set_clock_uncertainty -hold 0.05 [get_clocks core_clk]
+set_clock_uncertainty -setup 0.6 [get_clocks pclk]
+set_clock_uncertainty -hold 0.05 [get_clocks pclk]
+if {[info exists ::clock_tree_built] && $::clock_tree_built} {
+  set_propagated_clock [all_clocks]
+}
+
+# on-chip variation
+set_timing_derate -early -cell_delay 0.95
+set_timing_derate -early -net_delay 0.95
+set_timing_derate -late -cell_delay 1.05
+set_timing_derate -late -net_delay 1.05
+
+# modes
+if {$mode eq "func"} {
+  # functional mode: scan shift off and the reset synchronizers in use
+  set_case_analysis 0 [get_ports scan_en]
+  # functional mode: no test bypass of resets and clock gates
+  set_case_analysis 0 [get_ports test_mode]
+} else {
+  # shift mode: every scan flop takes its scan input and every clock gate is open
+  set_case_analysis 1 [get_ports scan_en]
+  # shift mode: the tester drives both resets straight past their synchronizers
+  set_case_analysis 1 [get_ports test_mode]
+}
+
+# drivers and loads
+set_driving_cell -lib_cell sg13g2_buf_4 -pin X [all_inputs]
+set_load 0.020 [all_outputs]
+
+source /opt/signoff/sdc.tcl
+set core_edge [at_mean_arrival core_clk]
+set apb_edge [at_mean_arrival pclk]
+set core_period [get_property [get_clocks core_clk] period]
+set apb_period [get_property [get_clocks pclk] period]
+
+# pixel input, west edge
+set pixel_in [get_ports {s_axis_tdata[*] s_axis_tvalid s_axis_tuser s_axis_tlast}]
+if {$mode eq "func"} {
+  set_input_delay {*}$core_edge -max 3.0 $pixel_in
+} else {
+  set_input_delay {*}$core_edge -max [expr {0.25 * $core_period}] $pixel_in
+}
+set_input_delay {*}$core_edge -min 0.0 $pixel_in
+
+# field drives and table, east edge
+set field_out [get_ports {m_axis_tdata[*] m_axis_tvalid m_axis_tuser m_axis_tlast tbl_duration[*] tbl_order[*] tbl_valid}]
+if {$mode eq "func"} {
+  set_output_delay {*}$core_edge -max 3.75 $field_out
+} else {
+  set_output_delay {*}$core_edge -max [expr {0.25 * $core_period}] $field_out
+}
+set_output_delay {*}$core_edge -min 0.0 $field_out
+
+# APB, south edge
+set apb_in [get_ports {paddr[*] psel penable pwrite pwdata[*]}]
+set apb_out [get_ports {prdata[*] pready pslverr}]
+if {$mode eq "func"} {
+  set_input_delay {*}$apb_edge -max 9.0 $apb_in
+  set_output_delay {*}$apb_edge -max 9.0 $apb_out
+} else {
+  set_input_delay {*}$apb_edge -max [expr {0.25 * $apb_period}] $apb_in
+  set_output_delay {*}$apb_edge -max [expr {0.25 * $apb_period}] $apb_out
+}
+set_input_delay {*}$apb_edge -min 0.0 $apb_in
+set_output_delay {*}$apb_edge -min 0.0 $apb_out
+
+# test ports
+set test_in [get_ports {scan_in[*] scan_en test_mode}]
+set test_out [get_ports {scan_out[*]}]
+set_input_delay {*}$core_edge -max [expr {0.25 * $core_period}] $test_in
+set_input_delay {*}$core_edge -min 0.0 $test_in
+set_output_delay {*}$core_edge -max [expr {0.25 * $core_period}] $test_out
+set_output_delay {*}$core_edge -min 0.0 $test_out
+
+# resets
+if {$mode eq "func"} {
+  # core_rst_n is asserted at any time and released through its synchronizer: bound its wire, no hold check
+  set_max_delay 7.5 -ignore_clock_latency -from [get_ports core_rst_n]
+  # core_rst_n has no clock: its release is taken up by the synchronizer
+  set_false_path -hold -from [get_ports core_rst_n]
+  # presetn is asserted at any time and released through its synchronizer: bound its wire, no hold check
+  set_max_delay 7.5 -ignore_clock_latency -from [get_ports presetn]
+  # presetn has no clock: its release is taken up by the synchronizer
+  set_false_path -hold -from [get_ports presetn]
+} else {
+  set_input_delay {*}$core_edge -max [expr {0.25 * $core_period}] [get_ports core_rst_n]
+  set_input_delay {*}$core_edge -min 0.0 [get_ports core_rst_n]
+  set_input_delay {*}$apb_edge -max [expr {0.25 * $apb_period}] [get_ports presetn]
+  set_input_delay {*}$apb_edge -min 0.0 [get_ports presetn]
+}
+
+# configuration and status handshake between pclk and core_clk
+proc crossing_ends {prefix clock} {
+  set ends {}
+  foreach pin [all_registers -clock $clock -data_pins] {
+    if {[string match $prefix* [get_full_name $pin]]} { lappend ends $pin }
+  }
+  return $ends
+}
+if {$mode eq "func"} {
+  set to_core [crossing_ends u_config_sync. core_clk]
+  set to_apb [crossing_ends u_config_sync. pclk]
+  # request, held data and acknowledge cross by a 4-phase handshake: bound the wire within one core period
+  set_max_delay 7.5 -ignore_clock_latency -from [get_clocks pclk] -to $to_core
+  # the core samples pclk data only once the handshake holds it still
+  set_false_path -hold -from [get_clocks pclk] -to $to_core
+  # acknowledge and status cross back by the same handshake: bound the wire within one core period
+  set_max_delay 7.5 -ignore_clock_latency -from [get_clocks core_clk] -to $to_apb
+  # the pclk side samples core data only once the handshake holds it still
+  set_false_path -hold -from [get_clocks core_clk] -to $to_apb
+}

@@ -1,0 +1,58 @@
+export DESIGN_NAME = ellsworth_cfa
+export DESIGN_NICKNAME = ellsworth_cfa
+export PLATFORM = ihp-sg13g2
+
+CFA_FLOW_DIR := $(patsubst %/,%,$(dir $(abspath $(lastword $(MAKEFILE_LIST)))))
+CFA_ROOT := $(patsubst %/,%,$(dir $(CFA_FLOW_DIR)))
+export CFA_FLOW_DIR
+export SDC_FILE = $(CFA_ROOT)/constraints/ellsworth_cfa.sdc
+export CFA_SDC = $(SDC_FILE)
+
+# memories
+SRAM_DIR ?= $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram
+SRAM = $(SRAM_DIR)/lib/RM_IHPSG13_2P_512x32_c2_bm_bist
+export ADDITIONAL_LEFS = $(SRAM_DIR)/lef/RM_IHPSG13_2P_512x32_c2_bm_bist.lef
+export ADDITIONAL_GDS = $(SRAM_DIR)/gds/RM_IHPSG13_2P_512x32_c2_bm_bist.gds
+export ADDITIONAL_SLOW_LIBS = $(SRAM)_slow_1p08V_125C.lib
+export ADDITIONAL_FAST_LIBS = $(SRAM)_fast_1p32V_m55C.lib
+export ADDITIONAL_TYP_LIBS = $(SRAM)_typ_1p20V_25C.lib
+export CORNERS = slow fast
+
+# cells: no decaps, besides the platform's own list; no pad library is read
+export DONT_USE_CELLS = sg13g2_decap_4 sg13g2_decap_8
+export FILL_CELLS = sg13g2_fill_1 sg13g2_fill_2 sg13g2_fill_4 sg13g2_fill_8
+
+# outline at 66% of the area left by the macros and their halos, 3:2 (flow/outline.py)
+CORE_WIDTH ?= 2532.00
+CORE_HEIGHT ?= 1689.66
+# margins of whole sites and rows keep the core on the tracks and rows that start at the die's corner
+CORE_MARGIN_X = 10.08
+CORE_MARGIN_Y = 11.34
+export CORE_AREA = $(CORE_MARGIN_X) $(CORE_MARGIN_Y) $(shell echo "$(CORE_MARGIN_X) $(CORE_MARGIN_Y) $(CORE_WIDTH) $(CORE_HEIGHT)" | awk '{ printf "%.2f %.2f", $$1 + $$3, $$2 + $$4 }')
+export DIE_AREA = 0 0 $(shell echo "$(CORE_MARGIN_X) $(CORE_MARGIN_Y) $(CORE_WIDTH) $(CORE_HEIGHT)" | awk '{ printf "%.2f %.2f", 2 * $$1 + $$3, 2 * $$2 + $$4 }')
+
+# floorplan
+export MAKE_TRACKS = $(CFA_FLOW_DIR)/tracks.tcl
+export FASTROUTE_TCL = $(CFA_FLOW_DIR)/fastroute.tcl
+export POST_FLOORPLAN_TCL = $(CFA_FLOW_DIR)/post_floorplan.tcl
+export IO_CONSTRAINTS = $(CFA_FLOW_DIR)/pins.tcl
+export MACRO_PLACEMENT_TCL = $(CFA_FLOW_DIR)/macro_place.tcl
+export MACRO_PLACE_HALO = 10 10
+export TAPCELL_TCL = $(CFA_FLOW_DIR)/cut_rows.tcl
+export PDN_TCL = $(CFA_FLOW_DIR)/pdn.tcl
+export MIN_ROUTING_LAYER = Metal2
+export MAX_ROUTING_LAYER = Metal5
+
+# placement
+export PRE_GLOBAL_PLACE_SKIP_IO_TCL = $(CFA_FLOW_DIR)/slice_place.tcl
+export PLACE_DENSITY = 0.70
+
+# clock tree: the library's fanout limit of 8 binds the leaves too
+export CTS_CLUSTER_SIZE = 8
+export SKIP_CTS_REPAIR_TIMING = 1
+export POST_CTS_TCL = $(CFA_FLOW_DIR)/post_cts.tcl
+export HOLD_SLACK_MARGIN = 0.1
+
+# runs
+export NUM_CORES = 8
+export OR_SEED = 1
