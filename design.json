@@ -52,7 +52,18 @@
     "seconds": 40,
     "timescale": "1ns/1ps",
     "plusargs": [
-      "+test=workload"
+      "+test=workload",
+      "+test=hazards",
+      "+test=frames",
+      "+test=columns",
+      "+test=saturation",
+      "+test=registers",
+      "+test=commit",
+      "+test=core_reset",
+      "+test=apb_reset",
+      "+test=reset_sweep",
+      "+test=random +seed=1",
+      "+test=random +seed=2"
     ]
   },
   "spec": "doc/specification.rst",

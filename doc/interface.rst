@@ -75,8 +75,11 @@ APB
 The register file is an APB3 slave with ``pslverr``. Every access ends in
 its first access phase (``pready`` high with ``penable``), except while
 the APB domain is in reset. From the assertion of ``presetn`` until the
-second rising edge of ``pclk`` after its release, ``pready`` is low,
-``prdata`` is zero and no access takes effect. ``prdata`` is zero outside
+third rising edge of ``pclk`` after its release, ``pready`` is low,
+``prdata`` is zero and no access takes effect. The outputs are registered
+at the end of the setup phase, so an access whose setup phase ends on or
+after that edge completes in its first access phase, and one under way
+earlier is held with ``pready`` low until then. ``prdata`` is zero outside
 the access phase of a read.
 
 Registers
@@ -167,5 +170,5 @@ Each reset must be held low for at least 80 ns, 4 cycles of ``pclk``
 edge of its own clock, so that the synchronizer release is exact. After
 the release of ``core_rst_n`` the first beat accepted is the one taken on
 the third rising edge of ``core_clk``. After the release of ``presetn`` the
-first access that takes effect has its access phase on or after the third
-rising edge of ``pclk``.
+first access that takes effect has its setup phase end on the third rising
+edge of ``pclk`` or later, and completes on the fourth.
