@@ -149,8 +149,8 @@ Second review
      - medium
      - The beat count restarts at every line. The line count runs through
        the frame.
-     - ``columns`` at LANES = 4. LANES = 3 is not built, so the case is
-       covered by the rule in the specification only.
+     - ``columns``, which runs at the chosen LANES of 3 with lines of 16
+       beats (not a multiple of 3) and full lines of 1280 beats.
    * - 17
      - Status is captured only at table swaps, so error counts never change
        while every frame has the error, and read random after power-up.

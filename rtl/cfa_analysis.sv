@@ -535,7 +535,11 @@ module cfa_analysis (
   );
 
   always_ff @(posedge order_clk) begin
-    order_q[3 * rank +: 3] <= field_q;
+    for (int slot = 0; slot < 7; slot++) begin
+      if (rank == 3'(slot)) begin
+        order_q[3 * slot +: 3] <= field_q;
+      end
+    end
   end
 
   // table results

@@ -1553,7 +1553,7 @@ package cfa_bench_pkg;
       end
       for (int frame = 0; frame < 2; frame++) begin
         random_tint();
-        plan_frame(8, 960, 8, 16);
+        plan_frame(8, 1280, 8, 16);
         send_plan();
         settle(8);
       end
@@ -1809,7 +1809,7 @@ package cfa_bench_pkg;
         int target[7] = '{-1, -1, -1, -1, -1, -1, 511};
         for (int k = 0; k < 16; k++)
           column_pixel[k] = (k == phase) ? make_pixel(4095, 4095, 4095) : '0;
-        plan_frame(4, 960, 4, 16);
+        plan_frame(4, 1280, 4, 16);
         plan_samples(4);
         c.lines = 12'd4;
         c.pct = tight_percentiles(c.matrix, target, TIGHT_EXTRA, DEFAULT_PCT);
