@@ -13,14 +13,19 @@ OPENROAD_EXE := $(shell command -v laypnr)
 FLOW_TOOL_VARS = OPENROAD_EXE=$(OPENROAD_EXE) PNR_TOOL=laypnr PNR_SEED=1
 FLOW_CMD = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile $(FLOW_TOOL_VARS)
 
-# laypnr writes the DEF of a stage; openroad can't read laypnr's databases
+# laypnr runs the scripts on a stage's database or DEF, such as writing the DEF; openroad can't read laypnr's databases
 DEF_CMD = $(OPENROAD_EXE) -no_init -exit
 
 # pictures: openroad, since laypnr draws none
 PICTURE_CMD = QT_QPA_PLATFORM=offscreen openroad -no_init -no_splash -exit
 
-# simulation: poppy
-SIM_CMD = poppy sim
+# simulation: poppy, four-state, two threads, with its cache under build/
+KIT_DIR ?= $(PDK_ROOT)/ihp-sg13g2/libs.ref
+SIM_CMD = poppy sim --threads 1 --build-threads 2 --seed 1 --cache build/poppy
+SIM_KIT_MODELS = $(KIT_DIR)/sg13g2_stdcell/verilog/sg13g2_udp.v $(KIT_DIR)/sg13g2_stdcell/verilog/sg13g2_stdcell.v \
+  $(SRAM_DIR)/verilog/RM_IHPSG13_2P_512x32_c2_bm_bist.v $(SRAM_DIR)/verilog/RM_IHPSG13_2P_core_behavioral_bm_bist_ideal.v
+MODEL_CHECK_CMD = $(SIM_CMD) --top check_model
+XCHECK_CMD = $(SIM_CMD) --timescale 1ns/1ps +notimingchecks --top ellsworth_cfa_xcheck_tb $(SIM_KIT_MODELS)
 
 # equivalence: gatesyn writes the reference, eqcheck proves the netlist against it
 EQ_REF_CMD = gatesyn ref
