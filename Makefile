@@ -9,6 +9,7 @@ SDC := constraints/$(DESIGN).sdc
 NETLIST ?= $(BUILD)/synth/$(DESIGN).v
 SLOW_LIBERTY := $(PLATFORM_DIR)/lib/sg13g2_stdcell_slow_1p08V_125C.lib
 
+STAGE_ENV = PLATFORM_DIR=$(PLATFORM_DIR) SRAM_DIR=$(SRAM_DIR) CFA_FLOW_DIR=$(CURDIR)/flow CFA_SDC=$(CURDIR)/$(SDC)
 FLOW = $(FLOW_CMD) DESIGN_CONFIG=$(CURDIR)/flow/config.mk WORK_HOME=$(CURDIR)/$(BUILD)/orfs
 RESULTS := $(BUILD)/orfs/results/ihp-sg13g2/$(DESIGN)/base
 STAMPS := $(BUILD)/stamps
@@ -16,7 +17,7 @@ FLOORPLAN_INPUTS := $(NETLIST) $(SDC) flow/config.mk tools/tools.mk \
   $(addprefix flow/,plan.tcl tracks.tcl fastroute.tcl post_floorplan.tcl scan_swap.tcl memory_lead.tcl \
     pins.tcl macro_place.tcl cut_rows.tcl pdn.tcl write_def.tcl)
 
-.PHONY: all synth outline floorplan place regions cts route final picture clean FORCE
+.PHONY: all bench mutants model-check xcheck timing-limit ci synth outline floorplan place regions timing cts-timing check-targets early cts route final picture clean FORCE
 all: final regions
 
 # A stamp holds the hashes of a stage's inputs and is rewritten only when one of them changes,
@@ -30,8 +31,8 @@ endef
 
 $(eval $(call stamp,synth,tools/synth.tcl $(SDC) $(RTL_FILES)))
 $(eval $(call stamp,floorplan,$(FLOORPLAN_INPUTS)))
-$(eval $(call stamp,place,flow/slice_place.tcl flow/region_use.tcl))
-$(eval $(call stamp,cts,flow/post_cts.tcl))
+$(eval $(call stamp,place,flow/pre_place.tcl flow/slice_place.tcl flow/capture_place.tcl flow/region_use.tcl))
+$(eval $(call stamp,cts,flow/post_cts.tcl flow/capture_lead.tcl))
 
 # synthesis
 synth: $(NETLIST)
@@ -65,6 +66,25 @@ $(BUILD)/3_place_regions.txt: $(BUILD)/3_place.def
 	REGION_DEF=$< PLATFORM_DIR=$(PLATFORM_DIR) SRAM_DIR=$(SRAM_DIR) $(DEF_CMD) flow/region_use.tcl | tee $@.new
 	mv $@.new $@
 
+# setup timing at the slow corner of the placed design, and of the tree once it is built
+timing: $(BUILD)/3_place_timing.txt
+$(BUILD)/3_place_timing.txt: $(BUILD)/3_place.def flow/stage_timing.tcl
+	STAGE_ODB=$(RESULTS)/3_place.odb $(STAGE_ENV) $(DEF_CMD) flow/stage_timing.tcl > $@.new
+	mv $@.new $@
+	sed -n '/^corner/,/^Startpoint/p' $@ | head -n -1
+
+cts-timing: $(BUILD)/4_cts_timing.txt
+$(BUILD)/4_cts_timing.txt: $(BUILD)/4_cts.def flow/stage_timing.tcl
+	STAGE_ODB=$(RESULTS)/4_cts.odb CLOCK_TREE_BUILT=1 $(STAGE_ENV) $(DEF_CMD) flow/stage_timing.tcl > $@.new
+	mv $@.new $@
+	sed -n '/^corner/,/^Startpoint/p' $@ | head -n -1
+
+# floorplan and scan targets on the floorplan and placed DEF files and the flow's settings
+CHECK_PLACED_DEF ?= $(BUILD)/3_place.def
+check-targets: $(BUILD)/2_floorplan.def $(CHECK_PLACED_DEF)
+	FLOORPLAN_DEF=$(BUILD)/2_floorplan.def PLACED_DEF=$(CHECK_PLACED_DEF) FLOW_CONFIG=flow/config.mk \
+	  $(STAGE_ENV) $(DEF_CMD) flow/check_targets.tcl 2>&1 | grep -E '^(PASS|FAIL|OPEN|placed design|check targets)|ERROR|Error'
+
 cts: $(BUILD)/4_cts.def
 $(BUILD)/4_cts.def: $(BUILD)/3_place.def $(STAMPS)/cts
 	$(FLOW) do-cts
@@ -80,12 +100,46 @@ $(BUILD)/6_final.def: $(BUILD)/5_route.def
 	$(FLOW) do-finish
 	STAGE_ODB=$(RESULTS)/6_final.odb STAGE_DEF=$@ $(DEF_CMD) flow/write_def.tcl
 
-# a picture of the latest stage's DEF
-PICTURE_DEF ?= $(lastword $(wildcard $(BUILD)/2_floorplan.def $(BUILD)/3_place.def $(BUILD)/4_cts.def $(BUILD)/5_route.def $(BUILD)/6_final.def))
-picture:
-	@test -n "$(PICTURE_DEF)" || { echo "picture: no layout yet"; exit 1; }
-	PICTURE_DEF=$(PICTURE_DEF) PICTURE_PNG=$(basename $(PICTURE_DEF)).png \
+# a small picture of the placed layout
+PICTURE_DEF ?= $(BUILD)/3_place.def
+picture: $(basename $(PICTURE_DEF))_small.png
+$(basename $(PICTURE_DEF))_small.png: $(PICTURE_DEF) flow/picture.tcl
+	PICTURE_DEF=$< PICTURE_PNG=$(@:.png=_full.png) PICTURE_WIDTH=800 \
 	  PLATFORM_DIR=$(PLATFORM_DIR) SRAM_DIR=$(SRAM_DIR) $(PICTURE_CMD) flow/picture.tcl
+	convert $(@:.png=_full.png) -colors 32 -strip PNG8:$@.new
+	rm $(@:.png=_full.png)
+	@test $$(stat -c %s $@.new) -lt 300000 || { echo "picture: $@ is over 300 kB"; exit 1; }
+	mv $@.new $@
+
+# constraints and taps of the placed design, by the sign-off command's early run
+early: $(BUILD)/3_place.def
+	signoff run signoff/$(DESIGN).toml -j $(THREADS) --early $< --out build/signoff/early
 
 clean:
 	rm -rf $(BUILD)
+
+# reference model against its hand-worked cases
+model-check:
+	mkdir -p build/poppy
+	$(MODEL_CHECK_CMD) model/cfa_model_pkg.sv model/check_model.sv
+
+# no control output unknown after reset, four-state
+xcheck:
+	mkdir -p build/poppy
+	$(XCHECK_CMD) $(RTL_FILES) tb/ellsworth_cfa_xcheck_tb.sv
+
+# the testbench on the RTL, and its mutants, by the sign-off command
+bench:
+	signoff run signoff/$(DESIGN).toml -j $(THREADS) --only lock,design,bench --out build/signoff/function
+
+mutants:
+	signoff run signoff/$(DESIGN).toml -j $(THREADS) --only mutants --out build/signoff/mutants
+
+# placed worst slack within 5% of the period
+PLACED_SLACK_LIMIT ?= -0.375
+timing-limit: $(BUILD)/3_place_timing.txt
+	awk -v limit=$(PLACED_SLACK_LIMIT) '/^worst slack max/ { found = 1; if ($$4 + 0 < limit + 0) { print "placed worst slack " $$4 " below " limit; bad = 1 } } \
+	  END { if (!found) { print "placed timing: no worst slack line"; exit 1 } ; if (bad) exit 1; print "placed worst slack within " limit }' $<
+
+# continuous integration
+ci: model-check xcheck bench mutants place regions timing timing-limit check-targets early picture

@@ -22,9 +22,9 @@ export CORNERS = slow fast
 export DONT_USE_CELLS = sg13g2_decap_4 sg13g2_decap_8
 export FILL_CELLS = sg13g2_fill_1 sg13g2_fill_2 sg13g2_fill_4 sg13g2_fill_8
 
-# outline at 66% of the area left by the macros and their halos, 3:2 (flow/outline.py)
-CORE_WIDTH ?= 2532.00
-CORE_HEIGHT ?= 1689.66
+# outline at 66% of the area left by the macros and their halos, with a 3:2 die (flow/outline.py)
+CORE_WIDTH ?= 2236.32
+CORE_HEIGHT ?= 1481.76
 # margins of whole sites and rows keep the core on the tracks and rows that start at the die's corner
 CORE_MARGIN_X = 10.08
 CORE_MARGIN_Y = 11.34
@@ -40,12 +40,19 @@ export MACRO_PLACEMENT_TCL = $(CFA_FLOW_DIR)/macro_place.tcl
 export MACRO_PLACE_HALO = 10 10
 export TAPCELL_TCL = $(CFA_FLOW_DIR)/cut_rows.tcl
 export PDN_TCL = $(CFA_FLOW_DIR)/pdn.tcl
+# One tie cell for every tied pin took three points of utilization; placement repair shares them between
+# neighbouring pins instead.
+export SKIP_REPAIR_TIE_FANOUT = 1
 export MIN_ROUTING_LAYER = Metal2
 export MAX_ROUTING_LAYER = Metal5
 
+# scan: every flop is swapped after the floorplan, for chains of equal length between the scan ports
+export SCAN_CHAINS = 12
+
 # placement
-export PRE_GLOBAL_PLACE_SKIP_IO_TCL = $(CFA_FLOW_DIR)/slice_place.tcl
-export PLACE_DENSITY = 0.70
+export PRE_GLOBAL_PLACE_SKIP_IO_TCL = $(CFA_FLOW_DIR)/pre_place.tcl
+# Below the placed average of about 69%, so the cells spread evenly and no lane band starts over 70%.
+export PLACE_DENSITY = 0.64
 
 # clock tree: the library's fanout limit of 8 binds the leaves too
 export CTS_CLUSTER_SIZE = 8

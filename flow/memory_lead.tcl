@@ -1,9 +1,8 @@
 # The read-capture flops' clock will be built 0.4 ns behind the memories' clock pins after the tree.
 # Until then it is modelled as latency on their clock pins. The tree builder ignores that latency, and the timer
-# still takes it over the built tree, so it comes off once the tree stands.
+# still takes it over the built tree, so it comes off once the tree stands and flow/capture_lead.tcl builds it.
 set lead 0.4
 if {[info exists ::clock_tree_built] && $::clock_tree_built} {
-  # taken off every register, also where repair has since put a buffer between a memory and its capture flop
   unset_clock_latency [all_registers -clock_pins]
   puts "memory lead: model taken off"
   return

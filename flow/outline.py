@@ -1,5 +1,5 @@
 #!/usr/bin/env python3
-"""Core outline from the synthesized cell area, with every flop grown to its scan twin."""
+"""Die and core outline from the synthesized cell area, with every flop grown to its scan twin."""
 import argparse
 import math
 import re
@@ -9,6 +9,9 @@ UTILIZATION = 0.66
 ASPECT = 1.5
 SITE_WIDTH = 0.48
 ROW_HEIGHT = 3.78
+# die edge to core edge, as CORE_MARGIN_X and CORE_MARGIN_Y in flow/config.mk
+MARGIN_X = 10.08
+MARGIN_Y = 11.34
 MACRO = "RM_IHPSG13_2P_512x32_c2_bm_bist"
 MACRO_COUNT = 7
 # rotated macro: 219.77 east-west, 685.49 north-south
@@ -82,9 +85,15 @@ def main():
 
     free_area = (cell_area + scan_area) / UTILIZATION
     blocked_area = MACRO_COUNT * (MACRO_WIDTH + 2 * HALO) * (MACRO_HEIGHT + HALO)
-    width = math.sqrt(ASPECT * (free_area + blocked_area))
-    core_width = round(snap_up(width, SITE_WIDTH), 2)
-    core_height = round(snap_up(width / ASPECT, ROW_HEIGHT), 2)
+
+    # the die is 3:2 and the margins differ, so the core is slightly wider than 3:2
+    linear = ASPECT * 2 * MARGIN_Y - 2 * MARGIN_X
+    height = (-linear + math.sqrt(linear**2 + 4 * ASPECT * (free_area + blocked_area))) / (2 * ASPECT)
+    core_height = round(snap_up(height, ROW_HEIGHT), 2)
+    die_height = core_height + 2 * MARGIN_Y
+    core_width = round(round((ASPECT * die_height - 2 * MARGIN_X) / SITE_WIDTH) * SITE_WIDTH, 2)
+    die_width = core_width + 2 * MARGIN_X
+    core_area = core_width * core_height
 
     if args.make:
         print(f"CORE_WIDTH = {core_width}")
@@ -96,7 +105,12 @@ def main():
     print(f"macros and halos {blocked_area / 1e6:9.4f} mm2")
     print(f"core width       {core_width:9.2f} um")
     print(f"core height      {core_height:9.2f} um")
-    print(f"core area        {core_width * core_height / 1e6:9.4f} mm2")
+    print(f"core area        {core_area / 1e6:9.4f} mm2")
+    print(f"utilization      {100 * (cell_area + scan_area) / (core_area - blocked_area):9.2f} %")
+    print(f"die width        {die_width:9.2f} um")
+    print(f"die height       {die_height:9.2f} um")
+    print(f"die area         {die_width * die_height / 1e6:9.4f} mm2")
+    print(f"die aspect       {die_width / die_height:9.4f}")
 
 
 if __name__ == "__main__":

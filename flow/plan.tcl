@@ -2,7 +2,7 @@
 namespace eval plan {
   variable macro_master RM_IHPSG13_2P_512x32_c2_bm_bist
   variable halo 10.0
-  variable pin_channel 90.0
+  variable pin_channel 105.0
   variable stages 16
   variable site_width 0.48
   variable row_height 3.78
@@ -31,6 +31,16 @@ proc plan::core {} {
 
 proc plan::snap {value step} {
   return [expr {floor($value / $step + 1e-6) * $step}]
+}
+
+# orientation of the row whose bottom edge is at y
+proc plan::row_orientation {y} {
+  set dbu [dbu]
+  foreach row [[ord::get_db_block] getRows] {
+    set box [$row getBBox]
+    if {abs([$box yMin] - round($y * $dbu)) <= 1} { return [$row getOrient] }
+  }
+  error "plan: no row at y $y"
 }
 
 # the statistics memories, in the order of their instance names (field 0 first)

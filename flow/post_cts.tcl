@@ -2,6 +2,7 @@
 set ::clock_tree_built 1
 read_sdc $::env(CFA_SDC)
 source $::env(CFA_FLOW_DIR)/memory_lead.tcl
+source $::env(CFA_FLOW_DIR)/capture_lead.tcl
 
 repair_timing_helper
 detailed_placement

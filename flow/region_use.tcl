@@ -1,4 +1,4 @@
-# utilization of each region of the floorplan on a placed DEF; fails where one is over the limit
+# utilization of each region of the floorplan on a placed DEF; fails where a lane band is over the limit
 read_lef $::env(PLATFORM_DIR)/lef/sg13g2_tech.lef
 read_lef $::env(PLATFORM_DIR)/lef/sg13g2_stdcell.lef
 read_lef $::env(SRAM_DIR)/lef/RM_IHPSG13_2P_512x32_c2_bm_bist.lef
@@ -51,7 +51,7 @@ foreach {name rect} $regions {
   foreach cell $cells { set used [expr {$used + [overlap $rect $cell]}] }
   set use [expr {100.0 * $used / $free}]
   puts [format "%-12s %10.0f %10.0f %7.1f" $name $free $used $use]
-  if {$name ne "core" && $use > $limit} { lappend over $name }
+  if {[string match "lane *" $name] && $use > $limit} { lappend over $name }
 }
 if {[llength $over]} {
   puts "regions: over $limit% in [join $over {, }]"

@@ -10,6 +10,12 @@ set block [ord::get_db_block]
 set db [ord::get_db]
 set scan_enable [[$block findBTerm scan_en] getNet]
 
+# one scan input and one scan output a chain
+foreach port {scan_in scan_out} {
+  set bits [llength [lsearch -all -glob [lmap bterm [$block getBTerms] { $bterm getName }] "$port\\\[*"]]
+  if {$bits != $::env(SCAN_CHAINS)} { error "scan swap: $bits bits of $port for $::env(SCAN_CHAINS) chains" }
+}
+
 set swapped {}
 foreach inst [$block getInsts] {
   set plain [[$inst getMaster] getName]

@@ -13,15 +13,6 @@ proc slice_registers {} {
   return $found
 }
 
-proc row_orientation {y} {
-  set dbu [plan::dbu]
-  foreach row [[ord::get_db_block] getRows] {
-    set box [$row getBBox]
-    if {abs([$box yMin] - round($y * $dbu)) <= 1} { return [$row getOrient] }
-  }
-  error "slice placement: no row at y $y"
-}
-
 set registers [slice_registers]
 if {![dict size $registers]} { error "slice placement: no lane pipeline registers found" }
 
@@ -81,7 +72,7 @@ dict for {key members} $registers {
     lassign $pair slot inst
     set x [expr {$left + ($slot / $rows) * $width}]
     set y [expr {$y1 - (($slot % $rows) + 2) * $plan::row_height}]
-    $inst setOrient [row_orientation $y]
+    $inst setOrient [plan::row_orientation $y]
     $inst setLocation [expr {round($x * $dbu)}] [expr {round($y * $dbu)}]
     $inst setPlacementStatus FIRM
     incr fixed

@@ -13,7 +13,7 @@ sdc = ["constraints/ellsworth_cfa.sdc"]
 
 [[mode]]
 name = "shift"
-sdc = ["constraints/ellsworth_cfa_shift.sdc"]
+sdc = ["constraints/ellsworth_cfa.sdc"]
 
 [[macro]]
 name = "RM_IHPSG13_2P_512x32_c2_bm_bist"

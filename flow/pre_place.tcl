@@ -1,0 +1,3 @@
+# registers fixed ahead of global placement
+source $::env(CFA_FLOW_DIR)/slice_place.tcl
+source $::env(CFA_FLOW_DIR)/capture_place.tcl
