@@ -89,8 +89,29 @@ module cfa_lane #(
     end
   end
 
-  assign busy = s00_valid | s01_valid | s02_valid | s03_valid | s04_valid | s05_valid | s06_valid | s07_valid
-              | s08_valid | s09_valid | s10_valid | s11_valid | s12_valid | s13_valid | s14_valid | s15_valid;
+  // busy is registered from the valids one stage earlier, so it equals the OR of s00 to s15 and
+  // only one flop per lane feeds the swap and commit decisions across the die
+  logic busy_q;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      busy_q <= 1'b0;
+    end else begin
+      busy_q <= in_valid | s00_valid | s01_valid | s02_valid | s03_valid | s04_valid | s05_valid | s06_valid
+              | s07_valid | s08_valid | s09_valid | s10_valid | s11_valid | s12_valid | s13_valid | s14_valid;
+    end
+  end
+
+  assign busy = busy_q;
+
+  // busy matches the stage valids in every cycle
+  always_ff @(posedge clk) begin
+    if (rst_n) begin
+      busy_matches_valids : assert (busy_q == (s00_valid | s01_valid | s02_valid | s03_valid | s04_valid | s05_valid
+                                             | s06_valid | s07_valid | s08_valid | s09_valid | s10_valid | s11_valid
+                                             | s12_valid | s13_valid | s14_valid | s15_valid));
+    end
+  end
 
   // stage clock gates
 

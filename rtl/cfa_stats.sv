@@ -176,11 +176,17 @@ module cfa_stats #(
   assign sample_count = sample_count_q;
 
   // sample delay line, S1 to S4
+  // Every lane must be valid at S4 for a beat that the delay line samples. The check is made here,
+  // out of reset only, because a simulator that starts the reset synchronizer low gives the delay
+  // line no reset edge.
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       sample_q <= '0;
     end else begin
       sample_q <= {sample_q[3:1], sample_s0};
+      if (sample_q[4]) begin
+        sampled_lane_valid : assert (tap_valid[lane_q[4]]);
+      end
     end
   end
 
@@ -192,12 +198,12 @@ module cfa_stats #(
   end
 
   // lane tap at S4
-  assign tap_selected = tap_bins[63 * lane_q[4] +: 63];
-
-  // every lane is valid at S4 for a beat that the delay line samples
-  always_ff @(posedge clk) begin
-    if (sample_q[4]) begin
-      sampled_lane_valid : assert (tap_valid[lane_q[4]]);
+  always_comb begin
+    tap_selected = '0;
+    for (int lane = 0; lane < LANES; lane++) begin
+      if (lane_q[4] == LANE_BITS'(lane)) begin
+        tap_selected = tap_bins[63 * lane +: 63];
+      end
     end
   end
 

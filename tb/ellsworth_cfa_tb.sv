@@ -128,6 +128,7 @@ package cfa_bench_pkg;
 
     // core side
     bit      core_in_reset = 1'b0;
+    real     core_assert_time = -1.0;
     int      core_release_edge = -1000000;
     int      core_resets = 0;
     beat_t   expected[$];
@@ -203,6 +204,7 @@ package cfa_bench_pkg;
     int     max_table_cycles = 0;
 
     // APB side
+    real      apb_assert_time = -1.0;
     int       apb_release_edge = -1000;
     int       apb_reset_cycle = 0;
     bit       apb_chained = 1'b0;
@@ -868,10 +870,14 @@ package cfa_bench_pkg;
     endfunction
 
     function void core_monitor();
-      if (vif.core_rst_n !== 1'b1) begin
+      bit asserted_now = $realtime == core_assert_time;
+      // a reset asserted at the sampling instant may not have reached the outputs yet, so that
+      // sample counts as in reset and the outputs are checked from the next one on
+      if (vif.core_rst_n !== 1'b1 || asserted_now) begin
         if (!core_in_reset)
           enter_core_reset();
-        check_reset_outputs();
+        if (!asserted_now)
+          check_reset_outputs();
         return;
       end
       if (core_in_reset)
@@ -885,6 +891,9 @@ package cfa_bench_pkg;
     // APB monitor, sampled mid-cycle
     function void apb_monitor();
       int upcoming = vif.pclk_cycle + 1;
+      // a reset asserted at the sampling instant is judged from the next sample
+      if ($realtime == apb_assert_time)
+        return;
       if (vif.presetn !== 1'b1 || upcoming <= apb_release_edge + 2) begin
         if (vif.pready !== 1'b0)
           fail("pready not low while the APB domain is in reset");
@@ -1026,6 +1035,7 @@ package cfa_bench_pkg;
     endtask
 
     task assert_core_reset();
+      core_assert_time = $realtime;
       drive.core_rst_n = 1'b0;
       ->driven;
     endtask
@@ -1038,6 +1048,7 @@ package cfa_bench_pkg;
     endtask
 
     task assert_apb_reset();
+      apb_assert_time = $realtime;
       drive.presetn = 1'b0;
       ->driven;
       apb_regs = default_config();
@@ -1497,9 +1508,15 @@ package cfa_bench_pkg;
 
     // bring-up and end of run
     task bring_up(input bit hold_core = 1'b0);
-      // a two-state simulator starts every flop at zero, so registers behind a closed clock gate see
-      // no reset edge unless the resets are first released and then asserted
+      // a two-state simulator starts every flop at an arbitrary value, so both resets are asserted
+      // before the first clock edge, then released and asserted again, because a synchronizer that
+      // starts low gives the registers behind a closed clock gate no reset edge
       monitor_on = 1'b0;
+      #(1.0);
+      drive.core_rst_n = 1'b0;
+      drive.presetn = 1'b0;
+      ->driven;
+      #(RESET_MIN_NS);
       drive.core_rst_n = 1'b1;
       drive.presetn = 1'b1;
       ->driven;
