@@ -1,0 +1,16 @@
+Runs
+====
+
+One row per run that decided something. Slacks are at the slow corner in
+ns; area is the standard-cell area in mm2.
+
+=====  ==========  ==================  ======  ======  =====  ========  =====  =====  ==========================
+Run    Commit      Stage reached       WNS     TNS     Hold   Overflow  DRC    Area   Record
+=====  ==========  ==================  ======  ======  =====  ========  =====  =====  ==========================
+001    873fef3     synthesis           +0.06   0       n/a    n/a       n/a    1.278  ``001-first-synthesis.rst``
+002    e96c59e     placement           -0.088  -0.696  n/a    n/a       n/a    1.487  ``002-first-placement.rst``
+002    e96c59e     clock tree          +0.153  0       n/a    n/a       n/a    n/a    ``002-first-placement.rst``
+=====  ==========  ==================  ======  ======  =====  ========  =====  =====  ==========================
+
+Hold, overflow and DRC count are reported from routing on. The synthesis
+slack is the synthesis tool's own estimate.
