@@ -68,6 +68,8 @@ module cfa_stats #(
 
   logic                 request;
   logic [6:0]           field_busy;
+  logic [6:0]           field_busy_next;
+  logic                 stats_empty_q;
 
   function automatic logic [LANE_BITS-1:0] next_lane(input logic [LANE_BITS-1:0] lane);
     return (32'(lane) == LANES - 1) ? '0 : lane + 1'b1;
@@ -389,9 +391,12 @@ module cfa_stats #(
       far_count_q <= near_count_q;
     end
 
-    assign field_busy[f] = read_sample_q | read_engine_q | read_clear_q |
-                           access_sample_q | access_engine_q | access_clear_q |
-                           write_sample_q | write_engine_q | write_clear_q;
+    assign field_busy[f]      = read_sample_q | read_engine_q | read_clear_q |
+                                access_sample_q | access_engine_q | access_clear_q |
+                                write_sample_q | write_engine_q | write_clear_q;
+    assign field_busy_next[f] = transport2_valid_q | request |
+                                read_sample_q | read_engine_q | read_clear_q |
+                                access_sample_q | access_engine_q | access_clear_q;
     assign sweep_data[32 * f +: 32] = read_data;
 
     if (f == 0) begin : gen_sweep_valid
@@ -399,7 +404,24 @@ module cfa_stats #(
     end
   end
 
-  // drained when every stage from S1 to the memory writes is empty
-  assign stats_empty = ~(|sample_q) & ~transport1_valid_q & ~transport2_valid_q & ~(|field_busy);
+  // drained flag
+  // registered from the inputs of the stages, the s0 sample and the engine's request included, so it
+  // equals the empty state of s1 to the memory writes in every cycle and the engine reads a flop
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      stats_empty_q <= 1'b1;
+    end else begin
+      stats_empty_q <= ~sample_s0 & ~(|sample_q) & ~transport1_valid_q & ~(|field_busy_next);
+    end
+  end
+
+  assign stats_empty = stats_empty_q;
+
+  always_ff @(posedge clk) begin
+    if (rst_n) begin
+      empty_matches_stages : assert (stats_empty_q ==
+                                     (~(|sample_q) & ~transport1_valid_q & ~transport2_valid_q & ~(|field_busy)));
+    end
+  end
 
 endmodule
