@@ -1,4 +1,4 @@
-# Commands of the tools that run each step; everything that names them stays in this file.
+# Commands of the tools that run each step; everything that names them stays in this folder.
 FLOW_HOME ?= /opt/orfs/flow
 PDK_ROOT ?= /opt/pdk
 PLATFORM_DIR ?= $(FLOW_HOME)/platforms/ihp-sg13g2
@@ -27,6 +27,5 @@ SIM_KIT_MODELS = $(KIT_DIR)/sg13g2_stdcell/verilog/sg13g2_udp.v $(KIT_DIR)/sg13g
 MODEL_CHECK_CMD = $(SIM_CMD) --top check_model
 XCHECK_CMD = $(SIM_CMD) --timescale 1ns/1ps +notimingchecks --top ellsworth_cfa_xcheck_tb $(SIM_KIT_MODELS)
 
-# equivalence: gatesyn writes the reference, eqcheck proves the netlist against it
-EQ_REF_CMD = gatesyn ref
-EQ_CMD = eqcheck --config
+# equivalence: gatesyn writes the reference from the RTL and eqcheck proves each netlist against it
+include tools/equiv.mk
