@@ -17,7 +17,7 @@ FLOORPLAN_INPUTS := $(NETLIST) $(SDC) flow/config.mk tools/tools.mk \
   $(addprefix flow/,plan.tcl tracks.tcl fastroute.tcl post_floorplan.tcl scan_swap.tcl memory_lead.tcl \
     pins.tcl macro_place.tcl cut_rows.tcl pdn.tcl write_def.tcl)
 
-.PHONY: all bench mutants model-check xcheck timing-limit ci synth outline floorplan place regions timing cts-timing check-targets early cts route final picture clean FORCE
+.PHONY: all bench mutants model-check xcheck timing-limit ci synth outline floorplan place regions timing cts-timing check-targets early equiv cts route final picture clean FORCE
 all: final regions
 
 # A stamp holds the hashes of a stage's inputs and is rewritten only when one of them changes,
@@ -31,7 +31,8 @@ endef
 
 $(eval $(call stamp,synth,tools/synth.tcl $(SDC) $(RTL_FILES)))
 $(eval $(call stamp,floorplan,$(FLOORPLAN_INPUTS)))
-$(eval $(call stamp,place,flow/pre_place.tcl flow/slice_place.tcl flow/capture_place.tcl flow/region_use.tcl))
+$(eval $(call stamp,place,flow/pre_place.tcl flow/slice_place.tcl flow/capture_place.tcl flow/reset_nets.tcl \
+  flow/reset_hold.tcl flow/reset_tree.tcl flow/plan.tcl flow/region_use.tcl))
 $(eval $(call stamp,cts,flow/post_cts.tcl flow/capture_lead.tcl))
 
 # synthesis
@@ -114,6 +115,10 @@ $(basename $(PICTURE_DEF))_small.png: $(PICTURE_DEF) flow/picture.tcl
 # constraints and taps of the placed design, by the sign-off command's early run
 early: $(BUILD)/3_place.def
 	signoff run signoff/$(DESIGN).toml -j $(THREADS) --early $< --out build/signoff/early
+
+# the synthesized and placed netlists against the RTL
+equiv: $(NETLIST) $(BUILD)/3_place.def
+	$(EQUIV_CMD) build/equiv $(DESIGN) $(NETLIST) $(RESULTS)/3_place.odb $(RTL_FILES)
 
 clean:
 	rm -rf $(BUILD)

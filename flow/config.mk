@@ -51,8 +51,13 @@ export SCAN_CHAINS = 12
 
 # placement
 export PRE_GLOBAL_PLACE_SKIP_IO_TCL = $(CFA_FLOW_DIR)/pre_place.tcl
+export PRE_GLOBAL_PLACE_TCL = $(CFA_FLOW_DIR)/reset_hold.tcl
+export POST_GLOBAL_PLACE_TCL = $(CFA_FLOW_DIR)/reset_tree.tcl
 # Below the placed average of about 69%, so the cells spread evenly and no lane band starts over 70%.
 export PLACE_DENSITY = 0.64
+# Repair keeps edges within 1.5 ns, 60% of the library's limit of 2.5 ns. At the library's limit a weak gate was
+# left driving a 0.09 pF wire from a memory channel to the north-east corner, with a 2.4 ns edge and 2.2 ns of delay.
+export SLEW_MARGIN = 40
 
 # clock tree: the library's fanout limit of 8 binds the leaves too
 export CTS_CLUSTER_SIZE = 8

@@ -56,6 +56,11 @@ foreach title {"worst endpoints" "worst pairs of units"} {
   }
 }
 
+# reset trees: depth and insertion below each synchronizer's multiplexer
+source $::env(CFA_FLOW_DIR)/reset_nets.tcl
+puts ""
+foreach root [reset_roots] { puts "reset tree [reset_tree_summary $root]" }
+
 # read paths: memory output to capture flop, with nothing between
 set captures {}
 foreach macro [get_cells -filter "ref_name == RM_IHPSG13_2P_512x32_c2_bm_bist"] {
