@@ -10,6 +10,8 @@ Run    Commit      Stage reached       WNS     TNS     Hold   Overflow  DRC    A
 001    873fef3     synthesis           +0.06   0       n/a    n/a       n/a    1.278  ``001-first-synthesis.rst``
 002    e96c59e     placement           -0.088  -0.696  n/a    n/a       n/a    1.487  ``002-first-placement.rst``
 002    e96c59e     clock tree          +0.153  0       n/a    n/a       n/a    n/a    ``002-first-placement.rst``
+004    6eb99f3     placement           +0.130  0       n/a    n/a       n/a    1.479  ``004-reset-trees.rst``
+004    6eb99f3     clock tree          +0.350  0       n/a    n/a       n/a    n/a    ``004-reset-trees.rst``
 =====  ==========  ==================  ======  ======  =====  ========  =====  =====  ==========================
 
 Hold, overflow and DRC count are reported from routing on. The synthesis
