@@ -147,4 +147,4 @@ timing-limit: $(BUILD)/3_place_timing.txt
 	  END { if (!found) { print "placed timing: no worst slack line"; exit 1 } ; if (bad) exit 1; print "placed worst slack within " limit }' $<
 
 # continuous integration
-ci: model-check xcheck bench mutants place regions timing timing-limit check-targets early picture
+ci: model-check xcheck bench mutants place regions timing timing-limit check-targets early equiv picture
