@@ -132,3 +132,13 @@ stay under 70%.
 Routing, scan stitching and the sign-off were not run. Setup at placement
 was read at the slow corner only, and all figures are the flow's own
 estimates before extraction.
+
+Placed layout
+-------------
+
+The picture is of the placement that continuous integration made from a
+clean checkout of commit 56ab053, with the same figures (worst slack
++0.130 ns).
+
+.. image:: 004-placed.png
+   :width: 600
