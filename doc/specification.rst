@@ -411,6 +411,91 @@ During shift the memory enables are held low, so shifting cannot write
 the memories. Scan uses 12 chains whose lengths differ by at most one
 flop.
 
+Clocking
+--------
+
+==========  ==========  ========================  ==========================
+Clock       Period      Uncertainty (setup/hold)  Registers
+==========  ==========  ========================  ==========================
+core_clk    7.501 ns    225 ps / 50 ps            everything but the APB side
+pclk        20 ns       600 ps / 50 ps            APB register file, its half
+                                                  of the handshakes
+==========  ==========  ========================  ==========================
+
+1 / 133.3125 MHz is 7.50117 ns, so the constraint of 7.501 ns is slightly
+faster than the pixel clock. Timing is closed at the slow corner (1.08 V,
+125 C) with 5% on-chip variation, early and late, on cells and nets, and
+hold is checked at the fast corner as well. In shift mode both clocks run at
+40 ns from the tester.
+
+The two clocks are asynchronous. Only the configuration and status
+handshakes cross between them, each through a two-stage synchronizer, with
+the data held still by its own domain while the handshake is busy. Every
+crossing path is bounded by a maximum delay of 7.5 ns without clock latency
+and has no hold check. Both resets are asynchronous inputs with the same
+bound.
+
+Every register group with an enable is clocked through an integrated clock
+gate (sg13g2_slgcp_1) whose test enable is ``scan_en``. Each lane stage and
+each statistics stage has its own gate, enabled by the valid bit of the
+stage before it, and the valid bits run on the free clock.
+
+The read data of a memory is captured in a flop beside its pins with no
+logic before it. The memory's clock-to-output is 6.62 ns (6.95 ns derated),
+so the path leaves only 0.015 ns with both clocks equal. The capture flops'
+clock therefore arrives at least 400 ps after the memory clock pins, and the
+address, control and increment paths, which have 2 to 5 ns to spare, absorb
+that lead.
+
+Port budgets count from the mean clock arrival at the registers.
+
+==========================  ============  ==============================
+Ports                       Edge          Budget
+==========================  ============  ==============================
+s_axis_*                    west          input delay 3.0 ns
+m_axis_*, tbl_*             east          output delay 3.75 ns
+APB                         south         9 ns in and out on pclk
+scan_*, scan_en, test_mode  south         25% of the period
+==========================  ============  ==============================
+
+Every port is driven by sg13g2_buf_4 and loaded with 20 fF.
+
+Floorplan
+---------
+
+The outline is a rectangle 3:2 wide, sized for 66% utilization over the
+area that the memories and their halos leave free. The cell area is taken
+from synthesis with every flop counted as its scan twin (14.5 um2 more per
+flop). With ``LANES`` = 3 this gives 1.414 mm2 of cells, and the seven
+turned memories with 10 um halos block 1.167 mm2, so the core must hold
+2.142 mm2 free plus 1.167 mm2 blocked.
+
+======  ===========================  =========
+Item    Size                         Area
+======  ===========================  =========
+Die     2256.48 x 1504.44 um         3.395 mm2
+Core    2236.32 x 1481.76 um         3.314 mm2
+======  ===========================  =========
+
+The seven memories are turned by 90 degrees and stand in one band along the
+north edge. They face each other in pairs, so that the pin edges of a pair
+share a channel of 105 um that holds both read-modify-write pipelines. The
+seventh memory faces east into the north-east corner, which holds the
+analysis engine and the table registers beside the table's output pins.
+
+The lanes lie below the band in full-width row bands, lane 0 at the north.
+Pixels enter on the west edge and drives leave on the east edge, each in
+lane order. Every pipeline register of a lane is placed in a bit-slice
+column of its stage inside its lane's band and is fixed there. The APB
+register file, the clock and reset pins and the test ports sit at the south
+edge. Each lane band must start at 70% utilization or less.
+
+Signals use Metal1 to Metal5. The grid has Metal1 follow-pins, Metal5
+straps and TopMetal1 straps, which are the block's supply pins. The
+memories' Metal4 supply stripes run east to west once turned and are joined
+from the crossing TopMetal1 straps. TopMetal2 is left to the chip. Static IR
+drop is at most 3% of the supply on each rail.
+
 Performance
 -----------
 

@@ -1,0 +1,48 @@
+Integration notes
+=================
+
+Ellsworth-CFA is delivered as one hard block, ``ellsworth_cfa``, with its
+GDS, LEF, Liberty views at the slow and fast corners, the netlist, SPEF and
+the SDC of both modes. This page gives what the chip needs to place, supply
+and time it. The ports and registers are in the interface document.
+
+Placement and supply
+--------------------
+
+The block is 2256.48 x 1504.44 um. Pixel inputs are on the west edge,
+field drives and the duration table on the east edge, and APB, clocks,
+resets and test ports on the south edge. Its supply pins are TopMetal1
+straps (VDD and VSS), which the chip's TopMetal2 grid must reach over the
+whole block, because the static IR drop inside the block is budgeted
+against feed points spread over its straps. The block uses no TopMetal2,
+and the chip may route over it on TopMetal2 only.
+
+Clocks and resets
+-----------------
+
+``core_clk`` and ``pclk`` are asynchronous, and the block needs no phase
+relation between them. Both resets are asynchronous, active low and must
+be held for at least 80 ns. The block synchronizes their release in its
+own domains, except in test mode, where the tester controls them directly.
+
+The formatter must take a new table only on ``tbl_valid``. The block pulses
+it once with the reset table after every core reset, so the formatter and
+the lanes always hold the same table. Software must commit the
+configuration again after a core reset.
+
+Timing
+------
+
+The pixel input expects its data 3.0 ns after the clock at the block's
+registers, and the field drives and table are valid 3.75 ns before the next
+edge, both against the mean clock arrival inside the block. The clock
+latency of the block's registers is in its Liberty views, which the chip's
+tree must balance against.
+
+Test
+----
+
+Scan has 12 chains, entered on ``scan_in`` and left on ``scan_out``, with
+``scan_en`` and ``test_mode`` high during shift at 25 MHz. Both clocks must
+be driven during shift, from the same tester source. The memories are not
+written while ``scan_en`` is high.
