@@ -26,6 +26,7 @@ SIM_KIT_MODELS = $(KIT_DIR)/sg13g2_stdcell/verilog/sg13g2_udp.v $(KIT_DIR)/sg13g
   $(SRAM_DIR)/verilog/RM_IHPSG13_2P_512x32_c2_bm_bist.v $(SRAM_DIR)/verilog/RM_IHPSG13_2P_core_behavioral_bm_bist_ideal.v
 MODEL_CHECK_CMD = $(SIM_CMD) --top check_model
 XCHECK_CMD = $(SIM_CMD) --timescale 1ns/1ps +notimingchecks --top ellsworth_cfa_xcheck_tb $(SIM_KIT_MODELS)
+SCAN_SHIFT_CMD = $(SIM_CMD) --timescale 1ns/1ps +notimingchecks --top scan_shift_tb $(SIM_KIT_MODELS)
 
 # equivalence: gatesyn writes the reference from the RTL and eqcheck proves each netlist against it
 include tools/equiv.mk
