@@ -17,7 +17,7 @@ FLOORPLAN_INPUTS := $(NETLIST) $(SDC) flow/config.mk tools/tools.mk \
   $(addprefix flow/,plan.tcl tracks.tcl fastroute.tcl post_floorplan.tcl scan_swap.tcl memory_lead.tcl \
     pins.tcl macro_place.tcl cut_rows.tcl pdn.tcl write_def.tcl)
 
-.PHONY: all bench mutants model-check xcheck timing-limit ci synth outline floorplan place regions timing cts-timing check-targets early equiv cts route final picture clean FORCE
+.PHONY: all bench mutants model-check xcheck timing-limit ci synth outline floorplan place regions timing cts-timing check-targets early equiv scan-shift cts route final picture clean FORCE
 all: final regions
 
 # A stamp holds the hashes of a stage's inputs and is rewritten only when one of them changes,
@@ -32,7 +32,8 @@ endef
 $(eval $(call stamp,synth,tools/synth.tcl $(SDC) $(RTL_FILES)))
 $(eval $(call stamp,floorplan,$(FLOORPLAN_INPUTS)))
 $(eval $(call stamp,place,flow/pre_place.tcl flow/slice_place.tcl flow/capture_place.tcl flow/reset_nets.tcl \
-  flow/reset_hold.tcl flow/reset_tree.tcl flow/plan.tcl flow/region_use.tcl))
+  flow/reset_hold.tcl flow/post_global_place.tcl flow/reset_tree.tcl flow/buffer_tree.tcl flow/scan_stitch.tcl \
+  flow/plan.tcl flow/region_use.tcl))
 $(eval $(call stamp,cts,flow/post_cts.tcl flow/capture_lead.tcl))
 
 # synthesis
@@ -120,6 +121,15 @@ early: $(BUILD)/3_place.def
 equiv: $(NETLIST) $(BUILD)/3_place.def
 	$(EQUIV_CMD) build/equiv $(DESIGN) $(NETLIST) $(RESULTS)/3_place.odb $(RTL_FILES)
 
+# a pattern shifted through every scan chain of the placed netlist, whose flop count sets the chain lengths
+SCAN_NETLIST ?= build/scan_shift/$(DESIGN).v
+scan-shift: $(SCAN_NETLIST)
+	mkdir -p build/poppy
+	$(SCAN_SHIFT_CMD) +scan_flops=$$(grep -c '^ *sg13g2_sdf' $<) $< tb/scan_shift_tb.sv
+build/scan_shift/$(DESIGN).v: $(BUILD)/3_place.def flow/write_verilog.tcl
+	mkdir -p $(@D)
+	STAGE_ODB=$(RESULTS)/3_place.odb STAGE_VERILOG=$@ $(DEF_CMD) flow/write_verilog.tcl
+
 clean:
 	rm -rf $(BUILD)
 
@@ -147,4 +157,4 @@ timing-limit: $(BUILD)/3_place_timing.txt
 	  END { if (!found) { print "placed timing: no worst slack line"; exit 1 } ; if (bad) exit 1; print "placed worst slack within " limit }' $<
 
 # continuous integration
-ci: model-check xcheck bench mutants place regions timing timing-limit check-targets early equiv picture
+ci: model-check xcheck bench mutants place regions timing timing-limit check-targets scan-shift early equiv picture

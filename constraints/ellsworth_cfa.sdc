@@ -126,3 +126,18 @@ if {$mode eq "func"} {
   # the pclk side samples core data only once the handshake holds it still
   set_false_path -hold -from [get_clocks core_clk] -to $to_apb
 }
+
+# scan chains between pclk and core_clk
+if {$mode eq "func"} {
+  # Scan data crosses between the clocks at the scan ports and where a chain changes clock behind its lockup
+  # latch, and scan_en holds it off in functional mode: bound the wire within one core period. Hold on these
+  # paths is judged in shift mode, where both clocks come from one source.
+  foreach {from to} {core_clk pclk pclk core_clk} {
+    set scan_ends [crossing_ends */SCD $to]
+    if {![llength $scan_ends]} continue
+    set_max_delay 7.5 -ignore_clock_latency -from [get_clocks $from] -to $scan_ends
+    set_false_path -hold -from [get_clocks $from] -to $scan_ends
+  }
+  set_max_delay 7.5 -ignore_clock_latency -from [get_clocks pclk] -to $test_out
+  set_false_path -hold -from [get_clocks pclk] -to $test_out
+}

@@ -428,9 +428,12 @@ faster than the pixel clock. Timing is closed at the slow corner (1.08 V,
 hold is checked at the fast corner as well. In shift mode both clocks run at
 40 ns from the tester.
 
-The two clocks are asynchronous. Only the configuration and status
-handshakes cross between them, each through a two-stage synchronizer, with
-the data held still by its own domain while the handshake is busy. Every
+The two clocks are asynchronous. In functional mode only the configuration
+and status handshakes cross between them, each through a two-stage
+synchronizer, with the data held still by its own domain while the
+handshake is busy. The scan chain that passes from one clock to the other
+does so through a lockup latch, and it carries data only in shift mode,
+where both clocks come from one source. Every
 crossing path is bounded by a maximum delay of 7.5 ns without clock latency
 and has no hold check. Both resets are asynchronous inputs with the same
 bound.

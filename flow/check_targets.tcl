@@ -230,13 +230,15 @@ foreach layer [dict keys $supply_layers] {
 }
 report [expr {!$top_metal}] "TopMetal2 left free" "$top_metal shapes on TopMetal2"
 
-# flops, from the slow corner's Liberty
+# flops and latches, from the slow corner's Liberty
 set flop_cells {}
+set latch_cells {}
 set liberty [open $platform/lib/sg13g2_stdcell_slow_1p08V_125C.lib]
 set cell ""
 while {[gets $liberty line] >= 0} {
   if {[regexp {^\s*cell\s*\(\s*"?(\w+)"?\s*\)} $line -> cell]} continue
   if {[regexp {^\s*ff\s*\(} $line] && $cell ne ""} { dict set flop_cells $cell 1 }
+  if {[regexp {^\s*latch\s*\(} $line] && $cell ne ""} { dict set latch_cells $cell 1 }
 }
 close $liberty
 if {![dict size $flop_cells]} { report 0 "scan flops" "no flop found in the Liberty" }
@@ -262,28 +264,114 @@ foreach bterm [$block getBTerms] {
 report [expr {$chains == 12 && [dict get $ports scan_in] == 12 && [dict get $ports scan_out] == 12}] "scan chains" \
   "SCAN_CHAINS $chains, [dict get $ports scan_in] scan_in and [dict get $ports scan_out] scan_out bits, target 12"
 
-# stitching is judged once the flow has a step for it
-proc scan_source {iterm} {
+# stitching: each chain traced from its scan input through buffers, inverters and lockup latches
+# The next link from a net is the one scan data input, lockup latch or scan output that it reaches.
+proc scan_links {net inverted} {
+  set found {}
+  foreach bterm [$net getBTerms] {
+    if {[string match {scan_out\[*} [$bterm getName]]} { lappend found [list port [$bterm getName] $inverted] }
+  }
+  foreach iterm [$net getITerms] {
+    if {![$iterm isInputSignal]} continue
+    set inst [$iterm getInst]
+    set master [[$inst getMaster] getName]
+    set pin [[$iterm getMTerm] getName]
+    if {[regexp {_(buf|inv)_} $master -> kind]} {
+      foreach out [$inst getITerms] {
+        if {[$out isOutputSignal] && [$out getNet] ne "NULL"} {
+          lappend found {*}[scan_links [$out getNet] [expr {$inverted ^ ($kind eq "inv")}]]
+        }
+      }
+    } elseif {$pin eq "SCD" || ($pin eq "D" && [dict exists $::latch_cells $master])} {
+      lappend found [list $pin $inst $inverted]
+    }
+  }
+  return $found
+}
+
+proc clock_root {iterm} {
   set net [$iterm getNet]
   if {$net eq "NULL"} { return "" }
-  foreach pin [$net getITerms] {
-    if {![$pin isOutputSignal]} continue
-    set inst [$pin getInst]
-    if {[regexp {_(buf|inv)_} [[$inst getMaster] getName]]} { return [scan_source [lindex [$inst getITerms] 0]] }
-    return $inst
+  foreach bterm [$net getBTerms] { return [$bterm getName] }
+  foreach driver [$net getITerms] {
+    if {![$driver isOutputSignal]} continue
+    set inst [$driver getInst]
+    set master [[$inst getMaster] getName]
+    if {[regexp {_(buf|inv)_} $master]} { return [clock_root [$inst findITerm A]] }
+    if {[regexp {lgcp} $master]} { return [clock_root [$inst findITerm CLK]] }
   }
-  return port
+  return ""
 }
-if {[file exists [file join [file dirname [info script]] scan_stitch.tcl]]} {
-  set stitched 0
-  foreach inst [$block getInsts] {
-    set data [$inst findITerm SCD]
-    if {$data ne "NULL" && [scan_source $data] ni [list $inst ""]} { incr stitched }
+
+set scan_flops 0
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] findMTerm SCD] ne "NULL"} { incr scan_flops }
+}
+set lengths {}
+set on_chain {}
+set faults {}
+set lockups 0
+for {set k 0} {$k < [dict get $ports scan_in]} {incr k} {
+  set start [$block findBTerm "scan_in\[$k\]"]
+  set net [expr {$start eq "NULL" ? "NULL" : [$start getNet]}]
+  set length 0
+  set clock ""
+  set last ""
+  while {$net ne "NULL"} {
+    set links [scan_links $net 0]
+    if {[llength $links] != 1} {
+      lappend faults "chain $k: [llength $links] links after $length flops"
+      break
+    }
+    lassign [lindex $links 0] kind object inverted
+    if {$inverted} {
+      lappend faults "chain $k: inverted after $length flops"
+      break
+    }
+    if {$kind eq "port"} {
+      if {$object ne "scan_out\[$k\]"} { lappend faults "chain $k: ends on $object" }
+      if {[string match *_sync.stage1_q* $last]} { lappend faults "chain $k: ends on the first stage $last" }
+      lappend lengths $length
+      break
+    }
+    if {$kind eq "D"} {
+      if {$clock ne "" && [clock_root [$object findITerm GATE_N]] ne $clock} {
+        lappend faults "chain $k: lockup [$object getName] not on the clock of the flop before it"
+      }
+      set clock ""
+      set last [$object getName]
+      incr lockups
+      set net [[$object findITerm Q] getNet]
+      continue
+    }
+    set name [$object getName]
+    if {[dict exists $on_chain $name]} {
+      lappend faults "chain $k: reaches $name again"
+      break
+    }
+    # a synchronizer's first stage takes scan data from a flop of its own clock and feeds only its second stage
+    if {[string match *_sync.stage1_q* $name] && ($last eq "" || $clock eq "")} {
+      lappend faults "chain $k: first stage $name behind [expr {$last eq "" ? "the scan input" : $last}]"
+    }
+    if {[string match *_sync.stage1_q* $last] && [string map {stage1_q stage2_q} $last] ne $name} {
+      lappend faults "chain $k: first stage $last ahead of $name"
+    }
+    dict set on_chain $name $k
+    set here [clock_root [$object findITerm CLK]]
+    if {$clock ne "" && $here ne $clock} { lappend faults "chain $k: $clock to $here without a lockup at $name" }
+    set clock $here
+    set last $name
+    incr length
+    set net [[$object findITerm Q] getNet]
   }
-  report [expr {$stitched == $flops}] "scan stitching" "$stitched of $flops flops take their scan input from a chain"
-} else {
-  puts [format "%-4s %-24s %s" OPEN "scan stitching" "not stitched yet, since the flow has no stitching step"]
+  if {$net eq "NULL"} { lappend faults "chain $k: open after $length flops" }
 }
+set shortest [expr {[llength $lengths] ? [tcl::mathfunc::min {*}$lengths] : 0}]
+set longest [expr {[llength $lengths] ? [tcl::mathfunc::max {*}$lengths] : 0}]
+set passed [expr {![llength $faults] && [llength $lengths] == $chains && $longest - $shortest <= 1 && \
+  [dict size $on_chain] == $scan_flops && $scan_flops > 0}]
+report $passed "scan stitching" [expr {[llength $faults] ? "[llength $faults] faults: [join [lrange $faults 0 2] {; }]" : \
+  "[llength $lengths] chains of $shortest to $longest flops, [dict size $on_chain] of $scan_flops scan flops, $lockups lockup latches"}]
 
 # read capture: each A_DOUT pin drives one flop D pin within 30 um
 set pins 0

@@ -46,13 +46,14 @@ export SKIP_REPAIR_TIE_FANOUT = 1
 export MIN_ROUTING_LAYER = Metal2
 export MAX_ROUTING_LAYER = Metal5
 
-# scan: every flop is swapped after the floorplan, for chains of equal length between the scan ports
+# scan: every flop is swapped after the floorplan and stitched after global placement, in chains of equal length
+# between the scan ports
 export SCAN_CHAINS = 12
 
 # placement
 export PRE_GLOBAL_PLACE_SKIP_IO_TCL = $(CFA_FLOW_DIR)/pre_place.tcl
 export PRE_GLOBAL_PLACE_TCL = $(CFA_FLOW_DIR)/reset_hold.tcl
-export POST_GLOBAL_PLACE_TCL = $(CFA_FLOW_DIR)/reset_tree.tcl
+export POST_GLOBAL_PLACE_TCL = $(CFA_FLOW_DIR)/post_global_place.tcl
 # Below the placed average of about 69%, so the cells spread evenly and no lane band starts over 70%.
 export PLACE_DENSITY = 0.64
 # Repair keeps edges within 1.5 ns, 60% of the library's limit of 2.5 ns. At the library's limit a weak gate was

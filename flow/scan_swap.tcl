@@ -35,3 +35,7 @@ foreach inst [$block getInsts] {
   dict incr swapped $plain
 }
 dict for {plain count} $swapped { puts "scan swap: $count $plain to [dict get $scan_twin $plain]" }
+
+# The enable is held flat until the stitching builds its tree on the placement, since timing repair would
+# otherwise buffer it in long strings like the resets.
+$scan_enable setDoNotTouch 1

@@ -1,0 +1,2 @@
+source $::env(CFA_FLOW_DIR)/reset_tree.tcl
+source $::env(CFA_FLOW_DIR)/scan_stitch.tcl
