@@ -12,7 +12,7 @@ Run    Commit      Stage reached       WNS     TNS     Hold   Overflow  DRC    A
 002    e96c59e     clock tree          +0.153  0       n/a    n/a       n/a    n/a    ``002-first-placement.rst``
 004    6eb99f3     placement           +0.130  0       n/a    n/a       n/a    1.479  ``004-reset-trees.rst``
 004    6eb99f3     clock tree          +0.350  0       n/a    n/a       n/a    n/a    ``004-reset-trees.rst``
-005    9315f8c         placement, scan     -0.014  -0.014  n/a    n/a       n/a    n/a    ``005-scan-stitching.rst``
+005    9315f8c     placement, scan     -0.014  -0.014  n/a    n/a       n/a    n/a    ``005-scan-stitching.rst``
 =====  ==========  ==================  ======  ======  =====  ========  =====  =====  ==========================
 
 Hold, overflow and DRC count are reported from routing on. The synthesis
