@@ -17,7 +17,7 @@ FLOORPLAN_INPUTS := $(NETLIST) $(SDC) flow/config.mk tools/tools.mk \
   $(addprefix flow/,plan.tcl tracks.tcl fastroute.tcl post_floorplan.tcl scan_swap.tcl memory_lead.tcl \
     pins.tcl macro_place.tcl cut_rows.tcl pdn.tcl write_def.tcl)
 
-.PHONY: all bench mutants model-check xcheck timing-limit ci synth outline floorplan place regions timing cts-timing check-targets early equiv scan-shift cts route final picture clean FORCE
+.PHONY: all bench mutants model-check xcheck timing-limit ci synth outline floorplan place regions timing cts-timing check-targets early equiv scan-shift cts grt grt-timing route final final-timing picture clean FORCE
 all: final regions
 
 # A stamp holds the hashes of a stage's inputs and is rewritten only when one of them changes,
@@ -35,6 +35,7 @@ $(eval $(call stamp,place,flow/pre_place.tcl flow/slice_place.tcl flow/capture_p
   flow/reset_hold.tcl flow/post_global_place.tcl flow/reset_tree.tcl flow/buffer_tree.tcl flow/scan_stitch.tcl \
   flow/plan.tcl flow/region_use.tcl))
 $(eval $(call stamp,cts,flow/post_cts.tcl flow/capture_lead.tcl))
+$(eval $(call stamp,grt,flow/pre_global_route.tcl))
 
 # synthesis
 synth: $(NETLIST)
@@ -92,15 +93,43 @@ $(BUILD)/4_cts.def: $(BUILD)/3_place.def $(STAMPS)/cts
 	$(FLOW) do-cts
 	STAGE_ODB=$(RESULTS)/4_cts.odb STAGE_DEF=$@ $(DEF_CMD) flow/write_def.tcl
 
+# global route, whose overflow is judged before detailed routing starts
+grt: $(BUILD)/5_1_grt.def
+$(BUILD)/5_1_grt.def: $(BUILD)/4_cts.def $(STAMPS)/grt
+	$(FLOW) do-5_1_grt
+	STAGE_ODB=$(RESULTS)/5_1_grt.odb STAGE_DEF=$@ $(DEF_CMD) flow/write_def.tcl
+
+# detailed route with antenna repair, then fill cells
 route: $(BUILD)/5_route.def
-$(BUILD)/5_route.def: $(BUILD)/4_cts.def
-	$(FLOW) do-route
+$(BUILD)/5_route.def: $(BUILD)/5_1_grt.def
+	$(FLOW) do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc
+	STAGE_ODB=$(RESULTS)/5_2_route.odb STAGE_DEF=$(BUILD)/5_2_route.def $(DEF_CMD) flow/write_def.tcl
 	STAGE_ODB=$(RESULTS)/5_route.odb STAGE_DEF=$@ $(DEF_CMD) flow/write_def.tcl
 
-final: $(BUILD)/6_final.def
+# final database and its GDS with the cells' and memories' layouts, copied where sign-off reads them
+final: $(BUILD)/final/$(DESIGN).gds
 $(BUILD)/6_final.def: $(BUILD)/5_route.def
 	$(FLOW) do-finish
 	STAGE_ODB=$(RESULTS)/6_final.odb STAGE_DEF=$@ $(DEF_CMD) flow/write_def.tcl
+$(BUILD)/final/$(DESIGN).gds: $(BUILD)/6_final.def
+	$(FLOW) do-gds
+	mkdir -p $(@D)
+	cp $(RESULTS)/6_final.def $(@D)/$(DESIGN).def
+	cp $(RESULTS)/6_final.gds $@
+
+# setup and hold at both corners, on the global routes and on the final wires
+define route_timing
+$(BUILD)/$(1)_timing.txt: $(BUILD)/$(1).def flow/route_timing.tcl
+	for corner in slow fast; do \
+	  STAGE_ODB=$(RESULTS)/$(1).odb CORNER=$$$$corner $(STAGE_ENV) $(DEF_CMD) flow/route_timing.tcl || exit 1; \
+	done > $$@.new
+	mv $$@.new $$@
+	grep -E '^(corner|worst slack|tns)' $$@
+endef
+$(eval $(call route_timing,5_1_grt))
+$(eval $(call route_timing,6_final))
+grt-timing: $(BUILD)/5_1_grt_timing.txt
+final-timing: $(BUILD)/6_final_timing.txt
 
 # a small picture of the placed layout
 PICTURE_DEF ?= $(BUILD)/3_place.def

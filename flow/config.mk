@@ -66,6 +66,9 @@ export SKIP_CTS_REPAIR_TIMING = 1
 export POST_CTS_TCL = $(CFA_FLOW_DIR)/post_cts.tcl
 export HOLD_SLACK_MARGIN = 0.1
 
+# routing
+export PRE_GLOBAL_ROUTE_TCL = $(CFA_FLOW_DIR)/pre_global_route.tcl
+
 # runs
 export NUM_CORES = 8
 export OR_SEED = 1
