@@ -4,16 +4,17 @@ Runs
 One row per run that decided something. Slacks are at the slow corner in
 ns; area is the standard-cell area in mm2.
 
-=====  ==========  ==================  ======  ======  =====  ========  =====  =====  ==========================
-Run    Commit      Stage reached       WNS     TNS     Hold   Overflow  DRC    Area   Record
-=====  ==========  ==================  ======  ======  =====  ========  =====  =====  ==========================
-001    873fef3     synthesis           +0.06   0       n/a    n/a       n/a    1.278  ``001-first-synthesis.rst``
-002    e96c59e     placement           -0.088  -0.696  n/a    n/a       n/a    1.487  ``002-first-placement.rst``
-002    e96c59e     clock tree          +0.153  0       n/a    n/a       n/a    n/a    ``002-first-placement.rst``
-004    6eb99f3     placement           +0.130  0       n/a    n/a       n/a    1.479  ``004-reset-trees.rst``
-004    6eb99f3     clock tree          +0.350  0       n/a    n/a       n/a    n/a    ``004-reset-trees.rst``
-005    9315f8c     placement, scan     -0.014  -0.014  n/a    n/a       n/a    n/a    ``005-scan-stitching.rst``
-=====  ==========  ==================  ======  ======  =====  ========  =====  =====  ==========================
+===  =======  ===============  ======  ======  ======  ========  ===  =====  ==============================
+Run  Commit   Stage reached    WNS     TNS     Hold    Overflow  DRC  Area   Record
+===  =======  ===============  ======  ======  ======  ========  ===  =====  ==============================
+001  873fef3  synthesis        +0.06   0       n/a     n/a       n/a  1.278  ``001-first-synthesis.rst``
+002  e96c59e  placement        -0.088  -0.696  n/a     n/a       n/a  1.487  ``002-first-placement.rst``
+002  e96c59e  clock tree       +0.153  0       n/a     n/a       n/a  n/a    ``002-first-placement.rst``
+004  6eb99f3  placement        +0.130  0       n/a     n/a       n/a  1.479  ``004-reset-trees.rst``
+004  6eb99f3  clock tree       +0.350  0       n/a     n/a       n/a  n/a    ``004-reset-trees.rst``
+005  9315f8c  placement, scan  -0.014  -0.014  n/a     n/a       n/a  n/a    ``005-scan-stitching.rst``
+006  f21a581  global route     +0.391  0       +0.229  450       n/a  n/a    ``006-global-route-trial.rst``
+===  =======  ===============  ======  ======  ======  ========  ===  =====  ==============================
 
 Hold, overflow and DRC count are reported from routing on. The synthesis
 slack is the synthesis tool's own estimate.
