@@ -20,7 +20,10 @@ set offset [expr {10 * $plan::row_height + 0.5 * $plan::row_height - 0.5 * $stra
 add_pdn_stripe -grid core -layer Metal5 -width $strap_width -spacing [expr {10 * $plan::row_height - $strap_width}] \
   -pitch [expr {20 * $plan::row_height}] -offset $offset
 add_pdn_stripe -grid core -layer TopMetal1 -width 2.8 -pitch 37.8 -offset 9.45
-add_pdn_connect -grid core -layers {Metal1 TopMetal1}
+# Each rail joins a TopMetal1 strap by a via stack two cuts wide: a full stack, seven cuts wide, took 9 of the
+# 17 vertical Metal2 and Metal4 tracks under every strap, which global routing lacked where the lanes meet the
+# memory band. A rail carries microamperes to each stack, far below one cut's DC limit.
+add_pdn_connect -grid core -layers {Metal1 TopMetal1} -max_columns 2
 add_pdn_connect -grid core -layers {Metal5 TopMetal1}
 
 # memories: their Metal4 supply stripes run east-west once turned, and the crossing TopMetal1 straps reach them by via stacks

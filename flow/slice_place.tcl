@@ -1,17 +1,5 @@
 source $::env(CFA_FLOW_DIR)/plan.tcl
-
-# lane pipeline registers: gen_lane[N].u_lane.sNN_<name>[<bits>], with or without _reg and escapes
-proc slice_registers {} {
-  set found {}
-  foreach inst [[ord::get_db_block] getInsts] {
-    set name [string map {\\ {}} [$inst getName]]
-    if {![regexp {^gen_lane\[([0-9]+)\]\.u_lane\.s([0-9][0-9])_([A-Za-z0-9_]+?)(?:_reg)?((?:\[[0-9]+\])*)(?:\$\S*)?$} \
-          $name -> lane stage field bits]} continue
-    set index [lmap bit [regexp -all -inline {[0-9]+} $bits] { format %05d $bit }]
-    dict lappend found [list [scan $lane %d] [scan $stage %d]] [list "$field [join $index .]" $inst]
-  }
-  return $found
-}
+source $::env(CFA_FLOW_DIR)/slices.tcl
 
 set registers [slice_registers]
 if {![dict size $registers]} { error "slice placement: no lane pipeline registers found" }
@@ -33,7 +21,9 @@ for {set lane 0} {$lane < [plan::lanes]} {incr lane} {
 
 # one column group per stage, spread west to east in pipeline order. Each field takes a column of its own, bit k
 # in the k-th row from the top; where a stage's fields don't fit its pitch that way, they are packed in order.
-# One row stays free at each edge of a band for the logic between bands.
+# One row stays free at each edge of a band for the logic between bands. Under the north-east corner, lane 0's
+# columns stand at the foot of its band instead: stacked at the top, they drew their logic into the corner and
+# crowded the corner's vertical routes to the lanes.
 proc field_slots {members rows packed} {
   set slots {}
   set slot 0
@@ -68,10 +58,15 @@ dict for {key members} $registers {
   }
   if {$columns * $width > $pitch} { error "slice placement: lane $lane stage $stage needs $columns columns, over its pitch" }
   set left [plan::snap [expr {$core_x0 + ($stage + 0.5) * $pitch - 0.5 * $columns * $width}] $plan::site_width]
+  set foot [expr {$lane == 0 && $core_x0 + ($stage + 1) * $pitch > [lindex [plan::northeast] 0]}]
   foreach pair $slots {
     lassign $pair slot inst
     set x [expr {$left + ($slot / $rows) * $width}]
-    set y [expr {$y1 - (($slot % $rows) + 2) * $plan::row_height}]
+    if {$foot} {
+      set y [expr {$y0 + (($slot % $rows) + 1) * $plan::row_height}]
+    } else {
+      set y [expr {$y1 - (($slot % $rows) + 2) * $plan::row_height}]
+    }
     $inst setOrient [plan::row_orientation $y]
     $inst setLocation [expr {round($x * $dbu)}] [expr {round($y * $dbu)}]
     $inst setPlacementStatus FIRM
