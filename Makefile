@@ -17,7 +17,7 @@ FLOORPLAN_INPUTS := $(NETLIST) $(SDC) flow/config.mk tools/tools.mk \
   $(addprefix flow/,plan.tcl tracks.tcl fastroute.tcl post_floorplan.tcl scan_swap.tcl memory_lead.tcl \
     pins.tcl macro_place.tcl cut_rows.tcl pdn.tcl write_def.tcl)
 
-.PHONY: all bench mutants model-check xcheck timing-limit ci synth outline floorplan place regions timing cts-timing check-targets early equiv scan-shift cts grt grt-timing route final final-timing picture clean FORCE
+.PHONY: all bench mutants model-check xcheck timing-limit ci synth outline floorplan place regions timing cts-timing check-targets early equiv scan-shift cts grt grt-timing route final final-timing picture clean FORCE slice-check slice-check-fails clock-report clock-report-fails
 all: final regions
 
 # A stamp holds the hashes of a stage's inputs and is rewritten only when one of them changes,
@@ -31,7 +31,7 @@ endef
 
 $(eval $(call stamp,synth,tools/synth.tcl $(SDC) $(RTL_FILES)))
 $(eval $(call stamp,floorplan,$(FLOORPLAN_INPUTS)))
-$(eval $(call stamp,place,flow/pre_place.tcl flow/slice_place.tcl flow/capture_place.tcl flow/reset_nets.tcl \
+$(eval $(call stamp,place,flow/pre_place.tcl flow/slice_place.tcl flow/slices.tcl flow/capture_place.tcl flow/reset_nets.tcl \
   flow/reset_hold.tcl flow/post_global_place.tcl flow/reset_tree.tcl flow/buffer_tree.tcl flow/scan_stitch.tcl \
   flow/plan.tcl flow/region_use.tcl))
 $(eval $(call stamp,cts,flow/post_cts.tcl flow/capture_lead.tcl))
@@ -119,7 +119,7 @@ $(BUILD)/final/$(DESIGN).gds: $(BUILD)/6_final.def
 
 # setup and hold at both corners, on the global routes and on the final wires
 define route_timing
-$(BUILD)/$(1)_timing.txt: $(BUILD)/$(1).def flow/route_timing.tcl
+$(BUILD)/$(1)_timing.txt: $(BUILD)/$(1).def flow/route_timing.tcl flow/load_stage.tcl
 	for corner in slow fast; do \
 	  STAGE_ODB=$(RESULTS)/$(1).odb CORNER=$$$$corner $(STAGE_ENV) $(DEF_CMD) flow/route_timing.tcl || exit 1; \
 	done > $$@.new
@@ -130,6 +130,33 @@ $(eval $(call route_timing,5_1_grt))
 $(eval $(call route_timing,6_final))
 grt-timing: $(BUILD)/5_1_grt_timing.txt
 final-timing: $(BUILD)/6_final_timing.txt
+
+# lane pipeline registers within their slices on the routed layout, and the check seen failing on one moved register
+SLICE_ENV = CFA_FLOW_DIR=$(CURDIR)/flow PLATFORM_DIR=$(PLATFORM_DIR) SRAM_DIR=$(SRAM_DIR)
+slice-check: $(BUILD)/6_final.def flow/slice_check.tcl flow/slices.tcl
+	SLICE_DEF=$< $(SLICE_ENV) $(DEF_CMD) flow/slice_check.tcl 2>&1 | grep -E '^(PASS|FAIL|outside|slice check)|ERROR|Error'
+slice-check-fails: $(BUILD)/6_final.def flow/slice_check.tcl flow/slices.tcl
+	if SLICE_DEF=$< SLICE_MOVE=5 $(SLICE_ENV) $(DEF_CMD) flow/slice_check.tcl > $(BUILD)/slice_check_fails.log 2>&1; then \
+	  echo "slice check passed a moved register"; exit 1; fi
+	grep -E '^(outside|slice check)' $(BUILD)/slice_check_fails.log
+	grep -q '^FAIL slice check: 1 of' $(BUILD)/slice_check_fails.log
+
+# clock trees of the routed layout at both corners: insertion delay, spread, memory lead, clock net fanout
+clock-report: $(BUILD)/6_final_clocks.txt
+$(BUILD)/6_final_clocks.txt: $(BUILD)/6_final.def flow/clock_report.tcl flow/load_stage.tcl
+	for corner in slow fast; do \
+	  STAGE_ODB=$(RESULTS)/6_final.odb CORNER=$$corner $(STAGE_ENV) $(DEF_CMD) flow/clock_report.tcl 2>&1 \
+	    | grep -E '^(corner|clock|PASS|FAIL|INFO)|ERROR|Error' || exit 1; \
+	done > $@.new
+	cat $@.new
+	! grep -q -E '^FAIL|ERROR|Error' $@.new
+	mv $@.new $@
+clock-report-fails: $(BUILD)/6_final.def flow/clock_report.tcl
+	if STAGE_ODB=$(RESULTS)/6_final.odb CORNER=slow CLOCK_REPORT_BREAK=1 $(STAGE_ENV) $(DEF_CMD) flow/clock_report.tcl \
+	  > $(BUILD)/clock_report_fails.log 2>&1; then echo "clock report passed a broken tree"; exit 1; fi
+	grep -E '^(clock report|FAIL)' $(BUILD)/clock_report_fails.log
+	grep -q '^FAIL lead u_stats.gen_field\[0\]' $(BUILD)/clock_report_fails.log
+	grep -q '^FAIL fanout' $(BUILD)/clock_report_fails.log
 
 # a small picture of the placed layout
 PICTURE_DEF ?= $(BUILD)/3_place.def
