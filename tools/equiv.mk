@@ -1,4 +1,4 @@
-# equivalence by tools/equiv.sh, with the words OUT_DIR TOP NETLIST PLACED_ODB RTL_FILES
+# equivalence by tools/equiv.sh, with the words OUT_DIR TOP NETLIST LAYOUT_ODB RTL_FILES
 EQUIV_THREADS = 4
 EQUIV_WALL_S = 600
 EQUIV_LIBERTY = $(PLATFORM_DIR)/lib/sg13g2_stdcell_slow_1p08V_125C.lib \
@@ -9,7 +9,7 @@ EQUIV_CLOCKS = core_clk pclk
 EQUIV_SCAN_ENABLE = scan_en
 EQUIV_SCAN_OUTPUTS = scan_out
 
-# laypnr writes the placed netlist
+# laypnr writes the netlist of the layout
 EQUIV_NETLIST_CMD = $(OPENROAD_EXE) -no_init -no_splash -threads $(EQUIV_THREADS) -exit
 
 EQUIV_CMD = EQUIV_THREADS=$(EQUIV_THREADS) EQUIV_WALL_S=$(EQUIV_WALL_S) EQUIV_LIBERTY="$(EQUIV_LIBERTY)" \

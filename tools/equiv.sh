@@ -1,7 +1,7 @@
 #!/usr/bin/env bash
-# words: output folder, top module, synthesized netlist, placed database, RTL files
+# words: output folder, top module, synthesized netlist, laid-out database (placed or routed), RTL files
 set -euo pipefail
-out_arg=$1 top=$2 netlist=$3 placed_odb=$4
+out_arg=$1 top=$2 netlist=$3 layout_odb=$4
 shift 4
 tools=$(realpath "$(dirname "$0")")
 
@@ -9,7 +9,7 @@ tools=$(realpath "$(dirname "$0")")
 mkdir -p "$out_arg"
 out=$(realpath "$out_arg")
 netlist=$(realpath "$netlist")
-placed_odb=$(realpath "$placed_odb")
+layout_odb=$(realpath "$layout_odb")
 stages=$(dirname "$netlist")/stages
 rtl_files=()
 for file in "$@"; do rtl_files+=("$(realpath "$file")"); done
@@ -94,15 +94,15 @@ cp "$netlist" "$out/synth/in/net.v"
 write_job synth ""
 prove synth || failed=1
 
-# placed netlist, with the scan flops held in function mode and the scan outputs taken off both sides,
+# netlist of the layout, with the scan flops held in function mode and the scan outputs taken off both sides,
 # since the RTL ties them low and the stitched chains will drive them
 remove_ports=()
 for port in $EQUIV_SCAN_OUTPUTS; do remove_ports+=(--remove-port "$port"); done
-prepare place "${remove_ports[@]}"
-STAGE_ODB=$placed_odb STAGE_VERILOG=$out/place/$top.v PROVED_VERILOG=$out/place/in/net.v \
-  REMOVE_PORTS="$EQUIV_SCAN_OUTPUTS" $EQUIV_NETLIST_CMD "$tools/placed_netlist.tcl" > "$out/place/netlist.log" 2>&1 \
-  || { cat "$out/place/netlist.log"; exit 1; }
-write_job place "{$EQUIV_SCAN_ENABLE: 0}"
-prove place || failed=1
+prepare layout "${remove_ports[@]}"
+STAGE_ODB=$layout_odb STAGE_VERILOG=$out/layout/$top.v PROVED_VERILOG=$out/layout/in/net.v \
+  REMOVE_PORTS="$EQUIV_SCAN_OUTPUTS" $EQUIV_NETLIST_CMD "$tools/layout_netlist.tcl" > "$out/layout/netlist.log" 2>&1 \
+  || { cat "$out/layout/netlist.log"; exit 1; }
+write_job layout "{$EQUIV_SCAN_ENABLE: 0}"
+prove layout || failed=1
 
 exit $failed

@@ -1,4 +1,4 @@
-# the placed netlist as written, then the copy that is proved
+# the netlist of a placed or routed database as written, then the copy that is proved
 read_db $::env(STAGE_ODB)
 write_verilog $::env(STAGE_VERILOG)
 
