@@ -206,7 +206,7 @@ module cfa_lane #(
   /* verilator lint_off UNUSEDSIGNAL */
   logic signed [29:0] sum [3];
   /* verilator lint_on UNUSEDSIGNAL */
-  logic signed [29:11] s02_sum [3];
+  logic signed [18:0] s02_sum [3];
 
   for (genvar i = 0; i < 3; i++) begin : gen_sum
     assign sum[i] = 30'(s01_product[3*i]) + 30'(s01_product[3*i+1]) + 30'(s01_product[3*i+2]);
