@@ -86,8 +86,28 @@ set test_in [get_ports {scan_in[*] scan_en test_mode}]
 set test_out [get_ports {scan_out[*]}]
 set_input_delay {*}$core_edge -max [expr {0.25 * $core_period}] $test_in
 set_input_delay {*}$core_edge -min 0.0 $test_in
-set_output_delay {*}$core_edge -max [expr {0.25 * $core_period}] $test_out
-set_output_delay {*}$core_edge -min 0.0 $test_out
+
+# the clock of the flop that ends a scan chain, which drives the chain's output through one buffer; core_clk
+# where none does yet, as before the chains are stitched
+proc chain_end_clock {port} {
+  set driver [get_pins -quiet -of_objects [get_nets -quiet [get_full_name $port]] -filter "direction == output"]
+  if {[llength $driver] != 1} { return core_clk }
+  set input [get_pins -quiet -of_objects [get_cells -of_objects $driver] -filter "direction == input"]
+  if {[llength $input] != 1} { return core_clk }
+  set source [get_pins -quiet -of_objects [get_nets -quiet -of_objects $input] -filter "direction == output"]
+  if {[llength $source] != 1} { return core_clk }
+  set clock_pin [get_pins -quiet -of_objects [get_cells -of_objects $source] -filter "is_register_clock == 1"]
+  if {[llength $clock_pin] != 1} { return core_clk }
+  set clock [get_property $clock_pin clocks]
+  if {[llength $clock] != 1} { return core_clk }
+  return [get_full_name $clock]
+}
+# each scan output is timed against the clock of the flop that ends its chain
+foreach port $test_out {
+  set edge [expr {[chain_end_clock $port] eq "pclk" ? $apb_edge : $core_edge}]
+  set_output_delay {*}$edge -max [expr {0.25 * $core_period}] $port
+  set_output_delay {*}$edge -min 0.0 $port
+}
 
 # resets
 if {$mode eq "func"} {
@@ -129,8 +149,9 @@ if {$mode eq "func"} {
 
 # scan chains between pclk and core_clk
 if {$mode eq "func"} {
-  # Scan data crosses between the clocks at the scan ports and where a chain changes clock behind its lockup
-  # latch, and scan_en holds it off in functional mode: bound the wire within one core period. Hold on these
+  # Scan data crosses between the clocks where a chain changes clock behind its lockup latch, and where a chain
+  # starts on a pclk flop at its scan input, and scan_en holds it off in functional mode: bound the wire within
+  # one core period. Hold on these
   # paths is judged in shift mode, where both clocks come from one source.
   foreach {from to} {core_clk pclk pclk core_clk} {
     set scan_ends [crossing_ends */SCD $to]
@@ -138,6 +159,20 @@ if {$mode eq "func"} {
     set_max_delay 7.5 -ignore_clock_latency -from [get_clocks $from] -to $scan_ends
     set_false_path -hold -from [get_clocks $from] -to $scan_ends
   }
-  set_max_delay 7.5 -ignore_clock_latency -from [get_clocks pclk] -to $test_out
-  set_false_path -hold -from [get_clocks pclk] -to $test_out
+}
+
+# functional crossings in shift mode
+if {$mode eq "shift"} {
+  # Shift mode only shifts: scan_en selects every flop's scan input, so the functional inputs of the handshake's
+  # capture flops take nothing from the other clock. Their scan inputs, and every chain, stay timed.
+  proc functional_ends {prefix clock} {
+    set ends {}
+    foreach pin [crossing_ends $prefix $clock] {
+      if {[get_property $pin lib_pin_name] eq "D"} { lappend ends $pin }
+    }
+    return $ends
+  }
+  set_false_path -hold -from [get_clocks pclk] -to [functional_ends u_config_sync. core_clk]
+  # the same holds for the status flops on the pclk side
+  set_false_path -hold -from [get_clocks core_clk] -to [functional_ends u_config_sync. pclk]
 }

@@ -22,6 +22,16 @@ proc centre {inst} {
   return [list [microns [expr {([$box xMin] + [$box xMax]) / 2}]] [microns [expr {([$box yMin] + [$box yMax]) / 2}]]]
 }
 
+# at the core's point nearest to a port
+proc place_by_port {inst bterm} {
+  set core [[ord::get_db_block] getCoreArea]
+  set pin [$bterm getBBox]
+  set x [expr {min(max([$pin xMin], [$core xMin]), [$core xMax] - [[$inst getMaster] getWidth])}]
+  set y [expr {min(max([$pin yMin], [$core yMin]), [$core yMax] - [[$inst getMaster] getHeight])}]
+  $inst setLocation $x $y
+  $inst setPlacementStatus PLACED
+}
+
 proc place_beside {inst neighbour} {
   set box [$neighbour getBBox]
   $inst setLocation [$box xMin] [$box yMin]
@@ -149,7 +159,13 @@ set tie_high ""
 set lockups 0
 set k 0
 foreach chain $chains {
-  set data [[$block findBTerm "scan_in\[$k\]"] getNet]
+  # every port has a buffer of its own: the scan input's stands by its pin
+  set port [$block findBTerm "scan_in\[$k\]"]
+  set buffer [odb::dbInst_create $block [$db findMaster sg13g2_buf_2] scan_in_$k]
+  place_by_port $buffer $port
+  [$buffer findITerm A] connect [$port getNet]
+  set data [odb::dbNet_create $block scan_in_buffered_$k]
+  [$buffer findITerm X] connect $data
   set previous ""
   set wire 0.0
   set latches 0
