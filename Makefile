@@ -17,7 +17,8 @@ FLOORPLAN_INPUTS := $(NETLIST) $(SDC) flow/config.mk tools/tools.mk \
   $(addprefix flow/,plan.tcl tracks.tcl fastroute.tcl post_floorplan.tcl scan_swap.tcl memory_lead.tcl \
     pins.tcl macro_place.tcl cut_rows.tcl pdn.tcl write_def.tcl)
 
-.PHONY: all bench mutants model-check xcheck timing-limit ci synth outline floorplan place regions timing cts-timing check-targets early equiv scan-shift cts grt grt-timing route final final-timing picture clean FORCE slice-check slice-check-fails clock-report clock-report-fails
+.PHONY: all bench mutants model-check xcheck timing-limit ci synth outline floorplan place regions timing cts-timing check-targets early equiv scan-shift cts grt grt-timing route final final-timing picture clean FORCE slice-check slice-check-fails clock-report clock-report-fails \
+  layout-signoff current-density signoff
 all: final regions
 
 # A stamp holds the hashes of a stage's inputs and is rewritten only when one of them changes,
@@ -158,8 +159,8 @@ clock-report-fails: $(BUILD)/6_final.def flow/clock_report.tcl
 	grep -q '^FAIL lead u_stats.gen_field\[0\]' $(BUILD)/clock_report_fails.log
 	grep -q '^FAIL fanout' $(BUILD)/clock_report_fails.log
 
-# a small picture of the placed layout
-PICTURE_DEF ?= $(BUILD)/3_place.def
+# a small picture of the routed layout
+PICTURE_DEF ?= $(BUILD)/6_final.def
 picture: $(basename $(PICTURE_DEF))_small.png
 $(basename $(PICTURE_DEF))_small.png: $(PICTURE_DEF) flow/picture.tcl
 	PICTURE_DEF=$< PICTURE_PNG=$(@:.png=_full.png) PICTURE_WIDTH=800 \
@@ -173,18 +174,18 @@ $(basename $(PICTURE_DEF))_small.png: $(PICTURE_DEF) flow/picture.tcl
 early: $(BUILD)/3_place.def
 	signoff run signoff/$(DESIGN).toml -j $(THREADS) --early $< --out build/signoff/early
 
-# the synthesized and placed netlists against the RTL
-equiv: $(NETLIST) $(BUILD)/3_place.def
-	$(EQUIV_CMD) build/equiv $(DESIGN) $(NETLIST) $(RESULTS)/3_place.odb $(RTL_FILES)
+# the synthesized netlist and the final routed one against the RTL
+equiv: $(NETLIST) $(BUILD)/6_final.def
+	$(EQUIV_CMD) build/equiv $(DESIGN) $(NETLIST) $(RESULTS)/6_final.odb $(RTL_FILES)
 
-# a pattern shifted through every scan chain of the placed netlist, whose flop count sets the chain lengths
+# a pattern shifted through every scan chain of the final netlist, whose flop count sets the chain lengths
 SCAN_NETLIST ?= build/scan_shift/$(DESIGN).v
 scan-shift: $(SCAN_NETLIST)
 	mkdir -p build/poppy
 	$(SCAN_SHIFT_CMD) +scan_flops=$$(grep -c '^ *sg13g2_sdf' $<) $< tb/scan_shift_tb.sv
-build/scan_shift/$(DESIGN).v: $(BUILD)/3_place.def flow/write_verilog.tcl
+build/scan_shift/$(DESIGN).v: $(BUILD)/6_final.def flow/write_verilog.tcl
 	mkdir -p $(@D)
-	STAGE_ODB=$(RESULTS)/3_place.odb STAGE_VERILOG=$@ $(DEF_CMD) flow/write_verilog.tcl
+	STAGE_ODB=$(RESULTS)/6_final.odb STAGE_VERILOG=$@ $(DEF_CMD) flow/write_verilog.tcl
 
 clean:
 	rm -rf $(BUILD)
@@ -201,7 +202,7 @@ xcheck:
 
 # the testbench on the RTL, and its mutants, by the sign-off command
 bench:
-	signoff run signoff/$(DESIGN).toml -j $(THREADS) --only lock,design,bench --out build/signoff/function
+	signoff run signoff/$(DESIGN).toml -j $(THREADS) --only lock,design,bench,coverage --out build/signoff/function
 
 mutants:
 	signoff run signoff/$(DESIGN).toml -j $(THREADS) --only mutants --out build/signoff/mutants
@@ -212,5 +213,25 @@ timing-limit: $(BUILD)/3_place_timing.txt
 	awk -v limit=$(PLACED_SLACK_LIMIT) '/^worst slack max/ { found = 1; if ($$4 + 0 < limit + 0) { print "placed worst slack " $$4 " below " limit; bad = 1 } } \
 	  END { if (!found) { print "placed timing: no worst slack line"; exit 1 } ; if (bad) exit 1; print "placed worst slack within " limit }' $<
 
+# the sign-off's layout, logic and timing checks on the routed layout, while the full run waits for release
+LAYOUT_CHECKS = placement,macros,grid,antenna,routing,structure,crossings,parasitics,corners,slack,electrical,sdc,constrained,exceptions
+layout-signoff: final
+	signoff run signoff/$(DESIGN).toml -j $(THREADS) --only $(LAYOUT_CHECKS) --out build/signoff/layout
+
+# current density of every strap and via, from the full sign-off run's analysis of each supply
+SIGNOFF_OUT := build/signoff/$(DESIGN)
+current-density:
+	python3 flow/current_density.py --lef $(PLATFORM_DIR)/lef/sg13g2_tech.lef \
+	  --macro-lef $(SRAM_DIR)/lef/RM_IHPSG13_2P_512x32_c2_bm_bist.lef --macro-lef $(PLATFORM_DIR)/lef/sg13g2_stdcell.lef \
+	  --def $(BUILD)/final/$(DESIGN).def \
+	  --current $(SIGNOFF_OUT)/ir/VDD.current.csv --current $(SIGNOFF_OUT)/ir/VSS.current.csv \
+	  --report $(BUILD)/current_density.txt
+
+# the level from its sources to GDS, the own checks, the whole sign-off run and the checks that read its results
+signoff: final final-timing regions slice-check slice-check-fails clock-report clock-report-fails scan-shift equiv
+	status=0; signoff run signoff/$(DESIGN).toml -j $(THREADS) --out $(SIGNOFF_OUT) 2>&1 | tee build/signoff.log \
+	  || status=1; $(MAKE) --no-print-directory current-density || status=1; exit $$status
+
 # continuous integration
-ci: model-check xcheck bench mutants place regions timing timing-limit check-targets scan-shift early equiv picture
+ci: model-check xcheck bench mutants place regions timing timing-limit check-targets early final final-timing \
+  slice-check slice-check-fails clock-report clock-report-fails scan-shift equiv layout-signoff picture
