@@ -104,9 +104,13 @@ proc chain_end_clock {port} {
 }
 # each scan output is timed against the clock of the flop that ends its chain
 foreach port $test_out {
-  set edge [expr {[chain_end_clock $port] eq "pclk" ? $apb_edge : $core_edge}]
-  set_output_delay {*}$edge -max [expr {0.25 * $core_period}] $port
-  set_output_delay {*}$edge -min 0.0 $port
+  if {[chain_end_clock $port] eq "pclk"} {
+    set_output_delay {*}$apb_edge -max [expr {0.25 * $apb_period}] $port
+    set_output_delay {*}$apb_edge -min 0.0 $port
+  } else {
+    set_output_delay {*}$core_edge -max [expr {0.25 * $core_period}] $port
+    set_output_delay {*}$core_edge -min 0.0 $port
+  }
 }
 
 # resets
