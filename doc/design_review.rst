@@ -35,7 +35,9 @@ First review
      - Capture flops within 30 um of the macro pins, their clock at least
        400 ps after the macro clock, built by script after the tree.
      - Slow-corner timing of the read paths at placement (lead modeled),
-       after the tree and at sign-off.
+       after the tree and at sign-off, and ``make clock-report``, which
+       measures the lead of each memory on the routed layout and fails
+       under 400 ps at the slow corner (runs 007 and 008).
    * - 3
      - 2 - e before a 16x16 product, and min(1, x) after one, exceed the
        logic time of a stage.

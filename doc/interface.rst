@@ -39,8 +39,12 @@ pslverr                out    1           pclk
 scan_en                in     1                        scan shift enable
 test_mode              in     1                        test mode, bypasses the reset synchronizers
 scan_in                in     12          core_clk     scan chain inputs
-scan_out               out    12          core_clk     scan chain outputs
+scan_out               out    12          see below    scan chain outputs
 =====================  =====  ==========  ===========  ==========================================
+
+Each scan output is timed against the clock of the flop that ends its chain,
+which is core_clk for most chains and pclk for the chains that end in the
+APB register file or the status registers.
 
 Pixel stream
 ~~~~~~~~~~~~

@@ -436,7 +436,9 @@ does so through a lockup latch, and it carries data only in shift mode,
 where both clocks come from one source. Every
 crossing path is bounded by a maximum delay of 7.5 ns without clock latency
 and has no hold check. Both resets are asynchronous inputs with the same
-bound.
+bound. In shift mode the two clocks are timed together, and the handshakes'
+functional inputs have no hold check there, because ``scan_en`` selects the
+scan input of every flop.
 
 Every register group with an enable is clocked through an integrated clock
 gate (sg13g2_slgcp_1) whose test enable is ``scan_en``. Each lane stage and
@@ -489,14 +491,20 @@ analysis engine and the table registers beside the table's output pins.
 The lanes lie below the band in full-width row bands, lane 0 at the north.
 Pixels enter on the west edge and drives leave on the east edge, each in
 lane order. Every pipeline register of a lane is placed in a bit-slice
-column of its stage inside its lane's band and is fixed there. The APB
+column of its stage inside its lane's band and is fixed there. Each stage
+takes a sixteenth of the core's width, and its columns stand at the top of
+the band, bit 0 in the top row, except lane 0's columns under the north-east
+corner (stages 13 to 15), which stand at the foot of the band so that their
+logic stays out of the corner. The APB
 register file, the clock and reset pins and the test ports sit at the south
 edge. Each lane band must start at 70% utilization or less.
 
 Signals use Metal1 to Metal5. The grid has Metal1 follow-pins, Metal5
 straps and TopMetal1 straps, which are the block's supply pins. The
 memories' Metal4 supply stripes run east to west once turned and are joined
-from the crossing TopMetal1 straps. TopMetal2 is left to the chip. Static IR
+from the crossing TopMetal1 straps. Each rail joins a TopMetal1 strap by a
+via stack two cuts wide, which leaves most of the vertical tracks under the
+strap to signals. TopMetal2 is left to the chip. Static IR
 drop is at most 3% of the supply on each rail.
 
 Performance

@@ -14,7 +14,12 @@ Run  Commit   Stage reached    WNS     TNS     Hold    Overflow  DRC  Area   Rec
 004  6eb99f3  clock tree       +0.350  0       n/a     n/a       n/a  n/a    ``004-reset-trees.rst``
 005  9315f8c  placement, scan  -0.014  -0.014  n/a     n/a       n/a  n/a    ``005-scan-stitching.rst``
 006  f21a581  global route     +0.391  0       +0.229  450       n/a  n/a    ``006-global-route-trial.rst``
+007  ad31781  GDS, sign-off    +0.177  0       -0.477  6         0    1.509  ``007-routing.rst``
+008  a2c473f  GDS, sign-off    +0.401  0       +0.041  6         0    1.518  ``008-signoff.rst``
 ===  =======  ===============  ======  ======  ======  ========  ===  =====  ==============================
 
 Hold, overflow and DRC count are reported from routing on. The synthesis
-slack is the synthesis tool's own estimate.
+slack is the synthesis tool's own estimate. From run 007 on, slacks are the
+sign-off's, the worst over both modes and all corners, overflow is the
+global route's final count of tracks over the reserve, and DRC counts the
+kit's deck markers in the sign-off.
