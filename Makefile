@@ -18,7 +18,7 @@ FLOORPLAN_INPUTS := $(NETLIST) $(SDC) flow/config.mk tools/tools.mk \
     pins.tcl macro_place.tcl cut_rows.tcl pdn.tcl write_def.tcl)
 
 .PHONY: all bench mutants model-check xcheck timing-limit ci synth outline floorplan place regions timing cts-timing check-targets early equiv scan-shift cts grt grt-timing route final final-timing picture clean FORCE slice-check slice-check-fails clock-report clock-report-fails \
-  layout-signoff current-density signoff
+  layout-signoff current-density signoff views
 all: final regions
 
 # A stamp holds the hashes of a stage's inputs and is rewritten only when one of them changes,
@@ -227,8 +227,24 @@ current-density:
 	  --current $(SIGNOFF_OUT)/ir/VDD.current.csv --current $(SIGNOFF_OUT)/ir/VSS.current.csv \
 	  --report $(BUILD)/current_density.txt
 
+# hand-off views: GDS, LEF abstract, Liberty at both corners, netlist, parasitics and the constraints.
+# Each corner's model is written in a session of its own, and from constraints without the input drivers,
+# which would otherwise count into every arc of the model.
+VIEWS := $(BUILD)/views
+views: $(VIEWS)/$(DESIGN).lef
+$(VIEWS)/$(DESIGN).lef: $(BUILD)/final/$(DESIGN).gds flow/write_views.tcl flow/load_stage.tcl $(SDC)
+	mkdir -p $(VIEWS)
+	grep -v '^set_driving_cell' $(SDC) > $(VIEWS)/model.sdc
+	for corner in fast slow; do \
+	  STAGE_ODB=$(RESULTS)/6_final.odb CORNER=$$corner VIEWS_DIR=$(VIEWS) $(STAGE_ENV) CFA_SDC=$(CURDIR)/$(VIEWS)/model.sdc \
+	    $(DEF_CMD) flow/write_views.tcl > $(VIEWS)/$$corner.log 2>&1 || { tail -20 $(VIEWS)/$$corner.log; exit 1; }; \
+	done
+	cp $(SDC) $(VIEWS)/$(DESIGN).sdc
+	cp $(BUILD)/final/$(DESIGN).gds $(VIEWS)/$(DESIGN).gds
+	ls -l $(VIEWS)
+
 # the level from its sources to GDS, the own checks, the whole sign-off run and the checks that read its results
-signoff: final final-timing regions slice-check slice-check-fails clock-report clock-report-fails scan-shift equiv
+signoff: final views final-timing regions slice-check slice-check-fails clock-report clock-report-fails scan-shift equiv
 	status=0; signoff run signoff/$(DESIGN).toml -j $(THREADS) --out $(SIGNOFF_OUT) 2>&1 | tee build/signoff.log \
 	  || status=1; $(MAKE) --no-print-directory current-density || status=1; exit $$status
 

@@ -3,8 +3,16 @@ Integration notes
 
 Ellsworth-CFA is delivered as one hard block, ``ellsworth_cfa``, with its
 GDS, LEF, Liberty views at the slow and fast corners, the netlist, SPEF and
-the SDC of both modes. This page gives what the chip needs to place, supply
+the SDC of both modes, which ``make views`` writes to ``build/ellsworth_cfa/views``
+from the final layout. This page gives what the chip needs to place, supply
 and time it. The ports and registers are in the interface document.
+
+Each Liberty view is written at its own corner, in a session of its own,
+from the block's constraints without their input drivers, so that the
+chip's own drivers are not counted twice. The models leave out the
+block's exceptions that end on registers (the crossing bounds between
+``pclk`` and ``core_clk``), so those paths are modelled tighter than the
+block's constraints time them.
 
 Placement and supply
 --------------------
