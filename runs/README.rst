@@ -16,6 +16,8 @@ Run  Commit   Stage reached    WNS     TNS     Hold    Overflow  DRC  Area   Rec
 006  f21a581  global route     +0.391  0       +0.229  450       n/a  n/a    ``006-global-route-trial.rst``
 007  ad31781  GDS, sign-off    +0.177  0       -0.477  6         0    1.509  ``007-routing.rst``
 008  a2c473f  GDS, sign-off    +0.401  0       +0.041  6         0    1.518  ``008-signoff.rst``
+009  958d184  GDS, sign-off    +0.401  0       +0.041  6         0    1.518  ``009-signoff-open.rst``
+010  c7297b9  GDS, sign-off    +0.125  0       +0.040  0         0    1.515  ``010-signoff.rst``
 ===  =======  ===============  ======  ======  ======  ========  ===  =====  ==============================
 
 Hold, overflow and DRC count are reported from routing on. The synthesis
