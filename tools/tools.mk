@@ -21,7 +21,8 @@ PICTURE_CMD = QT_QPA_PLATFORM=offscreen openroad -no_init -no_splash -exit
 
 # simulation: poppy, four-state, two threads, with its cache under build/
 KIT_DIR ?= $(PDK_ROOT)/ihp-sg13g2/libs.ref
-SIM_CMD = poppy sim --threads 1 --build-threads 2 --seed 1 --cache build/poppy
+SIM_CACHE = build/poppy
+SIM_CMD = poppy sim --threads 1 --build-threads 2 --seed 1 --cache $(SIM_CACHE)
 SIM_KIT_MODELS = $(KIT_DIR)/sg13g2_stdcell/verilog/sg13g2_udp.v $(KIT_DIR)/sg13g2_stdcell/verilog/sg13g2_stdcell.v \
   $(SRAM_DIR)/verilog/RM_IHPSG13_2P_512x32_c2_bm_bist.v $(SRAM_DIR)/verilog/RM_IHPSG13_2P_core_behavioral_bm_bist_ideal.v
 MODEL_CHECK_CMD = $(SIM_CMD) --top check_model
