@@ -181,7 +181,7 @@ equiv: $(NETLIST) $(BUILD)/6_final.def
 # a pattern shifted through every scan chain of the final netlist, whose flop count sets the chain lengths
 SCAN_NETLIST ?= build/scan_shift/$(DESIGN).v
 scan-shift: $(SCAN_NETLIST)
-	mkdir -p build/poppy
+	mkdir -p $(SIM_CACHE)
 	$(SCAN_SHIFT_CMD) +scan_flops=$$(grep -c '^ *sg13g2_sdf' $<) $< tb/scan_shift_tb.sv
 build/scan_shift/$(DESIGN).v: $(BUILD)/6_final.def flow/write_verilog.tcl
 	mkdir -p $(@D)
@@ -192,12 +192,12 @@ clean:
 
 # reference model against its hand-worked cases
 model-check:
-	mkdir -p build/poppy
+	mkdir -p $(SIM_CACHE)
 	$(MODEL_CHECK_CMD) model/cfa_model_pkg.sv model/check_model.sv
 
 # no control output unknown after reset, four-state
 xcheck:
-	mkdir -p build/poppy
+	mkdir -p $(SIM_CACHE)
 	$(XCHECK_CMD) $(RTL_FILES) tb/ellsworth_cfa_xcheck_tb.sv
 
 # the testbench on the RTL, and its mutants, by the sign-off command

@@ -1,4 +1,4 @@
-# every plain flop becomes its scan twin; this must come before the power grid, since laypnr's grid keeps
+# every plain flop becomes its scan twin; this must come before the power grid, since the grid builder keeps
 # cells' supply pins as they stand. The scan data input holds the flop's own output until the chains are stitched.
 set scan_twin {
   sg13g2_dfrbpq_1 sg13g2_sdfrbpq_1
