@@ -49,7 +49,28 @@ package cfa_bench_pkg;
   localparam int CLEAN_SURE = 560;
   localparam int SNAPSHOT_WINDOW = 150;
   localparam int ERROR_LIMIT = 100;
+  // lowest duration that the filter and scaling arithmetic allow, so the gain step never sees zero
+  localparam longint DURATION_FLOOR = 10;
   localparam real RESET_MIN_NS = 80.0;
+
+  // Lowest duration that one analysis can leave a field that held at least floor. The other six
+  // fields are taken at the largest filtered sum that the table and the rise constant allow.
+  // Levels of 8 to 4096 keep every normalized duration at or above the shortest, so a field below
+  // it can only rise, and a field at or above it keeps the shortest before scaling.
+  function automatic longint floor_after_analysis(input longint floor);
+    longint shortest = longint'(div_round(8 * 65536, 8 + 6 * 4096));
+    longint others = 65536 + 3 - shortest;
+    longint lowest = longint'(div_round(65535 * shortest, 65535 + others + 3));
+    for (longint held = floor; held < shortest; held++)
+      for (longint rise = 0; rise <= 32768; rise++) begin
+        longint filtered = held + ((rise * (shortest - held) + 16384) >>> 15);
+        longint sum = filtered + 65535 - held + (rise * others) / 32768 + 3;
+        longint scaled = (sum > 65535) ? longint'(div_round(65535 * filtered, sum)) : filtered;
+        if (scaled < lowest)
+          lowest = scaled;
+      end
+    return lowest;
+  endfunction
 
   typedef struct packed {
     logic [143:0] matrix;
@@ -202,6 +223,7 @@ package cfa_bench_pkg;
     longint output_beats = 0;
     int     max_latency = 0;
     int     max_table_cycles = 0;
+    longint shortest_duration = 65536;
 
     // APB side
     real      apb_assert_time = -1.0;
@@ -669,6 +691,14 @@ package cfa_bench_pkg;
       if (order_of(vif.tbl_duration) !== vif.tbl_order)
         fail($sformatf("tbl_order %o does not order the durations (%o expected)", vif.tbl_order,
                        order_of(vif.tbl_duration)));
+      for (int f = 0; f < 7; f++) begin
+        longint field_duration = longint'(vif.tbl_duration[16*f +: 16]);
+        if (field_duration < DURATION_FLOOR)
+          fail($sformatf("duration of field %0d is %0d, below the floor of %0d", f, field_duration,
+                         DURATION_FLOOR));
+        if (field_duration < shortest_duration)
+          shortest_duration = field_duration;
+      end
 
       if (!analysis_valid) begin
         fail("tbl_valid with no analyzed frame");
@@ -1547,6 +1577,8 @@ package cfa_bench_pkg;
       end
       note($sformatf("%0d beats, %0d tables, %0d sampled frames, %0d configuration changes seen",
                      output_beats, tables_seen, sampled_frames, config_switches));
+      if (tables_seen > 0)
+        note($sformatf("shortest duration in an analyzed table: %0d", shortest_duration));
       finish_run();
     endtask
 
@@ -1840,6 +1872,9 @@ package cfa_bench_pkg;
 
     task test_saturation();
       config_t c = default_config();
+      longint floor_kept = floor_after_analysis(DURATION_FLOOR);
+      if (floor_kept < DURATION_FLOOR)
+        fail($sformatf("an analysis can take a duration of %0d down to %0d", DURATION_FLOOR, floor_kept));
       c.lines = 12'd8;
       c.rise = 16'h8000;
       c.fall = 16'h8000;
@@ -1899,6 +1934,41 @@ package cfa_bench_pkg;
       end
       expect_outcomes("saturation frames", 10, 0, 0, 10);
       check_status("after the saturation frames");
+
+      // white starved: red alone takes the table, then the others rise against a held red
+      c.pct = {7{16'hFFFF}};
+      c.fall = 16'h8000;
+      configure(c);
+      palette.delete();
+      palette.push_back(make_pixel(4095, 0, 0));
+      plan_frame(8, 16, 1, 8);
+      send_plan();
+      settle(4);
+      for (int round = 0; round < 5; round++) begin
+        c.rise = 16'h8000;
+        c.fall = 16'h0000;
+        configure(c);
+        palette.delete();
+        palette.push_back(make_pixel(0, 4095, 0));
+        palette.push_back(make_pixel(0, 0, 4095));
+        palette.push_back(make_pixel(0, 4095, 4095));
+        palette.push_back(make_pixel(4095, 0, 4095));
+        palette.push_back(make_pixel(4095, 4095, 0));
+        plan_frame(8, 16, 1, 8);
+        send_plan();
+        settle(4);
+
+        c.rise = 16'h0000;
+        c.fall = 16'h8000;
+        configure(c);
+        palette.delete();
+        palette.push_back(make_pixel(4095, 0, 0));
+        plan_frame(8, 16, 1, 8);
+        send_plan();
+        settle(4);
+      end
+      expect_outcomes("starved white frames", 11, 0, 0, 11);
+      check_status("after the starved white frames");
     endtask
 
     task check_register_defaults(input string where);
