@@ -18,7 +18,7 @@ FLOORPLAN_INPUTS := $(NETLIST) $(SDC) flow/config.mk tools/tools.mk \
     pins.tcl macro_place.tcl cut_rows.tcl pdn.tcl write_def.tcl)
 
 .PHONY: all bench mutants model-check xcheck timing-limit ci synth outline floorplan place regions timing cts-timing check-targets early equiv scan-shift cts grt grt-timing route final final-timing picture clean FORCE slice-check slice-check-fails clock-report clock-report-fails \
-  layout-signoff current-density signoff views
+  layout-signoff current-density signoff views power-sources power-sources-fails
 all: final regions
 
 # A stamp holds the hashes of a stage's inputs and is rewritten only when one of them changes,
@@ -218,6 +218,18 @@ LAYOUT_CHECKS = placement,macros,grid,antenna,routing,structure,crossings,parasi
 layout-signoff: final
 	signoff run signoff/$(DESIGN).toml -j $(THREADS) --only $(LAYOUT_CHECKS) --out build/signoff/layout
 
+# feed points of the IR-drop analysis at the chip's TopMetal2 crossings, found on the final layout's straps.
+# The sign-off reads the committed copy, which must match the layout.
+SOURCES := signoff/$(DESIGN).sources.toml
+SOURCE_GRID = --pitch 200 --offset 50
+power-sources: final
+	python3 flow/power_sources.py --def $(BUILD)/final/$(DESIGN).def $(SOURCE_GRID) --output $(BUILD)/power_sources.toml
+	diff -q $(SOURCES) $(BUILD)/power_sources.toml && echo "PASS power sources: $(SOURCES) matches the layout"
+
+# the check fails where the committed feed points stand off the layout's straps
+power-sources-fails: final
+	! $(MAKE) --no-print-directory power-sources SOURCE_GRID="--pitch 200 --offset 60"
+
 # current density of every strap and via, from the full sign-off run's analysis of each supply
 SIGNOFF_OUT := build/signoff/$(DESIGN)
 current-density:
@@ -244,10 +256,12 @@ $(VIEWS)/$(DESIGN).lef: $(BUILD)/final/$(DESIGN).gds flow/write_views.tcl flow/l
 	ls -l $(VIEWS)
 
 # the level from its sources to GDS, the own checks, the whole sign-off run and the checks that read its results
-signoff: final views final-timing regions slice-check slice-check-fails clock-report clock-report-fails scan-shift equiv
+signoff: final views final-timing regions slice-check slice-check-fails clock-report clock-report-fails scan-shift equiv \
+  power-sources power-sources-fails
 	status=0; signoff run signoff/$(DESIGN).toml -j $(THREADS) --out $(SIGNOFF_OUT) 2>&1 | tee build/signoff.log \
 	  || status=1; $(MAKE) --no-print-directory current-density || status=1; exit $$status
 
 # continuous integration
 ci: model-check xcheck bench mutants place regions timing timing-limit check-targets early final final-timing \
-  slice-check slice-check-fails clock-report clock-report-fails scan-shift equiv layout-signoff picture
+  slice-check slice-check-fails clock-report clock-report-fails scan-shift equiv power-sources power-sources-fails \
+  layout-signoff picture

@@ -20,10 +20,12 @@ Placement and supply
 The block is 2256.48 x 1504.44 um. Pixel inputs are on the west edge,
 field drives and the duration table on the east edge, and APB, clocks,
 resets and test ports on the south edge. Its supply pins are TopMetal1
-straps (VDD and VSS), which the chip's TopMetal2 grid must reach over the
-whole block, because the static IR drop inside the block is budgeted
-against feed points spread over its straps. The block uses no TopMetal2,
-and the chip may route over it on TopMetal2 only.
+straps, 2.8 um wide, with a VDD strap every 37.8 um from x = 19.53 um and
+a VSS strap midway between each two. The chip's TopMetal2 grid must cross
+every strap of each net at least every 200 um, because the block's static
+IR drop was analyzed with feed points only at such crossings (VDD at y =
+50 um and then every 200 um, VSS 100 um above each). The block uses no
+TopMetal2, and the chip may route over it on TopMetal2 only.
 
 Clocks and resets
 -----------------

@@ -505,7 +505,11 @@ memories' Metal4 supply stripes run east to west once turned and are joined
 from the crossing TopMetal1 straps. Each rail joins a TopMetal1 strap by a
 via stack two cuts wide, which leaves most of the vertical tracks under the
 strap to signals. TopMetal2 is left to the chip. Static IR
-drop is at most 3% of the supply on each rail.
+drop is at most 3% of the supply on each rail. It is analyzed with the
+supplies fed only where the chip's TopMetal2 straps cross the TopMetal1
+straps: one east-west strap of each net every 200 um, VDD from 50 um above
+the die's origin and VSS 100 um above each VDD strap. The chip's grid must
+be at least that dense.
 
 Performance
 -----------

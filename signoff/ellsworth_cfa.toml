@@ -1,4 +1,4 @@
-include = "signoff/ellsworth_cfa.limits.toml"
+include = ["signoff/ellsworth_cfa.limits.toml", "signoff/ellsworth_cfa.sources.toml"]
 design = "design.json"
 patience = 3
 
