@@ -27,6 +27,11 @@ IR drop was analyzed with feed points only at such crossings (VDD at y =
 50 um and then every 200 um, VSS 100 um above each). The block uses no
 TopMetal2, and the chip may route over it on TopMetal2 only.
 
+The GDS holds filler cells but no metal or active fill, and the kit's
+density rules have not been run on the block. The chip's fill must cover
+it, and the chip's own TopMetal2 straps over it are held to the kit's
+TopMetal2 spacing rules by the chip.
+
 Clocks and resets
 -----------------
 
