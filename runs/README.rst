@@ -18,6 +18,8 @@ Run  Commit   Stage reached    WNS     TNS     Hold    Overflow  DRC  Area   Rec
 008  a2c473f  GDS, sign-off    +0.401  0       +0.041  6         0    1.518  ``008-signoff.rst``
 009  958d184  GDS, sign-off    +0.401  0       +0.041  6         0    1.518  ``009-signoff-open.rst``
 010  c7297b9  GDS, sign-off    +0.125  0       +0.040  0         0    1.515  ``010-signoff.rst``
+011  3a33fbc  GDS, sign-off    +0.125  0       +0.040  0         0    1.515  ``011-rebuild.rst``
+012  15b5803  GDS, sign-off    +0.125  0       +0.040  0         0    1.515  ``012-signoff.rst``
 ===  =======  ===============  ======  ======  ======  ========  ===  =====  ==============================
 
 Hold, overflow and DRC count are reported from routing on. The synthesis
