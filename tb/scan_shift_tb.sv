@@ -10,7 +10,7 @@ module scan_shift_tb;
   logic         resets_n = 1'b0;
   logic [11:0]  scan_in = '0;
   logic [11:0]  scan_out;
-  logic [335:0] m_axis_tdata;
+  logic [251:0] m_axis_tdata;
   logic         m_axis_tvalid;
   logic         m_axis_tuser;
   logic         m_axis_tlast;
@@ -31,7 +31,7 @@ module scan_shift_tb;
   ellsworth_cfa dut (
     .core_clk      (clock),
     .core_rst_n    (resets_n),
-    .s_axis_tdata  (144'h0),
+    .s_axis_tdata  (108'h0),
     .s_axis_tvalid (1'b0),
     .s_axis_tuser  (1'b0),
     .s_axis_tlast  (1'b0),
