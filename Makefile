@@ -4,6 +4,9 @@ SHELL := /bin/bash
 BUILD := build/$(DESIGN)
 include tools/tools.mk
 
+# CHECK_ONLY=1 runs the own checks on the build folder as it stands, without remaking what they read
+built = $(if $(filter 1,$(CHECK_ONLY)),,$(1))
+
 RTL_FILES ?= $(sort $(wildcard rtl/*.sv))
 SDC := constraints/$(DESIGN).sdc
 NETLIST ?= $(BUILD)/synth/$(DESIGN).v
@@ -17,8 +20,8 @@ FLOORPLAN_INPUTS := $(NETLIST) $(SDC) flow/config.mk tools/tools.mk \
   $(addprefix flow/,plan.tcl tracks.tcl fastroute.tcl post_floorplan.tcl scan_swap.tcl memory_lead.tcl \
     pins.tcl macro_place.tcl cut_rows.tcl pdn.tcl write_def.tcl)
 
-.PHONY: all bench mutants model-check xcheck timing-limit ci synth outline floorplan place regions timing cts-timing check-targets early equiv scan-shift cts grt grt-timing route final final-timing picture clean FORCE slice-check slice-check-fails clock-report clock-report-fails \
-  layout-signoff current-density signoff views power-sources power-sources-fails
+.PHONY: all bench mutants model-check xcheck timing-limit ci synth outline floorplan place regions timing cts-timing check-targets early equiv scan-shift cts grt grt-timing route final final-timing picture clean FORCE slice-check clock-report \
+  layout-signoff current-density signoff views power-sources faults fault-memory-clock
 all: final regions
 
 # A stamp holds the hashes of a stage's inputs and is rewritten only when one of them changes,
@@ -85,7 +88,7 @@ $(BUILD)/4_cts_timing.txt: $(BUILD)/4_cts.def flow/stage_timing.tcl
 
 # floorplan and scan targets on the floorplan and placed DEF files and the flow's settings
 CHECK_PLACED_DEF ?= $(BUILD)/3_place.def
-check-targets: $(BUILD)/2_floorplan.def $(CHECK_PLACED_DEF)
+check-targets: $(call built,$(BUILD)/2_floorplan.def $(CHECK_PLACED_DEF))
 	FLOORPLAN_DEF=$(BUILD)/2_floorplan.def PLACED_DEF=$(CHECK_PLACED_DEF) FLOW_CONFIG=flow/config.mk \
 	  $(STAGE_ENV) $(DEF_CMD) flow/check_targets.tcl 2>&1 | grep -E '^(PASS|FAIL|OPEN|placed design|check targets)|ERROR|Error'
 
@@ -132,32 +135,19 @@ $(eval $(call route_timing,6_final))
 grt-timing: $(BUILD)/5_1_grt_timing.txt
 final-timing: $(BUILD)/6_final_timing.txt
 
-# lane pipeline registers within their slices on the routed layout, and the check seen failing on one moved register
+# lane pipeline registers within their slices on the routed layout
 SLICE_ENV = CFA_FLOW_DIR=$(CURDIR)/flow PLATFORM_DIR=$(PLATFORM_DIR) SRAM_DIR=$(SRAM_DIR)
-slice-check: $(BUILD)/6_final.def flow/slice_check.tcl flow/slices.tcl
-	SLICE_DEF=$< $(SLICE_ENV) $(DEF_CMD) flow/slice_check.tcl 2>&1 | grep -E '^(PASS|FAIL|outside|slice check)|ERROR|Error'
-slice-check-fails: $(BUILD)/6_final.def flow/slice_check.tcl flow/slices.tcl
-	if SLICE_DEF=$< SLICE_MOVE=5 $(SLICE_ENV) $(DEF_CMD) flow/slice_check.tcl > $(BUILD)/slice_check_fails.log 2>&1; then \
-	  echo "slice check passed a moved register"; exit 1; fi
-	grep -E '^(outside|slice check)' $(BUILD)/slice_check_fails.log
-	grep -q '^FAIL slice check: 1 of' $(BUILD)/slice_check_fails.log
+slice-check: $(call built,$(BUILD)/6_final.def)
+	SLICE_DEF=$(BUILD)/6_final.def $(SLICE_ENV) $(DEF_CMD) flow/slice_check.tcl 2>&1 | grep -E '^(PASS|FAIL|outside|slice check)|ERROR|Error'
 
 # clock trees of the routed layout at both corners: insertion delay, spread, memory lead, clock net fanout
-clock-report: $(BUILD)/6_final_clocks.txt
-$(BUILD)/6_final_clocks.txt: $(BUILD)/6_final.def flow/clock_report.tcl flow/load_stage.tcl
-	for corner in slow fast; do \
+clock-report: $(call built,$(BUILD)/6_final.def)
+	status=0; for corner in slow fast; do \
 	  STAGE_ODB=$(RESULTS)/6_final.odb CORNER=$$corner $(STAGE_ENV) $(DEF_CMD) flow/clock_report.tcl 2>&1 \
-	    | grep -E '^(corner|clock|PASS|FAIL|INFO)|ERROR|Error' || exit 1; \
-	done > $@.new
-	cat $@.new
-	! grep -q -E '^FAIL|ERROR|Error' $@.new
-	mv $@.new $@
-clock-report-fails: $(BUILD)/6_final.def flow/clock_report.tcl
-	if STAGE_ODB=$(RESULTS)/6_final.odb CORNER=slow CLOCK_REPORT_BREAK=1 $(STAGE_ENV) $(DEF_CMD) flow/clock_report.tcl \
-	  > $(BUILD)/clock_report_fails.log 2>&1; then echo "clock report passed a broken tree"; exit 1; fi
-	grep -E '^(clock report|FAIL)' $(BUILD)/clock_report_fails.log
-	grep -q '^FAIL lead u_stats.gen_field\[0\]' $(BUILD)/clock_report_fails.log
-	grep -q '^FAIL fanout' $(BUILD)/clock_report_fails.log
+	    | grep -E '^(corner|clock|PASS|FAIL|INFO)|ERROR|Error' || status=1; \
+	done > $(BUILD)/6_final_clocks.txt; \
+	cat $(BUILD)/6_final_clocks.txt; \
+	! grep -q -E '^FAIL|ERROR|Error' $(BUILD)/6_final_clocks.txt && exit $$status
 
 # a small picture of the routed layout
 PICTURE_DEF ?= $(BUILD)/6_final.def
@@ -180,9 +170,9 @@ equiv: $(NETLIST) $(BUILD)/6_final.def
 
 # a pattern shifted through every scan chain of the final netlist, whose flop count sets the chain lengths
 SCAN_NETLIST ?= build/scan_shift/$(DESIGN).v
-scan-shift: $(SCAN_NETLIST)
+scan-shift: $(call built,$(SCAN_NETLIST))
 	mkdir -p $(SIM_CACHE)
-	$(SCAN_SHIFT_CMD) +scan_flops=$$(grep -c '^ *sg13g2_sdf' $<) $< tb/scan_shift_tb.sv
+	$(SCAN_SHIFT_CMD) +scan_flops=$$(grep -c '^ *sg13g2_sdf' $(SCAN_NETLIST)) $(SCAN_NETLIST) tb/scan_shift_tb.sv
 build/scan_shift/$(DESIGN).v: $(BUILD)/6_final.def flow/write_verilog.tcl
 	mkdir -p $(@D)
 	STAGE_ODB=$(RESULTS)/6_final.odb STAGE_VERILOG=$@ $(DEF_CMD) flow/write_verilog.tcl
@@ -222,13 +212,10 @@ layout-signoff: final
 # The sign-off reads the committed copy, which must match the layout.
 SOURCES := signoff/$(DESIGN).sources.toml
 SOURCE_GRID = --pitch 200 --offset 50
-power-sources: final
+power-sources: $(call built,$(BUILD)/final/$(DESIGN).gds)
 	python3 flow/power_sources.py --def $(BUILD)/final/$(DESIGN).def $(SOURCE_GRID) --output $(BUILD)/power_sources.toml
-	diff -q $(SOURCES) $(BUILD)/power_sources.toml && echo "PASS power sources: $(SOURCES) matches the layout"
-
-# the check fails where the committed feed points stand off the layout's straps
-power-sources-fails: final
-	! $(MAKE) --no-print-directory power-sources SOURCE_GRID="--pitch 200 --offset 60"
+	@diff -q $(SOURCES) $(BUILD)/power_sources.toml > /dev/null || { echo "FAIL power sources: $(SOURCES) differs from the layout"; exit 1; }
+	@echo "PASS power sources: $(SOURCES) matches the layout"
 
 # current density of every strap and via, from the full sign-off run's analysis of each supply
 SIGNOFF_OUT := build/signoff/$(DESIGN)
@@ -255,13 +242,30 @@ $(VIEWS)/$(DESIGN).lef: $(BUILD)/final/$(DESIGN).gds flow/write_views.tcl flow/l
 	cp $(BUILD)/final/$(DESIGN).gds $(VIEWS)/$(DESIGN).gds
 	ls -l $(VIEWS)
 
-# the level from its sources to GDS, the own checks, the whole sign-off run and the checks that read its results
-signoff: final views final-timing regions slice-check slice-check-fails clock-report clock-report-fails scan-shift equiv \
-  power-sources power-sources-fails
-	status=0; signoff run signoff/$(DESIGN).toml -j $(THREADS) --out $(SIGNOFF_OUT) 2>&1 | tee build/signoff.log \
-	  || status=1; $(MAKE) --no-print-directory current-density || status=1; exit $$status
+# faults that the sign-off run plants in a copy of the build, each for an own check to catch
+fault-memory-clock:
+	STAGE_ODB=$(RESULTS)/6_final.odb $(DEF_CMD) tb/faults/memory_clock_delayed.tcl
+
+# the sign-off's faults check alone, on what is built; those that need a whole run's results wait for it
+faults:
+	signoff run signoff/$(DESIGN).toml -j $(THREADS) --only faults --out build/signoff/faults
+
+# the level from its sources to GDS, every own check, then the whole sign-off run and the check that reads its
+# drop analysis. Every check runs even after one fails, and the target fails unless all pass and the verdict is
+# SIGNOFF PASS.
+OWN_CHECKS := model-check xcheck regions timing-limit check-targets final-timing slice-check clock-report \
+  scan-shift equiv power-sources
+SIGNOFF_FLAGS ?= --release --record
+signoff: final views
+	@status=0; \
+	for check in $(OWN_CHECKS); do \
+	  $(MAKE) --no-print-directory $$check || { echo "FAIL own check: make $$check"; status=1; }; \
+	done; \
+	signoff run signoff/$(DESIGN).toml -j $(THREADS) $(SIGNOFF_FLAGS) --out $(SIGNOFF_OUT) 2>&1 | tee build/signoff.log; \
+	grep -q '^SIGNOFF PASS' build/signoff.log || { echo "FAIL sign-off: the verdict is not SIGNOFF PASS"; status=1; }; \
+	$(MAKE) --no-print-directory current-density || { echo "FAIL own check: make current-density"; status=1; }; \
+	exit $$status
 
 # continuous integration
 ci: model-check xcheck bench mutants place regions timing timing-limit check-targets early final final-timing \
-  slice-check slice-check-fails clock-report clock-report-fails scan-shift equiv power-sources power-sources-fails \
-  layout-signoff picture
+  slice-check clock-report scan-shift equiv power-sources faults layout-signoff picture

@@ -3,27 +3,8 @@
 # Fails where a memory's lead is under 0.4 ns at the slow corner, or a clock net drives more than the library's
 # 8 pins. The lead is judged at the slow corner only, where the memory's read path needs it (design review,
 # finding 2); at the fast corner the clock-to-output and the lead shrink together, and the lead is only reported.
-# CLOCK_REPORT_BREAK=1 first hangs the first memory's capture flops on that memory's own clock net, in memory
-# only, to show the check failing.
 source $::env(CFA_FLOW_DIR)/load_stage.tcl
 if {![design_is_routed]} { error "clock report: $::env(STAGE_ODB) is not routed" }
-if {[info exists ::env(CLOCK_REPORT_BREAK)] && $::env(CLOCK_REPORT_BREAK)} {
-  set macro [lindex [get_cells -filter "ref_name == RM_IHPSG13_2P_512x32_c2_bm_bist"] 0]
-  set inst [[ord::get_db_block] findInst [get_full_name $macro]]
-  set memory_net [[$inst findITerm A_CLK] getNet]
-  set moved 0
-  foreach pin [get_pins -of_objects $macro -filter "direction == output"] {
-    if {![string match A_DOUT* [get_property $pin lib_pin_name]]} continue
-    foreach load [get_pins -of_objects [get_nets -of_objects $pin] -filter "direction == input"] {
-      set flop [[ord::get_db_block] findInst [get_full_name [get_cells -of_objects $load]]]
-      set clock_pin [$flop findITerm CLK]
-      $clock_pin disconnect
-      $clock_pin connect $memory_net
-      incr moved
-    }
-  }
-  puts "clock report: $moved capture flops of [get_full_name $macro] hung on [$memory_net getName], to show the check failing"
-}
 extract_parasitics -for_timing -ext_model_file $platform/rcx_patterns.rules
 
 set lead_limit 0.4

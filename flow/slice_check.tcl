@@ -1,6 +1,5 @@
 # slice check: every lane pipeline register of a layout lies within its slice, the lane's row band and its
-# stage's sixteenth of the core's width. SLICE_MOVE=N moves the N-th register found one stage east first, in
-# memory only, to show the check failing.
+# stage's sixteenth of the core's width.
 read_lef $::env(PLATFORM_DIR)/lef/sg13g2_tech.lef
 read_lef $::env(PLATFORM_DIR)/lef/sg13g2_stdcell.lef
 read_lef $::env(SRAM_DIR)/lef/RM_IHPSG13_2P_512x32_c2_bm_bist.lef
@@ -14,17 +13,6 @@ set expected [expr {[plan::lanes] * $plan::stages}]
 if {[dict size $registers] != $expected} {
   puts "FAIL slice check: registers found in [dict size $registers] lane stages, $expected planned"
   exit 1
-}
-
-if {[info exists ::env(SLICE_MOVE)] && $::env(SLICE_MOVE) ne ""} {
-  set members {}
-  dict for {key group} $registers { foreach member $group { lappend members [lindex $member 1] } }
-  set inst [lindex $members $::env(SLICE_MOVE)]
-  set pitch [expr {([lindex [plan::core] 2] - [lindex [plan::core] 0]) / $plan::stages}]
-  $inst setPlacementStatus PLACED
-  lassign [$inst getLocation] x y
-  $inst setLocation [expr {$x + round($pitch * $dbu)}] $y
-  puts "slice check: [string map {\\ {}} [$inst getName]] moved [format %.2f $pitch] um east, to show the check failing"
 }
 
 set checked 0

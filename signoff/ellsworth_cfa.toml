@@ -64,3 +64,47 @@ reason = "committed configuration: the pclk side holds it still from request to 
 scheme = "qualified"
 from = ["u_config_sync.hold_q"]
 reason = "status snapshot: the core side holds it still from request to acknowledge, and the pclk side loads it only through a clock gate enabled by the synchronized request"
+
+# own checks, each shown failing on a planted fault
+[[fault]]
+name = "feed_point_off_crossing"
+patch = "tb/faults/feed_point_off_crossing.patch"
+command = "make --no-print-directory power-sources CHECK_ONLY=1"
+says = "FAIL power sources"
+needs = ["build/ellsworth_cfa/final/ellsworth_cfa.def"]
+
+[[fault]]
+name = "lane_register_out_of_slice"
+build = "python3 tb/faults/plant.py move build/ellsworth_cfa/6_final.def \"gen_lane[1].u_lane.s05_m_secondary[10]\" 139.77"
+command = "make --no-print-directory slice-check CHECK_ONLY=1"
+says = "FAIL slice check: 1 of"
+needs = ["build/ellsworth_cfa/6_final.def"]
+
+[[fault]]
+name = "memory_clock_delayed"
+build = "make --no-print-directory fault-memory-clock"
+command = "make --no-print-directory clock-report CHECK_ONLY=1"
+says = "FAIL lead u_stats.gen_field[0].u_ram.u_macro"
+needs = ["build/ellsworth_cfa/orfs/results/ihp-sg13g2/ellsworth_cfa/base/6_final.odb"]
+
+[[fault]]
+name = "scan_chain_cut"
+build = "python3 tb/faults/plant.py tie build/scan_shift/ellsworth_cfa.v 1000"
+command = "make --no-print-directory scan-shift CHECK_ONLY=1"
+says = "never delivered the marker"
+needs = ["build/scan_shift/ellsworth_cfa.v"]
+
+[[fault]]
+name = "table_valid_without_reset"
+patch = "tb/faults/table_valid_without_reset.patch"
+command = "make --no-print-directory xcheck"
+says = "XCHECK FAIL"
+
+# the drop analysis that this check reads comes from the whole run
+[[fault]]
+name = "supply_current_over_limit"
+build = "python3 tb/faults/plant.py scale build/signoff/ellsworth_cfa/ir/VDD.current.csv 8"
+command = "make --no-print-directory current-density"
+says = "FAIL current density"
+needs = ["build/ellsworth_cfa/final/ellsworth_cfa.def", "build/signoff/ellsworth_cfa/ir/VDD.current.csv", "build/signoff/ellsworth_cfa/ir/VSS.current.csv"]
+release = true
