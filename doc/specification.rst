@@ -14,7 +14,7 @@ interface is given in the interface document (ports, registers and the
 outcome of every conflict). This document gives the function, which the
 reference model ``model/cfa_model_pkg.sv`` follows bit for bit.
 
-``LANES`` is the only size parameter (2 to 4, set to 4). Fields are numbered
+``LANES`` is the only size parameter (2 to 4, set to 3). Fields are numbered
 R = 0, G = 1, B = 2, C = 3, M = 4, Y = 5 and W = 6 everywhere.
 
 Number formats
@@ -201,9 +201,9 @@ a line: the beat count restarts at zero and the line count goes up by one.
 The line count runs through the frame and wraps at 4096.
 
 The sampled lane of a beat is ``(beat count + line count) mod LANES``. In
-every ``LANES`` lines of 960 beats each column is sampled once, and the
-same holds for any number of beats a line, because the beat count restarts
-on each line.
+every ``LANES`` lines of 1280 beats (3840 pixels at three lanes) each
+column is sampled once, and the same holds for any number of beats a line,
+because the beat count restarts on each line.
 
 Frames
 ~~~~~~
@@ -243,8 +243,8 @@ that bin. Counts are 32 bits and saturate at 2^32 - 1. A frame's sample
 count ``N`` is the number of its samples, the same for all seven memories.
 
 The sample count and the running counts of the analysis are 32 bits wide.
-A frame of 3840 x 2160 pixels gives 2,073,600 samples at four lanes, so
-neither saturates in practice.
+A frame of 3840 x 2160 pixels is 2,764,800 beats at three lanes and gives
+as many samples, below 2^22, so neither saturates in practice.
 
 Each memory has its own read-modify-write pipeline: the bin is read on port
 A, and the incremented count is written on port B two clocks after the read.
