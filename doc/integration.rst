@@ -151,29 +151,151 @@ left out.
 Clocks and resets
 -----------------
 
-``core_clk`` and ``pclk`` are asynchronous, and the block needs no phase
-relation between them. Both resets are asynchronous, active low and must
-be held for at least 80 ns. The block synchronizes their release in its
-own domains, except in test mode, where the tester controls them directly.
+==========  ==============  ========================  ===============  ===========  ===================
+Clock       Pin             Functional                Shift            Uncertainty  Mean insertion
+                                                                       setup, hold  slow, fast
+==========  ==============  ========================  ===============  ===========  ===================
+core_clk    south, Metal4   7.501 ns (133.3125 MHz)   40 ns (25 MHz)   225, 50 ps   1.754 ns, 0.766 ns
+pclk        south, Metal2   20 ns (50 MHz)            40 ns (25 MHz)   600, 50 ps   1.102 ns, 0.464 ns
+==========  ==============  ========================  ===============  ===========  ===================
 
-The formatter must take a new table only on ``tbl_valid``. The block pulses
-it once with the reset table after every core reset, so the formatter and
-the lanes always hold the same table. Software must commit the
-configuration again after a core reset.
+In functional mode the two clocks are asynchronous, and the block needs no
+phase relation between them. In shift mode the constraints create both at
+40 ns with the same edges at the block's pins, as from one tester source,
+and time them together. The insertion is the mean clock arrival at the
+registers on the routed layout. At the slow corner the flops of
+``core_clk`` take 1.626 to 1.830 ns and those of ``pclk`` 1.060 to
+1.133 ns.
+
+==============  ==============  =========  ===================================  ==========================
+Reset           Pin             Domain     Minimum length                       Release
+==============  ==============  =========  ===================================  ==========================
+``core_rst_n``  south, Metal2   core_clk   4 cycles of the slower clock,        two-stage synchronizer,
+                                           80 ns at the functional clocks       bypassed in test mode
+``presetn``     south, Metal2   pclk       4 cycles of the slower clock,        two-stage synchronizer,
+                                           80 ns at the functional clocks       bypassed in test mode
+==============  ==============  =========  ===================================  ==========================
+
+Both resets are active low and asserted asynchronously, and either can be
+asserted alone. The release timing and the first beat and access taken
+after it are given in the interface document (Resets). Software must
+commit the configuration again after a core reset.
+
+Duration table
+--------------
+
+The formatter must take a new table only on ``tbl_valid``. It captures
+``tbl_duration`` and ``tbl_order`` at the rising edge of ``core_clk`` at
+which it samples ``tbl_valid`` high, and uses that table for the drives it
+takes after that edge. The block pulses ``tbl_valid`` once with the reset
+table after every release of ``core_rst_n`` and once at each table swap. A
+swap falls in vertical blanking with the lanes empty, so no drive that
+reaches the formatter after the pulse was computed with the previous table.
+Between pulses both table outputs hold.
 
 Timing
 ------
 
-The pixel input expects its data 3.0 ns after the clock at the block's
-registers, and the field drives and table are valid 3.75 ns before the next
-edge, both against the mean clock arrival inside the block. The clock
-latency of the block's registers is in its Liberty views, which the chip's
-tree must balance against.
+Port budgets count from the mean clock arrival at the block's registers.
+The SDC takes as reference the register whose clock arrives nearest the
+mean, through ``at_mean_arrival``, a proc that it sources from the sign-off
+command's SDC helpers. A chip flow without that command must define the
+proc. The port registers lie within 113 ps of the mean.
+
+=============================  ===========  ===============================  ================
+Ports                          Clock        Functional                       Shift
+=============================  ===========  ===============================  ================
+``s_axis_*``                   core_clk     input delay 3.0 ns               10 ns
+``m_axis_*``, ``tbl_*``        core_clk     output delay 3.75 ns             10 ns
+``paddr``, ``psel``,           pclk         input delay 9.0 ns               10 ns
+``penable``, ``pwrite``,
+``pwdata``
+``prdata``, ``pready``,        pclk         output delay 9.0 ns              10 ns
+``pslverr``
+``scan_in``                    core_clk     input delay 25% of the period    10 ns
+``scan_out[9:0]``              core_clk     output delay 25% of the period   10 ns
+``scan_out[11:10]``            pclk         output delay 25% of the period   10 ns
+``core_rst_n``, ``presetn``    none         at most 7.5 ns without clock     10 ns on its own
+                                            latency, no hold check           clock
+``scan_en``, ``test_mode``     core_clk     held at 0                        held at 1
+=============================  ===========  ===============================  ================
+
+The delays above are maximum delays, and the minimum delays are zero.
+The inputs are driven by sg13g2_buf_4 and the outputs loaded with
+20 fF. The SDC picks its mode from ``SIGNOFF_MODE``, a Tcl or environment
+variable, which is ``func`` by default and ``shift`` for scan shift.
+Timing is closed at the slow corner with 5% on-chip variation, early and
+late, on cells and nets, and hold is checked at the fast corner as well.
+The clock latency of the block's registers is in its Liberty views, and the
+chip's tree must balance against it.
+
+In functional mode the configuration and status handshakes between
+``pclk`` and ``core_clk``, and the scan paths between the two clocks, are
+bounded by a maximum delay of 7.5 ns without clock latency and have no hold
+check. In shift mode the handshakes' functional inputs have no hold check,
+because ``scan_en`` selects the scan input of every flop.
+
+The Liberty models leave out the following:
+
+* The exceptions that end on registers, which are the crossing bounds
+  between ``pclk`` and ``core_clk`` and their hold exclusions. Paths from
+  the ports into those registers are therefore modelled tighter than the
+  block's constraints time them.
+* The input drivers of the block's constraints, so that the chip's own
+  drivers are not counted twice.
+* Shift mode. Both models are written in functional mode, where
+  ``scan_en`` and ``test_mode`` are constant and have no arcs. Shift timing
+  at the chip needs the netlist, the SPEF and the SDC in shift mode.
 
 Test
 ----
 
-Scan has 12 chains, entered on ``scan_in`` and left on ``scan_out``, with
-``scan_en`` and ``test_mode`` high during shift at 25 MHz. Both clocks must
-be driven during shift, from the same tester source. The memories are not
-written while ``scan_en`` is high.
+Scan has 12 chains of 9,337 flops in all. Chain k enters on ``scan_in[k]``
+through a buffer beside the pin and leaves on ``scan_out[k]`` through a
+buffer beside its last flop.
+
+=======  ====================  ===================  ======  ==============================
+Chain    Input                 Output               Flops   Clock
+=======  ====================  ===================  ======  ==============================
+0        ``scan_in[0]``        ``scan_out[0]``      779     core_clk
+1 to 9   ``scan_in[9:1]``      ``scan_out[9:1]``    778     core_clk
+10       ``scan_in[10]``       ``scan_out[10]``     778     core_clk, then pclk behind the
+                                                            lockup latch
+11       ``scan_in[11]``       ``scan_out[11]``     778     pclk
+=======  ====================  ===================  ======  ==============================
+
+Chain 10 is the only one that changes clock. Its lockup latch
+(``scan_lockup_0``, sg13g2_dllrq_1) is open while ``core_clk`` is low and
+holds the bit for the first ``pclk`` flop, so that skew between the two
+trees cannot break hold in shift.
+
+During shift ``scan_en`` and ``test_mode`` are high and both clocks run at
+25 MHz from the same tester source. ``scan_en`` selects the scan input of
+every flop, enables every clock gate through its test enable and holds the
+memory enables low, so shifting does not write the memories. ``test_mode``
+bypasses the reset synchronizers, and the tester then drives both resets
+directly.
+
+Not checked
+-----------
+
+* The kit's density rules were not run on the block, and its GDS holds no
+  metal or active fill. The chip's fill must cover the block, and the
+  chip's TopMetal2 over it is held to the kit's TopMetal2 spacing rules by
+  the chip.
+* DRC and LVS take the seven memories as the kit's black boxes and do not
+  check inside them.
+* The IR drop is static, with ideal supplies at the feed points. No dynamic
+  drop was analyzed.
+* The platform's extraction rules are nominal only. The sign-off derives
+  its maximum and minimum RC by scaling the nominal capacitance by 1.12 and
+  0.88.
+* The sign-off searched for clock domain crossings in functional mode only,
+  since shift mode only shifts the chains.
+* Capture, with ``scan_en`` low and ``test_mode`` high, is not a mode of
+  the constraints and was not timed.
+* Equivalence with the RTL was proved with ``scan_en`` at 0, without the
+  scan outputs. The chains of the final netlist were checked by shifting a
+  pattern through each of them in simulation.
+* The memory clock lead is judged at the slow corner only, where the read
+  path needs it. At the fast corner it is 0.2 to 0.3 ns.
