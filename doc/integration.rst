@@ -1,63 +1,301 @@
 Integration notes
 =================
 
-Ellsworth-CFA is delivered as one hard block, ``ellsworth_cfa``, with its
-GDS, LEF, Liberty views at the slow and fast corners, the netlist, SPEF and
-the SDC of both modes, which ``make views`` writes to ``build/ellsworth_cfa/views``
-from the final layout. This page gives what the chip needs to place, supply
-and time it. The ports and registers are in the interface document.
+Ellsworth-CFA is delivered as one flat hard block, ``ellsworth_cfa``, of
+2256.48 x 1504.44 um in IHP SG13G2. It is built with ``LANES`` = 3, so it
+takes three pixels per core clock on a 108-bit input and gives 252 bits of
+field drives, which serves 3840 x 2160 at up to 45 Hz with reduced
+blanking. The ports and registers are given in the interface document and
+the function in the specification.
 
-Each Liberty view is written at its own corner, in a session of its own,
-from the block's constraints without their input drivers, so that the
-chip's own drivers are not counted twice. The models leave out the
-block's exceptions that end on registers (the crossing bounds between
-``pclk`` and ``core_clk``), so those paths are modelled tighter than the
-block's constraints time them.
+Hand-off
+--------
 
-Placement and supply
---------------------
+``make views`` writes the views of the final layout to
+``build/ellsworth_cfa/views``. It runs ``flow/write_views.tcl`` once for
+each corner, fast first, in a session of its own. Each session reads the
+cell and memory libraries of its corner, the final database and the
+constraints without their input drivers (``model.sdc``). It extracts the
+parasitics and writes the Liberty model of its corner. The slow session
+also writes the SPEF, the LEF abstract and the netlist. The GDS and the
+SDC are copied.
 
-The block is 2256.48 x 1504.44 um. Pixel inputs are on the west edge,
-field drives and the duration table on the east edge, and APB, clocks,
-resets and test ports on the south edge. Its supply pins are TopMetal1
-straps, 2.8 um wide, with a VDD strap every 37.8 um from x = 19.53 um and
-a VSS strap midway between each two. The chip's TopMetal2 grid must cross
-every strap of each net at least every 200 um, because the block's static
-IR drop was analyzed with feed points only at such crossings (VDD at y =
-50 um and then every 200 um, VSS 100 um above each). The block uses no
-TopMetal2, and the chip may route over it on TopMetal2 only.
+==============  ======================  ==============================================
+View            File                    Contents
+==============  ======================  ==============================================
+GDS             ellsworth_cfa.gds       final layout with the cells and memories,
+                                        filler cells, no metal or active fill
+LEF abstract    ellsworth_cfa.lef       CLASS BLOCK, size, origin at the lower left
+                                        corner, signal pins with their antenna areas,
+                                        supply straps, obstructions
+Liberty, slow   ellsworth_cfa_slow.lib  1.08 V, 125 C, cells and memories at
+                                        slow_1p08V_125C
+Liberty, fast   ellsworth_cfa_fast.lib  1.32 V, -40 C, cells at fast_1p32V_m40C and
+                                        memories at fast_1p32V_m55C, the kit's only
+                                        fast view of the memory
+Netlist         ellsworth_cfa.v         routed netlist with scan, clock trees, tie and
+                                        filler cells, no supply pins
+Parasitics      ellsworth_cfa.spef      extracted from the final layout with the
+                                        platform's nominal RC rules
+Constraints     ellsworth_cfa.sdc       the block's SDC, both modes
+Model SDC       model.sdc               the SDC without ``set_driving_cell``, as the
+                                        Liberty models were written from it
+==============  ======================  ==============================================
 
-The GDS holds filler cells but no metal or active fill, and the kit's
-density rules have not been run on the block. The chip's fill must cover
-it, and the chip's own TopMetal2 straps over it are held to the kit's
-TopMetal2 spacing rules by the chip.
+No Liberty model is written at the typical corner, although the sign-off
+times that corner too.
+
+The slice placement is handed off with the views, since the layout rests
+on it. It fixes each lane pipeline register in a bit-slice column of its
+stage. The scripts need ``CFA_FLOW_DIR`` set to the flow folder, and they
+read the core, rows, memories and pins from the loaded database.
+
+==============================  ================================================
+Script                          Role
+==============================  ================================================
+``flow/slice_place.tcl``        fixes the lane pipeline registers in their
+                                slices before global placement (run from
+                                ``flow/pre_place.tcl``)
+``flow/plan.tcl``               floorplan geometry, which is the core area,
+                                lanes from the width of ``s_axis_tdata``,
+                                memory slots, pin channels, lane bands and the
+                                north-east corner
+``flow/slices.tcl``             names of the lane registers and the box of each
+                                slice, shared with ``make slice-check``
+==============================  ================================================
+
+``flow/plan.tcl`` derives the geometry from these values: 16 stages, a
+10 um halo round each memory, a 105 um pin channel between the memories of
+a pair, 0.48 um sites and 3.78 um rows. The rows below the memory band are
+split into ``LANES`` equal bands, lane 0 at the north. A slice is the
+lane's band and the stage's sixteenth of the core's width. On the final
+layout the slice check finds 4,546 lane registers in 48 slices, none
+outside.
+
+Placement and pins
+------------------
+
+The core is 2236.32 x 1481.76 um at (10.08, 11.34) um from the die's
+origin. The seven memories stand in one band along the north edge, which
+has no pins. Each signal pin is 0.2 um wide and 0.72 um deep at the die
+edge. Pins on the west and east edges alternate between Metal3 and Metal5,
+and pins on the south edge between Metal2 and Metal4. The LEF gives the
+layer and position of each pin.
+
+Positions below are pin centres along the edge in um from the die's origin,
+y on the west and east edges and x on the south edge. The pitch of
+neighbouring pins takes two values where the pins fall on the routing
+tracks.
+
+=====================================  =========  =====  ===============  ========  ========  ==============
+Group                                  Bits       Edge   Layers           From      To        Pitch
+=====================================  =========  =====  ===============  ========  ========  ==============
+``s_axis_tdata``, lane 0               35:0       west   Metal3, Metal5   553.14    781.20    6.30 or 6.72
+``s_axis_tdata``, lane 1               71:36      west   Metal3, Metal5   288.54    520.38    6.30 or 6.72
+``s_axis_tdata``, lane 2               107:72     west   Metal3, Metal5   27.72     255.78    6.30 or 6.72
+``s_axis_tlast``, ``tuser``,                      west   Metal3, Metal5   532.56    540.96    4.20
+``tvalid``
+``m_axis_tdata``, lane 0               83:0       east   Metal3, Metal5   551.04    783.30    2.52 or 2.94
+``m_axis_tdata``, lane 1               167:84     east   Metal3, Metal5   286.86    522.06    2.52 or 2.94
+``m_axis_tdata``, lane 2               251:168    east   Metal3, Metal5   25.62     257.88    2.52 or 2.94
+``m_axis_tlast``, ``tuser``,                      east   Metal3, Metal5   532.56    540.96    4.20
+``tvalid``
+``tbl_valid``, ``tbl_order``,                     east   Metal3, Metal5   819.84    1470.84   4.62 or 5.04
+``tbl_duration``
+``scan_in``                            11:0       south  Metal2, Metal4   242.88    447.84    18.24 or 18.72
+``scan_en``, ``test_mode``                        south  Metal2, Metal4   686.40    697.92    11.52
+``core_clk``, ``core_rst_n``                      south  Metal4, Metal2   1122.72   1133.76   11.04
+APB, from ``pclk`` to ``pslverr``                 south  Metal2, Metal4   1354.56   1796.64   5.28 or 5.76
+``scan_out``                           11:0       south  Metal2, Metal4   1920.48   2125.44   18.24 or 18.72
+=====================================  =========  =====  ===============  ========  ========  ==============
+
+The lanes run from lane 0 at the north to lane 2 at the south on both
+edges, each beside its lane band, and within a lane the lowest bit is the
+northmost pin. The table pins run north from ``tbl_valid`` through
+``tbl_order[0]`` to ``tbl_duration[111]``. On the south edge the lowest bit of each bus is
+the westmost pin, and the APB pins run ``pclk``, ``penable``, ``presetn``,
+``psel``, ``pwrite``, ``paddr``, ``pwdata``, ``prdata``, ``pready``,
+``pslverr`` from west to east.
+
+The LEF obstructs most of the block on Metal1 to Metal5 and the whole
+strap area on TopMetal1. The chip may route over the block on TopMetal2
+only.
+
+Supply
+------
+
+The supply pins are north-south TopMetal1 straps. The memories' periphery
+and array both run on ``VDD``.
+
+=====  ======  ==========  ===================  ==========  ==================
+Net    Straps  Width (um)  First centre x (um)  Pitch (um)  Extent in y (um)
+=====  ======  ==========  ===================  ==========  ==================
+VDD    59      2.8         19.53                37.8        11.12 to 1493.32
+VSS    59      2.8         38.43                37.8        10.71 to 1493.73
+=====  ======  ==========  ===================  ==========  ==================
+
+The chip's TopMetal2 grid must cross every strap of each net at least
+every 200 um, because the block's static IR drop was analyzed with the
+supplies fed only at such crossings. The analysis has one east-west strap
+of each net every 200 um, ``VDD`` at y = 50 um to 1450 um (472 feed points)
+and ``VSS`` 100 um above each, at y = 150 um to 1350 um (413 feed points).
+It gives a drop of 0.185% (2.22 mV) against the specification's 3% per
+rail. A sparser grid is not covered by that result. The block uses no
+TopMetal2.
+
+The block takes 129.7 mW on the testbench's workload at the typical
+corner, 60.1 mW of it in the memories and 12.9 mW in the clock trees. The
+activity comes from a simulation without cell delays, so glitch power is
+left out.
 
 Clocks and resets
 -----------------
 
-``core_clk`` and ``pclk`` are asynchronous, and the block needs no phase
-relation between them. Both resets are asynchronous, active low and must
-be held for at least 80 ns. The block synchronizes their release in its
-own domains, except in test mode, where the tester controls them directly.
+==========  ==============  ========================  ===============  ===========  ===================
+Clock       Pin             Functional                Shift            Uncertainty  Mean insertion
+                                                                       setup, hold  slow, fast
+==========  ==============  ========================  ===============  ===========  ===================
+core_clk    south, Metal4   7.501 ns (133.3125 MHz)   40 ns (25 MHz)   225, 50 ps   1.754 ns, 0.766 ns
+pclk        south, Metal2   20 ns (50 MHz)            40 ns (25 MHz)   600, 50 ps   1.102 ns, 0.464 ns
+==========  ==============  ========================  ===============  ===========  ===================
 
-The formatter must take a new table only on ``tbl_valid``. The block pulses
-it once with the reset table after every core reset, so the formatter and
-the lanes always hold the same table. Software must commit the
-configuration again after a core reset.
+In functional mode the two clocks are asynchronous, and the block needs no
+phase relation between them. In shift mode the constraints create both at
+40 ns with the same edges at the block's pins, as from one tester source,
+and time them together. The insertion is the mean clock arrival at the
+registers on the routed layout. At the slow corner the flops of
+``core_clk`` take 1.626 to 1.830 ns and those of ``pclk`` 1.060 to
+1.133 ns.
+
+==============  ==============  =========  ===================================  ==========================
+Reset           Pin             Domain     Minimum length                       Release
+==============  ==============  =========  ===================================  ==========================
+``core_rst_n``  south, Metal2   core_clk   4 cycles of the slower clock,        two-stage synchronizer,
+                                           80 ns at the functional clocks       bypassed in test mode
+``presetn``     south, Metal2   pclk       4 cycles of the slower clock,        two-stage synchronizer,
+                                           80 ns at the functional clocks       bypassed in test mode
+==============  ==============  =========  ===================================  ==========================
+
+Both resets are active low and asserted asynchronously, and either can be
+asserted alone. The release timing and the first beat and access taken
+after it are given in the interface document (Resets). Software must
+commit the configuration again after a core reset.
+
+Duration table
+--------------
+
+The formatter must take a new table only on ``tbl_valid``. It captures
+``tbl_duration`` and ``tbl_order`` at the rising edge of ``core_clk`` at
+which it samples ``tbl_valid`` high, and uses that table for the drives it
+takes after that edge. The block pulses ``tbl_valid`` once with the reset
+table after every release of ``core_rst_n`` and once at each table swap. A
+swap falls in vertical blanking with the lanes empty, so no drive that
+reaches the formatter after the pulse was computed with the previous table.
+Between pulses both table outputs hold.
 
 Timing
 ------
 
-The pixel input expects its data 3.0 ns after the clock at the block's
-registers, and the field drives and table are valid 3.75 ns before the next
-edge, both against the mean clock arrival inside the block. The clock
-latency of the block's registers is in its Liberty views, which the chip's
-tree must balance against.
+Port budgets count from the mean clock arrival at the block's registers.
+The SDC takes as reference the register whose clock arrives nearest the
+mean, through ``at_mean_arrival``, a proc that it sources from the sign-off
+command's SDC helpers. A chip flow without that command must define the
+proc. The port registers lie within 113 ps of the mean.
+
+=============================  ===========  ===============================  ================
+Ports                          Clock        Functional                       Shift
+=============================  ===========  ===============================  ================
+``s_axis_*``                   core_clk     input delay 3.0 ns               10 ns
+``m_axis_*``, ``tbl_*``        core_clk     output delay 3.75 ns             10 ns
+``paddr``, ``psel``,           pclk         input delay 9.0 ns               10 ns
+``penable``, ``pwrite``,
+``pwdata``
+``prdata``, ``pready``,        pclk         output delay 9.0 ns              10 ns
+``pslverr``
+``scan_in``                    core_clk     input delay 25% of the period    10 ns
+``scan_out[9:0]``              core_clk     output delay 25% of the period   10 ns
+``scan_out[11:10]``            pclk         output delay 25% of the period   10 ns
+``core_rst_n``, ``presetn``    none         at most 7.5 ns without clock     10 ns on its own
+                                            latency, no hold check           clock
+``scan_en``, ``test_mode``     core_clk     held at 0                        held at 1
+=============================  ===========  ===============================  ================
+
+The delays above are maximum delays, and the minimum delays are zero.
+The inputs are driven by sg13g2_buf_4 and the outputs loaded with
+20 fF. The SDC picks its mode from ``SIGNOFF_MODE``, a Tcl or environment
+variable, which is ``func`` by default and ``shift`` for scan shift.
+Timing is closed at the slow corner with 5% on-chip variation, early and
+late, on cells and nets, and hold is checked at the fast corner as well.
+The clock latency of the block's registers is in its Liberty views, and the
+chip's tree must balance against it.
+
+In functional mode the configuration and status handshakes between
+``pclk`` and ``core_clk``, and the scan paths between the two clocks, are
+bounded by a maximum delay of 7.5 ns without clock latency and have no hold
+check. In shift mode the handshakes' functional inputs have no hold check,
+because ``scan_en`` selects the scan input of every flop.
+
+The Liberty models leave out the following:
+
+* The exceptions that end on registers, which are the crossing bounds
+  between ``pclk`` and ``core_clk`` and their hold exclusions. Paths from
+  the ports into those registers are therefore modelled tighter than the
+  block's constraints time them.
+* The input drivers of the block's constraints, so that the chip's own
+  drivers are not counted twice.
+* Shift mode. Both models are written in functional mode, where
+  ``scan_en`` and ``test_mode`` are constant and have no arcs. Shift timing
+  at the chip needs the netlist, the SPEF and the SDC in shift mode.
 
 Test
 ----
 
-Scan has 12 chains, entered on ``scan_in`` and left on ``scan_out``, with
-``scan_en`` and ``test_mode`` high during shift at 25 MHz. Both clocks must
-be driven during shift, from the same tester source. The memories are not
-written while ``scan_en`` is high.
+Scan has 12 chains of 9,337 flops in all. Chain k enters on ``scan_in[k]``
+through a buffer beside the pin and leaves on ``scan_out[k]`` through a
+buffer beside its last flop.
+
+=======  ====================  ===================  ======  ==============================
+Chain    Input                 Output               Flops   Clock
+=======  ====================  ===================  ======  ==============================
+0        ``scan_in[0]``        ``scan_out[0]``      779     core_clk
+1 to 9   ``scan_in[9:1]``      ``scan_out[9:1]``    778     core_clk
+10       ``scan_in[10]``       ``scan_out[10]``     778     core_clk, then pclk behind the
+                                                            lockup latch
+11       ``scan_in[11]``       ``scan_out[11]``     778     pclk
+=======  ====================  ===================  ======  ==============================
+
+Chain 10 is the only one that changes clock. Its lockup latch
+(``scan_lockup_0``, sg13g2_dllrq_1) is open while ``core_clk`` is low and
+holds the bit for the first ``pclk`` flop, so that skew between the two
+trees cannot break hold in shift.
+
+During shift ``scan_en`` and ``test_mode`` are high and both clocks run at
+25 MHz from the same tester source. ``scan_en`` selects the scan input of
+every flop, enables every clock gate through its test enable and holds the
+memory enables low, so shifting does not write the memories. ``test_mode``
+bypasses the reset synchronizers, and the tester then drives both resets
+directly.
+
+Not checked
+-----------
+
+* The kit's density rules were not run on the block, and its GDS holds no
+  metal or active fill. The chip's fill must cover the block, and the
+  chip's TopMetal2 over it is held to the kit's TopMetal2 spacing rules by
+  the chip.
+* DRC and LVS take the seven memories as the kit's black boxes and do not
+  check inside them.
+* The IR drop is static, with ideal supplies at the feed points. No dynamic
+  drop was analyzed.
+* The platform's extraction rules are nominal only. The sign-off derives
+  its maximum and minimum RC by scaling the nominal capacitance by 1.12 and
+  0.88.
+* The sign-off searched for clock domain crossings in functional mode only,
+  since shift mode only shifts the chains.
+* Capture, with ``scan_en`` low and ``test_mode`` high, is not a mode of
+  the constraints and was not timed.
+* Equivalence with the RTL was proved with ``scan_en`` at 0, without the
+  scan outputs. The chains of the final netlist were checked by shifting a
+  pattern through each of them in simulation.
+* The memory clock lead is judged at the slow corner only, where the read
+  path needs it. At the fast corner it is 0.2 to 0.3 ns.
