@@ -1,3 +1,6 @@
+# CHECK_ONLY=1 runs the own checks on the build folder as it stands, without remaking what they read
+built = $(if $(filter 1,$(CHECK_ONLY)),,$(1))
+
 DESIGN := ellsworth_cfa
 SHELL := /bin/bash
 .SHELLFLAGS := -o pipefail -c
@@ -18,7 +21,7 @@ FLOORPLAN_INPUTS := $(NETLIST) $(SDC) flow/config.mk tools/tools.mk \
     pins.tcl macro_place.tcl cut_rows.tcl pdn.tcl write_def.tcl)
 
 .PHONY: all bench mutants model-check xcheck timing-limit ci synth outline floorplan place regions timing cts-timing check-targets early equiv scan-shift cts grt grt-timing route final final-timing picture clean FORCE slice-check slice-check-fails clock-report clock-report-fails \
-  layout-signoff current-density signoff views power-sources power-sources-fails
+  layout-signoff current-density signoff views power-sources power-sources-fails view-readback
 all: final regions
 
 # A stamp holds the hashes of a stage's inputs and is rewritten only when one of them changes,
@@ -254,6 +257,25 @@ $(VIEWS)/$(DESIGN).lef: $(BUILD)/final/$(DESIGN).gds flow/write_views.tcl flow/l
 	cp $(SDC) $(VIEWS)/$(DESIGN).sdc
 	cp $(BUILD)/final/$(DESIGN).gds $(VIEWS)/$(DESIGN).gds
 	ls -l $(VIEWS)
+
+# The views read back as the chip will: the block in a wrapper at the specification's clocks, budgets, drivers and
+# loads, one session a corner, beside the sign-off's boundary slack and clock arrivals.
+READBACK := $(BUILD)/readback
+READBACK_ENV = PLATFORM_DIR=$(PLATFORM_DIR) SIGNOFF_TIMING=$(SIGNOFF_OUT)/timing
+READBACK_LIMITS = python3 flow/readback_limits.py --limits signoff/$(DESIGN).limits.toml --mode func
+view-readback: $(call built,$(VIEWS)/$(DESIGN).lef) flow/read_views.tcl flow/readback_limits.py signoff/$(DESIGN).limits.toml
+	mkdir -p $(READBACK) $(BUILD)/views
+	rm -f $(READBACK)/slow.txt $(READBACK)/fast.txt $(BUILD)/views/readback.txt
+	$(READBACK_LIMITS) --output $(READBACK)/limits.tcl
+	status=0; for corner in slow fast; do \
+	  CORNER=$$corner VIEWS_DIR=$(VIEWS) READBACK_DIR=$(READBACK) $(READBACK_ENV) $(DEF_CMD) flow/read_views.tcl \
+	    > $(READBACK)/$$corner.log 2>&1 || { status=1; grep -q '^FAIL' $(READBACK)/$$corner.log \
+	    || echo "FAIL view read-back at the $$corner corner: the session stopped, see $(READBACK)/$$corner.log"; }; \
+	  grep -E '^(PASS|FAIL|INFO)|^Error' $(READBACK)/$$corner.log; \
+	done; \
+	if [ $$status = 0 ]; then cat $(READBACK)/slow.txt $(READBACK)/fast.txt > $(BUILD)/views/readback.txt; \
+	  cat $(BUILD)/views/readback.txt; fi; \
+	exit $$status
 
 # the level from its sources to GDS, the own checks, the whole sign-off run and the checks that read its results
 signoff: final views final-timing regions slice-check slice-check-fails clock-report clock-report-fails scan-shift equiv \
