@@ -21,7 +21,7 @@ FLOORPLAN_INPUTS := $(NETLIST) $(SDC) flow/config.mk tools/tools.mk \
     pins.tcl macro_place.tcl cut_rows.tcl pdn.tcl write_def.tcl)
 
 .PHONY: all bench mutants model-check xcheck timing-limit ci synth outline floorplan place regions timing cts-timing check-targets early equiv scan-shift cts grt grt-timing route final final-timing picture clean FORCE slice-check slice-check-fails clock-report clock-report-fails \
-  layout-signoff current-density signoff views power-sources power-sources-fails view-readback
+  layout-signoff current-density signoff views power-sources power-sources-fails view-readback view-readback-fails
 all: final regions
 
 # A stamp holds the hashes of a stage's inputs and is rewritten only when one of them changes,
@@ -277,11 +277,25 @@ view-readback: $(call built,$(VIEWS)/$(DESIGN).lef) flow/read_views.tcl flow/rea
 	  cat $(BUILD)/views/readback.txt; fi; \
 	exit $$status
 
+# the read-back seen failing on a copy of the views whose fast Liberty lacks one pin
+DAMAGED := $(READBACK)/damaged
+view-readback-fails: $(call built,$(VIEWS)/$(DESIGN).lef) flow/read_views.tcl flow/readback_limits.py flow/damage_view.py
+	rm -rf $(DAMAGED)
+	mkdir -p $(DAMAGED)/run
+	ln -s $(abspath $(VIEWS))/* $(DAMAGED)/
+	rm $(DAMAGED)/$(DESIGN)_fast.lib
+	python3 flow/damage_view.py --liberty $(VIEWS)/$(DESIGN)_fast.lib --pin pready --output $(DAMAGED)/$(DESIGN)_fast.lib
+	$(READBACK_LIMITS) --output $(DAMAGED)/run/limits.tcl
+	if CORNER=fast VIEWS_DIR=$(DAMAGED) READBACK_DIR=$(DAMAGED)/run $(READBACK_ENV) $(DEF_CMD) flow/read_views.tcl \
+	  > $(DAMAGED)/run/fast.log 2>&1; then echo "view read-back passed a fast Liberty without pready"; exit 1; fi
+	grep -E '^FAIL' $(DAMAGED)/run/fast.log
+	grep -q '^FAIL port pready: output in the LEF, not in the fast Liberty' $(DAMAGED)/run/fast.log
+
 # the level from its sources to GDS, the own checks, the whole sign-off run and the checks that read its results
 signoff: final views final-timing regions slice-check slice-check-fails clock-report clock-report-fails scan-shift equiv \
   power-sources power-sources-fails
 	status=0; signoff run signoff/$(DESIGN).toml -j $(THREADS) --out $(SIGNOFF_OUT) 2>&1 | tee build/signoff.log \
-	  || status=1; $(MAKE) --no-print-directory current-density || status=1; exit $$status
+	  || status=1; $(MAKE) -k --no-print-directory current-density view-readback view-readback-fails || status=1; exit $$status
 
 # continuous integration
 ci: model-check xcheck bench mutants place regions timing timing-limit check-targets early final final-timing \
