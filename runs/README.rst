@@ -20,6 +20,7 @@ Run  Commit   Stage reached    WNS     TNS     Hold    Overflow  DRC  Area   Rec
 010  c7297b9  GDS, sign-off    +0.125  0       +0.040  0         0    1.515  ``010-signoff.rst``
 011  3a33fbc  GDS, sign-off    +0.125  0       +0.040  0         0    1.515  ``011-rebuild.rst``
 012  15b5803  GDS, sign-off    +0.125  0       +0.040  0         0    1.515  ``012-signoff.rst``
+013  393334f  views read back  n/a     n/a     n/a     n/a       n/a  n/a    ``013-view-readback.rst``
 ===  =======  ===============  ======  ======  ======  ========  ===  =====  ==============================
 
 Hold, overflow and DRC count are reported from routing on. The synthesis
