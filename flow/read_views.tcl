@@ -337,7 +337,7 @@ close $handle
 set rows [list "corner $corner ($corner_name), functional mode, worst boundary slack in ns" \
   "block: the sign-off's worst endpoint whose path starts or ends at a port of the interface"]
 set layout "%-14s %-6s  %-30s %-30s  %-30s %-30s"
-lappend rows [format $layout interface ports "read-back setup" "block setup" "read-back hold" "block hold"]
+lappend rows [string trimright [format $layout interface ports "read-back setup" "block setup" "read-back hold" "block hold"]]
 foreach {label direction patterns clock} $interfaces {
   set row [list $label [expr {$direction eq "input" ? "in" : "out"}]]
   foreach check {setup hold} {
