@@ -21,7 +21,7 @@ FLOORPLAN_INPUTS := $(NETLIST) $(SDC) flow/config.mk tools/tools.mk \
     pins.tcl macro_place.tcl cut_rows.tcl pdn.tcl write_def.tcl)
 
 .PHONY: all bench mutants model-check xcheck timing-limit ci synth outline floorplan place regions timing cts-timing check-targets early equiv scan-shift cts grt grt-timing route final final-timing picture clean FORCE slice-check clock-report \
-  layout-signoff current-density signoff views power-sources faults fault-memory-clock
+  layout-signoff current-density signoff views power-sources faults fault-memory-clock view-readback
 all: final regions
 
 # A stamp holds the hashes of a stage's inputs and is rewritten only when one of them changes,
@@ -242,6 +242,25 @@ $(VIEWS)/$(DESIGN).lef: $(BUILD)/final/$(DESIGN).gds flow/write_views.tcl flow/l
 	cp $(BUILD)/final/$(DESIGN).gds $(VIEWS)/$(DESIGN).gds
 	ls -l $(VIEWS)
 
+# The views read back as the chip will: the block in a wrapper at the specification's clocks, budgets, drivers and
+# loads, one session a corner, beside the sign-off's boundary slack and clock arrivals.
+READBACK := $(BUILD)/readback
+READBACK_ENV = PLATFORM_DIR=$(PLATFORM_DIR) SIGNOFF_TIMING=$(SIGNOFF_OUT)/timing
+READBACK_LIMITS = python3 flow/readback_limits.py --limits signoff/$(DESIGN).limits.toml --mode func
+view-readback: $(call built,$(VIEWS)/$(DESIGN).lef) flow/read_views.tcl flow/readback_limits.py signoff/$(DESIGN).limits.toml
+	mkdir -p $(READBACK) $(BUILD)/views
+	rm -f $(READBACK)/slow.txt $(READBACK)/fast.txt $(BUILD)/views/readback.txt
+	$(READBACK_LIMITS) --output $(READBACK)/limits.tcl
+	status=0; for corner in slow fast; do \
+	  CORNER=$$corner VIEWS_DIR=$(VIEWS) READBACK_DIR=$(READBACK) $(READBACK_ENV) $(DEF_CMD) flow/read_views.tcl \
+	    > $(READBACK)/$$corner.log 2>&1 || { status=1; grep -q '^FAIL' $(READBACK)/$$corner.log \
+	    || echo "FAIL view read-back at the $$corner corner: the session stopped, see $(READBACK)/$$corner.log"; }; \
+	  grep -E '^(PASS|FAIL|INFO)|^Error' $(READBACK)/$$corner.log; \
+	done; \
+	if [ $$status = 0 ]; then cat $(READBACK)/slow.txt $(READBACK)/fast.txt > $(BUILD)/views/readback.txt; \
+	  cat $(BUILD)/views/readback.txt; fi; \
+	exit $$status
+
 # faults that the sign-off run plants in a copy of the build, each for an own check to catch
 fault-memory-clock:
 	STAGE_ODB=$(RESULTS)/6_final.odb $(DEF_CMD) tb/faults/memory_clock_delayed.tcl
@@ -250,11 +269,12 @@ fault-memory-clock:
 faults:
 	signoff run signoff/$(DESIGN).toml -j $(THREADS) --only faults --out build/signoff/faults
 
-# the level from its sources to GDS, every own check, then the whole sign-off run and the check that reads its
-# drop analysis. Every check runs even after one fails, and the target fails unless all pass and the verdict is
+# the level from its sources to GDS, every own check, then the whole sign-off run and the checks that read its
+# results. Every check runs even after one fails, and the target fails unless all pass and the verdict is
 # SIGNOFF PASS.
 OWN_CHECKS := model-check xcheck regions timing-limit check-targets final-timing slice-check clock-report \
   scan-shift equiv power-sources
+RESULT_CHECKS := current-density view-readback
 SIGNOFF_FLAGS ?= --release --record
 signoff: final views
 	@status=0; \
@@ -263,7 +283,9 @@ signoff: final views
 	done; \
 	signoff run signoff/$(DESIGN).toml -j $(THREADS) $(SIGNOFF_FLAGS) --out $(SIGNOFF_OUT) 2>&1 | tee build/signoff.log; \
 	grep -q '^SIGNOFF PASS' build/signoff.log || { echo "FAIL sign-off: the verdict is not SIGNOFF PASS"; status=1; }; \
-	$(MAKE) --no-print-directory current-density || { echo "FAIL own check: make current-density"; status=1; }; \
+	for check in $(RESULT_CHECKS); do \
+	  $(MAKE) --no-print-directory $$check || { echo "FAIL own check: make $$check"; status=1; }; \
+	done; \
 	exit $$status
 
 # continuous integration
