@@ -21,7 +21,7 @@ FLOORPLAN_INPUTS := $(NETLIST) $(SDC) flow/config.mk tools/tools.mk \
     pins.tcl macro_place.tcl cut_rows.tcl pdn.tcl write_def.tcl)
 
 .PHONY: all bench mutants model-check xcheck timing-limit ci synth outline floorplan place regions timing cts-timing check-targets early equiv scan-shift cts grt grt-timing route final final-timing picture clean FORCE slice-check clock-report \
-  layout-signoff current-density signoff views power-sources faults fault-memory-clock view-readback
+  layout-signoff current-density signoff release views power-sources faults fault-memory-clock view-readback
 all: final regions
 
 # A stamp holds the hashes of a stage's inputs and is rewritten only when one of them changes,
@@ -275,7 +275,7 @@ faults:
 OWN_CHECKS := model-check xcheck regions timing-limit check-targets final-timing slice-check clock-report \
   scan-shift equiv power-sources
 RESULT_CHECKS := current-density view-readback
-SIGNOFF_FLAGS ?= --release --record
+SIGNOFF_FLAGS ?=
 signoff: final views
 	@status=0; \
 	for check in $(OWN_CHECKS); do \
@@ -288,6 +288,11 @@ signoff: final views
 	done; \
 	exit $$status
 
+# the release: the same from the sources, with the sign-off's release bars, against the committed record
+release:
+	$(MAKE) --no-print-directory signoff SIGNOFF_FLAGS=--release
+
 # continuous integration
 ci: model-check xcheck bench mutants place regions timing timing-limit check-targets early final final-timing \
   slice-check clock-report scan-shift equiv power-sources faults layout-signoff picture
+	$(MAKE) --no-print-directory view-readback SIGNOFF_OUT=build/signoff/layout
