@@ -247,6 +247,69 @@ The Liberty models leave out the following:
   ``scan_en`` and ``test_mode`` are constant and have no arcs. Shift timing
   at the chip needs the netlist, the SPEF and the SDC in shift mode.
 
+The views have been read back as the chip will read them (``make
+view-readback``). At each corner the technology LEF, the block's LEF and
+one Liberty view are read in a session of their own, the block is placed
+once in a wrapper and timed at the specification's clocks, uncertainties,
+port budgets, driver and load, on propagated clocks and with 5% derates.
+Both views link, and every pin agrees between the LEF and each Liberty view
+in name, direction and width. The Liberty views give the block's clock
+latency as clock tree paths. The longest is the latest register, 1.747 ns
+on ``core_clk`` and 1.091 ns on ``pclk`` at the slow corner, and 0.763 ns
+and 0.465 ns at the fast corner. The chip's tree must balance its
+registers against the longest figure. The shortest path on ``core_clk``
+belongs to the memories, which are clocked 0.4 to 0.7 ns early on purpose,
+so that spread is not skew. These figures carry no derate and sit about 5%
+below the block's own clock report.
+
+The chip must time the block on propagated clocks. On ideal clocks the
+timer moves the block's clock pin early by the shortest clock tree path,
+which credits every input with the memories' lead. The chip must also
+apply its own 5% derates, because the clock-to-output arcs are written
+without the block's derates, while the setup and hold arcs include them.
+The boundary slack read back then differs from the block's sign-off for
+four reasons:
+
+* The views carry the flow's extraction, while the sign-off extracts the
+  layout again with its own via resistances and wire corners. This is most
+  of the gap at the slow corner (up to 0.54 ns of setup on the APB inputs
+  and 0.19 ns of hold on the outputs). On the views' own parasitics the
+  block's input setup agrees with the read-back within 0.02 ns.
+* The block counts its budgets from the derated arrival at a reference
+  register near the mean, and credits output paths with the clock path they
+  share with it. The read-back counts them from the longest clock tree
+  path. Output setup reads up to 0.13 ns better and input hold up to
+  0.17 ns better, and output hold up to 0.05 ns tighter (0.065 ns on
+  ``m_axis_tvalid`` at the fast corner, against the block's 0.141 ns).
+* The models leave out the exceptions that end on registers. At the
+  boundary this concerns ``scan_in[11]``, whose chain starts on a ``pclk``
+  register and which the block bounds by its 7.5 ns crossing limit. The
+  read-back times it against the nearest ``pclk`` edge and reads -1.509 ns
+  at the slow corner. The chip must carry that bound and the hold exclusion
+  on this pin, and must bound both resets as asynchronous inputs itself,
+  because the models turn their recovery checks into setup checks.
+* The model's setup and hold arcs differ from the layout's paths by up to
+  0.03 ns.
+
+The thinnest hold margins of the block are at the fast corner. In shift
+mode the removal of ``core_rst_n`` at the first stage of its synchronizer
+has 40 ps. The tester's release arrives at the mean clock arrival (the
+minimum input delay of zero), the path from the port to the flop's reset
+pin is one input buffer of 74 ps, and the synchronizer's clock arrives
+58 ps after the mean, behind 50 ps of uncertainty and the flop's 74 ps
+removal time. ``presetn`` has 69 ps in the same way. These margins hold
+only while the chip's skew between its reset drivers and the block's clock
+stays inside the uncertainty, which the chip's own boundary variation can
+exceed. The test program must therefore change ``core_rst_n`` and
+``presetn`` in test mode only while both clocks are stopped, or at least
+one shift period away from a clock edge, and never during a shift. In
+functional mode the resets are asynchronous crossings with no removal
+check at the boundary. The functional hold margin of 79 ps is inside the
+block, from a statistics write-address register to the address pin of its
+memory, set by the memory's hold time of 0.296 ns against a memory clock
+that arrives 113 ps before the launching register's. Both ends share the
+block's tree, so the chip's boundary variation does not change it.
+
 Test
 ----
 
