@@ -21,6 +21,7 @@ Run  Commit   Stage reached    WNS     TNS     Hold    Overflow  DRC  Area   Rec
 011  3a33fbc  GDS, sign-off    +0.125  0       +0.040  0         0    1.515  ``011-rebuild.rst``
 012  15b5803  GDS, sign-off    +0.125  0       +0.040  0         0    1.515  ``012-signoff.rst``
 013  393334f  views read back  n/a     n/a     n/a     n/a       n/a  n/a    ``013-view-readback.rst``
+015  619de02  GDS, sign-off    +0.125  0       +0.040  0         0    1.515  ``015-closure.rst``
 ===  =======  ===============  ======  ======  ======  ========  ===  =====  ==============================
 
 Hold, overflow and DRC count are reported from routing on. The synthesis
