@@ -160,3 +160,74 @@ Second review
      - A snapshot is taken at every frame close and after every core reset.
        The pclk side reads zero until its first snapshot.
      - ``frames`` and ``core_reset``: counts read over APB.
+
+Review of the layout and the flow
+---------------------------------
+
+The landed layout, its flow and its documents were read against the
+requirements once the block had passed every check but the throughput
+goal.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 30 7 30 20
+
+   * - No.
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - 18
+     - The interface document gives its widths for four lanes and the
+       specification counts a frame's samples at four lanes, while the block
+       is built at three: a 108-bit pixel input and 252 bits of field
+       drives. The scan shift testbench also drove four-lane widths.
+     - medium
+     - The documents describe the block as built, with the widths at
+       ``LANES`` = 3 beside the parameter, 2,764,800 samples a frame, and
+       the scan shift testbench at the built widths.
+     - The LEF abstract's pins (108 ``s_axis_tdata`` and 252
+       ``m_axis_tdata`` bits) against the interface document, and ``make
+       scan-shift`` on the final netlist.
+   * - 19
+     - ``make signoff`` leaves out the four-state check and the floorplan
+       and scan target check, so it can report a pass that CI would refuse.
+     - medium
+     - ``make signoff`` runs every own check, the whole sign-off run and the
+       checks that read its results, goes on after a failure and fails
+       unless every check passes and the verdict is ``SIGNOFF PASS``.
+     - Run 015, whose ``make signoff`` ran every own check and the whole
+       sign-off (``runs/015-closure.rst``).
+   * - 20
+     - The own checks' failing cases are make targets that nothing runs,
+       and the four-state check and the scan shift have no failing case at
+       all.
+     - medium
+     - Each failing case is a fault of the sign-off configuration, planted
+       in a copy of the build: a feed point off its crossing, a lane
+       register out of its slice, a delayed memory clock, a cut scan chain,
+       a table valid without reset, supply currents over their limit and a
+       Liberty view without a pin.
+     - The sign-off's faults check: five faults in every whole run and in
+       CI, and the two that read a whole run's results at a release
+       (runs 015 and 016).
+   * - 21
+     - Hold is thin at the fast corner: 40 ps in shift mode on the removal
+       of ``core_rst_n`` at its synchronizer, and 79 ps in functional mode
+       into a memory address.
+     - low
+     - No layout change, since neither report shows a fault. The removal
+       margin rests on the tester's reset release at zero input delay and
+       does not survive the chip's boundary variation, so the integration
+       notes require the resets to change in test mode only with the clocks
+       stopped. The functional margin is inside the block and is set by the
+       memory's hold time.
+     - The sign-off's slack check, both modes and every corner, and the
+       paths read in ``runs/015-closure.rst``.
+   * - 22
+     - Three mutants survive on an argument: the duration floor of 10 and
+       the held filter operands.
+     - low
+     - A formal proof of the duration floor on the RTL was attempted again.
+       The design and the draw are unchanged.
+     - The duration floor proof (``runs/``).
