@@ -18,7 +18,7 @@ FLOORPLAN_INPUTS := $(NETLIST) $(SDC) flow/config.mk tools/tools.mk \
     pins.tcl macro_place.tcl cut_rows.tcl pdn.tcl write_def.tcl)
 
 .PHONY: all bench mutants model-check xcheck timing-limit ci synth outline floorplan place regions timing cts-timing check-targets early equiv scan-shift cts grt grt-timing route final final-timing picture clean FORCE slice-check slice-check-fails clock-report clock-report-fails \
-  layout-signoff current-density signoff views power-sources power-sources-fails
+  layout-signoff current-density signoff views power-sources power-sources-fails floor-proof floor-proof-fails
 all: final regions
 
 # A stamp holds the hashes of a stage's inputs and is rewritten only when one of them changes,
@@ -260,6 +260,38 @@ signoff: final views final-timing regions slice-check slice-check-fails clock-re
   power-sources power-sources-fails
 	status=0; signoff run signoff/$(DESIGN).toml -j $(THREADS) --out $(SIGNOFF_OUT) 2>&1 | tee build/signoff.log \
 	  || status=1; $(MAKE) --no-print-directory current-density || status=1; exit $$status
+
+# duration floor on the RTL: the divider held to its shadow, the shadow's product, then the table floor.
+# Each task reads a design whose clock gates have become enables, so the solver sees one clock.
+FORMAL := build/formal
+FORMAL_RTL := $(addprefix rtl/,cfa_clock_gate.sv cfa_divider.sv cfa_scanner.sv cfa_analysis.sv cfa_table.sv)
+FORMAL_SHADOW := formal/gate_cell.sv formal/division_step.sv formal/divider_shadow.sv
+SBY = sby -f -j 2
+
+define formal_design
+$(FORMAL)/$(1).il: formal/ungate.py formal/$(2).sv $(FORMAL_SHADOW) $(FORMAL_RTL)
+	mkdir -p $(FORMAL)
+	FORMAL_TOP=$(2) FORMAL_PARAMETERS="$(3)" FORMAL_SOURCES="$(FORMAL_SHADOW) formal/$(2).sv $(FORMAL_RTL)" \
+	  FORMAL_OUT=$$@ yosys -q -y formal/ungate.py
+endef
+$(eval $(call formal_design,divider,divider_proof,))
+$(eval $(call formal_design,wrong,divider_proof,WRONG_DIVISOR=1))
+$(eval $(call formal_design,floor,floor_proof,))
+
+$(FORMAL)/%: formal/%
+	mkdir -p $(@D)
+	cp $< $@
+
+floor-proof: $(addprefix $(FORMAL)/,divider.sby floor.sby divider_shadow.sv division_step.sv divider.il floor.il)
+	cd $(FORMAL) && $(SBY) divider.sby divider product
+	cd $(FORMAL) && $(SBY) floor.sby floor
+
+# the divider job fed a divisor one too large must end in a counterexample from reset
+floor-proof-fails: $(addprefix $(FORMAL)/,divider.sby wrong.il)
+	cd $(FORMAL) && if $(SBY) divider.sby wrong > wrong.log 2>&1; then echo "floor proof: the wrong divisor passed"; exit 1; fi
+	grep -E 'failed assertion|DONE' $(FORMAL)/wrong.log
+	grep -q 'DONE (FAIL' $(FORMAL)/wrong.log
+	grep -q -F 'failed assertion divider_proof.\u_shadow.shadow_holds' $(FORMAL)/wrong.log
 
 # continuous integration
 ci: model-check xcheck bench mutants place regions timing timing-limit check-targets early final final-timing \
