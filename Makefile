@@ -276,22 +276,28 @@ $(FORMAL)/$(1).il: formal/ungate.py formal/$(2).sv $(FORMAL_SHADOW) $(FORMAL_RTL
 endef
 $(eval $(call formal_design,divider,divider_proof,))
 $(eval $(call formal_design,wrong,divider_proof,WRONG_DIVISOR=1))
+$(eval $(call formal_design,filter,floor_proof,TABLE_FLOOR=0))
 $(eval $(call formal_design,floor,floor_proof,))
+$(eval $(call formal_design,unclamped,floor_proof,TABLE_FLOOR=0 CLAMPED=0))
 
 $(FORMAL)/%: formal/%
 	mkdir -p $(@D)
 	cp $< $@
 
-floor-proof: $(addprefix $(FORMAL)/,divider.sby floor.sby divider_shadow.sv division_step.sv divider.il floor.il)
+floor-proof: $(addprefix $(FORMAL)/,divider.sby floor.sby divider_shadow.sv division_step.sv divider.il filter.il floor.il)
 	cd $(FORMAL) && $(SBY) divider.sby divider product
+	cd $(FORMAL) && $(SBY) floor.sby filter
 	cd $(FORMAL) && $(SBY) floor.sby floor
 
-# the divider job fed a divisor one too large must end in a counterexample from reset
-floor-proof-fails: $(addprefix $(FORMAL)/,divider.sby wrong.il)
+# The divider job fed a divisor one too large must end in a counterexample from reset, and the
+# filter step without the clamp on the filter constants must fail where the duration leaves its bounds.
+floor-proof-fails: $(addprefix $(FORMAL)/,divider.sby floor.sby wrong.il unclamped.il)
 	cd $(FORMAL) && if $(SBY) divider.sby wrong > wrong.log 2>&1; then echo "floor proof: the wrong divisor passed"; exit 1; fi
-	grep -E 'failed assertion|DONE' $(FORMAL)/wrong.log
+	cd $(FORMAL) && if $(SBY) floor.sby unclamped > unclamped.log 2>&1; then echo "floor proof: the unclamped filter passed"; exit 1; fi
+	grep -h -E 'failed assertion|DONE' $(FORMAL)/wrong.log $(FORMAL)/unclamped.log
 	grep -q 'DONE (FAIL' $(FORMAL)/wrong.log
 	grep -q -F 'failed assertion divider_proof.\u_shadow.shadow_holds' $(FORMAL)/wrong.log
+	grep -q -F 'failed assertion floor_proof.filter_between' $(FORMAL)/unclamped.log
 
 # continuous integration
 ci: model-check xcheck bench mutants place regions timing timing-limit check-targets early final final-timing \

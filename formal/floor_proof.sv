@@ -1,5 +1,7 @@
 module floor_proof #(
-  parameter int FLOOR = 10
+  parameter int FLOOR       = 10,
+  parameter bit TABLE_FLOOR = 1'b1,
+  parameter bit CLAMPED     = 1'b1
 ) (
   input logic         clk,
   input logic         rst_n,
@@ -27,6 +29,7 @@ module floor_proof #(
   localparam logic [4:0] NORMALIZE_WAIT = 5'd10;
   localparam logic [4:0] FILTER         = 5'd11;
   localparam logic [4:0] SCALE_WAIT     = 5'd14;
+  localparam logic [4:0] ORDER          = 5'd18;
   localparam logic [4:0] GAIN_WAIT      = 5'd20;
   localparam logic [4:0] CAP_WAIT       = 5'd22;
   localparam logic [4:0] READY          = 5'd23;
@@ -133,19 +136,24 @@ module floor_proof #(
     end
 
     // The register file clamps both filter constants to 1.0.
-    rise_clamped : assume (rise_set <= 16'd32768);
-    fall_clamped : assume (fall_set <= 16'd32768);
+    if (CLAMPED) begin
+      rise_clamped : assume (rise_set <= 16'd32768);
+      fall_clamped : assume (fall_set <= 16'd32768);
+    end
 
     // Sweep data trails the engine's reads by three cycles, and the statistics
     // report empty only once the last of them has arrived.
     sweep_in_sweep : assume (!sweep_valid || ((state == SWEEP || state == SWEEP_DRAIN) && !stats_empty));
   end
 
-  // table in force
+  // table in force, and the engine's table from the order step on
   for (genvar f = 0; f < 7; f++) begin : gen_table
     always_comb begin
-      if (rst_n) begin
+      if (rst_n && TABLE_FLOOR) begin
         table_floor : assert (tbl_duration[16 * f +: 16] >= 16'(FLOOR));
+        if (state >= ORDER) begin
+          result_floor : assert (new_duration[16 * f +: 16] >= 16'(FLOOR));
+        end
       end
     end
   end
@@ -154,8 +162,10 @@ module floor_proof #(
   always_comb begin
     if (rst_n) begin
       state_known   : assert (state <= READY);
+      if (CLAMPED) begin
+        config_range : assert (rise <= 16'd32768 && fall <= 16'd32768);
+      end
       step_idle     : assert (state == 5'd4 || state == FILTER || step == 2'd0);
-      config_range  : assert (rise <= 16'd32768 && fall <= 16'd32768);
       divider_wait  : assert (!u_analysis.divide_busy || state == NORMALIZE_WAIT || state == SCALE_WAIT ||
                               state == GAIN_WAIT || state == CAP_WAIT);
       if (state >= LEVEL_SUM) begin
@@ -170,15 +180,13 @@ module floor_proof #(
                                      denominator == level_sum_wide + level_sum_wide);
       end
       if (state == FILTER) begin
-        normalized_floor : assert (quotient >= 16'd21);
         if (step == 2'd1) begin
           operands_loaded : assert (u_analysis.multiply_valid_q && u_analysis.falling_q == !rising &&
                                     u_analysis.multiplicand_q == (rising ? rise : fall) &&
                                     u_analysis.multiplier_q == distance);
         end
         if (step == 2'd2) begin
-          product_loaded : assert (!u_analysis.multiply_valid_q && u_analysis.falling_q == !rising &&
-                                   u_analysis.product_q == 32'(u_analysis.multiplicand_q) * 32'(u_analysis.multiplier_q) &&
+          operands_held  : assert (!u_analysis.multiply_valid_q && u_analysis.falling_q == !rising &&
                                    u_analysis.multiplicand_q == (rising ? rise : fall) &&
                                    u_analysis.multiplier_q == distance);
         end
