@@ -179,7 +179,11 @@ module floor_proof #(
         normalize_operands : assert (divide_done && dividend == (level_wide << 17) + level_sum_wide &&
                                      denominator == level_sum_wide + level_sum_wide);
       end
+      if (state == NORMALIZE_WAIT || state == FILTER) begin
+        normalize_unsaturated : assert (!divide_saturated);
+      end
       if (state == FILTER) begin
+        normalized_floor : assert (whole >= 40'd21 && quotient >= 16'd21);
         if (step == 2'd1) begin
           operands_loaded : assert (u_analysis.multiply_valid_q && u_analysis.falling_q == !rising &&
                                     u_analysis.multiplicand_q == (rising ? rise : fall) &&
@@ -195,6 +199,7 @@ module floor_proof #(
                                      u_analysis.magnitude_q <= distance);
           filter_between   : assert (rising ? (filtered >= previous && filtered <= quotient) :
                                               (filtered <= previous && filtered >= quotient));
+          filter_floor     : assert (filtered >= 16'd21 || filtered >= previous);
         end
       end
     end
