@@ -87,7 +87,7 @@ Task                 Before                        After (commit of this record)
 ===================  ============================  ==================================
 ``divider``          no formal proof               pass, 1 s
 ``product``          no formal proof               pass, under 1 s
-``filter``           no formal proof               pass, 4 min 39 s
+``filter``           no formal proof               pass, 4 min 39 s to 6 min 4 s
 ``floor``            floor by argument, held by    fails, induction counterexample
                      the testbench                 in 1 s
 ===================  ============================  ==================================
@@ -102,7 +102,8 @@ Task                 Before                        After (commit of this record)
     [floor_floor] summary:   failed assertion floor_proof.\gen_table[0].result_floor ...
     [floor_floor] DONE (UNKNOWN, rc=4)
 
-The counterexample to the floor task's induction runs from the longest-field
+The filter task took 6 min 4 s in a run from an empty build folder, with
+the machine's load near 10. The counterexample to the floor task's induction runs from the longest-field
 step through the trim into the order step with durations below 10, in a
 state that no invariant yet excludes. ``make floor-proof-fails`` shows the
 proved parts failing on bad inputs. With the shadow fed a divisor one too
