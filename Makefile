@@ -21,7 +21,7 @@ FLOORPLAN_INPUTS := $(NETLIST) $(SDC) flow/config.mk tools/tools.mk \
     pins.tcl macro_place.tcl cut_rows.tcl pdn.tcl write_def.tcl)
 
 .PHONY: all bench mutants model-check xcheck timing-limit ci synth outline floorplan place regions timing cts-timing check-targets early equiv scan-shift cts grt grt-timing route final final-timing picture clean FORCE slice-check clock-report \
-  layout-signoff current-density signoff release views power-sources faults fault-memory-clock view-readback
+  layout-signoff current-density signoff release views power-sources faults fault-memory-clock view-readback floor-proof floor-proof-fails
 all: final regions
 
 # A stamp holds the hashes of a stage's inputs and is rewritten only when one of them changes,
@@ -291,6 +291,44 @@ signoff: final views
 # the release: the same from the sources, with the sign-off's release bars, against the committed record
 release:
 	$(MAKE) --no-print-directory signoff SIGNOFF_FLAGS=--release
+
+# duration floor on the RTL: the divider held to its shadow, the shadow's product, then the table floor.
+# Each task reads a design whose clock gates have become enables, so the solver sees one clock.
+FORMAL := build/formal
+FORMAL_RTL := $(addprefix rtl/,cfa_clock_gate.sv cfa_divider.sv cfa_scanner.sv cfa_analysis.sv cfa_table.sv)
+FORMAL_SHADOW := formal/gate_cell.sv formal/division_step.sv formal/divider_shadow.sv
+SBY = sby -f -j 2
+
+define formal_design
+$(FORMAL)/$(1).il: formal/ungate.py formal/$(2).sv $(FORMAL_SHADOW) $(FORMAL_RTL)
+	mkdir -p $(FORMAL)
+	FORMAL_TOP=$(2) FORMAL_PARAMETERS="$(3)" FORMAL_SOURCES="$(FORMAL_SHADOW) formal/$(2).sv $(FORMAL_RTL)" \
+	  FORMAL_OUT=$$@ yosys -q -y formal/ungate.py
+endef
+$(eval $(call formal_design,divider,divider_proof,))
+$(eval $(call formal_design,wrong,divider_proof,WRONG_DIVISOR=1))
+$(eval $(call formal_design,filter,floor_proof,TABLE_FLOOR=0))
+$(eval $(call formal_design,floor,floor_proof,))
+$(eval $(call formal_design,unclamped,floor_proof,TABLE_FLOOR=0 CLAMPED=0))
+
+$(FORMAL)/%: formal/%
+	mkdir -p $(@D)
+	cp $< $@
+
+floor-proof: $(addprefix $(FORMAL)/,divider.sby floor.sby divider_shadow.sv division_step.sv divider.il filter.il floor.il)
+	cd $(FORMAL) && $(SBY) divider.sby divider product
+	cd $(FORMAL) && $(SBY) floor.sby filter
+	cd $(FORMAL) && $(SBY) floor.sby floor
+
+# The divider job fed a divisor one too large must end in a counterexample from reset, and the
+# filter step without the clamp on the filter constants must fail where the duration leaves its bounds.
+floor-proof-fails: $(addprefix $(FORMAL)/,divider.sby floor.sby wrong.il unclamped.il)
+	cd $(FORMAL) && if $(SBY) divider.sby wrong > wrong.log 2>&1; then echo "floor proof: the wrong divisor passed"; exit 1; fi
+	cd $(FORMAL) && if $(SBY) floor.sby unclamped > unclamped.log 2>&1; then echo "floor proof: the unclamped filter passed"; exit 1; fi
+	grep -h -E 'failed assertion|DONE' $(FORMAL)/wrong.log $(FORMAL)/unclamped.log
+	grep -q 'DONE (FAIL' $(FORMAL)/wrong.log
+	grep -q -F 'failed assertion divider_proof.\u_shadow.shadow_holds' $(FORMAL)/wrong.log
+	grep -q -F 'failed assertion floor_proof.filter_between' $(FORMAL)/unclamped.log
 
 # continuous integration
 ci: model-check xcheck bench mutants place regions timing timing-limit check-targets early final final-timing \

@@ -228,6 +228,10 @@ goal.
      - Three mutants survive on an argument: the duration floor of 10 and
        the held filter operands.
      - low
-     - A formal proof of the duration floor on the RTL was attempted again.
-       The design and the draw are unchanged.
-     - The duration floor proof (``runs/``).
+     - A formal proof on the RTL proves the divider and the analysis up to
+       the filter (every filtered duration is at least 21 or its previous
+       value), but not the scaling and trim, so the floor itself is not
+       proved and the three mutants stay listed. The design and the draw are
+       unchanged.
+     - ``make floor-proof``, which fails at its floor task, and ``make
+       floor-proof-fails`` (``runs/014-duration-floor-proof.rst``).
