@@ -21,7 +21,7 @@ FLOORPLAN_INPUTS := $(NETLIST) $(SDC) flow/config.mk tools/tools.mk \
     pins.tcl macro_place.tcl cut_rows.tcl pdn.tcl write_def.tcl)
 
 .PHONY: all bench mutants model-check xcheck timing-limit ci synth outline floorplan place regions timing cts-timing check-targets early equiv scan-shift cts grt grt-timing route final final-timing picture clean FORCE slice-check clock-report \
-  layout-signoff current-density signoff release views power-sources faults fault-memory-clock view-readback floor-proof floor-proof-fails
+  layout-signoff current-density signoff release views power-sources faults fault-memory-clock view-readback current-density-fails view-readback-fails floor-proof floor-proof-fails
 all: final regions
 
 # A stamp holds the hashes of a stage's inputs and is rewritten only when one of them changes,
@@ -219,12 +219,14 @@ power-sources: $(call built,$(BUILD)/final/$(DESIGN).gds)
 
 # current density of every strap and via, from the full sign-off run's analysis of each supply
 SIGNOFF_OUT := build/signoff/$(DESIGN)
+CURRENTS ?= $(SIGNOFF_OUT)/ir
+DENSITY_REPORT ?= $(BUILD)/current_density.txt
 current-density:
 	python3 flow/current_density.py --lef $(PLATFORM_DIR)/lef/sg13g2_tech.lef \
 	  --macro-lef $(SRAM_DIR)/lef/RM_IHPSG13_2P_512x32_c2_bm_bist.lef --macro-lef $(PLATFORM_DIR)/lef/sg13g2_stdcell.lef \
 	  --def $(BUILD)/final/$(DESIGN).def \
-	  --current $(SIGNOFF_OUT)/ir/VDD.current.csv --current $(SIGNOFF_OUT)/ir/VSS.current.csv \
-	  --report $(BUILD)/current_density.txt
+	  --current $(CURRENTS)/VDD.current.csv --current $(CURRENTS)/VSS.current.csv \
+	  --report $(DENSITY_REPORT)
 
 # hand-off views: GDS, LEF abstract, Liberty at both corners, netlist, parasitics and the constraints.
 # Each corner's model is written in a session of its own, and from constraints without the input drivers,
@@ -245,11 +247,12 @@ $(VIEWS)/$(DESIGN).lef: $(BUILD)/final/$(DESIGN).gds flow/write_views.tcl flow/l
 # The views read back as the chip will: the block in a wrapper at the specification's clocks, budgets, drivers and
 # loads, one session a corner, beside the sign-off's boundary slack and clock arrivals.
 READBACK := $(BUILD)/readback
+READBACK_TABLE := $(BUILD)/views/readback.txt
 READBACK_ENV = PLATFORM_DIR=$(PLATFORM_DIR) SIGNOFF_TIMING=$(SIGNOFF_OUT)/timing
 READBACK_LIMITS = python3 flow/readback_limits.py --limits signoff/$(DESIGN).limits.toml --mode func
 view-readback: $(call built,$(VIEWS)/$(DESIGN).lef) flow/read_views.tcl flow/readback_limits.py signoff/$(DESIGN).limits.toml
-	mkdir -p $(READBACK) $(BUILD)/views
-	rm -f $(READBACK)/slow.txt $(READBACK)/fast.txt $(BUILD)/views/readback.txt
+	mkdir -p $(READBACK) $(dir $(READBACK_TABLE))
+	rm -f $(READBACK)/slow.txt $(READBACK)/fast.txt $(READBACK_TABLE)
 	$(READBACK_LIMITS) --output $(READBACK)/limits.tcl
 	status=0; for corner in slow fast; do \
 	  CORNER=$$corner VIEWS_DIR=$(VIEWS) READBACK_DIR=$(READBACK) $(READBACK_ENV) $(DEF_CMD) flow/read_views.tcl \
@@ -257,8 +260,8 @@ view-readback: $(call built,$(VIEWS)/$(DESIGN).lef) flow/read_views.tcl flow/rea
 	    || echo "FAIL view read-back at the $$corner corner: the session stopped, see $(READBACK)/$$corner.log"; }; \
 	  grep -E '^(PASS|FAIL|INFO)|^Error' $(READBACK)/$$corner.log; \
 	done; \
-	if [ $$status = 0 ]; then cat $(READBACK)/slow.txt $(READBACK)/fast.txt > $(BUILD)/views/readback.txt; \
-	  cat $(BUILD)/views/readback.txt; fi; \
+	if [ $$status = 0 ]; then cat $(READBACK)/slow.txt $(READBACK)/fast.txt > $(READBACK_TABLE); \
+	  cat $(READBACK_TABLE); fi; \
 	exit $$status
 
 # faults that the sign-off run plants in a copy of the build, each for an own check to catch
@@ -274,7 +277,7 @@ faults:
 # SIGNOFF PASS.
 OWN_CHECKS := model-check xcheck regions timing-limit check-targets final-timing slice-check clock-report \
   scan-shift equiv power-sources
-RESULT_CHECKS := current-density view-readback
+RESULT_CHECKS := current-density view-readback current-density-fails view-readback-fails
 SIGNOFF_FLAGS ?=
 signoff: final views
 	@status=0; \
@@ -287,6 +290,30 @@ signoff: final views
 	  $(MAKE) --no-print-directory $$check || { echo "FAIL own check: make $$check"; status=1; }; \
 	done; \
 	exit $$status
+
+# Failing cases of the two checks that read the whole run's results, planted in copies of those results once the
+# run has ended. The sign-off's faults check can't take them, because its copies of the build do not carry the
+# results of the run that is going on.
+PLANTED := $(BUILD)/planted
+current-density-fails:
+	rm -rf $(PLANTED)/ir
+	mkdir -p $(PLANTED)/ir
+	cp $(SIGNOFF_OUT)/ir/VDD.current.csv $(SIGNOFF_OUT)/ir/VSS.current.csv $(PLANTED)/ir/
+	python3 tb/faults/plant.py scale $(PLANTED)/ir/VDD.current.csv 8
+	@if $(MAKE) --no-print-directory current-density CURRENTS=$(PLANTED)/ir DENSITY_REPORT=$(PLANTED)/current_density.txt \
+	  > $(PLANTED)/current_density.log 2>&1; then echo "FAIL current density passed supply currents scaled by 8"; exit 1; fi
+	@grep -E '^FAIL current density: [0-9]+ segments? and [0-9]+ vias? over the limit' $(PLANTED)/current_density.log
+
+view-readback-fails:
+	rm -rf $(PLANTED)/views
+	mkdir -p $(PLANTED)/views
+	ln -s $(abspath $(VIEWS))/* $(PLANTED)/views/
+	rm $(PLANTED)/views/$(DESIGN)_fast.lib
+	python3 tb/faults/damage_view.py --liberty $(VIEWS)/$(DESIGN)_fast.lib --pin pready --output $(PLANTED)/views/$(DESIGN)_fast.lib
+	@if $(MAKE) --no-print-directory view-readback CHECK_ONLY=1 VIEWS=$(PLANTED)/views READBACK=$(PLANTED)/readback \
+	  READBACK_TABLE=$(PLANTED)/readback.txt \
+	  > $(PLANTED)/view_readback.log 2>&1; then echo "FAIL view read-back passed a fast Liberty without pready"; exit 1; fi
+	@grep '^FAIL port pready: output in the LEF, not in the fast Liberty' $(PLANTED)/view_readback.log
 
 # the release: the same from the sources, with the sign-off's release bars, against the committed record
 release:

@@ -99,22 +99,3 @@ name = "table_valid_without_reset"
 patch = "tb/faults/table_valid_without_reset.patch"
 command = "make --no-print-directory xcheck"
 says = "XCHECK FAIL"
-
-# the drop analysis that this check reads comes from the whole run
-[[fault]]
-name = "supply_current_over_limit"
-build = "python3 tb/faults/plant.py scale build/signoff/ellsworth_cfa/ir/VDD.current.csv 8"
-command = "make --no-print-directory current-density"
-says = "FAIL current density"
-needs = ["build/ellsworth_cfa/final/ellsworth_cfa.def", "build/signoff/ellsworth_cfa/ir/VDD.current.csv", "build/signoff/ellsworth_cfa/ir/VSS.current.csv"]
-release = true
-
-# the read-back sets the views beside the whole run's timing reports
-[[fault]]
-name = "view_without_pin"
-build = "python3 tb/faults/damage_view.py --liberty build/ellsworth_cfa/views/ellsworth_cfa_fast.lib --pin pready --output build/ellsworth_cfa/views/ellsworth_cfa_fast.lib"
-command = "make --no-print-directory view-readback CHECK_ONLY=1"
-says = "FAIL port pready: output in the LEF, not in the fast Liberty"
-needs = ["build/ellsworth_cfa/views/ellsworth_cfa.gds", "build/ellsworth_cfa/views/ellsworth_cfa.spef", "build/ellsworth_cfa/views/ellsworth_cfa.v", "build/ellsworth_cfa/views/ellsworth_cfa_fast.lib", "build/ellsworth_cfa/views/ellsworth_cfa_slow.lib",
-  "build/signoff/ellsworth_cfa/timing/func/slow_1p08V_125C/sta.tsv", "build/signoff/ellsworth_cfa/timing/func/fast_1p32V_m40C/sta.tsv"]
-release = true
