@@ -205,12 +205,15 @@ goal.
      - medium
      - Each failing case is a fault of the sign-off configuration, planted
        in a copy of the build: a feed point off its crossing, a lane
-       register out of its slice, a delayed memory clock, a cut scan chain,
-       a table valid without reset, supply currents over their limit and a
-       Liberty view without a pin.
-     - The sign-off's faults check: five faults in every whole run and in
-       CI, and the two that read a whole run's results at a release
-       (runs 015 and 016).
+       register out of its slice, a delayed memory clock, a cut scan chain
+       and a table valid without reset. The two checks that read the whole
+       run's results are planted by ``make signoff`` after the run, in
+       copies of those results: supply currents over their limit and a
+       Liberty view without a pin, since the fault copies do not carry the
+       results of the run going on (run 016).
+     - The sign-off's faults check in every whole run and in CI, and
+       ``make current-density-fails`` and ``make view-readback-fails`` in
+       ``make signoff`` (runs 015 to 017).
    * - 21
      - Hold is thin at the fast corner: 40 ps in shift mode on the removal
        of ``core_rst_n`` at its synchronizer, and 79 ps in functional mode

@@ -80,8 +80,10 @@ table_valid_without_reset      xcheck              XCHECK FAIL
 =============================  ==================  ==========================================
 
 The other two, ``supply_current_over_limit`` and ``view_without_pin``,
-read the drop analysis and the timing reports of a whole run, so they are
-planted at a release only, where those results exist.
+read the drop analysis and the timing reports of a whole run, so they were
+set to be planted at a release only. Run 016 showed that the fault copies
+do not carry those results, and both became targets that ``make signoff``
+runs after the whole run (``runs/016-release-faults.rst``).
 
 Hold margins
 ------------
