@@ -8,6 +8,10 @@ field drives, which serves 3840 x 2160 at up to 45 Hz with reduced
 blanking. The ports and registers are given in the interface document and
 the function in the specification.
 
+The figures on this page were measured on the layout of runs 010 to 017,
+which is the same in each. The release run 017 (commit 230b460) repeated
+every one of them, the read-back's included, which run 013 first measured.
+
 Hand-off
 --------
 

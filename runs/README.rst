@@ -24,6 +24,7 @@ Run  Commit   Stage reached    WNS     TNS     Hold    Overflow  DRC  Area   Rec
 014  84a45c1  formal, RTL      n/a     n/a     n/a     n/a       n/a  n/a    ``014-duration-floor-proof.rst``
 015  619de02  GDS, sign-off    +0.125  0       +0.040  0         0    1.515  ``015-closure.rst``
 016  b12925c  GDS, release     +0.125  0       +0.040  0         0    1.515  ``016-release-faults.rst``
+017  230b460  GDS, release     +0.125  0       +0.040  0         0    1.515  ``017-release.rst``
 ===  =======  ===============  ======  ======  ======  ========  ===  =====  ==============================
 
 Hold, overflow and DRC count are reported from routing on. The synthesis
