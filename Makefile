@@ -266,7 +266,7 @@ view-readback: $(call built,$(VIEWS)/$(DESIGN).lef) flow/read_views.tcl flow/rea
 
 # faults that the sign-off run plants in a copy of the build, each for an own check to catch
 fault-memory-clock:
-	STAGE_ODB=$(RESULTS)/6_final.odb $(DEF_CMD) tb/faults/memory_clock_delayed.tcl
+	STAGE_ODB=$(RESULTS)/6_final.odb $(DEF_CMD) tests/cases/memory_clock_delayed.tcl
 
 # the sign-off's faults check alone, on what is built; those that need a whole run's results wait for it
 faults:
@@ -299,7 +299,7 @@ current-density-fails:
 	rm -rf $(PLANTED)/ir
 	mkdir -p $(PLANTED)/ir
 	cp $(SIGNOFF_OUT)/ir/VDD.current.csv $(SIGNOFF_OUT)/ir/VSS.current.csv $(PLANTED)/ir/
-	python3 tb/faults/plant.py scale $(PLANTED)/ir/VDD.current.csv 8
+	python3 tests/cases/plant.py scale $(PLANTED)/ir/VDD.current.csv 8
 	@if $(MAKE) --no-print-directory current-density CURRENTS=$(PLANTED)/ir DENSITY_REPORT=$(PLANTED)/current_density.txt \
 	  > $(PLANTED)/current_density.log 2>&1; then echo "FAIL current density passed supply currents scaled by 8"; exit 1; fi
 	@grep -E '^FAIL current density: [0-9]+ segments? and [0-9]+ vias? over the limit' $(PLANTED)/current_density.log
@@ -309,7 +309,7 @@ view-readback-fails:
 	mkdir -p $(PLANTED)/views
 	ln -s $(abspath $(VIEWS))/* $(PLANTED)/views/
 	rm $(PLANTED)/views/$(DESIGN)_fast.lib
-	python3 tb/faults/damage_view.py --liberty $(VIEWS)/$(DESIGN)_fast.lib --pin pready --output $(PLANTED)/views/$(DESIGN)_fast.lib
+	python3 tests/cases/damage_view.py --liberty $(VIEWS)/$(DESIGN)_fast.lib --pin pready --output $(PLANTED)/views/$(DESIGN)_fast.lib
 	@if $(MAKE) --no-print-directory view-readback CHECK_ONLY=1 VIEWS=$(PLANTED)/views READBACK=$(PLANTED)/readback \
 	  READBACK_TABLE=$(PLANTED)/readback.txt \
 	  > $(PLANTED)/view_readback.log 2>&1; then echo "FAIL view read-back passed a fast Liberty without pready"; exit 1; fi

@@ -68,14 +68,14 @@ reason = "status snapshot: the core side holds it still from request to acknowle
 # own checks, each shown failing on a planted fault
 [[fault]]
 name = "feed_point_off_crossing"
-patch = "tb/faults/feed_point_off_crossing.patch"
+patch = "tests/cases/feed_point_off_crossing.patch"
 command = "make --no-print-directory power-sources CHECK_ONLY=1"
 says = "FAIL power sources"
 needs = ["build/ellsworth_cfa/final/ellsworth_cfa.def"]
 
 [[fault]]
 name = "lane_register_out_of_slice"
-build = "python3 tb/faults/plant.py move build/ellsworth_cfa/6_final.def \"gen_lane[1].u_lane.s05_m_secondary[10]\" 139.77"
+build = "python3 tests/cases/plant.py move build/ellsworth_cfa/6_final.def \"gen_lane[1].u_lane.s05_m_secondary[10]\" 139.77"
 command = "make --no-print-directory slice-check CHECK_ONLY=1"
 says = "FAIL slice check: 1 of"
 needs = ["build/ellsworth_cfa/6_final.def"]
@@ -89,13 +89,13 @@ needs = ["build/ellsworth_cfa/orfs/results/ihp-sg13g2/ellsworth_cfa/base/6_final
 
 [[fault]]
 name = "scan_chain_cut"
-build = "python3 tb/faults/plant.py tie build/scan_shift/ellsworth_cfa.v 1000"
+build = "python3 tests/cases/plant.py tie build/scan_shift/ellsworth_cfa.v 1000"
 command = "make --no-print-directory scan-shift CHECK_ONLY=1"
 says = "never delivered the marker"
 needs = ["build/scan_shift/ellsworth_cfa.v"]
 
 [[fault]]
 name = "table_valid_without_reset"
-patch = "tb/faults/table_valid_without_reset.patch"
+patch = "tests/cases/table_valid_without_reset.patch"
 command = "make --no-print-directory xcheck"
 says = "XCHECK FAIL"
