@@ -26,8 +26,8 @@ SIM_CMD = poppy sim --threads 1 --build-threads 2 --seed 1 --cache $(SIM_CACHE)
 SIM_KIT_MODELS = $(KIT_DIR)/sg13g2_stdcell/verilog/sg13g2_udp.v $(KIT_DIR)/sg13g2_stdcell/verilog/sg13g2_stdcell.v \
   $(SRAM_DIR)/verilog/RM_IHPSG13_2P_512x32_c2_bm_bist.v $(SRAM_DIR)/verilog/RM_IHPSG13_2P_core_behavioral_bm_bist_ideal.v
 MODEL_CHECK_CMD = $(SIM_CMD) --top check_model
-XCHECK_CMD = $(SIM_CMD) --timescale 1ns/1ps +notimingchecks --top ellsworth_cfa_xcheck_tb $(SIM_KIT_MODELS)
-SCAN_SHIFT_CMD = $(SIM_CMD) --timescale 1ns/1ps +notimingchecks --top scan_shift_tb $(SIM_KIT_MODELS)
+XCHECK_CMD = $(SIM_CMD) --timescale 1ns/1ps +notimingchecks --top $(XCHECK_TOP) $(SIM_KIT_MODELS)
+SCAN_SHIFT_CMD = $(SIM_CMD) --timescale 1ns/1ps +notimingchecks --top $(SCAN_SHIFT_TOP) $(SIM_KIT_MODELS)
 
 # equivalence: gatesyn writes the reference from the RTL and eqcheck proves each netlist against it
 include tools/equiv.mk
