@@ -1,22 +1,40 @@
-DESIGN := ellsworth_cfa
+DESIGN ?= ellsworth_cfa
 SHELL := /bin/bash
 .SHELLFLAGS := -o pipefail -c
 BUILD := build/$(DESIGN)
+
+# the release, or the four-lane derivative of the same units, each with its own description, flow settings and
+# benches
+ifeq ($(DESIGN),ellsworth_cfa)
+DESCRIPTION := design.json
+FLOW_CONFIG := flow/config.mk
+BENCH_DIR := tb
+XCHECK_TOP := ellsworth_cfa_xcheck_tb
+SCAN_SHIFT_TOP := scan_shift_tb
+else ifeq ($(DESIGN),ellsworth_cfa_x4)
+DESCRIPTION := designs/$(DESIGN).json
+FLOW_CONFIG := flow/$(DESIGN).mk
+BENCH_DIR := tb/x4
+XCHECK_TOP := $(DESIGN)_xcheck_tb
+SCAN_SHIFT_TOP := $(DESIGN)_scan_shift_tb
+else
+$(error DESIGN is ellsworth_cfa or ellsworth_cfa_x4, not $(DESIGN))
+endif
 include tools/tools.mk
 
 # CHECK_ONLY=1 runs the own checks on the build folder as it stands, without remaking what they read
 built = $(if $(filter 1,$(CHECK_ONLY)),,$(1))
 
-RTL_FILES ?= $(sort $(wildcard rtl/*.sv))
-SDC := constraints/$(DESIGN).sdc
+RTL_FILES ?= $(sort $(shell python3 -c 'import json, sys; print(" ".join(json.load(open(sys.argv[1]))["files"]))' $(DESCRIPTION)))
+SDC := constraints/ellsworth_cfa.sdc
 NETLIST ?= $(BUILD)/synth/$(DESIGN).v
 SLOW_LIBERTY := $(PLATFORM_DIR)/lib/sg13g2_stdcell_slow_1p08V_125C.lib
 
 STAGE_ENV = PLATFORM_DIR=$(PLATFORM_DIR) SRAM_DIR=$(SRAM_DIR) CFA_FLOW_DIR=$(CURDIR)/flow CFA_SDC=$(CURDIR)/$(SDC)
-FLOW = $(FLOW_CMD) DESIGN_CONFIG=$(CURDIR)/flow/config.mk WORK_HOME=$(CURDIR)/$(BUILD)/orfs
+FLOW = $(FLOW_CMD) DESIGN_CONFIG=$(CURDIR)/$(FLOW_CONFIG) NUM_CORES=$(THREADS) WORK_HOME=$(CURDIR)/$(BUILD)/orfs
 RESULTS := $(BUILD)/orfs/results/ihp-sg13g2/$(DESIGN)/base
 STAMPS := $(BUILD)/stamps
-FLOORPLAN_INPUTS := $(NETLIST) $(SDC) flow/config.mk tools/tools.mk \
+FLOORPLAN_INPUTS := $(NETLIST) $(SDC) $(sort flow/config.mk $(FLOW_CONFIG)) tools/tools.mk \
   $(addprefix flow/,plan.tcl tracks.tcl fastroute.tcl post_floorplan.tcl scan_swap.tcl memory_lead.tcl \
     pins.tcl macro_place.tcl cut_rows.tcl pdn.tcl write_def.tcl)
 
@@ -89,7 +107,7 @@ $(BUILD)/4_cts_timing.txt: $(BUILD)/4_cts.def flow/stage_timing.tcl
 # floorplan and scan targets on the floorplan and placed DEF files and the flow's settings
 CHECK_PLACED_DEF ?= $(BUILD)/3_place.def
 check-targets: $(call built,$(BUILD)/2_floorplan.def $(CHECK_PLACED_DEF))
-	FLOORPLAN_DEF=$(BUILD)/2_floorplan.def PLACED_DEF=$(CHECK_PLACED_DEF) FLOW_CONFIG=flow/config.mk \
+	FLOORPLAN_DEF=$(BUILD)/2_floorplan.def PLACED_DEF=$(CHECK_PLACED_DEF) FLOW_CONFIG=$(FLOW_CONFIG) \
 	  $(STAGE_ENV) $(DEF_CMD) flow/check_targets.tcl 2>&1 | grep -E '^(PASS|FAIL|OPEN|placed design|check targets)|ERROR|Error'
 
 cts: $(BUILD)/4_cts.def
@@ -162,17 +180,17 @@ $(basename $(PICTURE_DEF))_small.png: $(PICTURE_DEF) flow/picture.tcl
 
 # constraints and taps of the placed design, by the sign-off command's early run
 early: $(BUILD)/3_place.def
-	signoff run signoff/$(DESIGN).toml -j $(THREADS) --early $< --out build/signoff/early
+	signoff run signoff/$(DESIGN).toml -j $(THREADS) --early $< --out build/signoff/$(DESIGN)-early
 
 # the synthesized netlist and the final routed one against the RTL
 equiv: $(NETLIST) $(BUILD)/6_final.def
-	$(EQUIV_CMD) build/equiv $(DESIGN) $(NETLIST) $(RESULTS)/6_final.odb $(RTL_FILES)
+	$(EQUIV_CMD) build/equiv/$(DESIGN) $(DESIGN) $(NETLIST) $(RESULTS)/6_final.odb $(RTL_FILES)
 
 # a pattern shifted through every scan chain of the final netlist, whose flop count sets the chain lengths
 SCAN_NETLIST ?= build/scan_shift/$(DESIGN).v
 scan-shift: $(call built,$(SCAN_NETLIST))
 	mkdir -p $(SIM_CACHE)
-	$(SCAN_SHIFT_CMD) +scan_flops=$$(grep -c '^ *sg13g2_sdf' $(SCAN_NETLIST)) $(SCAN_NETLIST) tb/scan_shift_tb.sv
+	$(SCAN_SHIFT_CMD) +scan_flops=$$(grep -c '^ *sg13g2_sdf' $(SCAN_NETLIST)) $(SCAN_NETLIST) $(BENCH_DIR)/$(SCAN_SHIFT_TOP).sv
 build/scan_shift/$(DESIGN).v: $(BUILD)/6_final.def flow/write_verilog.tcl
 	mkdir -p $(@D)
 	STAGE_ODB=$(RESULTS)/6_final.odb STAGE_VERILOG=$@ $(DEF_CMD) flow/write_verilog.tcl
@@ -188,14 +206,14 @@ model-check:
 # no control output unknown after reset, four-state
 xcheck:
 	mkdir -p $(SIM_CACHE)
-	$(XCHECK_CMD) $(RTL_FILES) tb/ellsworth_cfa_xcheck_tb.sv
+	$(XCHECK_CMD) $(RTL_FILES) $(BENCH_DIR)/$(XCHECK_TOP).sv
 
 # the testbench on the RTL, and its mutants, by the sign-off command
 bench:
-	signoff run signoff/$(DESIGN).toml -j $(THREADS) --only lock,design,bench,coverage --out build/signoff/function
+	signoff run signoff/$(DESIGN).toml -j $(THREADS) --only lock,design,bench,coverage --out build/signoff/$(DESIGN)-function
 
 mutants:
-	signoff run signoff/$(DESIGN).toml -j $(THREADS) --only mutants --out build/signoff/mutants
+	signoff run signoff/$(DESIGN).toml -j $(THREADS) --only mutants --out build/signoff/$(DESIGN)-mutants
 
 # placed worst slack within 5% of the period
 PLACED_SLACK_LIMIT ?= -0.375
@@ -206,7 +224,7 @@ timing-limit: $(BUILD)/3_place_timing.txt
 # the sign-off's layout, logic and timing checks on the routed layout, while the full run waits for release
 LAYOUT_CHECKS = placement,macros,grid,antenna,routing,structure,crossings,parasitics,corners,slack,electrical,sdc,constrained,exceptions
 layout-signoff: final
-	signoff run signoff/$(DESIGN).toml -j $(THREADS) --only $(LAYOUT_CHECKS) --out build/signoff/layout
+	signoff run signoff/$(DESIGN).toml -j $(THREADS) --only $(LAYOUT_CHECKS) --out build/signoff/$(DESIGN)-layout
 
 # feed points of the IR-drop analysis at the chip's TopMetal2 crossings, found on the final layout's straps.
 # The sign-off reads the committed copy, which must match the layout.
@@ -270,7 +288,7 @@ fault-memory-clock:
 
 # the sign-off's faults check alone, on what is built; those that need a whole run's results wait for it
 faults:
-	signoff run signoff/$(DESIGN).toml -j $(THREADS) --only faults --out build/signoff/faults
+	signoff run signoff/$(DESIGN).toml -j $(THREADS) --only faults --out build/signoff/$(DESIGN)-faults
 
 # the level from its sources to GDS, every own check, then the whole sign-off run and the checks that read its
 # results. Every check runs even after one fails, and the target fails unless all pass and the verdict is
@@ -284,8 +302,8 @@ signoff: final views
 	for check in $(OWN_CHECKS); do \
 	  $(MAKE) --no-print-directory $$check || { echo "FAIL own check: make $$check"; status=1; }; \
 	done; \
-	signoff run signoff/$(DESIGN).toml -j $(THREADS) $(SIGNOFF_FLAGS) --out $(SIGNOFF_OUT) 2>&1 | tee build/signoff.log; \
-	grep -q '^SIGNOFF PASS' build/signoff.log || { echo "FAIL sign-off: the verdict is not SIGNOFF PASS"; status=1; }; \
+	signoff run signoff/$(DESIGN).toml -j $(THREADS) $(SIGNOFF_FLAGS) --out $(SIGNOFF_OUT) 2>&1 | tee $(SIGNOFF_OUT).log; \
+	grep -q '^SIGNOFF PASS' $(SIGNOFF_OUT).log || { echo "FAIL sign-off: the verdict is not SIGNOFF PASS"; status=1; }; \
 	for check in $(RESULT_CHECKS); do \
 	  $(MAKE) --no-print-directory $$check || { echo "FAIL own check: make $$check"; status=1; }; \
 	done; \
@@ -360,4 +378,4 @@ floor-proof-fails: $(addprefix $(FORMAL)/,divider.sby floor.sby wrong.il unclamp
 # continuous integration
 ci: model-check xcheck bench mutants place regions timing timing-limit check-targets early final final-timing \
   slice-check clock-report scan-shift equiv power-sources faults layout-signoff picture
-	$(MAKE) --no-print-directory view-readback SIGNOFF_OUT=build/signoff/layout
+	$(MAKE) --no-print-directory view-readback SIGNOFF_OUT=build/signoff/$(DESIGN)-layout

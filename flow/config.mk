@@ -1,5 +1,5 @@
-export DESIGN_NAME = ellsworth_cfa
-export DESIGN_NICKNAME = ellsworth_cfa
+export DESIGN_NAME ?= ellsworth_cfa
+export DESIGN_NICKNAME ?= $(DESIGN_NAME)
 export PLATFORM = ihp-sg13g2
 
 CFA_FLOW_DIR := $(patsubst %/,%,$(dir $(abspath $(lastword $(MAKEFILE_LIST)))))
