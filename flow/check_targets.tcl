@@ -11,13 +11,20 @@ proc report {passed item figure} {
   puts [format "%-4s %-24s %s" [expr {$passed ? "PASS" : "FAIL"}] $item $figure]
 }
 
-# settings of the flow, as make reads them
+# settings of the flow, as make reads them: included files in place, and ?= only where nothing was set
 set settings {}
-set config [open $::env(FLOW_CONFIG)]
-foreach line [split [read $config] \n] {
-  if {[regexp {^\s*(?:export\s+)?([A-Z_]+)\s*\??=\s*(.*?)\s*$} $line -> name value]} { dict set settings $name $value }
+proc read_settings {path} {
+  set config [open $path]
+  foreach line [split [read $config] \n] {
+    if {[regexp {^\s*include\s+.*?([A-Za-z0-9_.]+\.mk)\s*$} $line -> name]} {
+      read_settings [file join [file dirname $path] $name]
+    } elseif {[regexp {^\s*(?:export\s+)?([A-Z_]+)\s*(\??)=\s*(.*?)\s*$} $line -> name weak value]} {
+      if {$weak eq "" || ![dict exists $::settings $name]} { dict set ::settings $name $value }
+    }
+  }
+  close $config
 }
-close $config
+read_settings $::env(FLOW_CONFIG)
 proc setting {name} {
   if {![dict exists $::settings $name]} { return "" }
   return [dict get $::settings $name]
