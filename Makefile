@@ -39,7 +39,7 @@ FLOORPLAN_INPUTS := $(NETLIST) $(SDC) $(sort flow/config.mk $(FLOW_CONFIG)) tool
     pins.tcl macro_place.tcl cut_rows.tcl pdn.tcl write_def.tcl)
 
 .PHONY: all bench mutants model-check xcheck timing-limit ci synth outline floorplan place regions timing cts-timing check-targets early equiv scan-shift cts grt grt-timing route final final-timing picture clean FORCE slice-check clock-report \
-  layout-signoff current-density signoff release views power-sources faults fault-memory-clock view-readback current-density-fails view-readback-fails floor-proof floor-proof-fails
+  layout-signoff current-density signoff release signoff-x4 ci-x4 views power-sources faults fault-memory-clock view-readback current-density-fails view-readback-fails floor-proof floor-proof-fails
 all: final regions
 
 # A stamp holds the hashes of a stage's inputs and is rewritten only when one of them changes,
@@ -336,6 +336,13 @@ view-readback-fails:
 # the release: the same from the sources, with the sign-off's release bars, against the committed record
 release:
 	$(MAKE) --no-print-directory signoff SIGNOFF_FLAGS=--release
+
+# the four-lane derivative: the same sign-off, and what CI runs of it
+signoff-x4:
+	$(MAKE) --no-print-directory signoff DESIGN=ellsworth_cfa_x4
+
+ci-x4:
+	$(MAKE) --no-print-directory DESIGN=ellsworth_cfa_x4 xcheck bench mutants place timing timing-limit check-targets early
 
 # duration floor on the RTL: the divider held to its shadow, the shadow's product, then the table floor.
 # Each task reads a design whose clock gates have become enables, so the solver sees one clock.

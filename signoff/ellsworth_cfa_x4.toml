@@ -65,3 +65,38 @@ scheme = "qualified"
 from = ["u_config_sync.hold_q"]
 reason = "status snapshot: the core side holds it still from request to acknowledge, and the pclk side loads it only through a clock gate enabled by the synchronized request"
 
+
+# own checks, each shown failing on a planted fault
+[[fault]]
+name = "feed_point_off_crossing"
+patch = "tests/cases/x4_feed_point_off_crossing.patch"
+command = "make --no-print-directory power-sources CHECK_ONLY=1 DESIGN=ellsworth_cfa_x4"
+says = "FAIL power sources"
+needs = ["build/ellsworth_cfa_x4/final/ellsworth_cfa_x4.def"]
+
+[[fault]]
+name = "lane_register_out_of_slice"
+build = "python3 tests/cases/plant.py move build/ellsworth_cfa_x4/6_final.def \"gen_lane[3].u_lane.s05_m_secondary[10]\" 150.42"
+command = "make --no-print-directory slice-check CHECK_ONLY=1 DESIGN=ellsworth_cfa_x4"
+says = "FAIL slice check: 1 of"
+needs = ["build/ellsworth_cfa_x4/6_final.def"]
+
+[[fault]]
+name = "memory_clock_delayed"
+build = "make --no-print-directory fault-memory-clock DESIGN=ellsworth_cfa_x4"
+command = "make --no-print-directory clock-report CHECK_ONLY=1 DESIGN=ellsworth_cfa_x4"
+says = "FAIL lead u_stats.gen_field[0].u_ram.u_macro"
+needs = ["build/ellsworth_cfa_x4/orfs/results/ihp-sg13g2/ellsworth_cfa_x4/base/6_final.odb"]
+
+[[fault]]
+name = "scan_chain_cut"
+build = "python3 tests/cases/plant.py tie build/scan_shift/ellsworth_cfa_x4.v 1000"
+command = "make --no-print-directory scan-shift CHECK_ONLY=1 DESIGN=ellsworth_cfa_x4"
+says = "never delivered the marker"
+needs = ["build/scan_shift/ellsworth_cfa_x4.v"]
+
+[[fault]]
+name = "table_valid_without_reset"
+patch = "tests/cases/table_valid_without_reset.patch"
+command = "make --no-print-directory xcheck DESIGN=ellsworth_cfa_x4"
+says = "XCHECK FAIL"
