@@ -5,3 +5,8 @@ CORE_WIDTH = 2406.72
 CORE_HEIGHT = 1595.16
 
 include $(dir $(lastword $(MAKEFILE_LIST)))config.mk
+
+# placement: four lane bands hold the densest logic. The placer's minimum feasible density is 0.623 here, and a
+# target just above it spreads the lanes evenly enough that none starts over 70%; at 0.64 the two middle bands
+# started at 70.3 and 70.5%.
+export PLACE_DENSITY = 0.63
