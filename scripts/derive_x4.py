@@ -17,6 +17,25 @@ DERIVED = [
         ("module ellsworth_cfa #(", "module ellsworth_cfa_x4 #(", 1),
         ("parameter int LANES = 3", "parameter int LANES = 4", 1),
     ]),
+    ("tb/x4/ellsworth_cfa_x4_tb.sv", "tb/ellsworth_cfa_tb.sv", [
+        # the bench's interface is sized by its own default, not by the package
+        ("interface cfa_bench_if #(parameter int LANES = 3);", "interface cfa_bench_if #(parameter int LANES = 4);", 1),
+        ("localparam int LANES = 3;", "localparam int LANES = 4;", 1),
+        ("module ellsworth_cfa_tb;", "module ellsworth_cfa_x4_tb;", 1),
+        ("  ellsworth_cfa dut (", "  ellsworth_cfa_x4 dut (", 1),
+        ("plan_frame(8, 1280, 8, 16);", "plan_frame(8, 960, 8, 16);", 1),
+        ("plan_frame(4, 1280, 4, 16);", "plan_frame(4, 960, 4, 16);", 1),
+    ]),
+    ("tb/x4/ellsworth_cfa_x4_xcheck_tb.sv", "tb/ellsworth_cfa_xcheck_tb.sv", [
+        ("module ellsworth_cfa_xcheck_tb;", "module ellsworth_cfa_x4_xcheck_tb;", 1),
+        ("  ellsworth_cfa dut (", "  ellsworth_cfa_x4 dut (", 1),
+    ]),
+    ("tb/x4/ellsworth_cfa_x4_scan_shift_tb.sv", "tb/scan_shift_tb.sv", [
+        ("module scan_shift_tb;", "module ellsworth_cfa_x4_scan_shift_tb;", 1),
+        ("  ellsworth_cfa dut (", "  ellsworth_cfa_x4 dut (", 1),
+        ("logic [251:0] m_axis_tdata;", "logic [335:0] m_axis_tdata;", 1),
+        (".s_axis_tdata  (108'h0),", ".s_axis_tdata  (144'h0),", 1),
+    ]),
 ]
 
 
