@@ -11,6 +11,30 @@ import sys
 
 ROOT = pathlib.Path(__file__).resolve().parent.parent
 
+# At four lanes a phase of the 16 column pixels fixes the lane, so the white lines of the column test reach three
+# lanes only, and their threshold catches a lost sample but not an extra one. These frames hold every phase to its
+# exact count over four lines of 960 beats, from below with the threshold one above the black samples and from above
+# with the threshold at them.
+COLUMN_COUNTS = """\
+      for (int group = 0; group < 3; group++)
+        for (int side = 0; side < 2; side++) begin
+          int target[7] = '{-1, -1, -1, -1, -1, -1, -1};
+          for (int k = 0; k < 16; k++)
+            column_pixel[k] = '0;
+          for (int field = 0; field < 7 && 7 * group + field < 16; field++) begin
+            column_pixel[7 * group + field] = make_pixel(colors[field][0], colors[field][1], colors[field][2]);
+            target[field] = (side == 0) ? 511 : 0;
+          end
+          plan_frame(4, 960, 4, 16);
+          plan_samples(4);
+          c.pct = tight_percentiles(c.matrix, target, (side == 0) ? TIGHT_EXTRA : TIGHT_LOST, DEFAULT_PCT);
+          configure(c);
+          send_plan();
+          settle(4);
+        end
+      expect_outcomes("column frames", 12, 0, 0, 12);
+"""
+
 # target, source, [(old, new, count)]
 DERIVED = [
     ("rtl/x4/ellsworth_cfa_x4.sv", "rtl/ellsworth_cfa.sv", [
@@ -25,6 +49,7 @@ DERIVED = [
         ("  ellsworth_cfa dut (", "  ellsworth_cfa_x4 dut (", 1),
         ("plan_frame(8, 1280, 8, 16);", "plan_frame(8, 960, 8, 16);", 1),
         ("plan_frame(4, 1280, 4, 16);", "plan_frame(4, 960, 4, 16);", 1),
+        ('      expect_outcomes("column frames", 6, 0, 0, 6);\n', COLUMN_COUNTS, 1),
     ]),
     ("tb/x4/ellsworth_cfa_x4_xcheck_tb.sv", "tb/ellsworth_cfa_xcheck_tb.sv", [
         ("module ellsworth_cfa_xcheck_tb;", "module ellsworth_cfa_x4_xcheck_tb;", 1),

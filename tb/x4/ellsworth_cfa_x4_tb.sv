@@ -1867,7 +1867,23 @@ package cfa_bench_pkg;
         send_plan();
         settle(4);
       end
-      expect_outcomes("column frames", 6, 0, 0, 6);
+      for (int group = 0; group < 3; group++)
+        for (int side = 0; side < 2; side++) begin
+          int target[7] = '{-1, -1, -1, -1, -1, -1, -1};
+          for (int k = 0; k < 16; k++)
+            column_pixel[k] = '0;
+          for (int field = 0; field < 7 && 7 * group + field < 16; field++) begin
+            column_pixel[7 * group + field] = make_pixel(colors[field][0], colors[field][1], colors[field][2]);
+            target[field] = (side == 0) ? 511 : 0;
+          end
+          plan_frame(4, 960, 4, 16);
+          plan_samples(4);
+          c.pct = tight_percentiles(c.matrix, target, (side == 0) ? TIGHT_EXTRA : TIGHT_LOST, DEFAULT_PCT);
+          configure(c);
+          send_plan();
+          settle(4);
+        end
+      expect_outcomes("column frames", 12, 0, 0, 12);
       check_status("after the column frames");
     endtask
 
