@@ -38,7 +38,7 @@ FLOORPLAN_INPUTS := $(NETLIST) $(SDC) $(sort flow/config.mk $(FLOW_CONFIG)) tool
   $(addprefix flow/,plan.tcl tracks.tcl fastroute.tcl post_floorplan.tcl scan_swap.tcl memory_lead.tcl \
     pins.tcl macro_place.tcl cut_rows.tcl pdn.tcl write_def.tcl)
 
-.PHONY: all bench mutants model-check xcheck timing-limit ci synth outline floorplan place regions timing cts-timing check-targets early equiv scan-shift cts grt grt-timing route final final-timing picture clean FORCE slice-check clock-report \
+.PHONY: all bench mutants model-check xcheck timing-limit derived ci synth outline floorplan place regions timing cts-timing check-targets early equiv scan-shift cts grt grt-timing route final final-timing picture clean FORCE slice-check clock-report \
   layout-signoff current-density signoff release views power-sources faults fault-memory-clock view-readback current-density-fails view-readback-fails floor-proof floor-proof-fails
 all: final regions
 
@@ -375,7 +375,11 @@ floor-proof-fails: $(addprefix $(FORMAL)/,divider.sby floor.sby wrong.il unclamp
 	grep -q -F 'failed assertion divider_proof.\u_shadow.shadow_holds' $(FORMAL)/wrong.log
 	grep -q -F 'failed assertion floor_proof.filter_between' $(FORMAL)/unclamped.log
 
+# the four-lane derivative's RTL top and benches against the release files they are written from
+derived:
+	python3 scripts/derive_x4.py --check
+
 # continuous integration
-ci: model-check xcheck bench mutants place regions timing timing-limit check-targets early final final-timing \
+ci: derived model-check xcheck bench mutants place regions timing timing-limit check-targets early final final-timing \
   slice-check clock-report scan-shift equiv power-sources faults layout-signoff picture
 	$(MAKE) --no-print-directory view-readback SIGNOFF_OUT=build/signoff/$(DESIGN)-layout
