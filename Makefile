@@ -38,7 +38,7 @@ FLOORPLAN_INPUTS := $(NETLIST) $(SDC) $(sort flow/config.mk $(FLOW_CONFIG)) tool
   $(addprefix flow/,plan.tcl tracks.tcl fastroute.tcl post_floorplan.tcl scan_swap.tcl memory_lead.tcl \
     pins.tcl macro_place.tcl cut_rows.tcl pdn.tcl write_def.tcl)
 
-.PHONY: all bench mutants model-check xcheck timing-limit derived ci synth outline floorplan place regions timing cts-timing check-targets early equiv scan-shift cts grt grt-timing route final final-timing picture clean FORCE slice-check clock-report \
+.PHONY: all bench mutants model-check xcheck timing-limit ci synth outline floorplan place regions timing cts-timing check-targets early equiv scan-shift cts grt grt-timing route final final-timing picture clean FORCE slice-check clock-report \
   layout-signoff current-density signoff release views power-sources faults fault-memory-clock view-readback current-density-fails view-readback-fails floor-proof floor-proof-fails
 all: final regions
 
@@ -376,6 +376,7 @@ floor-proof-fails: $(addprefix $(FORMAL)/,divider.sby floor.sby wrong.il unclamp
 	grep -q -F 'failed assertion floor_proof.filter_between' $(FORMAL)/unclamped.log
 
 # the four-lane derivative's RTL top and benches against the release files they are written from
+.PHONY: derived
 derived:
 	python3 scripts/derive_x4.py --check
 
