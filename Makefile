@@ -382,7 +382,12 @@ floor-proof-fails: $(addprefix $(FORMAL)/,divider.sby floor.sby wrong.il unclamp
 	grep -q -F 'failed assertion divider_proof.\u_shadow.shadow_holds' $(FORMAL)/wrong.log
 	grep -q -F 'failed assertion floor_proof.filter_between' $(FORMAL)/unclamped.log
 
+# the four-lane derivative's RTL top and benches against the release files they are written from
+.PHONY: derived
+derived:
+	python3 scripts/derive_x4.py --check
+
 # continuous integration
-ci: model-check xcheck bench mutants place regions timing timing-limit check-targets early final final-timing \
+ci: derived model-check xcheck bench mutants place regions timing timing-limit check-targets early final final-timing \
   slice-check clock-report scan-shift equiv power-sources faults layout-signoff picture
 	$(MAKE) --no-print-directory view-readback SIGNOFF_OUT=build/signoff/$(DESIGN)-layout
