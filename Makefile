@@ -38,7 +38,7 @@ FLOORPLAN_INPUTS := $(NETLIST) $(SDC) $(sort flow/config.mk $(FLOW_CONFIG)) tool
   $(addprefix flow/,plan.tcl tracks.tcl fastroute.tcl post_floorplan.tcl scan_swap.tcl memory_lead.tcl \
     pins.tcl macro_place.tcl cut_rows.tcl pdn.tcl write_def.tcl)
 
-.PHONY: all bench mutants model-check xcheck timing-limit ci synth outline floorplan place regions timing cts-timing check-targets early equiv scan-shift cts grt grt-timing route final final-timing picture clean FORCE slice-check clock-report \
+.PHONY: all bench mutants model-check xcheck timing-limit ci synth outline floorplan place regions timing cts-timing check-targets early equiv scan-shift cts grt grt-timing route final final-timing picture clean FORCE slice-check clock-report tap-report \
   layout-signoff current-density signoff release signoff-x4 ci-x4 views power-sources faults fault-memory-clock view-readback current-density-fails view-readback-fails floor-proof floor-proof-fails
 all: final regions
 
@@ -166,6 +166,12 @@ clock-report: $(call built,$(BUILD)/6_final.def)
 	done > $(BUILD)/6_final_clocks.txt; \
 	cat $(BUILD)/6_final_clocks.txt; \
 	! grep -q -E '^FAIL|ERROR|Error' $(BUILD)/6_final_clocks.txt && exit $$status
+
+# tap transport from every lane band into the statistics unit, on the routed layout at the slow corner
+tap-report: $(call built,$(BUILD)/6_final.def)
+	STAGE_ODB=$(RESULTS)/6_final.odb CORNER=slow $(STAGE_ENV) $(DEF_CMD) flow/tap_report.tcl 2>&1 \
+	  | grep -E '^(corner|lane|FAIL)|ERROR|Error' | tee $(BUILD)/6_final_taps.txt
+	! grep -q -E '^FAIL|ERROR|Error' $(BUILD)/6_final_taps.txt
 
 # a small picture of the routed layout
 PICTURE_DEF ?= $(BUILD)/6_final.def
