@@ -82,10 +82,18 @@ set_input_delay {*}$apb_edge -min 0.0 $apb_in
 set_output_delay {*}$apb_edge -min 0.0 $apb_out
 
 # test ports
-set test_in [get_ports {scan_in[*] scan_en test_mode}]
-set test_out [get_ports {scan_out[*]}]
-set_input_delay {*}$core_edge -max [expr {0.25 * $core_period}] $test_in
-set_input_delay {*}$core_edge -min 0.0 $test_in
+set scan_en_ports [get_ports {scan_en test_mode}]
+set_input_delay {*}$core_edge -max [expr {0.25 * $core_period}] $scan_en_ports
+set_input_delay {*}$core_edge -min 0.0 $scan_en_ports
+
+# scan ports, each on the clock of its chain's flop at the port
+proc register_clock {pin} {
+  set clock_pin [get_pins -quiet -of_objects [get_cells -of_objects $pin] -filter "is_register_clock == 1"]
+  if {[llength $clock_pin] != 1} { return {} }
+  set clock [get_property $clock_pin clocks]
+  if {[llength $clock] != 1} { return {} }
+  return [get_full_name $clock]
+}
 
 # the clock of the flop that ends a scan chain, which drives the chain's output through one buffer; core_clk
 # where none does yet, as before the chains are stitched
@@ -96,20 +104,51 @@ proc chain_end_clock {port} {
   if {[llength $input] != 1} { return core_clk }
   set source [get_pins -quiet -of_objects [get_nets -quiet -of_objects $input] -filter "direction == output"]
   if {[llength $source] != 1} { return core_clk }
-  set clock_pin [get_pins -quiet -of_objects [get_cells -of_objects $source] -filter "is_register_clock == 1"]
-  if {[llength $clock_pin] != 1} { return core_clk }
-  set clock [get_property $clock_pin clocks]
-  if {[llength $clock] != 1} { return core_clk }
-  return [get_full_name $clock]
+  set clock [register_clock $source]
+  if {$clock eq ""} { return core_clk }
+  return $clock
 }
-# each scan output is timed against the clock of the flop that ends its chain
-foreach port $test_out {
-  if {[chain_end_clock $port] eq "pclk"} {
-    set_output_delay {*}$apb_edge -max [expr {0.25 * $apb_period}] $port
-    set_output_delay {*}$apb_edge -min 0.0 $port
-  } else {
-    set_output_delay {*}$core_edge -max [expr {0.25 * $core_period}] $port
-    set_output_delay {*}$core_edge -min 0.0 $port
+
+# The clock of the flop that starts a scan chain, found through the buffers and inverters that repair may put
+# between the port and the flop, past antenna diodes, or core_clk while the port drives nothing, as before the
+# chains are stitched.
+# A stitched input that reaches anything but one clocked register stops the constraints, since a guessed clock
+# would leave its chain untimed.
+proc chain_start_clock {port} {
+  set name [get_full_name $port]
+  set loads [get_pins -quiet -of_objects [get_nets -quiet $name] -filter "direction == input"]
+  if {![llength $loads]} { return core_clk }
+  set ends {}
+  while {[llength $loads]} {
+    set next {}
+    foreach pin $loads {
+      set cell [get_cells -of_objects $pin]
+      set output [get_pins -quiet -of_objects $cell -filter "direction == output"]
+      # antenna diodes
+      if {![llength $output]} continue
+      set model [get_property $cell liberty_cell]
+      if {$model eq "" || !([get_property $model is_buffer] || [get_property $model is_inverter])} {
+        lappend ends $pin
+        continue
+      }
+      lappend next {*}[get_pins -quiet -of_objects [get_nets -quiet -of_objects $output] -filter "direction == input"]
+    }
+    set loads $next
+  }
+  set names [lmap pin $ends { get_full_name $pin }]
+  if {[llength $ends] != 1} { error "scan input $name reaches [llength $ends] pins past its buffers: $names" }
+  set clock [register_clock [lindex $ends 0]]
+  if {$clock eq ""} { error "scan input $name reaches $names, which is not a register on one clock" }
+  return $clock
+}
+
+set test_edge [dict create core_clk $core_edge pclk $apb_edge]
+foreach {command ports find_clock} {set_input_delay scan_in[*] chain_start_clock set_output_delay scan_out[*] chain_end_clock} {
+  foreach port [get_ports $ports] {
+    set clock [$find_clock $port]
+    set budget [expr {0.25 * [get_property [get_clocks $clock] period]}]
+    $command {*}[dict get $test_edge $clock] -max $budget $port
+    $command {*}[dict get $test_edge $clock] -min 0.0 $port
   }
 }
 
@@ -153,10 +192,9 @@ if {$mode eq "func"} {
 
 # scan chains between pclk and core_clk
 if {$mode eq "func"} {
-  # Scan data crosses between the clocks where a chain changes clock behind its lockup latch, and where a chain
-  # starts on a pclk flop at its scan input, and scan_en holds it off in functional mode: bound the wire within
-  # one core period. Hold on these
-  # paths is judged in shift mode, where both clocks come from one source.
+  # Scan data crosses between the clocks where a chain changes clock behind its lockup latch, and scan_en holds it
+  # off in functional mode: bound the wire within one core period. Hold on these paths is judged in shift mode,
+  # where both clocks come from one source.
   foreach {from to} {core_clk pclk pclk core_clk} {
     set scan_ends [crossing_ends */SCD $to]
     if {![llength $scan_ends]} continue
