@@ -13,7 +13,7 @@ NETLIST ?= $(BUILD)/synth/$(DESIGN).v
 SLOW_LIBERTY := $(PLATFORM_DIR)/lib/sg13g2_stdcell_slow_1p08V_125C.lib
 
 STAGE_ENV = PLATFORM_DIR=$(PLATFORM_DIR) SRAM_DIR=$(SRAM_DIR) CFA_FLOW_DIR=$(CURDIR)/flow CFA_SDC=$(CURDIR)/$(SDC)
-FLOW = $(FLOW_CMD) DESIGN_CONFIG=$(CURDIR)/flow/config.mk WORK_HOME=$(CURDIR)/$(BUILD)/orfs
+FLOW = $(FLOW_CMD) DESIGN_CONFIG=$(CURDIR)/flow/config.mk WORK_HOME=$(CURDIR)/$(BUILD)/orfs NUM_CORES=$(THREADS)
 RESULTS := $(BUILD)/orfs/results/ihp-sg13g2/$(DESIGN)/base
 STAMPS := $(BUILD)/stamps
 FLOORPLAN_INPUTS := $(NETLIST) $(SDC) flow/config.mk tools/tools.mk \
