@@ -228,40 +228,51 @@ current-density:
 	  --current $(CURRENTS)/VDD.current.csv --current $(CURRENTS)/VSS.current.csv \
 	  --report $(DENSITY_REPORT)
 
-# hand-off views: GDS, LEF abstract, Liberty at both corners, netlist, parasitics and the constraints.
-# Each corner's model is written in a session of its own, and from constraints without the input drivers,
-# which would otherwise count into every arc of the model.
+# hand-off views: GDS, LEF abstract, Liberty of both modes at both corners, netlist, parasitics and the constraints.
+# Each mode and corner's model is written in a session of its own, and from constraints without the input drivers,
+# which would otherwise count into every arc of the model. The functional slow session comes last, since it also
+# writes the LEF that make takes for the whole set.
 VIEWS := $(BUILD)/views
+VIEW_MODES := shift func
 views: $(VIEWS)/$(DESIGN).lef
 $(VIEWS)/$(DESIGN).lef: $(BUILD)/final/$(DESIGN).gds flow/write_views.tcl flow/load_stage.tcl $(SDC)
 	mkdir -p $(VIEWS)
+	rm -f $@ $(VIEWS)/$(DESIGN)_*.lib
 	grep -v '^set_driving_cell' $(SDC) > $(VIEWS)/model.sdc
-	for corner in fast slow; do \
-	  STAGE_ODB=$(RESULTS)/6_final.odb CORNER=$$corner VIEWS_DIR=$(VIEWS) $(STAGE_ENV) CFA_SDC=$(CURDIR)/$(VIEWS)/model.sdc \
-	    $(DEF_CMD) flow/write_views.tcl > $(VIEWS)/$$corner.log 2>&1 || { tail -20 $(VIEWS)/$$corner.log; exit 1; }; \
-	done
+	for mode in $(VIEW_MODES); do for corner in fast slow; do \
+	  SIGNOFF_MODE=$$mode STAGE_ODB=$(RESULTS)/6_final.odb CORNER=$$corner VIEWS_DIR=$(VIEWS) $(STAGE_ENV) \
+	    CFA_SDC=$(CURDIR)/$(VIEWS)/model.sdc $(DEF_CMD) flow/write_views.tcl > $(VIEWS)/$${mode}_$$corner.log 2>&1 \
+	    || { tail -20 $(VIEWS)/$${mode}_$$corner.log; exit 1; }; \
+	done; done
 	cp $(SDC) $(VIEWS)/$(DESIGN).sdc
 	cp $(BUILD)/final/$(DESIGN).gds $(VIEWS)/$(DESIGN).gds
 	ls -l $(VIEWS)
 
 # The views read back as the chip will: the block in a wrapper at the specification's clocks, budgets, drivers and
-# loads, one session a corner, beside the sign-off's boundary slack and clock arrivals.
+# loads, one session a mode and corner, beside the sign-off's boundary slack and clock arrivals of that mode.
 READBACK := $(BUILD)/readback
 READBACK_TABLE := $(BUILD)/views/readback.txt
-READBACK_ENV = PLATFORM_DIR=$(PLATFORM_DIR) SIGNOFF_TIMING=$(SIGNOFF_OUT)/timing
-READBACK_LIMITS = python3 flow/readback_limits.py --limits signoff/$(DESIGN).limits.toml --mode func
+READBACK_SESSIONS := func_slow func_fast shift_slow shift_fast
+READBACK_ENV = DESIGN=$(DESIGN) PLATFORM_DIR=$(PLATFORM_DIR) SIGNOFF_TIMING=$(SIGNOFF_OUT)/timing
+READBACK_LIMITS = python3 flow/readback_limits.py --limits signoff/$(DESIGN).limits.toml
 view-readback: $(call built,$(VIEWS)/$(DESIGN).lef) flow/read_views.tcl flow/readback_limits.py signoff/$(DESIGN).limits.toml
 	mkdir -p $(READBACK) $(dir $(READBACK_TABLE))
-	rm -f $(READBACK)/slow.txt $(READBACK)/fast.txt $(READBACK_TABLE)
-	$(READBACK_LIMITS) --output $(READBACK)/limits.tcl
-	status=0; for corner in slow fast; do \
-	  CORNER=$$corner VIEWS_DIR=$(VIEWS) READBACK_DIR=$(READBACK) $(READBACK_ENV) $(DEF_CMD) flow/read_views.tcl \
-	    > $(READBACK)/$$corner.log 2>&1 || { status=1; grep -q '^FAIL' $(READBACK)/$$corner.log \
-	    || echo "FAIL view read-back at the $$corner corner: the session stopped, see $(READBACK)/$$corner.log"; }; \
-	  grep -E '^(PASS|FAIL|INFO)|^Error' $(READBACK)/$$corner.log; \
+	rm -f $(READBACK)/*.txt $(READBACK)/limits_*.tcl $(READBACK_TABLE)
+	$(READBACK_LIMITS) --mode func --output $(READBACK)/limits_func.tcl
+	$(READBACK_LIMITS) --mode shift --output $(READBACK)/limits_shift.tcl
+	status=0; for session in $(READBACK_SESSIONS); do \
+	  mode=$${session%_*}; corner=$${session#*_}; log=$(READBACK)/$$session.log; \
+	  MODE=$$mode CORNER=$$corner VIEWS_DIR=$(VIEWS) READBACK_DIR=$(READBACK) $(READBACK_ENV) $(DEF_CMD) flow/read_views.tcl \
+	    > $$log 2>&1 || { status=1; grep -q '^FAIL' $$log \
+	    || echo "FAIL view read-back in $$mode mode at the $$corner corner: the session stopped, see $$log"; }; \
+	  grep -E '^(PASS|FAIL|INFO)|^Error' $$log; \
 	done; \
-	if [ $$status = 0 ]; then cat $(READBACK)/slow.txt $(READBACK)/fast.txt > $(READBACK_TABLE); \
-	  cat $(READBACK_TABLE); fi; \
+	for facts in $(SIGNOFF_OUT)/timing/*/*; do \
+	  case " $(READBACK_SESSIONS) " in *" $$(basename $$(dirname $$facts))_$$(basename $$facts | cut -d_ -f1) "*) ;; \
+	    *) echo "not compared: $$facts, since no view is written in that mode and corner";; esac; \
+	done > $(READBACK)/uncompared.txt; \
+	if [ $$status = 0 ]; then cat $(addprefix $(READBACK)/,$(addsuffix .txt,$(READBACK_SESSIONS))) $(READBACK)/uncompared.txt \
+	  > $(READBACK_TABLE); cat $(READBACK_TABLE); fi; \
 	exit $$status
 
 # faults that the sign-off run plants in a copy of the build, each for an own check to catch
@@ -308,12 +319,15 @@ view-readback-fails:
 	rm -rf $(PLANTED)/views
 	mkdir -p $(PLANTED)/views
 	ln -s $(abspath $(VIEWS))/* $(PLANTED)/views/
-	rm $(PLANTED)/views/$(DESIGN)_fast.lib
-	python3 tests/cases/damage_view.py --liberty $(VIEWS)/$(DESIGN)_fast.lib --pin pready --output $(PLANTED)/views/$(DESIGN)_fast.lib
+	for mode in func shift; do \
+	  python3 tests/cases/damage_view.py --liberty $(VIEWS)/$(DESIGN)_$${mode}_fast.lib --pin pready \
+	    --output $(PLANTED)/views/$(DESIGN)_$${mode}_fast.lib || exit 1; \
+	done
 	@if $(MAKE) --no-print-directory view-readback CHECK_ONLY=1 VIEWS=$(PLANTED)/views READBACK=$(PLANTED)/readback \
 	  READBACK_TABLE=$(PLANTED)/readback.txt \
-	  > $(PLANTED)/view_readback.log 2>&1; then echo "FAIL view read-back passed a fast Liberty without pready"; exit 1; fi
-	@grep '^FAIL port pready: output in the LEF, not in the fast Liberty' $(PLANTED)/view_readback.log
+	  > $(PLANTED)/view_readback.log 2>&1; then echo "FAIL view read-back passed fast Liberty views without pready"; exit 1; fi
+	@grep '^FAIL port pready: output in the LEF, not in the func fast Liberty' $(PLANTED)/view_readback.log
+	@grep '^FAIL port pready: output in the LEF, not in the shift fast Liberty' $(PLANTED)/view_readback.log
 
 # the release: the same from the sources, with the sign-off's release bars, against the committed record
 release:

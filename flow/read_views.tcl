@@ -1,6 +1,7 @@
-set design ellsworth_cfa
+set design $::env(DESIGN)
 set views $::env(VIEWS_DIR)
 set out $::env(READBACK_DIR)
+set mode $::env(MODE)
 set corner $::env(CORNER)
 set platform $::env(PLATFORM_DIR)
 set failures 0
@@ -12,10 +13,10 @@ proc fail {message} {
 }
 proc finish {} {
   if {$::failures} {
-    puts "FAIL view read-back at the $::corner corner: $::failures failed"
+    puts "FAIL view read-back in $::mode mode at the $::corner corner: $::failures failed"
     exit 1
   }
-  puts "PASS view read-back at the $::corner corner"
+  puts "PASS view read-back in $::mode mode at the $::corner corner"
   exit 0
 }
 proc base {port} { regsub {\[[0-9]+\]$} $port {} }
@@ -28,8 +29,11 @@ proc matches {patterns port} {
 
 # every view present and readable
 set missing 0
-foreach {view head} [list $design.gds "\x00\x06\x00\x02" $design.lef VERSION ${design}_slow.lib library \
-                       ${design}_fast.lib library $design.v module $design.spef *SPEF $design.sdc create_clock] {
+set heads [list $design.gds "\x00\x06\x00\x02" $design.lef VERSION $design.v module $design.spef *SPEF $design.sdc create_clock]
+foreach view_mode {func shift} {
+  foreach view_corner {slow fast} { lappend heads ${design}_${view_mode}_$view_corner.lib library }
+}
+foreach {view head} $heads {
   set file $views/$view
   if {![file isfile $file] || ![file readable $file] || [file size $file] == 0} {
     fail "view $file: missing, empty or unreadable"
@@ -45,7 +49,7 @@ foreach {view head} [list $design.gds "\x00\x06\x00\x02" $design.lef VERSION ${d
   }
 }
 if {$missing} finish
-puts "PASS views: GDS, LEF, slow and fast Liberty, netlist, SPEF and SDC in $views"
+puts "PASS views: GDS, LEF, Liberty of both modes at the slow and fast corners, netlist, SPEF and SDC in $views"
 
 # technology and the block's abstract
 if {[catch {
@@ -68,9 +72,11 @@ foreach term [$master getMTerms] {
   dict set lef_ports [$term getName] [string tolower [$term getIoType]]
 }
 
-# the block's model at this corner, with the cells' library for the drivers
+# the block's model of this mode and corner, with the cells' library for the drivers
 set corner_name [dict get {slow slow_1p08V_125C fast fast_1p32V_m40C} $corner]
-set model $views/${design}_$corner.lib
+set library ${design}_${mode}_$corner
+set model $views/$library.lib
+set model_name "$mode $corner Liberty"
 if {[catch {
   read_liberty $platform/lib/sg13g2_stdcell_$corner_name.lib
   read_liberty $model
@@ -78,9 +84,9 @@ if {[catch {
   fail "view $model: $message"
   finish
 }
-set model_cell [get_lib_cells -quiet ${design}_$corner/$design]
+set model_cell [get_lib_cells -quiet $library/$design]
 if {![llength $model_cell]} {
-  fail "view $model: no cell $design in library ${design}_$corner"
+  fail "view $model: no cell $design in library $library"
   finish
 }
 
@@ -92,16 +98,16 @@ foreach pin [get_lib_pins -of_objects $model_cell] {
 set disagree 0
 foreach {name direction} $lef_ports {
   if {![dict exists $lib_ports $name]} {
-    fail "port $name: $direction in the LEF, not in the $corner Liberty"
+    fail "port $name: $direction in the LEF, not in the $model_name"
     incr disagree
   } elseif {[dict get $lib_ports $name] ne $direction} {
-    fail "port $name: $direction in the LEF, [dict get $lib_ports $name] in the $corner Liberty"
+    fail "port $name: $direction in the LEF, [dict get $lib_ports $name] in the $model_name"
     incr disagree
   }
 }
 foreach name [dict keys $lib_ports] {
   if {![dict exists $lef_ports $name]} {
-    fail "port $name: in the $corner Liberty, not in the LEF"
+    fail "port $name: in the $model_name, not in the LEF"
     incr disagree
   }
 }
@@ -111,13 +117,13 @@ foreach view {lef lib} {
 }
 dict for {name width} $widths(lef) {
   if {[dict exists $widths(lib) $name] && [dict get $widths(lib) $name] != $width} {
-    fail "port $name: $width bits wide in the LEF, [dict get $widths(lib) $name] in the $corner Liberty"
+    fail "port $name: $width bits wide in the LEF, [dict get $widths(lib) $name] in the $model_name"
     incr disagree
   }
 }
 if {$disagree} finish
-puts "PASS ports: [dict size $lef_ports] pins in [dict size $widths(lef)] ports agree between the LEF and the $corner\
-  Liberty in name, direction and width"
+puts "PASS ports: [dict size $lef_ports] pins in [dict size $widths(lef)] ports agree between the LEF and the $model_name\
+  in name, direction and width"
 
 # wrapper with the block placed once, its ports those of the LEF
 set wrapper $out/${design}_chip.v
@@ -141,11 +147,11 @@ if {[catch {
   finish
 }
 set linked [get_property [get_cells u_block] liberty_cell]
-if {$linked eq "" || [get_full_name $linked] ne "${design}_$corner/$design"} {
+if {$linked eq "" || [get_full_name $linked] ne "$library/$design"} {
   fail "view $model does not link: u_block has no Liberty cell $design"
   finish
 }
-puts "PASS link: u_block in ${design}_chip takes $design from ${design}_$corner"
+puts "PASS link: u_block in ${design}_chip takes $design from $library"
 
 # the specification's clocks, drivers, loads and budgets
 proc spec_clock {name period hold setup optional} {
@@ -175,7 +181,7 @@ proc spec_budget {direction patterns unit low high optional} {
   }
   if {!$found && !$optional} { fail "limits: the $direction budget of {$patterns} names no port" }
 }
-source $out/limits.tcl
+source $out/limits_$mode.tcl
 foreach port [all_inputs] {
   set name [get_full_name $port]
   if {[info exists driver($name)]} { set_driving_cell -lib_cell $driver($name) $port }
@@ -209,22 +215,25 @@ foreach clock [all_clocks] {
   set outside [rising_latency $name]
   if {![llength $inside] || ![llength $outside]} continue
   if {[lindex $inside 1] <= [lindex $outside 1]} {
-    fail "clock $name: the $corner Liberty carries no clock tree path on $name"
+    fail "clock $name: the $model_name carries no clock tree path on $name"
     continue
   }
   set latency($name) $inside
 }
 if {$failures} finish
 
-# interfaces, and the clock on which the chip launches each input; outputs take the clock of their model arcs
+# interfaces, and the clock on which the chip launches each input. Test ports, resets and outputs take the clocks
+# that their model arcs relate them to, since each scan chain starts and ends on the clock of its own flops.
 set interfaces {
   s_axis_        input  {s_axis_*}                          core_clk
   {m_axis_ tbl_} output {m_axis_* tbl_*}                    {}
   APB            input  {paddr psel penable pwrite pwdata}  pclk
   APB            output {prdata pready pslverr}             {}
-  test           input  {scan_in scan_en test_mode}         core_clk
+  test           input  {scan_in scan_en test_mode}         {}
   test           output {scan_out}                          {}
 }
+# in shift mode the tester drives the resets straight past their synchronizers
+if {$mode eq "shift"} { lappend interfaces resets input {core_rst_n presetn} {} }
 proc budget {direction name clock} {
   lassign $::budget($direction,$name) unit low high
   if {$unit eq "pct"} {
@@ -247,8 +256,8 @@ foreach port [get_ports *] {
       set clocks $clock
     }
   }
-  if {$direction eq "output"} {
-    foreach clock [dict keys [array get latency]] {
+  if {![llength $clocks]} {
+    foreach clock [array names latency] {
       if {[llength [get_timing_edges -from u_block/$clock -to u_block/$name]]} { lappend clocks $clock }
     }
   }
@@ -293,14 +302,18 @@ foreach {label direction patterns clock} $interfaces {
   }
 }
 
-# the block's own figures at this corner from the sign-off: endpoint slack, register clock arrivals and the mean
-# arrival that its port budgets count from
-set facts $::env(SIGNOFF_TIMING)/func/$corner_name/sta.tsv
+# the block's own figures in this mode and corner from the sign-off: endpoint slack, register clock arrivals and
+# the mean arrival that its port budgets count from. Recovery and removal at a reset input stand beside the
+# model's setup and hold.
+set facts $::env(SIGNOFF_TIMING)/$mode/$corner_name/sta.tsv
 if {[catch { open $facts } handle]} {
   fail "sign-off: $facts unreadable"
   finish
 }
 set block {}
+set block_timed {}
+set ports {}
+foreach port [get_ports *] { dict set ports [get_full_name $port] 1 }
 set line_number 0
 while {[gets $handle line] >= 0} {
   incr line_number
@@ -310,9 +323,11 @@ while {[gets $handle line] >= 0} {
       lassign $fields - - type - slack end start
       switch -- $type {
         setup - hold { set name $start; set direction input; set check $type }
+        recovery - removal { set name $start; set direction input; set check [dict get {recovery setup removal hold} $type] }
         "output setup" - "output hold" { set name $end; set direction output; set check [lindex $type 1] }
         default continue
       }
+      if {[dict exists $ports $name]} { dict set block_timed $name 1 }
       if {![info exists group($name)]} continue
       if {![string is double -strict $slack]} {
         fail "sign-off: $facts line $line_number not parsed"
@@ -334,7 +349,8 @@ while {[gets $handle line] >= 0} {
 close $handle
 
 # table of both
-set rows [list "corner $corner ($corner_name), functional mode, worst boundary slack in ns" \
+set mode_name [dict get {func functional shift shift} $mode]
+set rows [list "corner $corner ($corner_name), $mode_name mode, worst boundary slack in ns" \
   "block: the sign-off's worst endpoint whose path starts or ends at a port of the interface"]
 set layout "%-14s %-6s  %-30s %-30s  %-30s %-30s"
 lappend rows [string trimright [format $layout interface ports "read-back setup" "block setup" "read-back hold" "block hold"]]
@@ -366,7 +382,11 @@ foreach name [lsort [array names latency]] {
   lappend rows [format $layout $name [format "%.3f to %.3f" {*}$latency($name)] [format "%.3f to %.3f" {*}$block_range] \
     [format %.3f $mean($name)]]
 }
-set table [open $out/$corner.txt w]
+set uncompared [lsort -dictionary [lmap name $untimed { expr {[dict exists $block_timed $name] ? $name : [continue]} }]]
+if {[llength $uncompared]} {
+  lappend rows "" "not compared, timed by the block but not at the read-back's boundary: [join $uncompared { }]"
+}
+set table [open $out/${mode}_$corner.txt w]
 puts $table [join $rows \n]
 close $table
 if {!$failures} { puts "PASS sign-off: boundary slack and clock arrivals of every interface read from $facts" }
