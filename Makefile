@@ -21,7 +21,7 @@ FLOORPLAN_INPUTS := $(NETLIST) $(SDC) flow/config.mk tools/tools.mk \
     pins.tcl macro_place.tcl cut_rows.tcl pdn.tcl write_def.tcl)
 
 .PHONY: all bench mutants model-check xcheck timing-limit ci synth outline floorplan place regions timing cts-timing check-targets early equiv scan-shift cts grt grt-timing route final final-timing picture clean FORCE slice-check clock-report \
-  layout-signoff current-density signoff release views power-sources faults fault-memory-clock view-readback current-density-fails view-readback-fails floor-proof floor-proof-fails
+  layout-signoff current-density signoff release views power-sources faults fault-memory-clock view-readback current-density-fails view-readback-fails scan-clock-fails floor-proof floor-proof-fails
 all: final regions
 
 # A stamp holds the hashes of a stage's inputs and is rewritten only when one of them changes,
@@ -279,6 +279,12 @@ view-readback: $(call built,$(VIEWS)/$(DESIGN).lef) flow/read_views.tcl flow/rea
 fault-memory-clock:
 	STAGE_ODB=$(RESULTS)/6_final.odb $(DEF_CMD) tests/cases/memory_clock_delayed.tcl
 
+# a scan input that also feeds a flop of another chain must stop the constraints rather than take a clock
+scan-clock-fails: $(call built,$(BUILD)/6_final.def)
+	@if STAGE_ODB=$(RESULTS)/6_final.odb CORNER=fast $(STAGE_ENV) $(DEF_CMD) tests/cases/scan_input_fanout.tcl \
+	  > $(BUILD)/scan_clock_fails.log 2>&1; then echo "FAIL the constraints took a scan input that feeds two flops"; exit 1; fi
+	@grep -E '^Error: .*scan input scan_in\[0\] reaches 2 pins past its buffers' $(BUILD)/scan_clock_fails.log
+
 # the sign-off's faults check alone, on what is built; those that need a whole run's results wait for it
 faults:
 	signoff run signoff/$(DESIGN).toml -j $(THREADS) --only faults --out build/signoff/faults
@@ -287,7 +293,7 @@ faults:
 # results. Every check runs even after one fails, and the target fails unless all pass and the verdict is
 # SIGNOFF PASS.
 OWN_CHECKS := model-check xcheck regions timing-limit check-targets final-timing slice-check clock-report \
-  scan-shift equiv power-sources
+  scan-shift equiv power-sources scan-clock-fails
 RESULT_CHECKS := current-density view-readback current-density-fails view-readback-fails
 SIGNOFF_FLAGS ?=
 signoff: final views
@@ -373,5 +379,5 @@ floor-proof-fails: $(addprefix $(FORMAL)/,divider.sby floor.sby wrong.il unclamp
 
 # continuous integration
 ci: model-check xcheck bench mutants place regions timing timing-limit check-targets early final final-timing \
-  slice-check clock-report scan-shift equiv power-sources faults layout-signoff picture
+  slice-check clock-report scan-shift scan-clock-fails equiv power-sources faults layout-signoff picture
 	$(MAKE) --no-print-directory view-readback SIGNOFF_OUT=build/signoff/layout
