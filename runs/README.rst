@@ -25,6 +25,7 @@ Run  Commit   Stage reached    WNS     TNS     Hold    Overflow  DRC  Area   Rec
 015  619de02  GDS, sign-off    +0.125  0       +0.040  0         0    1.515  ``015-closure.rst``
 016  b12925c  GDS, release     +0.125  0       +0.040  0         0    1.515  ``016-release-faults.rst``
 017  230b460  GDS, release     +0.125  0       +0.040  0         0    1.515  ``017-release.rst``
+018  ab03d72  GDS, timing      +0.271  0       +0.035  n/a       n/a  n/a    ``018-scan-input-clocks.rst``
 ===  =======  ===============  ======  ======  ======  ========  ===  =====  ==============================
 
 Hold, overflow and DRC count are reported from routing on. The synthesis
