@@ -9,45 +9,55 @@ blanking. The ports and registers are given in the interface document and
 the function in the specification.
 
 The figures on this page were measured on the layout of runs 010 to 017,
-which is the same in each. The release run 017 (commit 230b460) repeated
-every one of them, the read-back's included, which run 013 first measured.
+which is the same in each, and the release run 017 (commit 230b460)
+repeated every one of them. Run 018 rebuilt the layout after each scan
+input was put on the clock of its chain's first flop. The new layout
+differs from the clock trees on. The clock insertion, the hold margins and
+the read-back below are its figures, and the rest come from runs 010 to
+017.
 
 Hand-off
 --------
 
 ``make views`` writes the views of the final layout to
 ``build/ellsworth_cfa/views``. It runs ``flow/write_views.tcl`` once for
-each corner, fast first, in a session of its own. Each session reads the
-cell and memory libraries of its corner, the final database and the
-constraints without their input drivers (``model.sdc``). It extracts the
-parasitics and writes the Liberty model of its corner. The slow session
+each mode and corner in a session of its own, shift mode first and the
+fast corner before the slow one. Each session reads the cell and memory
+libraries of its corner, the final database and the constraints without
+their input drivers (``model.sdc``) in its mode, which it passes to the SDC
+as ``SIGNOFF_MODE``. It extracts the parasitics and writes the Liberty
+model of its mode and corner. The functional session at the slow corner
 also writes the SPEF, the LEF abstract and the netlist. The GDS and the
 SDC are copied.
 
-==============  ======================  ==============================================
-View            File                    Contents
-==============  ======================  ==============================================
-GDS             ellsworth_cfa.gds       final layout with the cells and memories,
-                                        filler cells, no metal or active fill
-LEF abstract    ellsworth_cfa.lef       CLASS BLOCK, size, origin at the lower left
-                                        corner, signal pins with their antenna areas,
-                                        supply straps, obstructions
-Liberty, slow   ellsworth_cfa_slow.lib  1.08 V, 125 C, cells and memories at
-                                        slow_1p08V_125C
-Liberty, fast   ellsworth_cfa_fast.lib  1.32 V, -40 C, cells at fast_1p32V_m40C and
-                                        memories at fast_1p32V_m55C, the kit's only
-                                        fast view of the memory
-Netlist         ellsworth_cfa.v         routed netlist with scan, clock trees, tie and
-                                        filler cells, no supply pins
-Parasitics      ellsworth_cfa.spef      extracted from the final layout with the
-                                        platform's nominal RC rules
-Constraints     ellsworth_cfa.sdc       the block's SDC, both modes
-Model SDC       model.sdc               the SDC without ``set_driving_cell``, as the
-                                        Liberty models were written from it
-==============  ======================  ==============================================
+==============  ============================  ==============================================
+View            File                          Contents
+==============  ============================  ==============================================
+GDS             ellsworth_cfa.gds             final layout with the cells and memories,
+                                              filler cells, no metal or active fill
+LEF abstract    ellsworth_cfa.lef             CLASS BLOCK, size, origin at the lower left
+                                              corner, signal pins with their antenna areas,
+                                              supply straps, obstructions
+Liberty, slow   ellsworth_cfa_func_slow.lib   functional mode, 1.08 V, 125 C, cells and
+                                              memories at slow_1p08V_125C
+                ellsworth_cfa_shift_slow.lib  shift mode at the same corner
+Liberty, fast   ellsworth_cfa_func_fast.lib   functional mode, 1.32 V, -40 C, cells at
+                                              fast_1p32V_m40C and memories at
+                                              fast_1p32V_m55C, the kit's only fast view of
+                                              the memory
+                ellsworth_cfa_shift_fast.lib  shift mode at the same corner
+Netlist         ellsworth_cfa.v               routed netlist with scan, clock trees, tie and
+                                              filler cells, no supply pins
+Parasitics      ellsworth_cfa.spef            extracted from the final layout with the
+                                              platform's nominal RC rules
+Constraints     ellsworth_cfa.sdc             the block's SDC, both modes
+Model SDC       model.sdc                     the SDC without ``set_driving_cell``, as the
+                                              Liberty models were written from it
+==============  ============================  ==============================================
 
-No Liberty model is written at the typical corner, although the sign-off
-times that corner too.
+The library in each file is named as the file, and its cell is
+``ellsworth_cfa``. No Liberty model is written at the typical corner,
+although the sign-off times that corner too.
 
 The slice placement is handed off with the views, since the layout rests
 on it. It fixes each lane pipeline register in a bit-slice column of its
@@ -159,8 +169,8 @@ Clocks and resets
 Clock       Pin             Functional                Shift            Uncertainty  Mean insertion
                                                                        setup, hold  slow, fast
 ==========  ==============  ========================  ===============  ===========  ===================
-core_clk    south, Metal4   7.501 ns (133.3125 MHz)   40 ns (25 MHz)   225, 50 ps   1.754 ns, 0.766 ns
-pclk        south, Metal2   20 ns (50 MHz)            40 ns (25 MHz)   600, 50 ps   1.102 ns, 0.464 ns
+core_clk    south, Metal4   7.501 ns (133.3125 MHz)   40 ns (25 MHz)   225, 50 ps   1.763 ns, 0.773 ns
+pclk        south, Metal2   20 ns (50 MHz)            40 ns (25 MHz)   600, 50 ps   1.106 ns, 0.466 ns
 ==========  ==============  ========================  ===============  ===========  ===================
 
 In functional mode the two clocks are asynchronous, and the block needs no
@@ -168,8 +178,8 @@ phase relation between them. In shift mode the constraints create both at
 40 ns with the same edges at the block's pins, as from one tester source,
 and time them together. The insertion is the mean clock arrival at the
 registers on the routed layout. At the slow corner the flops of
-``core_clk`` take 1.626 to 1.830 ns and those of ``pclk`` 1.060 to
-1.133 ns.
+``core_clk`` take 1.630 to 1.841 ns and those of ``pclk`` 1.058 to
+1.135 ns.
 
 ==============  ==============  =========  ===================================  ==========================
 Reset           Pin             Domain     Minimum length                       Release
@@ -216,7 +226,8 @@ Ports                          Clock        Functional                       Shi
 ``pwdata``
 ``prdata``, ``pready``,        pclk         output delay 9.0 ns              10 ns
 ``pslverr``
-``scan_in``                    core_clk     input delay 25% of the period    10 ns
+``scan_in[10:0]``              core_clk     input delay 25% of the period    10 ns
+``scan_in[11]``                pclk         input delay 25% of the period    10 ns
 ``scan_out[9:0]``              core_clk     output delay 25% of the period   10 ns
 ``scan_out[11:10]``            pclk         output delay 25% of the period   10 ns
 ``core_rst_n``, ``presetn``    none         at most 7.5 ns without clock     10 ns on its own
@@ -225,9 +236,16 @@ Ports                          Clock        Functional                       Shi
 =============================  ===========  ===============================  ================
 
 The delays above are maximum delays, and the minimum delays are zero.
-The inputs are driven by sg13g2_buf_4 and the outputs loaded with
-20 fF. The SDC picks its mode from ``SIGNOFF_MODE``, a Tcl or environment
-variable, which is ``func`` by default and ``shift`` for scan shift.
+Each scan port is timed on the clock of the flop at its end of the chain.
+The SDC traces a scan input through its buffers and inverters, past
+antenna diodes, to the chain's first flop, and a scan output back through
+its buffer to the chain's last flop. Until the chains are stitched, which
+covers synthesis and the floorplan, the scan ports take ``core_clk``. A
+stitched scan input that reaches more than one pin, or a pin of anything
+but a register on one clock, stops the SDC with an error. The inputs are
+driven by sg13g2_buf_4 and the outputs loaded with 20 fF. The SDC picks
+its mode from ``SIGNOFF_MODE``, a Tcl or environment variable, which is
+``func`` by default and ``shift`` for scan shift.
 Timing is closed at the slow corner with 5% on-chip variation, early and
 late, on cells and nets, and hold is checked at the fast corner as well.
 The clock latency of the block's registers is in its Liberty views, and the
@@ -242,26 +260,37 @@ because ``scan_en`` selects the scan input of every flop.
 The Liberty models leave out the following:
 
 * The exceptions that end on registers, which are the crossing bounds
-  between ``pclk`` and ``core_clk`` and their hold exclusions. Paths from
-  the ports into those registers are therefore modelled tighter than the
-  block's constraints time them.
+  between ``pclk`` and ``core_clk`` and their hold exclusions. No path from
+  a port ends under one of them, so this changes no boundary arc.
 * The input drivers of the block's constraints, so that the chip's own
   drivers are not counted twice.
-* Shift mode. Both models are written in functional mode, where
-  ``scan_en`` and ``test_mode`` are constant and have no arcs. Shift timing
-  at the chip needs the netlist, the SPEF and the SDC in shift mode.
+* Capture mode and the typical corner. ``scan_en`` and ``test_mode`` are
+  held by case analysis in both modes, so no model has arcs on them and
+  none times a change of mode.
+* The asynchronous release of the resets in functional mode. Each reset
+  has a setup arc on its own clock there and no hold arc, because the
+  models turn the recovery checks into setup checks and keep the hold
+  exclusion. The chip must bound both resets as asynchronous inputs
+  itself. In shift mode the resets have setup and hold arcs, from the
+  recovery and removal checks behind the synchronizer bypass.
 
 The views have been read back as the chip will read them (``make
-view-readback``). At each corner the technology LEF, the block's LEF and
-one Liberty view are read in a session of their own, the block is placed
-once in a wrapper and timed at the specification's clocks, uncertainties,
-port budgets, driver and load, on propagated clocks and with 5% derates.
-Both views link, and every pin agrees between the LEF and each Liberty view
-in name, direction and width. The Liberty views give the block's clock
-latency as clock tree paths. The longest is the latest register, 1.747 ns
-on ``core_clk`` and 1.091 ns on ``pclk`` at the slow corner, and 0.763 ns
-and 0.465 ns at the fast corner. The chip's tree must balance its
-registers against the longest figure. The shortest path on ``core_clk``
+view-readback``). For each mode and corner the technology LEF, the block's
+LEF and one Liberty view are read in a session of their own, the block is
+placed once in a wrapper and timed at the specification's clocks,
+uncertainties, port budgets, driver and load of that mode, on propagated
+clocks and with 5% derates. The wrapper launches the pixel and APB inputs
+on their interface clocks, and the scan inputs and resets on the clock
+that the model relates each of them to. Every view links, and every pin
+agrees between the LEF and each Liberty view in name, direction and width.
+The read-back is compared with the sign-off's timing of the same mode and
+corner, and it lists what it can't compare, which is the typical corner
+and, in functional mode, the two resets. The Liberty views give the
+block's clock latency as clock tree paths, the same in both modes. The
+longest is the latest register, 1.756 ns on ``core_clk`` and 1.092 ns on
+``pclk`` at the slow corner, and 0.767 ns and 0.466 ns at the fast
+corner. The chip's tree must balance its registers against the longest
+figure. The shortest path on ``core_clk``
 belongs to the memories, which are clocked 0.4 to 0.7 ns early on purpose,
 so that spread is not skew. These figures carry no derate and sit about 5%
 below the block's own clock report.
@@ -272,36 +301,32 @@ which credits every input with the memories' lead. The chip must also
 apply its own 5% derates, because the clock-to-output arcs are written
 without the block's derates, while the setup and hold arcs include them.
 The boundary slack read back then differs from the block's sign-off for
-four reasons:
+three reasons:
 
 * The views carry the flow's extraction, while the sign-off extracts the
   layout again with its own via resistances and wire corners. This is most
-  of the gap at the slow corner (up to 0.54 ns of setup on the APB inputs
-  and 0.19 ns of hold on the outputs). On the views' own parasitics the
-  block's input setup agrees with the read-back within 0.02 ns.
+  of the gap at the slow corner, where the read-back has up to 0.33 ns more
+  setup on the inputs and up to 0.24 ns less hold on the outputs. On the
+  views' own parasitics the block's input setup agreed with the read-back
+  within 0.02 ns in run 013.
 * The block counts its budgets from the derated arrival at a reference
   register near the mean, and credits output paths with the clock path they
   share with it. The read-back counts them from the longest clock tree
   path. Output setup reads up to 0.13 ns better and input hold up to
-  0.17 ns better, and output hold up to 0.05 ns tighter (0.065 ns on
-  ``m_axis_tvalid`` at the fast corner, against the block's 0.141 ns).
-* The models leave out the exceptions that end on registers. At the
-  boundary this concerns ``scan_in[11]``, whose chain starts on a ``pclk``
-  register and which the block bounds by its 7.5 ns crossing limit. The
-  read-back times it against the nearest ``pclk`` edge and reads -1.509 ns
-  at the slow corner. The chip must carry that bound and the hold exclusion
-  on this pin, and must bound both resets as asynchronous inputs itself,
-  because the models turn their recovery checks into setup checks.
+  0.17 ns better, and output hold up to 0.05 ns tighter (0.064 ns on
+  ``m_axis_tvalid`` at the fast corner, against the block's 0.141 ns). In
+  shift mode the removal of the resets reads 0.101 ns at the fast corner,
+  against the block's 0.035 ns, for the same reason.
 * The model's setup and hold arcs differ from the layout's paths by up to
   0.03 ns.
 
 The thinnest hold margins of the block are at the fast corner. In shift
 mode the removal of ``core_rst_n`` at the first stage of its synchronizer
-has 40 ps. The tester's release arrives at the mean clock arrival (the
+has 35 ps. The tester's release arrives at the mean clock arrival (the
 minimum input delay of zero), the path from the port to the flop's reset
-pin is one input buffer of 74 ps, and the synchronizer's clock arrives
-58 ps after the mean, behind 50 ps of uncertainty and the flop's 74 ps
-removal time. ``presetn`` has 69 ps in the same way. These margins hold
+pin is one input buffer of 73 ps, and the synchronizer's clock arrives
+62 ps after the mean, behind 50 ps of uncertainty and the flop's 74 ps
+removal time. ``presetn`` has 65 ps in the same way. These margins hold
 only while the chip's skew between its reset drivers and the block's clock
 stays inside the uncertainty, which the chip's own boundary variation can
 exceed. The test program must therefore change ``core_rst_n`` and
@@ -310,8 +335,8 @@ one shift period away from a clock edge, and never during a shift. In
 functional mode the resets are asynchronous crossings with no removal
 check at the boundary. The functional hold margin of 79 ps is inside the
 block, from a statistics write-address register to the address pin of its
-memory, set by the memory's hold time of 0.296 ns against a memory clock
-that arrives 113 ps before the launching register's. Both ends share the
+memory, set by the memory's hold time of 0.298 ns against a memory clock
+that arrives 114 ps before the launching register's. Both ends share the
 block's tree, so the chip's boundary variation does not change it.
 
 Test
@@ -331,10 +356,13 @@ Chain    Input                 Output               Flops   Clock
 11       ``scan_in[11]``       ``scan_out[11]``     778     pclk
 =======  ====================  ===================  ======  ==============================
 
-Chain 10 is the only one that changes clock. Its lockup latch
-(``scan_lockup_0``, sg13g2_dllrq_1) is open while ``core_clk`` is low and
-holds the bit for the first ``pclk`` flop, so that skew between the two
-trees cannot break hold in shift.
+Each chain's scan input and scan output are timed on the clock of the
+flop at that end of the chain, in both modes (Timing). ``scan_in[11]`` and
+``scan_out[11:10]`` are therefore ``pclk`` ports, and every other scan
+port is a ``core_clk`` port. Chain 10 is the only one that changes
+clock. Its lockup latch (``scan_lockup_0``, sg13g2_dllrq_1) is open while
+``core_clk`` is low and holds the bit for the first ``pclk`` flop, so that
+skew between the two trees cannot break hold in shift.
 
 During shift ``scan_en`` and ``test_mode`` are high and both clocks run at
 25 MHz from the same tester source. ``scan_en`` selects the scan input of
