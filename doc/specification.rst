@@ -2,8 +2,10 @@ Ellsworth-CFA specification
 ===========================
 
 Ellsworth-CFA is the dynamic color-field allocator of a single-panel 4K
-field-sequential LCoS projector controller. It is one flat hard block,
-``ellsworth_cfa``, in IHP SG13G2. The chip carries one instance.
+field-sequential LCoS projector controller. It is one flat hard block in
+IHP SG13G2, built in two configurations from the same RTL units: the
+release ``ellsworth_cfa`` with three pixel lanes and the derivative
+``ellsworth_cfa_x4`` with four. A chip carries one instance of either.
 
 The block takes ``LANES`` pixels per core clock from the upstream color
 pipeline and turns each pixel into seven 12-bit field drives (R, G, B, C, M,
@@ -14,8 +16,10 @@ interface is given in the interface document (ports, registers and the
 outcome of every conflict). This document gives the function, which the
 reference model ``model/cfa_model_pkg.sv`` follows bit for bit.
 
-``LANES`` is the only size parameter (2 to 4, set to 3). Fields are numbered
-R = 0, G = 1, B = 2, C = 3, M = 4, Y = 5 and W = 6 everywhere.
+``LANES`` is the only size parameter (2 to 4). It is 3 in ``ellsworth_cfa``
+and 4 in ``ellsworth_cfa_x4``, and where a figure depends on it both values
+are given, the release's first. Fields are numbered R = 0, G = 1, B = 2,
+C = 3, M = 4, Y = 5 and W = 6 everywhere.
 
 Number formats
 --------------
@@ -200,10 +204,11 @@ counts at zero. Every beat after a beat with ``tlast`` high is the first of
 a line: the beat count restarts at zero and the line count goes up by one.
 The line count runs through the frame and wraps at 4096.
 
-The sampled lane of a beat is ``(beat count + line count) mod LANES``. In
-every ``LANES`` lines of 1280 beats (3840 pixels at three lanes) each
-column is sampled once, and the same holds for any number of beats a line,
-because the beat count restarts on each line.
+The sampled lane of a beat is ``(beat count + line count) mod LANES``, so
+the sample rotates over the lanes from beat to beat and from line to line.
+A line of 3840 pixels is 1280 beats at three lanes and 960 at four. In
+every ``LANES`` lines each column is sampled once, and the same holds for
+any number of beats a line, because the beat count restarts on each line.
 
 Frames
 ~~~~~~
@@ -243,8 +248,9 @@ that bin. Counts are 32 bits and saturate at 2^32 - 1. A frame's sample
 count ``N`` is the number of its samples, the same for all seven memories.
 
 The sample count and the running counts of the analysis are 32 bits wide.
-A frame of 3840 x 2160 pixels is 2,764,800 beats at three lanes and gives
-as many samples, below 2^22, so neither saturates in practice.
+A frame of 3840 x 2160 pixels is 2,764,800 beats at three lanes and
+2,073,600 at four, and gives as many samples. Both are below 2^22, so
+neither count saturates in practice.
 
 Each memory has its own read-modify-write pipeline: the bin is read on port
 A, and the incremented count is written on port B two clocks after the read.
@@ -409,7 +415,8 @@ shift         1         1           core_clk and pclk 25 MHz
 
 During shift the memory enables are held low, so shifting cannot write
 the memories. Scan uses 12 chains whose lengths differ by at most one
-flop.
+flop, 778 and 779 flops in ``ellsworth_cfa`` and 931 and 932 in
+``ellsworth_cfa_x4``.
 
 Clocking
 --------
@@ -517,8 +524,14 @@ Performance
 ==============================  ============================================
 Figure                          Value
 ==============================  ============================================
-Throughput                      LANES pixels per core clock, no stall
+Throughput                      LANES pixels per core clock (3 and 4), no
+                                stall
 Latency                         16 core clocks
 Table ready                     at most 4,000 core clocks after the last
                                 active pixel (40,000 required)
 ==============================  ============================================
+
+At 133.3125 MHz three lanes take 399.9375 Mpixel/s and four take
+533.25 Mpixel/s. The second is the pixel clock of 3840 x 2160 at 60 Hz
+with reduced blanking, so ``ellsworth_cfa_x4`` serves that format at 60 Hz
+and ``ellsworth_cfa``, with three quarters of the rate, at up to 45 Hz.
