@@ -475,36 +475,111 @@ Every port is driven by sg13g2_buf_4 and loaded with 20 fF.
 Floorplan
 ---------
 
+Outline
+~~~~~~~
+
 The outline is a rectangle 3:2 wide, sized for 66% utilization over the
 area that the memories and their halos leave free. The cell area is taken
 from synthesis with every flop counted as its scan twin (14.5 um2 more per
-flop). With ``LANES`` = 3 this gives 1.414 mm2 of cells, and the seven
-turned memories with 10 um halos block 1.167 mm2, so the core must hold
-2.142 mm2 free plus 1.167 mm2 blocked.
+flop). The seven turned memories with 10 um halos block 1.1673 mm2 in both
+configurations, and the core must hold the free area plus that. The core
+is set in from the die by 10.08 um at the west and east edges and 11.34 um
+at the south and north edges, whole sites and rows. The die is 3:2, so
+the core is slightly wider than 3:2.
 
-======  ===========================  =========
-Item    Size                         Area
-======  ===========================  =========
-Die     2256.48 x 1504.44 um         3.395 mm2
-Core    2236.32 x 1481.76 um         3.314 mm2
-======  ===========================  =========
+============================  ======================  ======================
+Item                          ellsworth_cfa           ellsworth_cfa_x4
+============================  ======================  ======================
+Cells from synthesis          1.2776 mm2              1.5993 mm2
+Growth to scan twins          0.1365 mm2              0.1631 mm2
+Free area at 66%              2.1426 mm2              2.6704 mm2
+Core                          2236.32 x 1481.76 um    2406.72 x 1595.16 um
+                              (3.314 mm2)             (3.839 mm2)
+Die                           2256.48 x 1504.44 um    2426.88 x 1617.84 um
+                              (3.395 mm2)             (3.926 mm2)
+Die aspect                    1.4999                  1.5001
+Utilization at floorplan      65.72%                  65.86%
+============================  ======================  ======================
+
+The utilization at the floorplan is measured on the floorplan itself, as
+the cell area over the free area that it leaves (1,761,543 um2 over
+2,674,634 um2 in ``ellsworth_cfa_x4``).
+
+Memories
+~~~~~~~~
 
 The seven memories are turned by 90 degrees and stand in one band along the
-north edge. They face each other in pairs, so that the pin edges of a pair
-share a channel of 105 um that holds both read-modify-write pipelines. The
-seventh memory faces east into the north-east corner, which holds the
+north edge, which with its halo takes the top 695.52 um of the core in both
+configurations. They face each other in pairs, so that the pin edges of a
+pair share a channel of 105 um that holds both read-modify-write pipelines.
+The seventh memory faces east into the north-east corner, which holds the
 analysis engine and the table registers beside the table's output pins.
+The corner reaches from the seventh memory's halo to the core's east edge.
+It is 313.1 x 695.5 um in ``ellsworth_cfa`` and 483.5 x 695.5 um in
+``ellsworth_cfa_x4``, whose core is 170.4 um wider.
 
-The lanes lie below the band in full-width row bands, lane 0 at the north.
-Pixels enter on the west edge and drives leave on the east edge, each in
-lane order. Every pipeline register of a lane is placed in a bit-slice
-column of its stage inside its lane's band and is fixed there. Each stage
-takes a sixteenth of the core's width, and its columns stand at the top of
-the band, bit 0 in the top row, except lane 0's columns under the north-east
-corner (stages 13 to 15), which stand at the foot of the band so that their
-logic stays out of the corner. The APB
-register file, the clock and reset pins and the test ports sit at the south
-edge. Each lane band must start at 70% utilization or less.
+Lanes
+~~~~~
+
+The lanes lie below the memory band in full-width row bands, lane 0 at the
+north. The rows below the band, 208 in ``ellsworth_cfa`` and 238 in
+``ellsworth_cfa_x4``, are split into ``LANES`` bands of whole rows that
+differ by at most one row. The last column gives the utilization at which
+each band of the derivative starts at placement.
+
+====  ====================  ====================  =========
+Lane  ellsworth_cfa         ellsworth_cfa_x4      Placement
+====  ====================  ====================  =========
+0     69 rows, 260.82 um    59 rows, 223.02 um    69.6%
+1     70 rows, 264.60 um    60 rows, 226.80 um    69.9%
+2     69 rows, 260.82 um    59 rows, 223.02 um    69.8%
+3                           60 rows, 226.80 um    69.0%
+====  ====================  ====================  =========
+
+Each lane band must start at 70% utilization or less. The release's bands
+start at 68.8 to 69.8% with a placement density target of 0.64. The
+derivative's target is 0.63, just above the placer's feasible minimum of
+0.623 for that design, because at 0.64 its two middle bands started at
+70.3 and 70.5%. The lower target spreads the cells evenly enough over the
+four bands that none starts above the limit.
+
+Every pipeline register of a lane is placed in a bit-slice column of its
+stage inside its lane's band and is fixed there. Each stage takes a
+sixteenth of the core's width (139.77 um in the release, 150.42 um in the
+derivative), and its columns stand at the top of the band, bit 0 in the
+top row. Lane 0's columns under the north-east corner stand at the foot of
+the band instead, so that their logic stays out of the corner. These are
+stages 13 to 15 in ``ellsworth_cfa`` and 12 to 15 in
+``ellsworth_cfa_x4``, whose wider stage 12 already reaches under the
+corner.
+
+Pixels enter on the west edge and drives leave on the east edge, each
+lane's pins beside its own band, in lane order. The table pins sit on the
+east edge beside the north-east corner. The APB register file, the clock
+and reset pins and the test ports sit at the south edge. Both
+configurations place their pins by these rules at their own port widths.
+
+Tap transport
+~~~~~~~~~~~~~
+
+The statistics tap of each lane is its stage-4 demand registers. The
+statistics unit selects the sampled lane's bins into a transport register,
+and a second one carries them on to the memory band. The path from a tap
+to the first transport register is longest from the southernmost band,
+and the derivative's taller lane region lengthens it. The worst setup
+slack from the farthest bands, on the routed layout at the slow corner,
+is as follows.
+
+=================  ====  ================================  ==========
+Configuration      Lane  Distance between the registers    Slack
+=================  ====  ================================  ==========
+ellsworth_cfa      2     568 um                            5.006 ns
+ellsworth_cfa_x4   2     740 um                            4.568 ns
+ellsworth_cfa_x4   3     865 um (529 north, 336 east)      4.324 ns
+=================  ====  ================================  ==========
+
+Layers and supply
+~~~~~~~~~~~~~~~~~
 
 Signals use Metal1 to Metal5. The grid has Metal1 follow-pins, Metal5
 straps and TopMetal1 straps, which are the block's supply pins. The
