@@ -4,44 +4,46 @@ Ellsworth-CFA interface
 The block has two clocks, ``core_clk`` and ``pclk``, which are
 asynchronous to each other. The pixel input, the field drives and the
 duration table run on ``core_clk``. The APB register file runs on
-``pclk``. The block is built with ``LANES`` = 3, and the widths that
-depend on it are given for that value in brackets. Pixel p runs from 0 to
-``LANES`` - 1. The function behind the ports is given in the specification.
+``pclk``. The release ``ellsworth_cfa`` is built with ``LANES`` = 3 and the
+derivative ``ellsworth_cfa_x4`` with ``LANES`` = 4. Both have the same
+ports, and the two widths that depend on ``LANES`` are given for both in
+brackets, the release's first. Pixel p runs from 0 to ``LANES`` - 1. The
+function behind the ports is given in the specification.
 
 Ports
 -----
 
-=====================  =====  ==============  ===========  ==========================================
-Port                   Dir    Width           Clock        Meaning
-=====================  =====  ==============  ===========  ==========================================
-core_clk               in     1                            core clock, 133.3125 MHz
-core_rst_n             in     1               async        core reset, active low
-s_axis_tdata           in     36 LANES (108)  core_clk     pixel p in bits ``[36p +: 36]``, B G R from MSB
-s_axis_tvalid          in     1               core_clk     beat valid, no backpressure
-s_axis_tuser           in     1               core_clk     start of frame
-s_axis_tlast           in     1               core_clk     end of line
-m_axis_tdata           out    84 LANES (252)  core_clk     field f of pixel p in ``[84p + 12f +: 12]``
-m_axis_tvalid          out    1               core_clk     drives valid
-m_axis_tuser           out    1               core_clk     start of frame, delayed with the beat
-m_axis_tlast           out    1               core_clk     end of line, delayed with the beat
-tbl_duration           out    112             core_clk     field f's duration in ``[16f +: 16]``, U0.16
-tbl_order              out    21              core_clk     field shown in slot k in ``[3k +: 3]``
-tbl_valid              out    1               core_clk     one-cycle pulse with each table presented
-pclk                   in     1                            APB clock, 50 MHz
-presetn                in     1               async        APB reset, active low
-paddr                  in     12              pclk         byte address, bits 1:0 ignored
-psel                   in     1               pclk
-penable                in     1               pclk
-pwrite                 in     1               pclk
-pwdata                 in     32              pclk
-prdata                 out    32              pclk
-pready                 out    1               pclk
-pslverr                out    1               pclk
-scan_en                in     1                            scan shift enable
-test_mode              in     1                            test mode, bypasses the reset synchronizers
-scan_in                in     12              core_clk     scan chain inputs
-scan_out               out    12              see below    scan chain outputs
-=====================  =====  ==============  ===========  ==========================================
+=====================  =====  ====================  ===========  ==========================================
+Port                   Dir    Width                 Clock        Meaning
+=====================  =====  ====================  ===========  ==========================================
+core_clk               in     1                                  core clock, 133.3125 MHz
+core_rst_n             in     1                     async        core reset, active low
+s_axis_tdata           in     36 LANES (108, 144)   core_clk     pixel p in bits ``[36p +: 36]``, B G R from MSB
+s_axis_tvalid          in     1                     core_clk     beat valid, no backpressure
+s_axis_tuser           in     1                     core_clk     start of frame
+s_axis_tlast           in     1                     core_clk     end of line
+m_axis_tdata           out    84 LANES (252, 336)   core_clk     field f of pixel p in ``[84p + 12f +: 12]``
+m_axis_tvalid          out    1                     core_clk     drives valid
+m_axis_tuser           out    1                     core_clk     start of frame, delayed with the beat
+m_axis_tlast           out    1                     core_clk     end of line, delayed with the beat
+tbl_duration           out    112                   core_clk     field f's duration in ``[16f +: 16]``, U0.16
+tbl_order              out    21                    core_clk     field shown in slot k in ``[3k +: 3]``
+tbl_valid              out    1                     core_clk     one-cycle pulse with each table presented
+pclk                   in     1                                  APB clock, 50 MHz
+presetn                in     1                     async        APB reset, active low
+paddr                  in     12                    pclk         byte address, bits 1:0 ignored
+psel                   in     1                     pclk
+penable                in     1                     pclk
+pwrite                 in     1                     pclk
+pwdata                 in     32                    pclk
+prdata                 out    32                    pclk
+pready                 out    1                     pclk
+pslverr                out    1                     pclk
+scan_en                in     1                                  scan shift enable
+test_mode              in     1                                  test mode, bypasses the reset synchronizers
+scan_in                in     12                    core_clk     scan chain inputs
+scan_out               out    12                    see below    scan chain outputs
+=====================  =====  ====================  ===========  ==========================================
 
 Each scan output is timed against the clock of the flop that ends its chain,
 which is core_clk for most chains and pclk for the chains that end in the
