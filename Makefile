@@ -417,3 +417,4 @@ derived:
 ci: derived model-check xcheck bench mutants place regions timing timing-limit check-targets early final final-timing \
   slice-check clock-report scan-shift scan-clock-fails equiv power-sources faults layout-signoff picture
 	$(MAKE) --no-print-directory view-readback SIGNOFF_OUT=build/signoff/$(DESIGN)-layout
+	$(MAKE) --no-print-directory ci-x4
