@@ -20,7 +20,7 @@ FLOORPLAN_INPUTS := $(NETLIST) $(SDC) flow/config.mk tools/tools.mk \
   $(addprefix flow/,plan.tcl tracks.tcl fastroute.tcl post_floorplan.tcl scan_swap.tcl memory_lead.tcl \
     pins.tcl macro_place.tcl cut_rows.tcl pdn.tcl write_def.tcl)
 
-.PHONY: all bench mutants model-check xcheck timing-limit ci synth outline floorplan place regions timing cts-timing check-targets early equiv scan-shift cts grt grt-timing route final final-timing picture clean FORCE slice-check clock-report \
+.PHONY: all bench mutants model-check xcheck timing-limit ci synth outline floorplan place regions timing cts-timing check-targets early equiv scan-shift cts grt grt-timing route eco eco-fails final final-timing picture clean FORCE slice-check clock-report \
   layout-signoff current-density signoff release views power-sources faults fault-memory-clock view-readback current-density-fails view-readback-fails floor-proof floor-proof-fails
 all: final regions
 
@@ -110,10 +110,37 @@ $(BUILD)/5_route.def: $(BUILD)/5_1_grt.def
 	STAGE_ODB=$(RESULTS)/5_2_route.odb STAGE_DEF=$(BUILD)/5_2_route.def $(DEF_CMD) flow/write_def.tcl
 	STAGE_ODB=$(RESULTS)/5_route.odb STAGE_DEF=$@ $(DEF_CMD) flow/write_def.tcl
 
-# final database and its GDS with the cells' and memories' layouts, copied where sign-off reads them
+# hold repair of the routed layout in both modes, with the touched nets routed again and the rows filled.
+# The repair command itself stands in the hook, since it takes the router's own option.
+ECO_HOLD_TCL ?= tools/eco_hold.tcl
+FLOW_CONFIG ?= flow/config.mk
+$(eval $(call stamp,eco,flow/eco.tcl flow/pre_global_route.tcl $(SDC) $(FLOW_CONFIG) tools/tools.mk $(ECO_HOLD_TCL)))
+# a setting of the flow as make reads it, includes followed
+flow_setting = $(shell printf 'include $(FLOW_CONFIG)\n$$(info $$($(1)))\nnone: ;\n' | $(MAKE) --no-print-directory -s -f -)
+ECO_ENV = THREADS=$(THREADS) HOLD_SLACK_MARGIN=$(call flow_setting,HOLD_SLACK_MARGIN) \
+  FILL_CELLS="$(call flow_setting,FILL_CELLS)" \
+  MIN_ROUTING_LAYER=$(call flow_setting,MIN_ROUTING_LAYER) MAX_ROUTING_LAYER=$(call flow_setting,MAX_ROUTING_LAYER) \
+  $(if $(ECO_HOLD_TCL),ECO_HOLD_TCL=$(CURDIR)/$(ECO_HOLD_TCL)) $(STAGE_ENV)
+eco: $(BUILD)/5_4_eco.def
+$(BUILD)/5_4_eco.def: $(BUILD)/5_route.def $(STAMPS)/eco
+	ECO_INPUT=$(RESULTS)/5_route.odb ECO_OUTPUT=$(RESULTS)/5_4_eco.odb ECO_DRC=$(BUILD)/5_4_eco_drc.rpt $(ECO_ENV) \
+	  $(DEF_CMD) flow/eco.tcl 2>&1 | tee $(BUILD)/5_4_eco.log
+	STAGE_ODB=$(RESULTS)/5_4_eco.odb STAGE_DEF=$@ $(DEF_CMD) flow/write_def.tcl
+
+# The stage must fail where its repair aims under the margin, here at 0.03 ns, with its output in a scratch folder.
+eco-fails: $(BUILD)/5_route.def
+	mkdir -p $(PLANTED)/eco
+	@if ECO_INPUT=$(RESULTS)/5_route.odb ECO_OUTPUT=$(PLANTED)/eco/5_4_eco.odb ECO_DRC=$(PLANTED)/eco/drc.rpt \
+	  $(ECO_ENV) ECO_HOLD_ALLOWANCE=-0.07 $(DEF_CMD) flow/eco.tcl > $(PLANTED)/eco/eco.log 2>&1; \
+	  then echo "FAIL eco passed a repair aimed at 0.03 ns"; exit 1; fi
+	@grep -E '^FAIL eco: (func|shift) hold' $(PLANTED)/eco/eco.log
+
+# final database and its GDS with the cells' and memories' layouts, copied where sign-off reads them. The block has
+# no metal fill, so the finish's fill step would only copy the routed database: the ECO's database takes its place.
 final: $(BUILD)/final/$(DESIGN).gds
-$(BUILD)/6_final.def: $(BUILD)/5_route.def
-	$(FLOW) do-finish
+$(BUILD)/6_final.def: $(BUILD)/5_4_eco.def
+	cp $(RESULTS)/5_4_eco.odb $(RESULTS)/6_1_fill.odb
+	$(FLOW) do-6_1_fill.sdc do-6_final.sdc do-6_report elapsed
 	STAGE_ODB=$(RESULTS)/6_final.odb STAGE_DEF=$@ $(DEF_CMD) flow/write_def.tcl
 $(BUILD)/final/$(DESIGN).gds: $(BUILD)/6_final.def
 	$(FLOW) do-gds
