@@ -25,6 +25,7 @@ Run  Commit   Stage reached    WNS     TNS     Hold    Overflow  DRC  Area   Rec
 015  619de02  GDS, sign-off    +0.125  0       +0.040  0         0    1.515  ``015-closure.rst``
 016  b12925c  GDS, release     +0.125  0       +0.040  0         0    1.515  ``016-release-faults.rst``
 017  230b460  GDS, release     +0.125  0       +0.040  0         0    1.515  ``017-release.rst``
+018  230d14c  ECO, 7 checks   +0.125  0       +0.112  n/a       0    1.516  ``018-eco.rst``
 ===  =======  ===============  ======  ======  ======  ========  ===  =====  ==============================
 
 Hold, overflow and DRC count are reported from routing on. The synthesis
