@@ -138,6 +138,10 @@ four-lane derivative has no routed layout yet, so the stage was only
 resolved for it (``make -n eco DESIGN=ellsworth_cfa_x4`` on a merge with
 the derivative's Makefile), not run. The router warned that a neighbour
 switching could move ``test_mode`` by 0.69 of the supply ahead of the
-reset multiplexers (RSZ-9971), which no check of the sign-off judges. The
+reset multiplexers (RSZ-9971). It gave the same warning on the released
+layout in the run of ``make eco-fails``, which changed nothing, and no
+check of the sign-off judges it. The setup guard compares slack to the
+picosecond, and that run, with no cell changed, read shift setup at the
+fast corner 1 ps lower after the fill was placed again. The
 test program's rule on the resets in the integration notes stands until a
 whole sign-off run of this layout.
