@@ -345,7 +345,7 @@ faults:
 # results. Every check runs even after one fails, and the target fails unless all pass and the verdict is
 # SIGNOFF PASS.
 OWN_CHECKS := model-check xcheck regions timing-limit check-targets final-timing slice-check clock-report \
-  scan-shift equiv power-sources scan-clock-fails
+  scan-shift equiv power-sources scan-clock-fails eco-fails tap-report
 RESULT_CHECKS := current-density view-readback current-density-fails view-readback-fails
 SIGNOFF_FLAGS ?=
 signoff: final views
