@@ -1,12 +1,15 @@
 Integration notes
 =================
 
-Ellsworth-CFA is delivered as one flat hard block, ``ellsworth_cfa``, of
-2256.48 x 1504.44 um in IHP SG13G2. It is built with ``LANES`` = 3, so it
-takes three pixels per core clock on a 108-bit input and gives 252 bits of
-field drives, which serves 3840 x 2160 at up to 45 Hz with reduced
-blanking. The ports and registers are given in the interface document and
-the function in the specification.
+Ellsworth-CFA is delivered as one flat hard block in IHP SG13G2, either
+the release ``ellsworth_cfa`` or the four-lane derivative
+``ellsworth_cfa_x4``, which is built from the same RTL units. The release
+is 2256.48 x 1504.44 um. It is built with ``LANES`` = 3, so it takes three
+pixels per core clock on a 108-bit input and gives 252 bits of field
+drives, which serves 3840 x 2160 at up to 45 Hz with reduced blanking. The
+derivative differs from it only as given under Four-lane derivative, with
+figures of its own layout. The ports and registers are given in the
+interface document and the function in the specification.
 
 The figures on this page were measured on the layout of runs 010 to 017,
 which is the same in each, and the release run 017 (commit 230b460)
@@ -394,3 +397,155 @@ Not checked
   pattern through each of them in simulation.
 * The memory clock lead is judged at the slow corner only, where the read
   path needs it. At the fast corner it is 0.2 to 0.3 ns.
+
+Four-lane derivative
+--------------------
+
+``ellsworth_cfa_x4`` is built from the same RTL units at ``LANES`` = 4. It
+takes four pixels per core clock on a 144-bit input and gives 336 bits of
+field drives, which serves 3840 x 2160 at 60 Hz with reduced blanking. Its
+die is 2426.88 x 1617.84 um. The chip integrates it by the rules of the
+sections above, and this section gives only what differs. Every measured
+figure in it comes from the derivative's layout of run 021 (commit
+f0a2216), read in its final DEF and database and in the views written from
+them.
+
+Hand-off
+~~~~~~~~
+
+``make views DESIGN=ellsworth_cfa_x4`` writes the derivative's views to
+``build/ellsworth_cfa_x4/views`` in the same sessions as the release's.
+Each view holds what the release's view of the same kind holds, as given
+under Hand-off above. The cell is ``ellsworth_cfa_x4`` in every view, and
+the library in each Liberty file is named as the file. The SDC is the
+release's constraints file unchanged, since it serves both configurations.
+
+==============  ==================================
+View            File
+==============  ==================================
+GDS             ellsworth_cfa_x4.gds
+LEF abstract    ellsworth_cfa_x4.lef
+Liberty, slow   ellsworth_cfa_x4_func_slow.lib
+                ellsworth_cfa_x4_shift_slow.lib
+Liberty, fast   ellsworth_cfa_x4_func_fast.lib
+                ellsworth_cfa_x4_shift_fast.lib
+Netlist         ellsworth_cfa_x4.v
+Parasitics      ellsworth_cfa_x4.spef
+Constraints     ellsworth_cfa_x4.sdc
+Model SDC       model.sdc
+==============  ==================================
+
+Placement and pins
+~~~~~~~~~~~~~~~~~~
+
+The core is 2406.72 x 1595.16 um at (10.08, 11.34) um from the die's
+origin. The pins are placed by the release's rules at the derivative's
+widths, with the same size, layers and order within each group, and the
+north edge again has none. The stream controls lie between lane 1 and
+lane 2 on both edges. The positions below were read from the final DEF,
+and the LEF abstract places every one of the 731 signal pins on the same
+layer and centre.
+
+=====================================  =========  =====  ===============  ========  ========  ==============
+Group                                  Bits       Edge   Layers           From      To        Pitch
+=====================================  =========  =====  ===============  ========  ========  ==============
+``s_axis_tdata``, lane 0               35:0       west   Metal3, Metal5   701.82    897.12    5.46 or 5.88
+``s_axis_tdata``, lane 1               71:36      west   Metal3, Metal5   475.44    673.68    5.46 or 5.88
+``s_axis_tdata``, lane 2               107:72     west   Metal3, Metal5   252.00    447.30    5.46 or 5.88
+``s_axis_tdata``, lane 3               143:108    west   Metal3, Metal5   25.62     223.86    5.46 or 5.88
+``s_axis_tlast``, ``tuser``,                      west   Metal3, Metal5   456.96    465.36    4.20
+``tvalid``
+``m_axis_tdata``, lane 0               83:0       east   Metal3, Metal5   700.14    898.80    2.10 or 2.52
+``m_axis_tdata``, lane 1               167:84     east   Metal3, Metal5   473.76    675.36    2.10 or 2.52
+``m_axis_tdata``, lane 2               251:168    east   Metal3, Metal5   250.32    448.98    2.10 or 2.52
+``m_axis_tdata``, lane 3               335:252    east   Metal3, Metal5   23.94     225.54    2.10 or 2.52
+``m_axis_tlast``, ``tuser``,                      east   Metal3, Metal5   456.96    465.36    4.20
+``tvalid``
+``tbl_valid``, ``tbl_order``,                     east   Metal3, Metal5   933.24    1584.24   4.62 or 5.04
+``tbl_duration``
+``scan_in``                            11:0       south  Metal2, Metal4   260.64    481.44    19.68 or 20.16
+``scan_en``, ``test_mode``                        south  Metal2, Metal4   738.24    750.24    12.00
+``core_clk``, ``core_rst_n``                      south  Metal4, Metal2   1207.20   1219.68   12.48
+APB, from ``pclk`` to ``pslverr``                 south  Metal2, Metal4   1456.80   1932.48   5.76 or 6.24
+``scan_out``                           11:0       south  Metal2, Metal4   2065.92   2286.24   19.68 or 20.16
+=====================================  =========  =====  ===============  ========  ========  ==============
+
+Supply
+~~~~~~
+
+=====  ======  ==========  ===================  ==========  ==================
+Net    Straps  Width (um)  First centre x (um)  Pitch (um)  Extent in y (um)
+=====  ======  ==========  ===================  ==========  ==================
+VDD    64      2.8         19.53                37.8        11.12 to 1606.72
+VSS    63      2.8         38.43                37.8        10.71 to 1607.13
+=====  ======  ==========  ===================  ==========  ==================
+
+The chip's TopMetal2 grid must cross the straps as for the release. The
+derivative's IR-drop analysis takes its feed points by the same rule,
+``VDD`` at y = 50 um to 1450 um (512 feed points) and ``VSS`` at
+y = 150 um to 1550 um (504 feed points). The set in the sign-off
+configuration is the one that the final DEF's straps give.
+
+Clocks and timing
+~~~~~~~~~~~~~~~~~
+
+The clocks, uncertainties, resets and port budgets are the release's. The
+Liberty views give the derivative's clock latency as clock tree paths, the
+same in both modes. Read as the read-back reads them, from a clock port
+driven by sg13g2_buf_4 on the rising edge, they span the following.
+
+==========  ==================  ==================
+Clock       Slow corner         Fast corner
+==========  ==================  ==================
+core_clk    1.119 to 1.849 ns   0.509 to 0.812 ns
+pclk        1.118 to 1.226 ns   0.493 to 0.534 ns
+==========  ==================  ==================
+
+The chip's tree must balance the block's registers against the longest
+path, 1.849 ns on ``core_clk`` and 1.226 ns on ``pclk`` at the slow
+corner, and 0.812 ns and 0.534 ns at the fast corner.
+
+Each scan port is timed on the clock of the flop at its end of the chain,
+as in the release, and the derivative's chains put only ``scan_out[11]``
+on ``pclk``. These rows take the place of the release's scan rows under
+Timing, and the Liberty views of both modes relate each scan port to the
+clock given here.
+
+=============================  ===========  ===============================  ================
+Ports                          Clock        Functional                       Shift
+=============================  ===========  ===============================  ================
+``scan_in[11:0]``              core_clk     input delay 25% of the period    10 ns
+``scan_out[10:0]``             core_clk     output delay 25% of the period   10 ns
+``scan_out[11]``               pclk         output delay 25% of the period   10 ns
+=============================  ===========  ===============================  ================
+
+Test
+~~~~
+
+Scan has 12 chains of 11,173 flops in all, as the flow's scan stitching
+reports them.
+
+=======  ====================  ===================  ======  ==============================
+Chain    Input                 Output               Flops   Clock
+=======  ====================  ===================  ======  ==============================
+0        ``scan_in[0]``        ``scan_out[0]``      932     core_clk
+1 to 10  ``scan_in[10:1]``     ``scan_out[10:1]``   931     core_clk
+11       ``scan_in[11]``       ``scan_out[11]``     931     core_clk, then pclk behind the
+                                                            lockup latch
+=======  ====================  ===================  ======  ==============================
+
+Chain 11 is the only one that changes clock, where the release's is chain
+10, and it holds every ``pclk`` flop of the derivative. Its lockup latch is
+again ``scan_lockup_0`` (sg13g2_dllrq_1). The shift procedure is the
+release's.
+
+The following figures of the release's layout have not been measured on
+the derivative and are not given for it:
+
+* the static IR drop at the feed points, the power and the current density
+  of the straps and vias
+* the mean clock insertion and spread of the registers on the routed
+  layout, the memory clock lead and the spread of the port registers about
+  the mean
+* the read-back's boundary slack and the hold margins of the sign-off
+* the slice check's count of lane registers
