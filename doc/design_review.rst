@@ -238,3 +238,111 @@ goal.
        unchanged.
      - ``make floor-proof``, which fails at its floor task, and ``make
        floor-proof-fails`` (``runs/014-duration-floor-proof.rst``).
+
+Review of the release and the four-lane derivative
+--------------------------------------------------
+
+Release 1.0, its views and its flow were read again before the four-lane
+derivative was built from the same files. Findings 23 to 27 were fixed in
+the files that both designs share. Findings 28 to 32 came up while the
+derivative was built.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 30 7 30 20
+
+   * - No.
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - 23
+     - Every ``scan_in`` is clocked from ``core_clk``, while chain 11
+       starts on a ``pclk`` register, so the functional Liberty view times
+       ``scan_in[11]`` against ``core_clk`` and the read-back gave
+       -1.509 ns at the slow corner (run 017).
+     - medium
+     - Each scan input is timed on the clock of its chain's first flop,
+       traced through buffers and inverters, as each scan output is on its
+       last flop's. A stitched input that reaches more than one pin or no
+       clocked register stops the SDC.
+     - ``make view-readback`` in both designs, with no negative slack on a
+       test port, and ``make scan-clock-fails`` (runs 018, 020 and 021).
+   * - 24
+     - The Liberty views are written in functional mode only, and the
+       chip's scan timing needs shift mode.
+     - medium
+     - ``make views`` writes a model for each mode and corner, each in a
+       session of its own, and the read-back reads each one back in its
+       mode against the sign-off's timing of that mode.
+     - ``make view-readback`` at both corners in both modes, for both
+       designs, and ``make view-readback-fails`` (runs 018, 020 and 021).
+   * - 25
+     - The shift-mode removal margin of ``core_rst_n`` at its synchronizer
+       is 40 ps at the fast corner and rests on a rule for the test
+       program. The flow repairs hold in functional mode only.
+     - medium
+     - ``make eco`` repairs hold on the routed database in both modes at
+       the fast corner to the flow's margin of 0.1 ns, with setup held at
+       the slow corner, and routes the touched nets again.
+     - The sign-off's slack check in the whole runs 020 and 021, and
+       ``make eco-fails`` (run 019).
+   * - 26
+     - The README gives 65.72% utilization over the free area at the
+       floorplan, while ``make check-targets`` prints 65.14% on the same
+       layout.
+     - low
+     - The README gives the measured figure and says what each one counts.
+       65.72% was the outline's estimate from an earlier synthesis, with
+       each flop counted as its scan twin. ``make check-targets`` measures
+       the placed instances of the floorplan over the core less the halos.
+     - ``make check-targets`` in both designs (runs 020 and 021).
+   * - 27
+     - The planted faults' patches and scripts stand in ``tb/faults``,
+       while the project keeps its own test inputs in ``tests/cases``.
+     - low
+     - They moved to ``tests/cases``, with the configuration's fault
+       entries.
+     - The sign-off's faults check in both designs.
+   * - 28
+     - The floorplan and scan target check reads the flow's settings from
+       one file and ignores included ones, so on the derivative's settings
+       it saw no halo and no scan chain count.
+     - medium
+     - The check reads the settings as make does, following includes,
+       with ``?=`` applied only where nothing was set.
+     - ``make check-targets DESIGN=ellsworth_cfa_x4``.
+   * - 29
+     - At the release's placement density of 0.64 the derivative's two
+       middle lane bands start at 70.3 and 70.5%.
+     - medium
+     - The derivative places at 0.63, just above the placer's feasible
+       minimum of 0.623, which spreads the bands to 69.0 to 69.9%.
+     - ``make regions DESIGN=ellsworth_cfa_x4`` (run 021).
+   * - 30
+     - At four lanes a phase of the 16 column pixels fixes the lane, so the
+       locked column test reaches three lanes only, and its threshold
+       catches a lost sample but not an extra one.
+     - medium
+     - The derived bench adds six frames of four 960-beat lines that hold
+       every phase to its exact count from both sides. A rotation that
+       still samples every column once but in another order passes these
+       frames and is caught by the random and workload runs.
+     - ``columns`` of the derived bench, which fails on a rotation that
+       drops the line term after beat 480.
+   * - 31
+     - The simulator accepts the scan shift bench's three-lane widths on
+       the four-lane top without a warning.
+     - low
+     - The derivation substitutes the widths with counted matches, so a
+       change in the locked bench stops it.
+     - ``make derived``, which fails on a stale derived file.
+   * - 32
+     - The pin script's comment places the stream controls between the two
+       middle lane bands, which holds at four lanes only.
+     - low
+     - None in the layout: at three lanes they sit between lanes 0 and 1,
+       as the integration notes give. The comment stands for now, because
+       the script is an input of both floorplans and the runs above were
+       made with it.
+     - The pin tables of the integration notes.

@@ -11,13 +11,12 @@ derivative differs from it only as given under Four-lane derivative, with
 figures of its own layout. The ports and registers are given in the
 interface document and the function in the specification.
 
-The figures on this page were measured on the layout of runs 010 to 017,
-which is the same in each, and the release run 017 (commit 230b460)
-repeated every one of them. Run 018 rebuilt the layout after each scan
-input was put on the clock of its chain's first flop. The new layout
-differs from the clock trees on. The clock insertion, the hold margins and
-the read-back below are its figures, and the rest come from runs 010 to
-017.
+The release's figures on this page were measured on the layout of run
+020 (commit f0a2216), which the sign-off passed after each scan input was
+put on the clock of its chain's first flop and the hold ECO repaired both
+modes. It differs from release 1.0 (runs 010 to 017) from the clock trees
+on. The pin positions, straps and feed points are the same in both, and
+the power and IR drop below are run 020's.
 
 Hand-off
 --------
@@ -156,11 +155,11 @@ every 200 um, because the block's static IR drop was analyzed with the
 supplies fed only at such crossings. The analysis has one east-west strap
 of each net every 200 um, ``VDD`` at y = 50 um to 1450 um (472 feed points)
 and ``VSS`` 100 um above each, at y = 150 um to 1350 um (413 feed points).
-It gives a drop of 0.185% (2.22 mV) against the specification's 3% per
+It gives a drop of 0.184% (2.21 mV) against the specification's 3% per
 rail. A sparser grid is not covered by that result. The block uses no
 TopMetal2.
 
-The block takes 129.7 mW on the testbench's workload at the typical
+The block takes 129.9 mW on the testbench's workload at the typical
 corner, 60.1 mW of it in the memories and 12.9 mW in the clock trees. The
 activity comes from a simulation without cell delays, so glitch power is
 left out.
@@ -217,7 +216,7 @@ Port budgets count from the mean clock arrival at the block's registers.
 The SDC takes as reference the register whose clock arrives nearest the
 mean, through ``at_mean_arrival``, a proc that it sources from the sign-off
 command's SDC helpers. A chip flow without that command must define the
-proc. The port registers lie within 113 ps of the mean.
+proc. The port registers lie within 120 ps of the mean.
 
 =============================  ===========  ===============================  ================
 Ports                          Clock        Functional                       Shift
@@ -323,24 +322,19 @@ three reasons:
 * The model's setup and hold arcs differ from the layout's paths by up to
   0.03 ns.
 
-The thinnest hold margins of the block are at the fast corner. In shift
-mode the removal of ``core_rst_n`` at the first stage of its synchronizer
-has 35 ps. The tester's release arrives at the mean clock arrival (the
-minimum input delay of zero), the path from the port to the flop's reset
-pin is one input buffer of 73 ps, and the synchronizer's clock arrives
-62 ps after the mean, behind 50 ps of uncertainty and the flop's 74 ps
-removal time. ``presetn`` has 65 ps in the same way. These margins hold
-only while the chip's skew between its reset drivers and the block's clock
-stays inside the uncertainty, which the chip's own boundary variation can
-exceed. The test program must therefore change ``core_rst_n`` and
-``presetn`` in test mode only while both clocks are stopped, or at least
-one shift period away from a clock edge, and never during a shift. In
-functional mode the resets are asynchronous crossings with no removal
-check at the boundary. The functional hold margin of 79 ps is inside the
-block, from a statistics write-address register to the address pin of its
-memory, set by the memory's hold time of 0.298 ns against a memory clock
-that arrives 114 ps before the launching register's. Both ends share the
-block's tree, so the chip's boundary variation does not change it.
+The thinnest hold margin of the block is 0.108 ns at the fast corner in
+both modes, inside the block, from ``u_stats.gen_field[6].far_count_q[4]``
+to ``u_analysis.sweep_index_q[3]`` (run 020). The ECO stage repairs hold
+in both modes on the routed layout to 0.1 ns at the fast corner. In shift
+mode the removal of the resets at their synchronizers has 0.149 ns
+(``core_rst_n``) and 0.143 ns (``presetn``), against 0.040 and 0.069 ns
+before the ECO, with the tester's release at the mean clock arrival (the
+minimum input delay of zero). The chip's skew between its reset drivers
+and the block's clock adds to the 50 ps of uncertainty that these margins
+already cover, so a test program that changes the resets in test mode
+with the clocks stopped keeps the most margin. In functional mode the
+resets are asynchronous crossings with no removal check at the
+boundary.
 
 Test
 ----
