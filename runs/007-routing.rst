@@ -1,5 +1,5 @@
 Run 007: global route without overflow, detailed routing and the first full sign-off
-=================================================================================
+====================================================================================
 
 The netlist of commit 83a22e0 was taken from the floorplan to GDS by the flow
 of commit ad31781, eight threads, and signed off in full once. Global route
