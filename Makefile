@@ -353,6 +353,7 @@ signoff: final views
 	for check in $(OWN_CHECKS); do \
 	  $(MAKE) --no-print-directory $$check || { echo "FAIL own check: make $$check"; status=1; }; \
 	done; \
+	mkdir -p $(dir $(SIGNOFF_OUT)); \
 	signoff run signoff/$(DESIGN).toml -j $(THREADS) $(SIGNOFF_FLAGS) --out $(SIGNOFF_OUT) 2>&1 | tee $(SIGNOFF_OUT).log; \
 	grep -q '^SIGNOFF PASS' $(SIGNOFF_OUT).log || { echo "FAIL sign-off: the verdict is not SIGNOFF PASS"; status=1; }; \
 	for check in $(RESULT_CHECKS); do \
