@@ -533,13 +533,49 @@ Chain 11 is the only one that changes clock, where the release's is chain
 again ``scan_lockup_0`` (sg13g2_dllrq_1). The shift procedure is the
 release's.
 
-The following figures of the release's layout have not been measured on
-the derivative and are not given for it:
+Sign-off figures
+~~~~~~~~~~~~~~~~
 
-* the static IR drop at the feed points, the power and the current density
-  of the straps and vias
-* the mean clock insertion and spread of the registers on the routed
-  layout, the memory clock lead and the spread of the port registers about
-  the mean
-* the read-back's boundary slack and the hold margins of the sign-off
-* the slice check's count of lane registers
+The derivative's whole sign-off (run 021) measured the following on its
+layout:
+
+=============================  ================================================
+Item                           Derivative, run 021
+=============================  ================================================
+Static IR drop                 0.151% (1.81 mV), fed at the feed points above
+Strap and via current          16.3% of the technology LEF's limit at most
+                               (VDD, Metal1)
+Power                          132.1 mW on the workload at the typical corner,
+                               57.9 mW of it in the memories and 13.8 mW in
+                               the clock trees
+Mean clock insertion           core_clk 1.869 ns slow, 0.818 ns fast; pclk
+                               1.267 ns slow, 0.555 ns fast
+Register clock arrivals, slow  core_clk flops 1.690 to 1.935 ns, pclk flops
+                               1.174 to 1.284 ns
+Memory clock lead, slow        456 to 600 ps
+Port registers about the mean  within 133 ps
+Thinnest hold, fast corner     0.095 ns in both modes, inside lane 0
+                               (``busy_q`` to ``cap_copy[63]``)
+Reset removal, shift, fast     0.164 ns (``core_rst_n``), 0.176 ns
+                               (``presetn``)
+Slice check                    6,061 lane registers in 64 slices, none outside
+=============================  ================================================
+
+The views read back with no negative slack in either mode. Worst boundary
+slack in ns, setup / hold, read-back against the block's sign-off:
+
+==============  ===  =====  ================  ================  ================  ================
+Interface       Dir  Mode   Slow, read-back   Slow, block       Fast, read-back   Fast, block
+==============  ===  =====  ================  ================  ================  ================
+s_axis\_        in   func   1.347 / 0.562     1.071 / 0.329     3.094 / 0.210     3.130 / 0.122
+m_axis\_ tbl\_  out  func   2.411 / 0.305     2.298 / 0.534     3.071 / 0.108     3.077 / 0.196
+APB             in   func   5.536 / 0.486     5.200 / 0.395     8.452 / 0.171     8.537 / 0.120
+APB             out  func   8.383 / 0.373     8.192 / 0.486     9.591 / 0.128     9.629 / 0.166
+test            in   func   2.908 / 0.702     2.746 / 0.488     4.360 / 0.240     4.472 / 0.151
+test            out  func   3.490 / 0.407     3.298 / 0.609     4.587 / 0.139     4.624 / 0.216
+test            in   shift  27.282 / 0.702    27.120 / 0.488    28.734 / 0.240    28.847 / 0.151
+test            out  shift  27.864 / 0.407    27.672 / 0.609    28.895 / 0.139    28.912 / 0.216
+resets          in   shift  26.699 / 0.611    26.506 / 0.427    28.269 / 0.223    28.208 / 0.164
+==============  ===  =====  ================  ================  ================  ================
+
+The reasons for the differences are the release's (Timing).

@@ -28,6 +28,7 @@ Run  Commit   Stage reached    WNS     TNS     Hold    Overflow  DRC  Area   Rec
 018  ab03d72  GDS, timing      +0.271  0       +0.035  n/a       n/a  n/a    ``018-scan-input-clocks.rst``
 019  230d14c  ECO, 7 checks    +0.125  0       +0.112  n/a       0    1.516  ``019-eco.rst``
 020  f0a2216  GDS, sign-off    +0.271  0       +0.108  1         0    1.520  ``020-signoff.rst``
+021  f0a2216  x4, sign-off     +0.175  0       +0.095  0         0    1.885  ``021-x4-signoff.rst``
 ===  =======  ===============  ======  ======  ======  ========  ===  =====  ==============================
 
 Hold, overflow and DRC count are reported from routing on. The synthesis
