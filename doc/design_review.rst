@@ -286,7 +286,11 @@ derivative was built.
        the fast corner to the flow's margin of 0.1 ns, with setup held at
        the slow corner, and routes the touched nets again.
      - The sign-off's slack check in the whole runs 020 and 021, and
-       ``make eco-fails`` (run 019).
+       ``make eco-fails`` (run 019). The removal margins are 0.149 and
+       0.143 ns in the release and 0.164 and 0.176 ns in the derivative.
+       The derivative keeps three endpoints at 0.095 to 0.099 ns at the
+       sign-off, where the flow's extraction reads 0.129 ns or more, so
+       its margin of 0.1 ns is met in the flow only.
    * - 26
      - The README gives 65.72% utilization over the free area at the
        floorplan, while ``make check-targets`` prints 65.14% on the same
