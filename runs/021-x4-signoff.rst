@@ -70,7 +70,8 @@ The make target ended with status 2 after 65 minutes, on its own verdict
 check alone. The log that the check reads lies beside the sign-off's output
 folder, whose parent did not exist yet in the empty build folder, so the
 log was never written. ``make signoff`` now makes that folder first (commit
-3d1cef9). Every
+3d1cef9), and the release's run 022 passed through it from an empty build
+folder. Every
 own check passed, with their failing cases, and so did the checks that
 read the run's results: current density, the view read-back in both modes
 at both corners, and their planted failures.

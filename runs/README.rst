@@ -29,6 +29,7 @@ Run  Commit   Stage reached    WNS     TNS     Hold    Overflow  DRC  Area   Rec
 019  230d14c  ECO, 7 checks    +0.125  0       +0.112  n/a       0    1.516  ``019-eco.rst``
 020  f0a2216  GDS, sign-off    +0.271  0       +0.108  1         0    1.520  ``020-signoff.rst``
 021  f0a2216  x4, sign-off     +0.175  0       +0.095  0         0    1.885  ``021-x4-signoff.rst``
+022  3d1cef9  GDS, sign-off    +0.271  0       +0.108  1         0    1.520  ``022-rebuild.rst``
 ===  =======  ===============  ======  ======  ======  ========  ===  =====  ==============================
 
 Hold, overflow and DRC count are reported from routing on. The synthesis
