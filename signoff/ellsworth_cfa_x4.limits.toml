@@ -91,3 +91,8 @@ max = 20
 [[goal]]
 figure = "bench_max_table_cycles"
 max = 40000
+
+# Outline fixed at the derivative's RTL freeze: die 2426.88 x 1617.84 um, 3:2
+[[goal]]
+figure = "die_area_um2"
+max = 3926304
