@@ -132,10 +132,12 @@ $(BUILD)/5_route.def: $(BUILD)/5_1_grt.def
 # The repair command itself stands in the hook, since it takes the router's own option.
 ECO_HOLD_TCL ?= tools/eco_hold.tcl
 FLOW_CONFIG ?= flow/config.mk
-$(eval $(call stamp,eco,flow/eco.tcl flow/pre_global_route.tcl $(SDC) $(FLOW_CONFIG) tools/tools.mk $(ECO_HOLD_TCL)))
+$(eval $(call stamp,eco,flow/eco.tcl flow/extract.tcl flow/pre_global_route.tcl $(SDC) flow/config.mk $(FLOW_CONFIG) tools/tools.mk \
+  $(ECO_HOLD_TCL)))
 # a setting of the flow as make reads it, includes followed
 flow_setting = $(shell printf 'include $(FLOW_CONFIG)\n$$(info $$($(1)))\nnone: ;\n' | $(MAKE) --no-print-directory -s -f -)
 ECO_ENV = THREADS=$(THREADS) HOLD_SLACK_MARGIN=$(call flow_setting,HOLD_SLACK_MARGIN) \
+  ECO_HOLD_ALLOWANCE=$(call flow_setting,ECO_HOLD_ALLOWANCE) \
   FILL_CELLS="$(call flow_setting,FILL_CELLS)" \
   MIN_ROUTING_LAYER=$(call flow_setting,MIN_ROUTING_LAYER) MAX_ROUTING_LAYER=$(call flow_setting,MAX_ROUTING_LAYER) \
   $(if $(ECO_HOLD_TCL),ECO_HOLD_TCL=$(CURDIR)/$(ECO_HOLD_TCL)) $(STAGE_ENV)
@@ -287,7 +289,7 @@ current-density:
 VIEWS := $(BUILD)/views
 VIEW_MODES := shift func
 views: $(VIEWS)/$(DESIGN).lef
-$(VIEWS)/$(DESIGN).lef: $(BUILD)/final/$(DESIGN).gds flow/write_views.tcl flow/load_stage.tcl $(SDC)
+$(VIEWS)/$(DESIGN).lef: $(BUILD)/final/$(DESIGN).gds flow/write_views.tcl flow/load_stage.tcl flow/extract.tcl $(SDC)
 	mkdir -p $(VIEWS)
 	rm -f $@ $(VIEWS)/$(DESIGN)_*.lib
 	grep -v '^set_driving_cell' $(SDC) > $(VIEWS)/model.sdc

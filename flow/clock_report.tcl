@@ -5,7 +5,7 @@
 # finding 2); at the fast corner the clock-to-output and the lead shrink together, and the lead is only reported.
 source $::env(CFA_FLOW_DIR)/load_stage.tcl
 if {![design_is_routed]} { error "clock report: $::env(STAGE_ODB) is not routed" }
-extract_parasitics -for_timing -ext_model_file $platform/rcx_patterns.rules
+source $::env(CFA_FLOW_DIR)/extract.tcl
 
 set lead_limit 0.4
 set fanout_limit 8

@@ -66,6 +66,11 @@ export SKIP_CTS_REPAIR_TIMING = 1
 export POST_CTS_TCL = $(CFA_FLOW_DIR)/post_cts.tcl
 export HOLD_SLACK_MARGIN = 0.1
 
+# hold ECO on the routed layout: it aims past the margin by the most that the flow's extraction reads over the
+# sign-off's on endpoints under 0.2 ns of hold at the fast corner, 26 ps on this layout (memory data inputs,
+# run 020). The router's extraction gives about a tenth more wire capacitance than the sign-off's on the same wires.
+export ECO_HOLD_ALLOWANCE = 0.03
+
 # routing
 export PRE_GLOBAL_ROUTE_TCL = $(CFA_FLOW_DIR)/pre_global_route.tcl
 

@@ -22,7 +22,7 @@ foreach mode $modes {
   set_mode $mode
   define_scene ${mode}_fast -mode $mode -liberty [dict get $libraries fast]
 }
-extract_parasitics -for_timing -ext_model_file $platform/rcx_patterns.rules
+source $::env(CFA_FLOW_DIR)/extract.tcl
 foreach mode $modes {
   set_mode $mode
   set ::SIGNOFF_MODE $mode
@@ -32,7 +32,7 @@ foreach mode $modes {
   set_mode $mode
   define_scene ${mode}_slow -mode $mode -liberty [dict get $libraries slow]
 }
-extract_parasitics -for_timing -ext_model_file $platform/rcx_patterns.rules
+source $::env(CFA_FLOW_DIR)/extract.tcl
 
 # worst hold and setup of each mode and corner
 proc worst {mode corner side} {
@@ -55,12 +55,9 @@ proc report_slack {stage} {
 }
 set before [report_slack before]
 
-# The repair aims 30 ps past the margin, because on the released layout the flow's extraction read up to 25 ps
-# more hold than the sign-off's at the fast corner, on the paths that the sign-off put under 0.1 ns.
+# the repair aims past the margin by each design's allowance for the gap between the flow's and the sign-off's hold
 set margin $::env(HOLD_SLACK_MARGIN)
-set allowance 0.03
-if {[info exists ::env(ECO_HOLD_ALLOWANCE)]} { set allowance $::env(ECO_HOLD_ALLOWANCE) }
-set target [expr {$margin + $allowance}]
+set target [expr {$margin + $::env(ECO_HOLD_ALLOWANCE)}]
 
 # cells as they stand, then the rows freed of their filler
 set cells {}
@@ -121,7 +118,7 @@ set antennas [check_antennas]
 write_db $::env(ECO_OUTPUT)
 
 # timing on the new wires
-extract_parasitics -for_timing -ext_model_file $platform/rcx_patterns.rules
+source $::env(CFA_FLOW_DIR)/extract.tcl
 set after [report_slack after]
 
 # verdict: hold at the margin at the fast corner in both modes, setup no worse than before at the slow corner

@@ -10,3 +10,6 @@ include $(dir $(lastword $(MAKEFILE_LIST)))config.mk
 # target just above it spreads the lanes evenly enough that none starts over 70%; at 0.64 the two middle bands
 # started at 70.3 and 70.5%.
 export PLACE_DENSITY = 0.63
+
+# hold ECO: the flow's extraction reads up to 30 ps more hold than the sign-off's on this layout (run 021)
+export ECO_HOLD_ALLOWANCE = 0.035

@@ -2,7 +2,7 @@
 source $::env(CFA_FLOW_DIR)/load_stage.tcl
 
 if {[design_is_routed]} {
-  extract_parasitics -for_timing -ext_model_file $platform/rcx_patterns.rules
+  source $::env(CFA_FLOW_DIR)/extract.tcl
   set wires "extracted wires"
 } else {
   estimate_parasitics -global_routing

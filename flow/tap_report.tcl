@@ -2,7 +2,7 @@
 # statistics unit, with the distance between its registers. The farthest lane band is the one to watch.
 source $::env(CFA_FLOW_DIR)/load_stage.tcl
 if {![design_is_routed]} { error "tap report: $::env(STAGE_ODB) is not routed" }
-extract_parasitics -for_timing -ext_model_file $platform/rcx_patterns.rules
+source $::env(CFA_FLOW_DIR)/extract.tcl
 puts "corner $corner, extracted wires"
 
 proc location {pin} {

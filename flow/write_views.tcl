@@ -2,7 +2,7 @@
 # the Liberty model, and in functional mode at the slow corner also the extracted parasitics, the LEF abstract and
 # the netlist
 source $::env(CFA_FLOW_DIR)/load_stage.tcl
-extract_parasitics -for_timing -ext_model_file $platform/rcx_patterns.rules
+source $::env(CFA_FLOW_DIR)/extract.tcl
 
 set views $::env(VIEWS_DIR)
 set mode $::env(SIGNOFF_MODE)
