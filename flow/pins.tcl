@@ -52,7 +52,8 @@ for {set lane 0} {$lane < [plan::lanes]} {incr lane} {
   incr placed [place_stretch [lreverse $bits] east [expr {$y0 + $margin}] [expr {$y1 - $margin}] {Metal3 Metal5}]
 }
 
-# stream controls in the gap between the two middle lane bands, nearest to every lane
+# stream controls on the north edge of lane band lanes/2, within a band of every lane: between lanes 1 and 2 at four
+# lanes, between lanes 0 and 1 at three
 set middle [lindex [plan::lane_band [expr {[plan::lanes] / 2}]] 3]
 incr placed [place_stretch [pin_bits {s_axis_tvalid|s_axis_tuser|s_axis_tlast}] west [expr {$middle - 6}] [expr {$middle + 6}] {Metal3 Metal5}]
 incr placed [place_stretch [pin_bits {m_axis_tvalid|m_axis_tuser|m_axis_tlast}] east [expr {$middle - 6}] [expr {$middle + 6}] {Metal3 Metal5}]
