@@ -579,3 +579,43 @@ resets          in   shift  26.699 / 0.611    26.506 / 0.427    28.269 / 0.223  
 ==============  ===  =====  ================  ================  ================  ================
 
 The reasons for the differences are the release's (Timing).
+
+RTL freeze and outline
+----------------------
+
+The release is built with ``LANES`` = 3, because the first synthesis gave
+120,120 logic cells at four lanes and 93,933 at three, and three is nearer
+the planned 105,000 (run 001).
+
+The release's RTL is frozen at commit 1bf8152, its last change (the
+zero-based range of the lane's stage-2 sums, which the sign-off's rtl
+check called for). The derivative's RTL is frozen with the release's units
+and the derived top of commit 251a111. Each outline is fixed from its
+freeze on. The derivative's was sized by ``make outline`` at 66% over the
+free area and 3:2, and its limits hold its die area to at most
+3,926,304 um2.
+
+==========================  ========================  ========================
+Item                        ellsworth_cfa             ellsworth_cfa_x4
+==========================  ========================  ========================
+RTL freeze                  commit 1bf8152            commit 251a111
+Die                         2256.48 x 1504.44 um      2426.88 x 1617.84 um
+Die area                    3,394,738.8 um2           3,926,303.5 um2
+Core                        2236.32 x 1481.76 um      2406.72 x 1595.16 um
+Core area                                             3,839,103.5 um2
+Free area                   2,149,220 um2             2,674,634 um2
+Cells at the floorplan      1,399,980 um2             1,761,543 um2
+Utilization, measured       65.14% (run 020)          65.86% (run 021)
+Utilization, estimated      65.40%                    65.96%
+==========================  ========================  ========================
+
+The free area is the core less the memories and their 10 um halos. The
+measured utilization is that of ``make check-targets``, the placed
+instances of the floorplan DEF, scan flops and tie cells included, over
+the free area. ``make outline`` gives the estimate before any layout, from
+the synthesized cells with each flop counted as its scan twin and the
+halos as whole rectangles. For the release it reads 65.40% on the frozen
+netlist. The 65.72% that the specification gives for the release
+(Floorplan, Outline) matches neither figure. It is the outline's estimate
+from an earlier synthesis (design review, Review of the release and the
+four-lane derivative, finding 26).

@@ -1,0 +1,322 @@
+Verification
+============
+
+Ellsworth-CFA is verified in both of its configurations, the release
+``ellsworth_cfa`` and the four-lane derivative ``ellsworth_cfa_x4``, by the
+same checks. The function is checked on the RTL and on the netlists, the
+flow rebuilds the block from its sources to a routed GDS and hand-off
+views, and the machine's ``signoff`` command judges the result. Only its
+``SIGNOFF PASS`` signs a level off. The project's own checks measure what
+the sign-off does not, and ``make signoff`` runs them around the whole
+sign-off.
+
+Every result is written under ``build/``, and one ``make signoff``
+rebuilds it from the committed files. ``CHECK_ONLY=1`` runs an own check on
+the build folder as it stands, without remaking what it reads.
+
+Function
+--------
+
+The function is checked by the reference model against its hand-worked
+cases, the testbench with its twelve runs, coverage, mutants, the
+four-state check and equivalence of the synthesized and final netlists
+with the RTL. The bench figures (throughput, latency and table ready) come
+from the sign-off's bench check, which runs the testbench of ``tb/`` on
+the RTL. The scan chains of the final netlist are checked by shifting a
+pattern through each of them in simulation.
+
+Flow
+----
+
+The flow takes the RTL to a routed GDS through these stages: synthesis,
+the floorplan, scan swap and stitching (12 chains of 778 and 779 flops in
+the release, one lockup latch), slice placement, clock trees, global
+route, detailed routing with no violation, the hold ECO, filler cells and
+the GDS. Each stage ends with a DEF. The global route ended with no
+overflow in runs 010 to 017 and in run 021, and with one track over the
+reserve in runs 020 and 022, as the table of runs gives it.
+
+The flow took under four minutes from synthesis to GDS on eight threads
+(3 minutes 46 seconds in run 015, before the ECO stage joined it). It
+repeats exactly from an empty build folder, and in run 022 the synthesized
+netlist and the final DEF equal those of run 020.
+
+Own checks
+----------
+
+The project's own checks cover what the sign-off does not measure. The
+last column gives the planted fault that each check must catch, where it
+has one. Five of these are faults of the sign-off configuration, which its
+faults check plants in a copy of the build. The failing cases of the two
+checks that read the whole run's results (current density and the view
+read-back) are planted by ``make signoff`` after the run, in copies of
+those results, because the fault copies do not carry the results of the
+run going on (run 016).
+
+========================  ============================================  ============================================
+Target                    Holds                                         Failing case
+========================  ============================================  ============================================
+``make model-check``      the reference model against its hand-worked
+                          cases
+``make xcheck``           no control output unknown after reset,        a table valid without reset (faults check)
+                          four-state
+``make regions``          utilization of each floorplan region, lane
+                          bands at most 70%
+``make timing-limit``     placed worst slack within 5% of the period
+                          (-0.375 ns)
+``make check-targets``    the placed design held to the floorplan and
+                          scan targets
+``make final-timing``     setup and hold of the routed layout at both
+                          corners
+``make slice-check``      every lane pipeline register inside its       a lane register moved out of its slice
+                          slice                                         (faults check)
+``make clock-report``     insertion delay, spread, memory lead and      a delayed memory clock (faults check)
+                          clock net fanout of the routed layout
+``make scan-shift``       a pattern shifted through every chain of      a cut scan chain (faults check)
+                          the final netlist
+``make equiv``            the synthesized and final netlists proved
+                          equal to the RTL
+``make power-sources``    the IR-drop feed points against the           a feed point off its crossing (faults check)
+                          layout's straps
+``make tap-report``       the worst tap path of every lane band into
+                          the statistics unit, with its length
+``make current-density``  the current density of every strap and via    supply currents over their limit, VDD
+                                                                        scaled by 8 (``make current-density-fails``)
+``make view-readback``    the views read back as the chip will read     the fast Liberty views of both modes without
+                          them, in both modes at both corners           ``pready`` (``make view-readback-fails``)
+========================  ============================================  ============================================
+
+Two failing cases stand on their own. ``make scan-clock-fails`` joins a
+second flop to a scan input and must see the constraints stop, and ``make
+eco-fails`` must see the ECO stage fail on a repair aimed under the margin
+(at 0.03 ns). The SDC does not limit the slew of clock paths, so no clock
+slew check of the project's own is needed.
+
+``make signoff`` runs every own check of the table before the whole
+sign-off, except the two that read its results, which run after it with
+their failing cases. ``make scan-clock-fails`` and ``make eco-fails`` run
+among the checks before it. Every check runs even after one fails, and the
+target fails unless all pass and the verdict is ``SIGNOFF PASS``. The
+view read-back writes its table to
+``build/ellsworth_cfa/views/readback.txt``.
+
+Make targets
+------------
+
+Every target takes ``DESIGN=ellsworth_cfa_x4`` for the derivative, and
+``THREADS`` sets the thread count of each step.
+
+============================  ========================================================
+Target                        What it does and gives
+============================  ========================================================
+``make synth``                netlist at the slow corner
+``make outline``              die size for 66% utilization over the free area
+``make place``                floorplan, power grid, scan swap, slice placement, scan
+                              stitching and placement, with a DEF after each stage
+``make regions``              utilization of each floorplan region
+``make check-targets``        the placed design held to the floorplan and scan targets
+``make early``                the sign-off's early checks on the placed design
+``make cts``, ``make grt``    clock trees, global route
+``make eco``                  detailed routing, antenna repair and filler cells, then
+                              hold repaired on the routed layout in both modes with
+                              the touched nets routed again (``make eco-fails`` shows
+                              it failing on a repair aimed under the margin)
+``make final``                the final database from the ECO's, and its GDS
+``make final-timing``         setup and hold of the routed layout at both corners
+``make tap-report``           the worst tap path of every lane band into the
+                              statistics unit, with its length
+``make slice-check``          every lane pipeline register inside its slice
+``make clock-report``         insertion delay, spread, memory lead and clock net
+                              fanout of the routed layout
+``make power-sources``        the IR-drop feed points held to the layout's straps
+``make equiv``                the synthesized and final netlists proved equal to the
+                              RTL
+``make scan-shift``           a pattern shifted through every scan chain of the final
+                              netlist
+``make xcheck``               no control output unknown after reset, four-state
+``make bench``                the testbench and its coverage on the RTL
+``make mutants``              the sign-off's mutants
+``make floor-proof``          the formal proof of the duration floor on the RTL,
+                              which fails at the scaling (a listed miss)
+``make faults``               the sign-off's faults check on what is built
+``make layout-signoff``       the sign-off's layout, logic and timing checks
+``make views``                GDS, LEF abstract, Liberty of both modes at both
+                              corners, netlist, parasitics and constraints (a copy of
+                              ``constraints/ellsworth_cfa.sdc``) for the chip
+``make view-readback``        the views read back in both modes at both corners, with
+                              the boundary slack and clock latency beside the
+                              sign-off's
+``make current-density``      the current density of every strap and via, from the
+                              whole sign-off's analysis of each supply
+``make signoff``              everything above from the sources, the whole sign-off
+                              run and the checks that read its results
+                              (``SIGNOFF_FLAGS=--record`` writes ``runs/signoff.csv``)
+``make release``              the same with the sign-off's release bars
+``make signoff-x4``           ``make signoff`` of the four-lane derivative
+``make derived``              the four-lane derivative's top and benches compared with
+                              the release files they are written from
+``make ci``                   what continuous integration runs, the derivative's
+                              part being ``make ci-x4``
+============================  ========================================================
+
+Continuous integration
+----------------------
+
+Continuous integration runs ``.ci/run``, which calls ``make ci``. For the
+release it runs the function checks, the flow to GDS, the sign-off's
+early, layout, logic and timing checks, the faults check, the own checks on
+the layout and the view read-back. For the derivative it runs ``make
+derived``, the four-state check, the testbench with coverage, mutants and
+the flow through placement with its placed timing, floorplan and scan
+targets and the early checks.
+
+It leaves out the release's IR drop, power, DRC, LVS, clock, rtl,
+gate-level simulation and record checks, which the whole sign-off runs,
+and the derivative's clock trees, routing and everything after them. A
+clean clone took 41 minutes at four threads while a whole sign-off ran
+beside it (commit 28708ea).
+
+Four-lane derivative
+--------------------
+
+``ellsworth_cfa_x4`` is the same design at ``LANES`` = 4. Its top is
+written from the release's by ``scripts/derive_x4.py``, which changes only
+the module name and the default of ``LANES``, so the RTL units are the
+release's frozen files. Its benches are written the same way from the
+release's testbench, four-state bench and scan shift bench, with 960-beat
+lines and a column test that holds every column phase to its count over
+four lines. ``make derived`` compares each written file with its source.
+
+The design description is ``designs/ellsworth_cfa_x4.json``, the flow
+settings ``flow/ellsworth_cfa_x4.mk`` and the sign-off configuration
+``signoff/ellsworth_cfa_x4.toml``, which includes the specification's
+limits for the derivative. ``make signoff-x4`` runs its sign-off. Its RTL
+freeze and outline are given in the integration notes (RTL freeze and
+outline).
+
+Sign-off runs
+-------------
+
+Release 1.0
+~~~~~~~~~~~
+
+Release 1.0 is commit 230b460. ``make release`` rebuilt the level there
+from a fresh checkout and an empty build folder, ran every own check, the
+whole sign-off with its release bars and the checks that read its results,
+with no step done by hand (run 017)::
+
+   SIGNOFF PASS ellsworth_cfa: 31 passed; not applicable: frozen, rebuilt, levels
+
+Closed at that release were every check of the sign-off in both modes at
+every corner, the specification's goals (three pixels per cycle, latency
+16, table in 1,070 cycles, die area at the frozen outline), the faults
+check with five planted faults, the record check against
+``runs/signoff.csv``, and every own check with its failing case.
+``signoff/pending`` did not exist. Nothing that the sign-off counts was
+open. The weaknesses below stood, among them ``make floor-proof``, which
+fails as a listed miss and is not part of the release. The kit's extra DRC
+rules, which a release of this size leaves out, ran in run 015 on the same
+GDS and passed. Release 1.0's own figures are those of run 015 (commit
+619de02), which run 017 repeated.
+
+The release since 1.0
+~~~~~~~~~~~~~~~~~~~~~
+
+Since release 1.0 each scan input is timed on the clock of its chain's
+first flop (run 018), the views include shift mode, and ``make eco``
+repairs hold in both modes on the routed layout to 0.1 ns at the fast
+corner (run 019). The layout differs from release 1.0 from the clock trees
+on. ``make signoff`` at commit f0a2216 rebuilt the level to GDS, ran every
+own check and the whole sign-off, both modes at every corner, gave
+``SIGNOFF PASS`` and wrote the record (run 020). At commit 3d1cef9 it did
+the same from an empty build folder in a fresh checkout, and the record
+equals run 020's (run 022)::
+
+   SIGNOFF PASS ellsworth_cfa: 30 passed; not applicable: frozen, rebuilt, levels, record
+
+No ``make release`` has been run on this layout.
+
+The derivative
+~~~~~~~~~~~~~~
+
+``make signoff-x4`` rebuilt the derivative from an empty build folder in a
+fresh checkout at commit f0a2216, ran every own check and the whole
+sign-off, both modes at every corner, and wrote its record (run 021)::
+
+   SIGNOFF PASS ellsworth_cfa_x4: 30 passed; not applicable: frozen, rebuilt, levels, record
+
+The make target itself ended in a failure of its own verdict check, whose
+log could not be written in the empty build folder. That was fixed at
+commit 3d1cef9, where ``make signoff`` of the release then passed from an
+empty build folder with the same figures as run 020 (run 022).
+
+Closed in run 021 were every check of the sign-off in both modes at every
+corner, the three goals that the derivative's limits then held, the faults
+check with its five planted faults, and every own check with its failing
+case. The derivative's limits now also hold its die area to at most
+3,926,304 um2, its outline at the RTL freeze. Run 021 came before that
+goal, and its die of 3,926,303.5 um2 has not yet been checked against it
+by a sign-off. No ``make release`` has been run for the derivative.
+
+Slack by mode and corner
+~~~~~~~~~~~~~~~~~~~~~~~~
+
+Slack in ns, release from run 020 and derivative from run 021:
+
+==========  =====  ==========  ==========  ==========  ==========  ==========  ==========
+Design      Mode   Setup slow  Setup typ   Setup fast  Hold slow   Hold typ    Hold fast
+==========  =====  ==========  ==========  ==========  ==========  ==========  ==========
+release     func   +0.271      +2.044      +2.652      +0.312      +0.188      +0.108
+release     shift  +16.845     +17.821     +18.368     +0.344      +0.209      +0.108
+derivative  func   +0.175      +2.421      +3.077      +0.283      +0.186      +0.095
+derivative  shift  +17.117     +18.018     +18.504     +0.321      +0.186      +0.095
+==========  =====  ==========  ==========  ==========  ==========  ==========  ==========
+
+Weaknesses and open items
+-------------------------
+
+None of these is counted by the sign-off. The release's weaknesses apply
+to the derivative too, and the items that name the derivative give its
+own figures.
+
+* Three mutants survive in the analysis engine. None of them can change an
+  output. No duration falls below 10, so the gain step never sees a zero,
+  and the filter's extra multiplier loads write the values already held
+  (run 003). The testbench checks the floor on every table. A formal proof
+  on the RTL covers the divider and the analysis up to the filter, where
+  every filtered duration is at least 21 or its previous one, but not the
+  scaling and trim. ``make floor-proof`` therefore fails and stays in as a
+  listed miss, outside ``make signoff`` (run 014).
+* The IR drop assumes that the chip's TopMetal2 straps cross the block at
+  least every 200 um for each supply, as the integration notes require
+  (Supply).
+* The kit's density rules were not run on the block, which carries no
+  metal fill. The chip's fill must cover it.
+* The thinnest hold margin of the release is 0.108 ns at the fast corner
+  in both modes, inside the block, after the ECO stage. The stage aims
+  30 ps above the 0.1 ns margin, because the flow's extraction reads more
+  hold than the sign-off's (run 019). The resets' removal in shift mode
+  has 0.143 ns (``presetn``) and 0.149 ns (``core_rst_n``).
+* In the derivative three endpoints stand at 0.095 to 0.099 ns of hold at
+  the sign-off, under the ECO's 0.1 ns margin, because the sign-off reads
+  up to 35 ps less hold than the flow's extraction there (run 021).
+* Setup at the slow corner is +0.271 ns in the release, on the analysis
+  engine's shared multiplier. In the derivative it is +0.175 ns, from
+  ``gen_lane[0].u_lane.s00_pixel[15]`` to
+  ``gen_lane[0].u_lane.s01_product[4][24]`` (run 021).
+* The memory clock lead is 0.2 to 0.3 ns at the fast corner. It is judged
+  at the slow corner only, where the read path needs it.
+* Lane bands reach 69.8% at placement against the 70% limit, and 69.9% in
+  the derivative.
+* The Liberty views cover functional and shift mode at the slow and fast
+  corners. They leave out capture mode and the exceptions that end on
+  registers, which no port path reaches, and there is no typical view. The
+  read-back's port check does not see a pin taken out of a Liberty bus
+  whose type keeps the full width (run 013).
+* The sign-off's rtl check rests 1,482 of 30,618 compare points (lane
+  multiplier products) on random simulation. The equivalence proof of the
+  synthesized netlist against the RTL is complete.
+* The sign-off's lock check reads the specification's limits beside the
+  checkout, so in the clean clone of continuous integration it is not
+  applicable. It passed in runs 015 to 021.
+* No ``make release`` has been run since release 1.0, on either design.
