@@ -205,14 +205,17 @@ tap-report: $(call built,$(BUILD)/6_final.def)
 
 # a small picture of the routed layout
 PICTURE_DEF ?= $(BUILD)/6_final.def
-picture: $(basename $(PICTURE_DEF))_small.png
-$(basename $(PICTURE_DEF))_small.png: $(PICTURE_DEF) flow/picture.tcl
-	PICTURE_DEF=$< PICTURE_PNG=$(@:.png=_full.png) PICTURE_WIDTH=800 \
-	  PLATFORM_DIR=$(PLATFORM_DIR) SRAM_DIR=$(SRAM_DIR) $(PICTURE_CMD) flow/picture.tcl
+PICTURE_ENV = PICTURE_PNG=$(@:.png=_full.png) PICTURE_WIDTH=800 PLATFORM_DIR=$(PLATFORM_DIR) SRAM_DIR=$(SRAM_DIR)
+define shrink_picture
 	convert $(@:.png=_full.png) -colors 32 -strip PNG8:$@.new
 	rm $(@:.png=_full.png)
 	@test $$(stat -c %s $@.new) -lt 300000 || { echo "picture: $@ is over 300 kB"; exit 1; }
 	mv $@.new $@
+endef
+picture: $(basename $(PICTURE_DEF))_small.png
+$(basename $(PICTURE_DEF))_small.png: $(PICTURE_DEF) flow/picture.tcl
+	PICTURE_DEF=$< $(PICTURE_ENV) $(PICTURE_CMD) flow/picture.tcl
+	$(shrink_picture)
 
 # constraints and taps of the placed design, by the sign-off command's early run
 early: $(BUILD)/3_place.def
