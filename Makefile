@@ -38,7 +38,7 @@ FLOORPLAN_INPUTS := $(NETLIST) $(SDC) $(sort flow/config.mk $(FLOW_CONFIG)) tool
   $(addprefix flow/,plan.tcl tracks.tcl fastroute.tcl post_floorplan.tcl scan_swap.tcl memory_lead.tcl \
     pins.tcl macro_place.tcl cut_rows.tcl pdn.tcl write_def.tcl)
 
-.PHONY: all bench mutants model-check xcheck timing-limit ci synth outline floorplan place regions timing cts-timing check-targets early equiv scan-shift cts grt grt-timing route final final-timing picture clean FORCE slice-check clock-report tap-report \
+.PHONY: all bench mutants model-check xcheck timing-limit ci synth outline floorplan place regions timing cts-timing check-targets early equiv scan-shift cts grt grt-timing route final final-timing picture floorplan-picture clean FORCE slice-check clock-report tap-report \
   layout-signoff current-density signoff release signoff-x4 ci-x4 views power-sources faults fault-memory-clock view-readback current-density-fails view-readback-fails scan-clock-fails floor-proof floor-proof-fails
 all: final regions
 
@@ -215,6 +215,13 @@ endef
 picture: $(basename $(PICTURE_DEF))_small.png
 $(basename $(PICTURE_DEF))_small.png: $(PICTURE_DEF) flow/picture.tcl
 	PICTURE_DEF=$< $(PICTURE_ENV) $(PICTURE_CMD) flow/picture.tcl
+	$(shrink_picture)
+
+# the placed floorplan, its lanes and units highlighted in separate colors
+FLOORPLAN_PICTURE_DEF ?= $(BUILD)/3_place.def
+floorplan-picture: $(basename $(FLOORPLAN_PICTURE_DEF))_floorplan_small.png
+$(basename $(FLOORPLAN_PICTURE_DEF))_floorplan_small.png: $(call built,$(FLOORPLAN_PICTURE_DEF)) flow/floorplan_picture.tcl flow/plan.tcl
+	PICTURE_DEF=$(FLOORPLAN_PICTURE_DEF) $(PICTURE_ENV) $(PICTURE_CMD) flow/floorplan_picture.tcl
 	$(shrink_picture)
 
 # constraints and taps of the placed design, by the sign-off command's early run

@@ -1,0 +1,73 @@
+# picture of a placed DEF, its lanes and units highlighted in separate colors and named in a legend below
+read_lef $::env(PLATFORM_DIR)/lef/sg13g2_tech.lef
+read_lef $::env(PLATFORM_DIR)/lef/sg13g2_stdcell.lef
+read_lef $::env(SRAM_DIR)/lef/RM_IHPSG13_2P_512x32_c2_bm_bist.lef
+read_def $::env(PICTURE_DEF)
+source [file dirname [info script]]/plan.tcl
+
+# instance pattern of a group, or its PICTURE_PATTERN_<name> override
+proc pattern {name default} {
+  if {[info exists ::env(PICTURE_PATTERN_$name)]} { return $::env(PICTURE_PATTERN_$name) }
+  return $default
+}
+
+# highlight groups of the GUI and the colors it draws them in
+set palette {4 #ff0000 1 #ffff00 2 #00ffff 8 #ffa500 0 #00ff00 3 #ff00ff 7 #0000ff 12 #ffc0cb}
+
+# groups: legend label, instance pattern, highlight group
+# The database keeps the DEF's escapes (gen_lane\[0\]) and select has no escape of its own, so each
+# backslash and bracket is matched by a ?. Synthesis leaves the logic gates flat (_12345_), so the
+# patterns reach the registers and named cells of each unit, and its gates stay grey with the rest.
+set lanes [plan::lanes]
+set lane_groups {4 1 2 8}
+if {$lanes > [llength $lane_groups]} { puts "FAIL picture: $lanes lanes, but colors for [llength $lane_groups]"; exit 1 }
+set groups {}
+for {set lane 0} {$lane < $lanes} {incr lane} {
+  lappend groups "lane $lane" [pattern lane$lane "gen_lane??$lane??.*"] [lindex $lane_groups $lane]
+}
+lappend groups "statistics (u_stats)" [pattern stats u_stats.*] 0
+lappend groups "analysis (u_analysis)" [pattern analysis u_analysis.*] 3
+lappend groups "registers (u_regs)" [pattern regs u_regs.*] 7
+lappend groups "table (u_table)" [pattern table u_table.*] 12
+
+# select works only while the GUI runs, and exit inside gui::show returns to the script with status 0,
+# so a group that matches nothing is raised as an error, which ends the run with status 1.
+gui::show {
+  foreach {label query group} $groups {
+    set count [select -type Inst -name $query -highlight $group]
+    puts [format "picture: %-22s %-20s %6d instances" $label $query $count]
+    if {$count == 0} {
+      puts "FAIL picture: $label ($query) matches no instance"
+      error "picture: $label matches no instance"
+    }
+  }
+  gui::clear_selections
+
+  save_image -width $::env(PICTURE_WIDTH) \
+    -display_option {Layers/* false} \
+    -display_option {Nets/Power false} \
+    -display_option {Nets/Ground false} \
+    -display_option {Misc/Instances/Names false} \
+    $::env(PICTURE_PNG)
+} false
+
+# legend: the design and the lanes on the first row, the units and the grey rest on the second
+proc swatch {x y color label} {
+  return [list -fill $color -draw "rectangle $x,$y [expr {$x + 11}],[expr {$y + 11}]" \
+    -fill white -annotate +[expr {$x + 16}]+[expr {$y + 11}] $label]
+}
+set legend [list -size $::env(PICTURE_WIDTH)x46 xc:black -font DejaVu-Sans -pointsize 12 \
+  -fill white -annotate +8+17 "[[ord::get_db_block] getName], [file tail $::env(PICTURE_DEF)]"]
+set lane_x 230
+set unit_x 8
+foreach {label query group} $groups {
+  if {[string match "lane *" $label]} {
+    lappend legend {*}[swatch $lane_x 6 [dict get $palette $group] $label]
+    incr lane_x 90
+  } else {
+    lappend legend {*}[swatch $unit_x 26 [dict get $palette $group] $label]
+    incr unit_x 150
+  }
+}
+lappend legend {*}[swatch $unit_x 26 #a0a0a0 "other cells"]
+exec convert $::env(PICTURE_PNG) ( {*}$legend ) -append $::env(PICTURE_PNG)
