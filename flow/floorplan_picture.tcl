@@ -16,8 +16,7 @@ set palette {4 #ff0000 1 #ffff00 2 #00ffff 8 #ffa500 0 #00ff00 3 #ff00ff 7 #0000
 
 # groups: legend label, instance pattern, highlight group
 # The database keeps the DEF's escapes (gen_lane\[0\]) and select has no escape of its own, so each
-# backslash and bracket is matched by a ?. Synthesis leaves the logic gates flat (_12345_), so the
-# patterns reach the registers and named cells of each unit, and its gates stay grey with the rest.
+# backslash and bracket is matched by a ?.
 set lanes [plan::lanes]
 set lane_groups {4 1 2 8}
 if {$lanes > [llength $lane_groups]} { puts "FAIL picture: $lanes lanes, but colors for [llength $lane_groups]"; exit 1 }
@@ -41,6 +40,93 @@ gui::show {
       error "picture: $label matches no instance"
     }
   }
+
+  # units of the unnamed gates
+  # Synthesis leaves the logic gates flat (_12345_), so each one takes the unit that most of the cells
+  # on its signal nets belong to, and is renamed into that unit in this session only. A tie leaves the
+  # gate grey like the buffers, the clock tree and the taps, and nets of more than 16 pins (resets,
+  # scan enable, selects) cast no vote. The counts above must stay ahead of this step, so a renamed
+  # hierarchy still fails.
+  set block [ord::get_db_block]
+  set gates {}
+  foreach inst [$block getInsts] {
+    set name [$inst getName]
+    set dot [string first . $name]
+    if {$dot > 0} {
+      set unit($name) [string range $name 0 [expr {$dot - 1}]]
+    } elseif {[regexp {^_[0-9]+_$} $name]} {
+      lappend gates $name
+      set handle($name) $inst
+    }
+  }
+  foreach name $gates {
+    set neighbours($name) {}
+    foreach iterm [$handle($name) getITerms] {
+      set net [$iterm getNet]
+      if {$net eq "NULL" || [$net getSigType] ne "SIGNAL"} { continue }
+      set id [$net getId]
+      if {![info exists on_net($id)]} {
+        set on_net($id) {}
+        set pins [$net getITerms]
+        if {[llength $pins] <= 16} {
+          foreach pin $pins { lappend on_net($id) [[$pin getInst] getName] }
+        }
+      }
+      lappend neighbours($name) {*}$on_net($id)
+    }
+  }
+
+  # one level of logic further from the registers in each pass
+  set pending $gates
+  for {set pass 1} {$pass <= 6} {incr pass} {
+    set found {}
+    set left {}
+    foreach name $pending {
+      array unset votes
+      foreach other $neighbours($name) {
+        if {[info exists unit($other)]} { incr votes($unit($other)) }
+      }
+      set best ""
+      set first 0
+      set second 0
+      foreach {candidate count} [array get votes] {
+        if {$count > $first} {
+          set second $first
+          set first $count
+          set best $candidate
+        } elseif {$count > $second} {
+          set second $count
+        }
+      }
+      if {$first > $second} { lappend found $name $best } else { lappend left $name }
+    }
+    foreach {name best} $found { set unit($name) $best }
+    set pending $left
+    puts "picture: pass $pass gives [expr {[llength $found] / 2}] gates a unit, [llength $pending] left"
+  }
+  foreach name $gates {
+    if {[info exists unit($name)] && ![$handle($name) rename "$unit($name).$name"]} {
+      error "picture: $name can't be renamed into $unit($name)"
+    }
+  }
+
+  # placed cell area of each group
+  set total 0.0
+  foreach inst [$block getInsts] {
+    set master [$inst getMaster]
+    if {[$master getType] eq "BLOCK" || ![$inst isPlaced]} { continue }
+    set area($inst) [expr {[$master getWidth] * double([$master getHeight])}]
+    set total [expr {$total + $area($inst)}]
+  }
+  foreach {label query group} $groups {
+    set count [select -type Inst -name $query -highlight $group]
+    set covered 0.0
+    foreach inst [array names area] {
+      if {[string match $query [$inst getName]]} { set covered [expr {$covered + $area($inst)}] }
+    }
+    puts [format "picture: %-22s %6d instances with gates, %5.1f %% of the cell area" \
+      $label $count [expr {100 * $covered / $total}]]
+  }
   gui::clear_selections
 
   save_image -width $::env(PICTURE_WIDTH) \
@@ -51,12 +137,12 @@ gui::show {
     $::env(PICTURE_PNG)
 } false
 
-# legend: the design and the lanes on the first row, the units and the grey rest on the second
+# legend: the design and the lanes, the units and the grey rest, then how the gates got their units
 proc swatch {x y color label} {
   return [list -fill $color -draw "rectangle $x,$y [expr {$x + 11}],[expr {$y + 11}]" \
     -fill white -annotate +[expr {$x + 16}]+[expr {$y + 11}] $label]
 }
-set legend [list -size $::env(PICTURE_WIDTH)x46 xc:black -font DejaVu-Sans -pointsize 12 \
+set legend [list -size $::env(PICTURE_WIDTH)x64 xc:black -font DejaVu-Sans -pointsize 12 \
   -fill white -annotate +8+17 "[[ord::get_db_block] getName], [file tail $::env(PICTURE_DEF)]"]
 set lane_x 230
 set unit_x 8
@@ -70,4 +156,5 @@ foreach {label query group} $groups {
   }
 }
 lappend legend {*}[swatch $unit_x 26 #a0a0a0 "other cells"]
+lappend legend -fill white -annotate +8+57 "logic gates take the unit of the registers they are wired to"
 exec convert $::env(PICTURE_PNG) ( {*}$legend ) -append $::env(PICTURE_PNG)
