@@ -213,8 +213,8 @@ define shrink_picture
 	mv $@.new $@
 endef
 picture: $(basename $(PICTURE_DEF))_small.png
-$(basename $(PICTURE_DEF))_small.png: $(PICTURE_DEF) flow/picture.tcl
-	PICTURE_DEF=$< $(PICTURE_ENV) $(PICTURE_CMD) flow/picture.tcl
+$(basename $(PICTURE_DEF))_small.png: $(call built,$(PICTURE_DEF)) flow/picture.tcl
+	PICTURE_DEF=$(PICTURE_DEF) $(PICTURE_ENV) $(PICTURE_CMD) flow/picture.tcl
 	$(shrink_picture)
 
 # the placed floorplan, its lanes and units highlighted in separate colors
