@@ -1,6 +1,6 @@
 # deliberate test bug: the clock tree leaf that drives the first statistics memory swapped for a delay cell and
 # its two nets routed again, so that the memory's clock comes late and the read-capture lead is lost. The wider
-# cell overlaps a neighbour, which the clock report does not look at.
+# cell is legalized with every other cell held, so that the extraction finds no short to refuse.
 read_db $::env(STAGE_ODB)
 set block [ord::get_db_block]
 set memory [$block findInst {u_stats.gen_field\[0\].u_ram.u_macro}]
@@ -17,7 +17,17 @@ if {![$driver swapMaster [[ord::get_db] findMaster sg13g2_dlygate4sd3_1]]} {
 }
 
 set_thread_count 4
+remove_fillers
 global_route -start_incremental
+set held {}
+foreach inst [$block getInsts] {
+  if {$inst ne $driver && [$inst getPlacementStatus] eq "PLACED"} {
+    $inst setPlacementStatus LOCKED
+    lappend held $inst
+  }
+}
+detailed_placement
+foreach inst $held { $inst setPlacementStatus PLACED }
 foreach pin {A X} { odb::dbWire_destroy [[[$driver findITerm $pin] getNet] getWire] }
 global_route -end_incremental
 detailed_route
