@@ -3,33 +3,33 @@ ellsworth_cfa,bench_cycles,36676
 ellsworth_cfa,bench_pixel_latency_cycles,16
 ellsworth_cfa,bench_pixels_per_cycle,3
 ellsworth_cfa,bench_table_cycles,1070
-ellsworth_cfa,cell_area_um2,1.52027e+06
+ellsworth_cfa,cell_area_um2,1.52062e+06
 ellsworth_cfa,core_area_um2,3.31369e+06
 ellsworth_cfa,die_area_um2,3.39474e+06
 ellsworth_cfa,excepted_endpoints,1469
 ellsworth_cfa,exceptions,16
-ellsworth_cfa,hold_slack_ns,0.108368
+ellsworth_cfa,hold_slack_ns,0.108363
 ellsworth_cfa,max_delays_ns,7.5
 ellsworth_cfa,period_ns,7.501
 ellsworth_cfa,power_mw,129.887
-ellsworth_cfa,setup_slack_ns,0.271108
+ellsworth_cfa,setup_slack_ns,0.271106
 ellsworth_cfa,synth_cells,94809
 ellsworth_cfa,timed_endpoints,43958
-ellsworth_cfa,wire_length_um,5.16786e+06
+ellsworth_cfa,wire_length_um,5.168e+06
 ellsworth_cfa_x4,bench_cycles,31556
 ellsworth_cfa_x4,bench_pixel_latency_cycles,16
 ellsworth_cfa_x4,bench_pixels_per_cycle,4
 ellsworth_cfa_x4,bench_table_cycles,1070
-ellsworth_cfa_x4,cell_area_um2,1.88527e+06
+ellsworth_cfa_x4,cell_area_um2,1.88679e+06
 ellsworth_cfa_x4,core_area_um2,3.8391e+06
 ellsworth_cfa_x4,die_area_um2,3.9263e+06
 ellsworth_cfa_x4,excepted_endpoints,1469
 ellsworth_cfa_x4,exceptions,16
-ellsworth_cfa_x4,hold_slack_ns,0.094683
+ellsworth_cfa_x4,hold_slack_ns,0.112383
 ellsworth_cfa_x4,max_delays_ns,7.5
 ellsworth_cfa_x4,period_ns,7.501
-ellsworth_cfa_x4,power_mw,132.091
-ellsworth_cfa_x4,setup_slack_ns,0.174901
+ellsworth_cfa_x4,power_mw,132.129
+ellsworth_cfa_x4,setup_slack_ns,0.174899
 ellsworth_cfa_x4,synth_cells,122105
 ellsworth_cfa_x4,timed_endpoints,52346
-ellsworth_cfa_x4,wire_length_um,6.33847e+06
+ellsworth_cfa_x4,wire_length_um,6.34176e+06
