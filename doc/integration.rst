@@ -51,7 +51,8 @@ Liberty, fast   ellsworth_cfa_func_fast.lib   functional mode, 1.32 V, -40 C, ce
 Netlist         ellsworth_cfa.v               routed netlist with scan, clock trees, tie and
                                               filler cells, no supply pins
 Parasitics      ellsworth_cfa.spef            extracted from the final layout with the
-                                              platform's nominal RC rules
+                                              platform's nominal RC rules and the
+                                              technology LEF's cut resistances
 Constraints     ellsworth_cfa.sdc             the block's SDC, both modes
 Model SDC       model.sdc                     the SDC without ``set_driving_cell``, as the
                                               Liberty models were written from it
