@@ -30,6 +30,8 @@ Run  Commit   Stage reached    WNS     TNS     Hold    Overflow  DRC  Area   Rec
 020  f0a2216  GDS, sign-off    +0.271  0       +0.108  1         0    1.520  ``020-signoff.rst``
 021  f0a2216  x4, sign-off     +0.175  0       +0.095  0         0    1.885  ``021-x4-signoff.rst``
 022  3d1cef9  GDS, sign-off    +0.271  0       +0.108  1         0    1.520  ``022-rebuild.rst``
+023  b45099f  GDS, sign-off    +0.271  0       +0.108  1         0    1.521  ``023-extraction.rst``
+023  b45099f  x4, 29 of 30     +0.175  0       +0.112  0         0    1.887  ``023-extraction.rst``
 ===  =======  ===============  ======  ======  ======  ========  ===  =====  ==============================
 
 Hold, overflow and DRC count are reported from routing on. The synthesis
