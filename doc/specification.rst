@@ -498,12 +498,13 @@ Core                          2236.32 x 1481.76 um    2406.72 x 1595.16 um
 Die                           2256.48 x 1504.44 um    2426.88 x 1617.84 um
                               (3.395 mm2)             (3.926 mm2)
 Die aspect                    1.4999                  1.5001
-Utilization at floorplan      65.72%                  65.86%
+Utilization at floorplan      65.14%                  65.86%
 ============================  ======================  ======================
 
 The utilization at the floorplan is measured on the floorplan itself, as
-the cell area over the free area that it leaves (1,761,543 um2 over
-2,674,634 um2 in ``ellsworth_cfa_x4``).
+the cell area over the free area that it leaves (1,399,980 um2 over
+2,149,220 um2 in ``ellsworth_cfa`` and 1,761,543 um2 over 2,674,634 um2 in
+``ellsworth_cfa_x4``, run 023).
 
 Memories
 ~~~~~~~~
