@@ -350,3 +350,92 @@ derivative was built.
        the script is an input of both floorplans and the runs above were
        made with it.
      - The pin tables of the integration notes.
+
+Review of release 1.1
+---------------------
+
+The layouts of both designs, their ECO stage, their pictures and the
+README were read again before both designs were released from one commit.
+Finding 38 came up in the record runs.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 30 7 30 20
+
+   * - No.
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - 33
+     - Three endpoints of the derivative stand at 0.095 to 0.099 ns of
+       hold at the sign-off's fast corner, under the ECO's 0.1 ns margin,
+       where the flow read 0.129 ns or more after the ECO. On
+       ``gen_lane[0].u_lane.busy_q`` to ``cap_copy[63]`` the flow read
+       0.143 ns and the sign-off 0.095 ns.
+     - medium
+     - The platform's wire values, which the flow reads for its estimates,
+       leave Via1 to Via4 at 0.002 ohm a cut against the technology LEF's
+       20 ohm, and the flow extracted with them. The capture clock of that
+       path crosses more vias than its launch. The flow now extracts with
+       the LEF's cut resistances, as the sign-off does, which reads
+       0.090 ns there. What remains is the router's extraction, which gives
+       about a tenth more wire capacitance than the sign-off's and reads up
+       to 26 ps (release) and 30 ps (derivative) more hold on endpoints
+       under 0.2 ns, mostly memory inputs. The ECO's allowance is set from
+       that gap in each design's flow settings, 30 and 35 ps.
+     - The sign-off's slack check of both designs in both modes: hold at
+       the fast corner 0.108 and 0.121 ns in the release, 0.112 and
+       0.130 ns in the derivative (runs 023 and 024).
+   * - 34
+     - The README runs to 383 lines and reads as a run log, so the status
+       and the figures of each design are hard to find.
+     - low
+     - The README keeps the design, one picture, one table of targets with
+       a column for each design, the status and the main make targets. The
+       checks, their failing cases, every make target and the weaknesses
+       stand in the verification document.
+     - The README and the verification document at the release commit.
+   * - 35
+     - The layout pictures show the memories and one mass of cells, so the
+       lane bands, the slice columns and the units can't be seen.
+     - low
+     - ``make floorplan-picture`` colors each lane and unit by instance
+       query, and each unnamed gate by the unit of the cells it is wired
+       to. It fails where a group's pattern matches no instance.
+     - The placed pictures of both designs in run 023, and the picture
+       target on a pattern that matches nothing.
+   * - 36
+     - The kit's extra DRC rules are left out of a release of over 10,000
+       cells, and the release record of run 017 names their last run as
+       run 015, whose GDS is no longer the release's.
+     - medium
+     - The whole sign-off runs without the release bars run the extra rules
+       too (862 rules against 590). The release record gives the result and
+       time of the drc check with the extra rules on each design's release
+       GDS, from the record runs that made the same GDS. The density rules
+       stay unrun, because the block carries no fill and the chip's fill
+       covers it (integration notes, Not checked).
+     - The drc check of both designs in run 023, on the GDS that the
+       release runs build again (run 024).
+   * - 37
+     - The pin script's comment on the stream controls holds at four lanes
+       only (finding 32).
+     - low
+     - The comment now gives the north edge of lane band lanes/2, which is
+       between lanes 1 and 2 at four lanes and between lanes 0 and 1 at
+       three. The pins themselves are where they were.
+     - The pin tables of the integration notes, and the floorplans of
+       run 023.
+   * - 38
+     - The planted memory clock fault swaps a clock buffer for a wider
+       delay cell in place. On the derivative the cell shorts a neighbour,
+       and the flow's extraction, which now reads a SPEF, refuses a layout
+       with shorts, so the clock report stops with an error instead of
+       printing the lost lead.
+     - low
+     - The fault's script legalizes the swapped cell with every other cell
+       held before it routes the cell's nets again.
+     - The sign-off's faults check, which failed on the derivative in
+       run 023 and passed 5 of 5 on both designs after the fix (runs 023
+       and 024).
