@@ -12,11 +12,14 @@ figures of its own layout. The ports and registers are given in the
 interface document and the function in the specification.
 
 The release's figures on this page were measured on the layout of run
-020 (commit f0a2216), which the sign-off passed after each scan input was
-put on the clock of its chain's first flop and the hold ECO repaired both
-modes. It differs from release 1.0 (runs 010 to 017) from the clock trees
-on. The pin positions, straps and feed points are the same in both, and
-the power and IR drop below are run 020's.
+023 (commit b45099f), which the sign-off passed. It is built as in run 020,
+with each scan input on the clock of its chain's first flop and the hold
+ECO in both modes, but the flow now extracts with the technology LEF's cut
+resistances, as the sign-off does, and the ECO aims at 0.13 ns of hold. The
+layout therefore differs from run 020's from the ECO on, and from release
+1.0 (runs 010 to 017) from the clock trees on. The pin positions, straps
+and feed points are the same in all of them, and the power and IR drop
+below are run 023's.
 
 Hand-off
 --------
@@ -181,8 +184,8 @@ phase relation between them. In shift mode the constraints create both at
 40 ns with the same edges at the block's pins, as from one tester source,
 and time them together. The insertion is the mean clock arrival at the
 registers on the routed layout. At the slow corner the flops of
-``core_clk`` take 1.630 to 1.841 ns and those of ``pclk`` 1.058 to
-1.135 ns.
+``core_clk`` take 1.694 to 1.912 ns and those of ``pclk`` 1.087 to
+1.154 ns in the block's clock report.
 
 ==============  ==============  =========  ===================================  ==========================
 Reset           Pin             Domain     Minimum length                       Release
@@ -290,12 +293,12 @@ The read-back is compared with the sign-off's timing of the same mode and
 corner, and it lists what it can't compare, which is the typical corner
 and, in functional mode, the two resets. The Liberty views give the
 block's clock latency as clock tree paths, the same in both modes. The
-longest is the latest register, 1.756 ns on ``core_clk`` and 1.092 ns on
-``pclk`` at the slow corner, and 0.767 ns and 0.466 ns at the fast
+longest is the latest register, 1.825 ns on ``core_clk`` and 1.116 ns on
+``pclk`` at the slow corner, and 0.851 ns and 0.520 ns at the fast
 corner. The chip's tree must balance its registers against the longest
 figure. The shortest path on ``core_clk``
 belongs to the memories, which are clocked 0.4 to 0.7 ns early on purpose,
-so that spread is not skew. These figures carry no derate and sit about 5%
+so that spread is not skew. These figures carry no derate and sit 2 to 5%
 below the block's own clock report.
 
 The chip must time the block on propagated clocks. On ideal clocks the
@@ -303,39 +306,62 @@ timer moves the block's clock pin early by the shortest clock tree path,
 which credits every input with the memories' lead. The chip must also
 apply its own 5% derates, because the clock-to-output arcs are written
 without the block's derates, while the setup and hold arcs include them.
-The boundary slack read back then differs from the block's sign-off for
-three reasons:
+The boundary slack read back then differs from the block's sign-off as
+follows (run 023). The views and the sign-off now extract with the same
+cut resistances, yet the gaps at the slow corner moved by about 0.05 ns at
+most from run 020's.
 
-* The views carry the flow's extraction, while the sign-off extracts the
-  layout again with its own via resistances and wire corners. This is most
-  of the gap at the slow corner, where the read-back has up to 0.33 ns more
-  setup on the inputs and up to 0.24 ns less hold on the outputs. On the
-  views' own parasitics the block's input setup agreed with the read-back
-  within 0.02 ns in run 013.
-* The block counts its budgets from the derated arrival at a reference
-  register near the mean, and credits output paths with the clock path they
-  share with it. The read-back counts them from the longest clock tree
-  path. Output setup reads up to 0.13 ns better and input hold up to
-  0.17 ns better, and output hold up to 0.05 ns tighter (0.064 ns on
-  ``m_axis_tvalid`` at the fast corner, against the block's 0.141 ns). In
-  shift mode the removal of the resets reads 0.101 ns at the fast corner,
-  against the block's 0.035 ns, for the same reason.
-* The model's setup and hold arcs differ from the layout's paths by up to
-  0.03 ns.
+* Setup reads better in the read-back at the slow corner, by 0.17 to 0.29
+  ns on the inputs and 0.10 to 0.26 ns on the outputs, and worse at the
+  fast corner, by 0.06 to 0.10 ns on the inputs and 0.02 to 0.05 ns on the
+  outputs. The known difference between the two sets of parasitics is in
+  the wire capacitance. The views carry the router's extraction with the
+  platform's nominal rules at both corners, 804.6 pF in all. That is 2.6%
+  more than the sign-off's own extraction at the typical corner (784.0
+  pF), and on one net compared alone 19.8 against 18.1 fF. The sign-off
+  scales its capacitance by 1.12 at the slow corner and 0.88 at the fast
+  corner, so the views carry less wire capacitance than the sign-off at
+  the slow corner and more at the fast one. The setup gaps go the same
+  way, as do the Liberty's clock tree paths against the sign-off's
+  register arrivals (1.825 against 1.883 ns on ``core_clk`` at the slow
+  corner, 0.851 against 0.818 ns at the fast corner). The read-back was
+  not repeated on the sign-off's parasitics, so the share of each gap that
+  this accounts for is not shown. On the views' own parasitics the block's
+  input setup agreed with the read-back within 0.02 ns in run 013.
+* Hold reads better on the inputs, by 0.06 to 0.22 ns at the slow corner
+  and 0.05 to 0.10 ns at the fast corner, and worse on the outputs, by
+  0.10 to 0.23 ns and 0.04 to 0.09 ns. The thinnest hold read back is the
+  output hold at the fast corner, 0.106 ns on ``m_axis_tdata[80]`` against
+  the block's 0.191 ns. The block counts its budgets from the derated
+  arrival at a reference register near the mean, and credits output paths
+  with the clock path they share with it. The read-back counts them from
+  the longest clock tree path, which lies after the block's reference by
+  0.06 ns on ``core_clk`` and 0.01 ns on ``pclk`` at the slow corner, and
+  by 0.08 ns and 0.05 ns at the fast corner. That moves hold in the
+  direction seen but by less than each gap, and the cause of the rest is
+  not shown.
+* In shift mode the removal of the resets reads 0.197 ns at the fast
+  corner, against the block's 0.143 ns on ``presetn``.
+* The model's setup and hold arcs on ``s_axis_tvalid`` were within 0.03 ns
+  of the layout's paths in run 013.
 
 The thinnest hold margin of the block is 0.108 ns at the fast corner in
-both modes, inside the block, from ``u_stats.gen_field[6].far_count_q[4]``
-to ``u_analysis.sweep_index_q[3]`` (run 020). The ECO stage repairs hold
-in both modes on the routed layout to 0.1 ns at the fast corner. In shift
-mode the removal of the resets at their synchronizers has 0.149 ns
-(``core_rst_n``) and 0.143 ns (``presetn``), against 0.040 and 0.069 ns
-before the ECO, with the tester's release at the mean clock arrival (the
-minimum input delay of zero). The chip's skew between its reset drivers
-and the block's clock adds to the 50 ps of uncertainty that these margins
-already cover, so a test program that changes the resets in test mode
-with the clocks stopped keeps the most margin. In functional mode the
-resets are asynchronous crossings with no removal check at the
-boundary.
+functional mode, inside the block, from
+``u_stats.gen_field[5].write_sample_q`` to ``B_DIN[16]`` of that field's
+memory (run 023). In shift mode it is 0.121 ns at the boundary, from
+``scan_in[11]`` to ``u_regs.commit_set_q[45]``. The ECO stage repairs hold
+in both modes on the routed layout at the fast corner. It aims at 0.13 ns,
+0.03 ns past its margin of 0.1 ns, because the flow's extraction reads
+more hold than the sign-off's, and it fails if either mode ends under the
+margin. In shift mode the removal of the resets at their synchronizers has
+0.154 ns (``core_rst_n``) and 0.143 ns (``presetn``), with the tester's
+release at the mean clock arrival (the minimum input delay of zero).
+Before the ECO the flow gave the removal of ``core_rst_n`` 0.026 ns at the
+fast corner. The chip's skew between its reset drivers and the block's
+clock adds to the 50 ps of uncertainty that these margins already cover,
+so a test program that changes the resets in test mode with the clocks
+stopped keeps the most margin. In functional mode the resets are
+asynchronous crossings with no removal check at the boundary.
 
 Test
 ----
@@ -401,8 +427,8 @@ takes four pixels per core clock on a 144-bit input and gives 336 bits of
 field drives, which serves 3840 x 2160 at 60 Hz with reduced blanking. Its
 die is 2426.88 x 1617.84 um. The chip integrates it by the rules of the
 sections above, and this section gives only what differs. Every measured
-figure in it comes from the derivative's layout of run 021 (commit
-f0a2216), read in its final DEF and database and in the views written from
+figure in it comes from the derivative's layout of run 023 (commit
+b45099f), read in its final DEF and database and in the views written from
 them.
 
 Hand-off
@@ -492,13 +518,13 @@ driven by sg13g2_buf_4 on the rising edge, they span the following.
 ==========  ==================  ==================
 Clock       Slow corner         Fast corner
 ==========  ==================  ==================
-core_clk    1.119 to 1.849 ns   0.509 to 0.812 ns
-pclk        1.118 to 1.226 ns   0.493 to 0.534 ns
+core_clk    1.166 to 1.909 ns   0.574 to 0.909 ns
+pclk        1.178 to 1.267 ns   0.548 to 0.602 ns
 ==========  ==================  ==================
 
 The chip's tree must balance the block's registers against the longest
-path, 1.849 ns on ``core_clk`` and 1.226 ns on ``pclk`` at the slow
-corner, and 0.812 ns and 0.534 ns at the fast corner.
+path, 1.909 ns on ``core_clk`` and 1.267 ns on ``pclk`` at the slow
+corner, and 0.909 ns and 0.602 ns at the fast corner.
 
 Each scan port is timed on the clock of the flop at its end of the chain,
 as in the release, and the derivative's chains put only ``scan_out[11]``
@@ -537,11 +563,15 @@ release's.
 Sign-off figures
 ~~~~~~~~~~~~~~~~
 
-The derivative's whole sign-off (run 021) measured the following on its
-layout:
+The derivative's whole sign-off (run 023) measured the following on its
+layout, whose hold ECO aims at 0.135 ns. Its verdict was a fail on the
+planted-fault check alone. On the derivative the script of the memory
+clock fault shorted a neighbouring cell, so the clock report stopped
+before it showed the lost lead. The script has since been fixed, and the
+check then passed all five faults on its own. Every other check passed.
 
 =============================  ================================================
-Item                           Derivative, run 021
+Item                           Derivative, run 023
 =============================  ================================================
 Static IR drop                 0.151% (1.81 mV), fed at the feed points above
 Strap and via current          16.3% of the technology LEF's limit at most
@@ -551,12 +581,16 @@ Power                          132.1 mW on the workload at the typical corner,
                                the clock trees
 Mean clock insertion           core_clk 1.869 ns slow, 0.818 ns fast; pclk
                                1.267 ns slow, 0.555 ns fast
-Register clock arrivals, slow  core_clk flops 1.690 to 1.935 ns, pclk flops
-                               1.174 to 1.284 ns
-Memory clock lead, slow        456 to 600 ps
+Register clock arrivals, slow  core_clk flops 1.752 to 1.998 ns, pclk flops
+                               1.235 to 1.325 ns
+Memory clock lead, slow        465 to 608 ps
 Port registers about the mean  within 133 ps
-Thinnest hold, fast corner     0.095 ns in both modes, inside lane 0
-                               (``busy_q`` to ``cap_copy[63]``)
+Thinnest hold, fast corner     0.112 ns in functional mode, inside
+                               ``u_stats.gen_field[5]`` (``far_count_q[13]``
+                               to ``B_DIN[13]`` of its memory), 0.130 ns in
+                               shift mode (from ``threshold_q[0]`` of
+                               ``u_analysis.gen_field[4].u_scanner`` to
+                               ``u_stats.gen_field[5].access_bin_q[3]``)
 Reset removal, shift, fast     0.164 ns (``core_rst_n``), 0.176 ns
                                (``presetn``)
 Slice check                    6,061 lane registers in 64 slices, none outside
@@ -568,18 +602,19 @@ slack in ns, setup / hold, read-back against the block's sign-off:
 ==============  ===  =====  ================  ================  ================  ================
 Interface       Dir  Mode   Slow, read-back   Slow, block       Fast, read-back   Fast, block
 ==============  ===  =====  ================  ================  ================  ================
-s_axis\_        in   func   1.347 / 0.562     1.071 / 0.329     3.094 / 0.210     3.130 / 0.122
-m_axis\_ tbl\_  out  func   2.411 / 0.305     2.298 / 0.534     3.071 / 0.108     3.077 / 0.196
-APB             in   func   5.536 / 0.486     5.200 / 0.395     8.452 / 0.171     8.537 / 0.120
-APB             out  func   8.383 / 0.373     8.192 / 0.486     9.591 / 0.128     9.629 / 0.166
-test            in   func   2.908 / 0.702     2.746 / 0.488     4.360 / 0.240     4.472 / 0.151
-test            out  func   3.490 / 0.407     3.298 / 0.609     4.587 / 0.139     4.624 / 0.216
-test            in   shift  27.282 / 0.702    27.120 / 0.488    28.734 / 0.240    28.847 / 0.151
-test            out  shift  27.864 / 0.407    27.672 / 0.609    28.895 / 0.139    28.912 / 0.216
-resets          in   shift  26.699 / 0.611    26.506 / 0.427    28.269 / 0.223    28.208 / 0.164
+s_axis\_        in   func   1.316 / 0.620     1.071 / 0.405     3.036 / 0.237     3.130 / 0.140
+m_axis\_ tbl\_  out  func   2.386 / 0.324     2.298 / 0.534     3.061 / 0.102     3.077 / 0.193
+APB             in   func   5.511 / 0.489     5.200 / 0.395     8.411 / 0.190     8.537 / 0.131
+APB             out  func   8.344 / 0.483     8.190 / 0.577     9.570 / 0.160     9.629 / 0.211
+test            in   func   2.896 / 0.688     2.746 / 0.489     4.330 / 0.249     4.472 / 0.151
+test            out  func   3.464 / 0.407     3.298 / 0.609     4.574 / 0.122     4.624 / 0.216
+test            in   shift  27.270 / 0.688    27.120 / 0.489    28.704 / 0.249    28.846 / 0.151
+test            out  shift  27.839 / 0.408    27.672 / 0.609    28.880 / 0.122    28.912 / 0.216
+resets          in   shift  26.650 / 0.612    26.506 / 0.427    28.158 / 0.237    28.208 / 0.164
 ==============  ===  =====  ================  ================  ================  ================
 
-The reasons for the differences are the release's (Timing).
+The differences have the signs and about the sizes of the release's, and
+the release's account of them under Timing applies.
 
 RTL freeze and outline
 ----------------------
@@ -606,7 +641,7 @@ Core                        2236.32 x 1481.76 um      2406.72 x 1595.16 um
 Core area                                             3,839,103.5 um2
 Free area                   2,149,220 um2             2,674,634 um2
 Cells at the floorplan      1,399,980 um2             1,761,543 um2
-Utilization, measured       65.14% (run 020)          65.86% (run 021)
+Utilization, measured       65.14% (run 023)          65.86% (run 023)
 Utilization, estimated      65.40%                    65.96%
 ==========================  ========================  ========================
 
