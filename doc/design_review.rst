@@ -379,11 +379,15 @@ Finding 38 came up in the record runs.
        20 ohm, and the flow extracted with them. The capture clock of that
        path crosses more vias than its launch. The flow now extracts with
        the LEF's cut resistances, as the sign-off does, which reads
-       0.090 ns there. What remains is the router's extraction, which gives
-       about a tenth more wire capacitance than the sign-off's and reads up
-       to 26 ps (release) and 30 ps (derivative) more hold on endpoints
-       under 0.2 ns, mostly memory inputs. The ECO's allowance is set from
-       that gap in each design's flow settings, 30 and 35 ps.
+       0.090 ns there. What remains reads up to 26 ps (release) and 30 ps
+       (derivative) more hold on endpoints under 0.2 ns, mostly memory
+       inputs, and the ECO's allowance is set from that gap in each
+       design's flow settings, 30 and 35 ps. Its cause, found after the
+       record runs, is that the sign-off scales each corner's capacitance
+       (0.88 of the nominal at the fast corner) while the flow times every
+       corner on the nominal. With that factor the flow agrees within
+       about 10 ps on the released layouts. The flow does not apply it yet
+       (run 024).
      - The sign-off's slack check of both designs in both modes: hold at
        the fast corner 0.108 and 0.121 ns in the release, 0.112 and
        0.130 ns in the derivative (runs 023 and 024).

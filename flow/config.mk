@@ -68,7 +68,8 @@ export HOLD_SLACK_MARGIN = 0.1
 
 # hold ECO on the routed layout: it aims past the margin by the most that the flow's extraction reads over the
 # sign-off's on endpoints under 0.2 ns of hold at the fast corner, 26 ps on this layout (memory data inputs,
-# run 020). The router's extraction gives about a tenth more wire capacitance than the sign-off's on the same wires.
+# run 020). The flow times every corner on the nominal capacitance, which the sign-off scales to 0.88 at the fast
+# corner.
 export ECO_HOLD_ALLOWANCE = 0.03
 
 # routing

@@ -47,12 +47,13 @@ derivative   shift  2,653                15.8 ps                15.8 ps
 ===========  =====  ===================  =====================  ======================
 
 The largest gaps are on memory data and address inputs in functional
-mode. The router's extraction gives about a tenth more wire capacitance
-than the sign-off's on the same wires (18.1 against 19.8 fF on
-``busy_q``), which slows launch clocks and short data paths alike. That
-part the flow can't remove with its own extraction, so the ECO's
-allowance over the 0.1 ns margin is now each design's flow setting, from
-its own measured gap: 0.03 ns for the release and 0.035 ns for the
+mode. The flow's extraction carries more capacitance than the sign-off's
+at the fast corner (19.8 against 18.1 fF on ``busy_q``), which slows
+launch clocks and short data paths alike. Why was found only after the
+runs below, and is given in run 024: the sign-off scales the capacitance
+of each corner, to 0.88 of the nominal at the fast corner. For these runs
+the ECO's allowance over the 0.1 ns margin is each design's flow setting,
+from its own measured gap: 0.03 ns for the release and 0.035 ns for the
 derivative.
 
 The record runs
