@@ -32,6 +32,8 @@ Run  Commit   Stage reached    WNS     TNS     Hold    Overflow  DRC  Area   Rec
 022  3d1cef9  GDS, sign-off    +0.271  0       +0.108  1         0    1.520  ``022-rebuild.rst``
 023  b45099f  GDS, sign-off    +0.271  0       +0.108  1         0    1.521  ``023-extraction.rst``
 023  b45099f  x4, 29 of 30     +0.175  0       +0.112  0         0    1.887  ``023-extraction.rst``
+024  b6223c9  GDS, release     +0.271  0       +0.108  1         0    1.521  ``024-release-1.1.rst``
+024  b6223c9  x4, release      +0.175  0       +0.112  0         0    1.887  ``024-release-1.1.rst``
 ===  =======  ===============  ======  ======  ======  ========  ===  =====  ==============================
 
 Hold, overflow and DRC count are reported from routing on. The synthesis
