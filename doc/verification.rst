@@ -146,6 +146,10 @@ Target                        What it does and gives
 ``make view-readback``        the views read back in both modes at both corners, with
                               the boundary slack and clock latency beside the
                               sign-off's
+``make picture``              a small picture of the routed layout
+``make floorplan-picture``    the placed layout with each lane and unit in its own
+                              color and a legend; it fails where a group's pattern
+                              matches no instance
 ``make current-density``      the current density of every strap and via, from the
                               whole sign-off's analysis of each supply
 ``make signoff``              everything above from the sources, the whole sign-off
@@ -234,7 +238,8 @@ equals run 020's (run 022)::
 
    SIGNOFF PASS ellsworth_cfa: 30 passed; not applicable: frozen, rebuilt, levels, record
 
-No ``make release`` has been run on this layout.
+No ``make release`` was run on this layout, which runs 023 and 024
+replaced from the ECO on.
 
 The derivative
 ~~~~~~~~~~~~~~
@@ -255,21 +260,47 @@ corner, the three goals that the derivative's limits then held, the faults
 check with its five planted faults, and every own check with its failing
 case. The derivative's limits now also hold its die area to at most
 3,926,304 um2, its outline at the RTL freeze. Run 021 came before that
-goal, and its die of 3,926,303.5 um2 has not yet been checked against it
-by a sign-off. No ``make release`` has been run for the derivative.
+goal. Run 023 checked it with the rest of the derivative's goals (4 of 4),
+and the release runs of run 024 did again.
+
+Release 1.1
+~~~~~~~~~~~
+
+Release 1.1 releases both designs from commit b6223c9. The flow there
+extracts with the technology LEF's cut resistances, as the sign-off does,
+and the ECO's allowance is each design's own setting (run 023). ``make
+signoff`` with ``--record`` of each design at commit b45099f, in fresh
+checkouts with empty build folders, wrote the record that the release runs
+compare against (run 023). ``make release`` of each design at commit
+b6223c9, again from fresh checkouts and empty build folders (run 024)::
+
+   SIGNOFF PASS ellsworth_cfa: 31 passed; not applicable: frozen, rebuilt, levels
+   SIGNOFF PASS ellsworth_cfa_x4: 31 passed; not applicable: frozen, rebuilt, levels
+
+Closed at release 1.1, for each design, were every check of the sign-off
+in both modes at every corner, the specification's goals (the
+derivative's die area among them), the faults check with five planted
+faults, the record check against ``runs/signoff.csv``, every own check
+with its failing case, and the checks that read the run's results.
+``signoff/pending`` did not exist. The release bars leave out the kit's
+extra DRC rules at this size. The record runs of run 023 ran them on the
+same layouts without a marker (862 rules), and the release runs rebuilt
+those layouts byte for byte in the DEF and, but for time stamps, in the
+GDS (run 024). The weaknesses below stand.
 
 Slack by mode and corner
 ~~~~~~~~~~~~~~~~~~~~~~~~
 
-Slack in ns, release from run 020 and derivative from run 021:
+Slack in ns, both designs from run 023, which the release runs of run 024
+repeat:
 
 ==========  =====  ==========  ==========  ==========  ==========  ==========  ==========
 Design      Mode   Setup slow  Setup typ   Setup fast  Hold slow   Hold typ    Hold fast
 ==========  =====  ==========  ==========  ==========  ==========  ==========  ==========
-release     func   +0.271      +2.044      +2.652      +0.312      +0.188      +0.108
-release     shift  +16.845     +17.821     +18.368     +0.344      +0.209      +0.108
-derivative  func   +0.175      +2.421      +3.077      +0.283      +0.186      +0.095
-derivative  shift  +17.117     +18.018     +18.504     +0.321      +0.186      +0.095
+release     func   +0.271      +2.044      +2.652      +0.285      +0.180      +0.108
+release     shift  +16.845     +17.821     +18.368     +0.338      +0.212      +0.121
+derivative  func   +0.175      +2.421      +3.077      +0.282      +0.182      +0.112
+derivative  shift  +17.117     +18.018     +18.504     +0.321      +0.215      +0.130
 ==========  =====  ==========  ==========  ==========  ==========  ==========  ==========
 
 Weaknesses and open items
@@ -293,13 +324,19 @@ own figures.
 * The kit's density rules were not run on the block, which carries no
   metal fill. The chip's fill must cover it.
 * The thinnest hold margin of the release is 0.108 ns at the fast corner
-  in both modes, inside the block, after the ECO stage. The stage aims
-  30 ps above the 0.1 ns margin, because the flow's extraction reads more
-  hold than the sign-off's (run 019). The resets' removal in shift mode
-  has 0.143 ns (``presetn``) and 0.149 ns (``core_rst_n``).
-* In the derivative three endpoints stand at 0.095 to 0.099 ns of hold at
-  the sign-off, under the ECO's 0.1 ns margin, because the sign-off reads
-  up to 35 ps less hold than the flow's extraction there (run 021).
+  in functional mode, on a memory data input, and 0.121 ns in shift mode.
+  The derivative has 0.112 and 0.130 ns (run 023). The ECO stage aims
+  30 ps (release) and 35 ps (derivative) above the 0.1 ns margin, because
+  the flow reads up to 26 and 30 ps more hold than the sign-off on
+  endpoints under 0.2 ns. That allowance was measured on the layouts of
+  runs 021 and 022 and holds for a layout like them. The gap comes from
+  the sign-off's corner scaling of the capacitance (0.88 of the nominal at
+  the fast corner, 1.12 at the slow one), which the flow does not apply.
+  With it the flow's hold agreed with the sign-off's within 10.5 ps on the
+  released layouts (run 024), so an ECO that applied it could aim at about
+  0.11 ns. The resets' removal in shift mode has
+  0.143 ns (``presetn``) and 0.154 ns (``core_rst_n``) in the release and
+  0.176 and 0.164 ns in the derivative.
 * Setup at the slow corner is +0.271 ns in the release, on the analysis
   engine's shared multiplier. In the derivative it is +0.175 ns, from
   ``gen_lane[0].u_lane.s00_pixel[15]`` to
@@ -307,7 +344,15 @@ own figures.
 * The memory clock lead is 0.2 to 0.3 ns at the fast corner. It is judged
   at the slow corner only, where the read path needs it.
 * Lane bands reach 69.8% at placement against the 70% limit, and 69.9% in
-  the derivative.
+  the derivative. The derivative's placement puts part of lane 0's and
+  lane 1's logic in the north-east corner beside the analysis engine
+  (``runs/023-x4-placed.png``).
+* The floorplan pictures give each unnamed gate the unit that most cells
+  on its signal nets belong to. On the placed layouts of runs 021 and 022,
+  9.1% (release) and 8.0% (derivative) of the standard-cell area stays
+  grey: the configuration synchronizer, which has no color, buffers, the
+  clock trees, ties and gates with no majority. The vote was not checked
+  gate by gate.
 * The Liberty views cover functional and shift mode at the slow and fast
   corners. They leave out capture mode and the exceptions that end on
   registers, which no port path reaches, and there is no typical view. The
@@ -318,5 +363,8 @@ own figures.
   synthesized netlist against the RTL is complete.
 * The sign-off's lock check reads the specification's limits beside the
   checkout, so in the clean clone of continuous integration it is not
-  applicable. It passed in runs 015 to 021.
-* No ``make release`` has been run since release 1.0, on either design.
+  applicable. It passed in runs 015 to 024.
+* The record runs of run 023 built the layouts that the release runs
+  build again, and ran the kit's extra DRC rules on them. The release
+  runs themselves leave the extra rules out, as the release bars do at
+  this size.
