@@ -177,8 +177,8 @@ targets and the early checks.
 It leaves out the release's IR drop, power, DRC, LVS, clock, rtl,
 gate-level simulation and record checks, which the whole sign-off runs,
 and the derivative's clock trees, routing and everything after them. A
-clean clone took 41 minutes at four threads while a whole sign-off ran
-beside it (commit 28708ea).
+clean clone with an empty home folder took 35 minutes at eight threads
+with nothing else running (commit bf13f9a).
 
 Four-lane derivative
 --------------------
