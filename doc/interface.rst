@@ -103,6 +103,7 @@ Offset     Name                  Bits    Access    Reset      Meaning
 0x060      FILTER_RISE           15:0    RW        0x4000     rise constant, U1.15
 0x064      FILTER_FALL           15:0    RW        0x4000     fall constant, U1.15
 0x068      ACTIVE_LINES          11:0    RW        0x870      lines of a frame (2160)
+0x06C      TABLE_HOLD            0       RW        0          keep the table in force (1.2 on)
 0x070      CONTROL               0       W         0          commit
 0x074      STATUS                0       R         0          pending
 0x074      STATUS                1       R         0          a snapshot has arrived since APB reset
@@ -121,10 +122,24 @@ there from the next frame close on), and read zero until the
 first one after an APB reset.
 
 A read of CONTROL returns zero. A write of 1 to CONTROL bit 0 copies the
-configuration registers (0x000 to 0x068) into the commit set and raises a
-request. STATUS bit 0 (pending) is high from that write until the core's
+configuration registers (0x000 to 0x068, and TABLE_HOLD from release 1.2
+on) into the commit set and raises a request. STATUS bit 0 (pending) is high from that write until the core's
 acknowledge has returned and been withdrawn, and is read live from the
 handshake.
+
+TABLE_HOLD is present from release 1.2 on. In release 1.1, 0x06C is
+unmapped. It is a configuration register like those from 0x000 to 0x068.
+A read returns the pclk side's value, and the core takes a change only
+with a commit, at its next frame gap, so a hold starts and ends at a frame
+boundary. While the core's copy is 1, every table that the analysis
+engine completes is discarded where it would have been swapped in. The
+engine returns to idle as after a swap, but ``tbl_duration``,
+``tbl_order``, the lanes' gains and caps, the durations that the filter
+reads as the previous table and the table in the status snapshot all keep
+their values, and ``tbl_valid`` does not pulse. The histograms, their
+clearing and the three counts go on as without the hold. After a commit
+that clears the hold, the next table that the engine completes is swapped
+in at its vertical blanking, filtered against the held table.
 
 Access outcomes
 ~~~~~~~~~~~~~~~
@@ -167,6 +182,19 @@ presetn during a status transfer              the pclk side reads zero until the
 start of frame with the engine busy           overrun counted, frame not sampled
 start of frame while a frame is open          length error counted, new frame not sampled
 new table ready outside vertical blanking     waits for the next vertical blanking
+table completed with the hold in force        discarded at its swap point: the engine goes
+(release 1.2 on)                              idle, nothing is presented, no ``tbl_valid``
+commit that sets the hold while a table       the swap comes first, so that table is still
+waits for its swap (release 1.2 on)           presented; the hold applies from the commit
+commit that clears the hold (release 1.2 on)  the next completed table is swapped in at its
+                                              vertical blanking, filtered against the held one
+core_rst_n alone with the hold in force       the core's copy returns to 0 with the rest of
+(release 1.2 on)                              the core configuration, so the hold is off
+                                              until the next commit while TABLE_HOLD still
+                                              reads 1; the reset table and its ``tbl_valid``
+                                              pulse follow the reset as usual
+presetn alone with the hold in force          TABLE_HOLD reads 0, and the core keeps its copy
+(release 1.2 on)                              as last committed, so the hold stays in force
 ============================================  =================================================
 
 Resets

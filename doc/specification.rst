@@ -331,6 +331,20 @@ than that.
 After every release of the core reset, ``tbl_valid`` pulses once with the
 reset table, before any drive can leave.
 
+Table hold
+~~~~~~~~~~
+
+From release 1.2 on, the configuration carries a hold bit (TABLE_HOLD).
+While the core's copy is 1, a completed table is discarded in the cycle
+in which it would have been swapped in. The engine is released and goes
+idle exactly as after a swap, but the table registers, the table ports,
+the lanes' copies and the filter state keep the held table, and
+``tbl_valid`` does not pulse. Histograms, the clear passes and the counts
+are not affected, so statistics and analysis go on running under the hold
+and each completed table is filtered against the held one. A commit that
+clears the hold lets the next completed table swap in as usual. The hold
+applies to whole frames, because it changes only with a commit.
+
 Clear pass
 ~~~~~~~~~~
 
@@ -344,7 +358,8 @@ Configuration
 -------------
 
 The configuration is the nine matrix coefficients, the seven percentiles,
-the rise and fall constants and ``ACTIVE_LINES``. Software writes the APB
+the rise and fall constants, ``ACTIVE_LINES`` and, from release 1.2 on,
+the table hold. Software writes the APB
 registers and then the commit bit, which copies them into a commit set in
 the pclk domain and raises a request. The core takes the commit set at its
 next frame gap and acknowledges. A frame gap is a cycle with every lane
@@ -394,6 +409,12 @@ presetn         Restores the APB registers to their defaults and the pclk
                 commit set is not reset, and the core keeps running on its
                 last committed configuration.
 ==============  =============================================================
+
+The table hold follows these rules. A core reset alone turns the core's
+copy off until the next commit, while TABLE_HOLD still reads 1, and is
+followed by the reset table and its ``tbl_valid`` pulse as usual. An APB
+reset alone clears TABLE_HOLD and leaves the core's copy as last
+committed.
 
 Either can be asserted alone, and a level handshake returns to idle when
 either side alone is reset. A request pending at a core reset is taken
