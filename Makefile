@@ -4,21 +4,35 @@ SHELL := /bin/bash
 BUILD := build/$(DESIGN)
 
 # the release, or the four-lane derivative of the same units, each with its own description, flow settings and
-# benches
-ifeq ($(DESIGN),ellsworth_cfa)
+# benches, and each with its table hold ECO (eco1) on the routed layout
+TABLE_HOLD_ECO := $(filter %_eco1,$(DESIGN))
+BASE_DESIGN := $(DESIGN:_eco1=)
+TOP := $(BASE_DESIGN)
+ifeq ($(BASE_DESIGN),ellsworth_cfa)
 DESCRIPTION := design.json
 FLOW_CONFIG := flow/config.mk
 BENCH_DIR := tb
 XCHECK_TOP := ellsworth_cfa_xcheck_tb
 SCAN_SHIFT_TOP := scan_shift_tb
-else ifeq ($(DESIGN),ellsworth_cfa_x4)
-DESCRIPTION := designs/$(DESIGN).json
-FLOW_CONFIG := flow/$(DESIGN).mk
+else ifeq ($(BASE_DESIGN),ellsworth_cfa_x4)
+DESCRIPTION := designs/$(BASE_DESIGN).json
+FLOW_CONFIG := flow/$(BASE_DESIGN).mk
 BENCH_DIR := tb/x4
-XCHECK_TOP := $(DESIGN)_xcheck_tb
-SCAN_SHIFT_TOP := $(DESIGN)_scan_shift_tb
+XCHECK_TOP := $(BASE_DESIGN)_xcheck_tb
+SCAN_SHIFT_TOP := $(BASE_DESIGN)_scan_shift_tb
 else
-$(error DESIGN is ellsworth_cfa or ellsworth_cfa_x4, not $(DESIGN))
+$(error DESIGN is ellsworth_cfa or ellsworth_cfa_x4, or either with _eco1, not $(DESIGN))
+endif
+
+# an ECO design reads the patched copy of the RTL, model and benches, and its layout starts from the base
+# design's routed database
+ECO_SOURCES := $(BUILD)/src
+MODEL_DIR := model
+ifneq ($(TABLE_HOLD_ECO),)
+DESCRIPTION := designs/$(DESIGN).json
+BENCH_DIR := $(ECO_SOURCES)/$(BENCH_DIR)
+MODEL_DIR := $(ECO_SOURCES)/model
+BASE_BUILD := build/$(BASE_DESIGN)
 endif
 include tools/tools.mk
 
@@ -27,12 +41,12 @@ built = $(if $(filter 1,$(CHECK_ONLY)),,$(1))
 
 RTL_FILES ?= $(sort $(shell python3 -c 'import json, sys; print(" ".join(json.load(open(sys.argv[1]))["files"]))' $(DESCRIPTION)))
 SDC := constraints/ellsworth_cfa.sdc
-NETLIST ?= $(BUILD)/synth/$(DESIGN).v
+NETLIST ?= $(BUILD)/synth/$(TOP).v
 SLOW_LIBERTY := $(PLATFORM_DIR)/lib/sg13g2_stdcell_slow_1p08V_125C.lib
 
 STAGE_ENV = PLATFORM_DIR=$(PLATFORM_DIR) SRAM_DIR=$(SRAM_DIR) CFA_FLOW_DIR=$(CURDIR)/flow CFA_SDC=$(CURDIR)/$(SDC)
 FLOW = $(FLOW_CMD) DESIGN_CONFIG=$(CURDIR)/$(FLOW_CONFIG) NUM_CORES=$(THREADS) WORK_HOME=$(CURDIR)/$(BUILD)/orfs
-RESULTS := $(BUILD)/orfs/results/ihp-sg13g2/$(DESIGN)/base
+RESULTS := $(BUILD)/orfs/results/ihp-sg13g2/$(TOP)/base
 STAMPS := $(BUILD)/stamps
 FLOORPLAN_INPUTS := $(NETLIST) $(SDC) $(sort flow/config.mk $(FLOW_CONFIG)) tools/tools.mk \
   $(addprefix flow/,plan.tcl tracks.tcl fastroute.tcl post_floorplan.tcl scan_swap.tcl memory_lead.tcl \
@@ -59,12 +73,26 @@ $(eval $(call stamp,place,flow/pre_place.tcl flow/slice_place.tcl flow/slices.tc
 $(eval $(call stamp,cts,flow/post_cts.tcl flow/capture_lead.tcl))
 $(eval $(call stamp,grt,flow/pre_global_route.tcl))
 
+# the table hold ECO's patches, applied to a copy of the released RTL, model and benches, and the derivative's
+# files derived again from the patched release files
+ECO_PATCHES := $(sort $(wildcard eco/*.patch))
+.PHONY: eco-sources
+eco-sources: $(STAMPS)/eco_sources
+$(eval $(call stamp,eco_patches,$(ECO_PATCHES) scripts/derive_x4.py $(shell find rtl model tb -type f | sort)))
+$(STAMPS)/eco_sources: $(STAMPS)/eco_patches
+	rm -rf $(ECO_SOURCES)
+	mkdir -p $(ECO_SOURCES)
+	cp -r rtl model tb $(ECO_SOURCES)/
+	for patch in $(ECO_PATCHES); do patch -p1 -s -d $(ECO_SOURCES) < $$patch || exit 1; done
+	python3 scripts/derive_x4.py --root $(ECO_SOURCES)
+	cp $< $@
+
 # synthesis
 synth: $(NETLIST)
-$(BUILD)/synth/$(DESIGN).v: $(STAMPS)/synth
+$(BUILD)/synth/$(TOP).v: $(if $(TABLE_HOLD_ECO),$(STAMPS)/eco_sources) $(STAMPS)/synth
 	@test -n "$(RTL_FILES)" || { echo "synth: no RTL in rtl/"; exit 1; }
 	mkdir -p $(BUILD)/synth
-	$(SYNTH_CMD) $(DESIGN) $(BUILD)/synth $(SDC) $(RTL_FILES) 2>&1 | tee $(BUILD)/synth/synth.log
+	$(SYNTH_CMD) $(TOP) $(BUILD)/synth $(SDC) $(RTL_FILES) 2>&1 | tee $(BUILD)/synth/synth.log
 
 # the outline that the first synthesis asks for
 outline: $(NETLIST)
@@ -158,15 +186,15 @@ eco-fails: $(BUILD)/5_route.def
 
 # final database and its GDS with the cells' and memories' layouts, copied where sign-off reads them. The block has
 # no metal fill, so the finish's fill step would only copy the routed database: the ECO's database takes its place.
-final: $(BUILD)/final/$(DESIGN).gds
+final: $(BUILD)/final/$(TOP).gds
 $(BUILD)/6_final.def: $(BUILD)/5_4_eco.def
 	cp $(RESULTS)/5_4_eco.odb $(RESULTS)/6_1_fill.odb
 	$(FLOW) do-6_1_fill.sdc do-6_final.sdc do-6_report elapsed
 	STAGE_ODB=$(RESULTS)/6_final.odb STAGE_DEF=$@ $(DEF_CMD) flow/write_def.tcl
-$(BUILD)/final/$(DESIGN).gds: $(BUILD)/6_final.def
+$(BUILD)/final/$(TOP).gds: $(BUILD)/6_final.def
 	$(FLOW) do-gds
 	mkdir -p $(@D)
-	cp $(RESULTS)/6_final.def $(@D)/$(DESIGN).def
+	cp $(RESULTS)/6_final.def $(@D)/$(TOP).def
 	cp $(RESULTS)/6_final.gds $@
 
 # setup and hold at both corners, on the global routes and on the final wires
@@ -230,7 +258,7 @@ early: $(BUILD)/3_place.def
 
 # the synthesized netlist and the final routed one against the RTL
 equiv: $(NETLIST) $(BUILD)/6_final.def
-	$(EQUIV_CMD) build/equiv/$(DESIGN) $(DESIGN) $(NETLIST) $(RESULTS)/6_final.odb $(RTL_FILES)
+	$(EQUIV_CMD) build/equiv/$(DESIGN) $(TOP) $(NETLIST) $(RESULTS)/6_final.odb $(RTL_FILES)
 
 # a pattern shifted through every scan chain of the final netlist, whose flop count sets the chain lengths
 SCAN_NETLIST ?= build/scan_shift/$(DESIGN).v
@@ -245,20 +273,20 @@ clean:
 	rm -rf $(BUILD)
 
 # reference model against its hand-worked cases
-model-check:
+model-check: $(if $(TABLE_HOLD_ECO),eco-sources)
 	mkdir -p $(SIM_CACHE)
-	$(MODEL_CHECK_CMD) model/cfa_model_pkg.sv model/check_model.sv
+	$(MODEL_CHECK_CMD) $(MODEL_DIR)/cfa_model_pkg.sv $(MODEL_DIR)/check_model.sv
 
 # no control output unknown after reset, four-state
-xcheck:
+xcheck: $(if $(TABLE_HOLD_ECO),eco-sources)
 	mkdir -p $(SIM_CACHE)
 	$(XCHECK_CMD) $(RTL_FILES) $(BENCH_DIR)/$(XCHECK_TOP).sv
 
 # the testbench on the RTL, and its mutants, by the sign-off command
-bench:
+bench: $(if $(TABLE_HOLD_ECO),eco-sources)
 	signoff run signoff/$(DESIGN).toml -j $(THREADS) --only lock,design,bench,coverage --out build/signoff/$(DESIGN)-function
 
-mutants:
+mutants: $(if $(TABLE_HOLD_ECO),eco-sources)
 	signoff run signoff/$(DESIGN).toml -j $(THREADS) --only mutants --out build/signoff/$(DESIGN)-mutants
 
 # placed worst slack within 5% of the period
@@ -274,10 +302,10 @@ layout-signoff: final
 
 # feed points of the IR-drop analysis at the chip's TopMetal2 crossings, found on the final layout's straps.
 # The sign-off reads the committed copy, which must match the layout.
-SOURCES := signoff/$(DESIGN).sources.toml
+SOURCES := signoff/$(BASE_DESIGN).sources.toml
 SOURCE_GRID = --pitch 200 --offset 50
-power-sources: $(call built,$(BUILD)/final/$(DESIGN).gds)
-	python3 flow/power_sources.py --def $(BUILD)/final/$(DESIGN).def $(SOURCE_GRID) --output $(BUILD)/power_sources.toml
+power-sources: $(call built,$(BUILD)/final/$(TOP).gds)
+	python3 flow/power_sources.py --def $(BUILD)/final/$(TOP).def $(SOURCE_GRID) --output $(BUILD)/power_sources.toml
 	@diff -q $(SOURCES) $(BUILD)/power_sources.toml > /dev/null || { echo "FAIL power sources: $(SOURCES) differs from the layout"; exit 1; }
 	@echo "PASS power sources: $(SOURCES) matches the layout"
 
@@ -288,7 +316,7 @@ DENSITY_REPORT ?= $(BUILD)/current_density.txt
 current-density:
 	python3 flow/current_density.py --lef $(PLATFORM_DIR)/lef/sg13g2_tech.lef \
 	  --macro-lef $(SRAM_DIR)/lef/RM_IHPSG13_2P_512x32_c2_bm_bist.lef --macro-lef $(PLATFORM_DIR)/lef/sg13g2_stdcell.lef \
-	  --def $(BUILD)/final/$(DESIGN).def \
+	  --def $(BUILD)/final/$(TOP).def \
 	  --current $(CURRENTS)/VDD.current.csv --current $(CURRENTS)/VSS.current.csv \
 	  --report $(DENSITY_REPORT)
 
@@ -298,18 +326,18 @@ current-density:
 # writes the LEF that make takes for the whole set.
 VIEWS := $(BUILD)/views
 VIEW_MODES := shift func
-views: $(VIEWS)/$(DESIGN).lef
-$(VIEWS)/$(DESIGN).lef: $(BUILD)/final/$(DESIGN).gds flow/write_views.tcl flow/load_stage.tcl flow/extract.tcl $(SDC)
+views: $(VIEWS)/$(TOP).lef
+$(VIEWS)/$(TOP).lef: $(BUILD)/final/$(TOP).gds flow/write_views.tcl flow/load_stage.tcl flow/extract.tcl $(SDC)
 	mkdir -p $(VIEWS)
-	rm -f $@ $(VIEWS)/$(DESIGN)_*.lib
+	rm -f $@ $(VIEWS)/$(TOP)_*.lib
 	grep -v '^set_driving_cell' $(SDC) > $(VIEWS)/model.sdc
 	for mode in $(VIEW_MODES); do for corner in fast slow; do \
 	  SIGNOFF_MODE=$$mode STAGE_ODB=$(RESULTS)/6_final.odb CORNER=$$corner VIEWS_DIR=$(VIEWS) $(STAGE_ENV) \
 	    CFA_SDC=$(CURDIR)/$(VIEWS)/model.sdc $(DEF_CMD) flow/write_views.tcl > $(VIEWS)/$${mode}_$$corner.log 2>&1 \
 	    || { tail -20 $(VIEWS)/$${mode}_$$corner.log; exit 1; }; \
 	done; done
-	cp $(SDC) $(VIEWS)/$(DESIGN).sdc
-	cp $(BUILD)/final/$(DESIGN).gds $(VIEWS)/$(DESIGN).gds
+	cp $(SDC) $(VIEWS)/$(TOP).sdc
+	cp $(BUILD)/final/$(TOP).gds $(VIEWS)/$(TOP).gds
 	ls -l $(VIEWS)
 
 # The views read back as the chip will: the block in a wrapper at the specification's clocks, budgets, drivers and
@@ -317,9 +345,9 @@ $(VIEWS)/$(DESIGN).lef: $(BUILD)/final/$(DESIGN).gds flow/write_views.tcl flow/l
 READBACK := $(BUILD)/readback
 READBACK_TABLE := $(BUILD)/views/readback.txt
 READBACK_SESSIONS := func_slow func_fast shift_slow shift_fast
-READBACK_ENV = DESIGN=$(DESIGN) PLATFORM_DIR=$(PLATFORM_DIR) SIGNOFF_TIMING=$(SIGNOFF_OUT)/timing
-READBACK_LIMITS = python3 flow/readback_limits.py --limits signoff/$(DESIGN).limits.toml
-view-readback: $(call built,$(VIEWS)/$(DESIGN).lef) flow/read_views.tcl flow/readback_limits.py signoff/$(DESIGN).limits.toml
+READBACK_ENV = DESIGN=$(TOP) PLATFORM_DIR=$(PLATFORM_DIR) SIGNOFF_TIMING=$(SIGNOFF_OUT)/timing
+READBACK_LIMITS = python3 flow/readback_limits.py --limits signoff/$(BASE_DESIGN).limits.toml
+view-readback: $(call built,$(VIEWS)/$(TOP).lef) flow/read_views.tcl flow/readback_limits.py signoff/$(BASE_DESIGN).limits.toml
 	mkdir -p $(READBACK) $(dir $(READBACK_TABLE))
 	rm -f $(READBACK)/*.txt $(READBACK)/limits_*.tcl $(READBACK_TABLE)
 	$(READBACK_LIMITS) --mode func --output $(READBACK)/limits_func.tcl
@@ -391,8 +419,8 @@ view-readback-fails:
 	mkdir -p $(PLANTED)/views
 	ln -s $(abspath $(VIEWS))/* $(PLANTED)/views/
 	for mode in func shift; do \
-	  python3 tests/cases/damage_view.py --liberty $(VIEWS)/$(DESIGN)_$${mode}_fast.lib --pin pready \
-	    --output $(PLANTED)/views/$(DESIGN)_$${mode}_fast.lib || exit 1; \
+	  python3 tests/cases/damage_view.py --liberty $(VIEWS)/$(TOP)_$${mode}_fast.lib --pin pready \
+	    --output $(PLANTED)/views/$(TOP)_$${mode}_fast.lib || exit 1; \
 	done
 	@if $(MAKE) --no-print-directory view-readback CHECK_ONLY=1 VIEWS=$(PLANTED)/views READBACK=$(PLANTED)/readback \
 	  READBACK_TABLE=$(PLANTED)/readback.txt \

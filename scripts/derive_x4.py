@@ -64,8 +64,8 @@ DERIVED = [
 ]
 
 
-def derive(source, substitutions):
-    text = (ROOT / source).read_text()
+def derive(root, source, substitutions):
+    text = (root / source).read_text()
     for old, new, count in substitutions:
         found = text.count(old)
         if found != count:
@@ -78,11 +78,13 @@ def derive(source, substitutions):
 def main():
     parser = argparse.ArgumentParser()
     parser.add_argument("--check", action="store_true")
+    parser.add_argument("--root", type=pathlib.Path, default=ROOT,
+                        help="folder that holds rtl/ and tb/, such as a patched copy of them")
     args = parser.parse_args()
     stale = []
     for target, source, substitutions in DERIVED:
-        text = derive(source, substitutions)
-        path = ROOT / target
+        text = derive(args.root, source, substitutions)
+        path = args.root / target
         if args.check:
             if not path.exists() or path.read_text() != text:
                 stale.append(target)
