@@ -35,6 +35,8 @@ MODEL_DIR := $(ECO_SOURCES)/model
 BASE_BUILD := build/$(BASE_DESIGN)
 endif
 include tools/tools.mk
+include tools/eco.mk
+include eco/settings.mk
 
 # CHECK_ONLY=1 runs the own checks on the build folder as it stands, without remaking what they read
 built = $(if $(filter 1,$(CHECK_ONLY)),,$(1))
@@ -78,11 +80,11 @@ $(eval $(call stamp,grt,flow/pre_global_route.tcl))
 ECO_PATCHES := $(sort $(wildcard eco/*.patch))
 .PHONY: eco-sources
 eco-sources: $(STAMPS)/eco_sources
-$(eval $(call stamp,eco_patches,$(ECO_PATCHES) scripts/derive_x4.py $(shell find rtl model tb -type f | sort)))
+$(eval $(call stamp,eco_patches,$(ECO_PATCHES) scripts/derive_x4.py $(shell find rtl model tb flow -type f | sort)))
 $(STAMPS)/eco_sources: $(STAMPS)/eco_patches
 	rm -rf $(ECO_SOURCES)
 	mkdir -p $(ECO_SOURCES)
-	cp -r rtl model tb $(ECO_SOURCES)/
+	cp -r rtl model tb flow $(ECO_SOURCES)/
 	for patch in $(ECO_PATCHES); do patch -p1 -s -d $(ECO_SOURCES) < $$patch || exit 1; done
 	python3 scripts/derive_x4.py --root $(ECO_SOURCES)
 	cp $< $@
@@ -133,10 +135,14 @@ $(BUILD)/4_cts_timing.txt: $(BUILD)/4_cts.def flow/stage_timing.tcl
 	sed -n '/^corner/,/^Startpoint/p' $@ | head -n -1
 
 # floorplan and scan targets on the floorplan and placed DEF files and the flow's settings
-CHECK_PLACED_DEF ?= $(BUILD)/3_place.def
-check-targets: $(call built,$(BUILD)/2_floorplan.def $(CHECK_PLACED_DEF))
-	FLOORPLAN_DEF=$(BUILD)/2_floorplan.def PLACED_DEF=$(CHECK_PLACED_DEF) FLOW_CONFIG=$(FLOW_CONFIG) \
-	  $(STAGE_ENV) $(DEF_CMD) flow/check_targets.tcl 2>&1 | grep -E '^(PASS|FAIL|OPEN|placed design|check targets)|ERROR|Error'
+# An ECO design has no placement of its own, so its floorplan is the base's and its chains are read on its final
+# layout.
+CHECK_FLOORPLAN_DEF := $(if $(TABLE_HOLD_ECO),$(BASE_BUILD),$(BUILD))/2_floorplan.def
+CHECK_PLACED_DEF ?= $(BUILD)/$(if $(TABLE_HOLD_ECO),6_final,3_place).def
+CHECK_TARGETS_SCRIPT := $(if $(TABLE_HOLD_ECO),$(ECO_SOURCES)/flow/check_targets.tcl,flow/check_targets.tcl)
+check-targets: $(if $(TABLE_HOLD_ECO),eco-sources) $(call built,$(CHECK_FLOORPLAN_DEF) $(CHECK_PLACED_DEF))
+	FLOORPLAN_DEF=$(CHECK_FLOORPLAN_DEF) PLACED_DEF=$(CHECK_PLACED_DEF) FLOW_CONFIG=$(FLOW_CONFIG) \
+	  $(STAGE_ENV) $(DEF_CMD) $(CHECK_TARGETS_SCRIPT) 2>&1 | grep -E '^(PASS|FAIL|OPEN|placed design|check targets)|ERROR|Error'
 
 cts: $(BUILD)/4_cts.def
 $(BUILD)/4_cts.def: $(BUILD)/3_place.def $(STAMPS)/cts
@@ -158,12 +164,13 @@ $(BUILD)/5_route.def: $(BUILD)/5_1_grt.def
 
 # hold repair of the routed layout in both modes, with the touched nets routed again and the rows filled.
 # The repair command itself stands in the hook, since it takes the router's own option.
+# a setting of the flow as make reads it, includes followed
+flow_setting = $(shell printf 'include $(FLOW_CONFIG)\n$$(info $$($(1)))\nnone: ;\n' | $(MAKE) --no-print-directory -s -f -)
+ifeq ($(TABLE_HOLD_ECO),)
 ECO_HOLD_TCL ?= tools/eco_hold.tcl
 FLOW_CONFIG ?= flow/config.mk
 $(eval $(call stamp,eco,flow/eco.tcl flow/extract.tcl flow/pre_global_route.tcl $(SDC) flow/config.mk $(FLOW_CONFIG) tools/tools.mk \
   $(ECO_HOLD_TCL)))
-# a setting of the flow as make reads it, includes followed
-flow_setting = $(shell printf 'include $(FLOW_CONFIG)\n$$(info $$($(1)))\nnone: ;\n' | $(MAKE) --no-print-directory -s -f -)
 ECO_ENV = THREADS=$(THREADS) HOLD_SLACK_MARGIN=$(call flow_setting,HOLD_SLACK_MARGIN) \
   ECO_HOLD_ALLOWANCE=$(call flow_setting,ECO_HOLD_ALLOWANCE) \
   FILL_CELLS="$(call flow_setting,FILL_CELLS)" \
@@ -183,6 +190,66 @@ eco-fails: $(BUILD)/5_route.def
 	  $(ECO_ENV) ECO_HOLD_ALLOWANCE=-0.07 $(DEF_CMD) flow/eco.tcl > $(PLANTED)/eco/eco.log 2>&1; \
 	  then echo "FAIL eco passed a repair aimed at 0.03 ns"; exit 1; fi
 	@grep -E '^FAIL eco: (func|shift) hold' $(PLANTED)/eco/eco.log
+
+else
+# The table hold ECO starts from the base design's routed database, as make rebuilds it from the frozen sources.
+# Its points come from comparing the base's netlist with the patched RTL's, and the patch from the cones of the
+# patched netlist.
+BASE_RESULTS := $(BASE_BUILD)/orfs/results/ihp-sg13g2/$(TOP)/base
+ECO_WORK := $(BUILD)/eco
+.PHONY: base-final
+base-final:
+	$(MAKE) --no-print-directory DESIGN=$(BASE_DESIGN) final
+
+$(eval $(call stamp,eco_points,$(NETLIST) $(BASE_BUILD)/synth/$(TOP).v tools/eco_points.sh tools/eco_points.py))
+$(STAMPS)/eco_points: $(NETLIST) base-final
+$(ECO_WORK)/points.txt: $(STAMPS)/eco_points
+	$(ECO_POINTS_CMD) $(ECO_WORK)/points $(TOP) $(BASE_BUILD)/synth/$(TOP).v $(NETLIST) $(RTL_FILES)
+	cp $(ECO_WORK)/points/points.txt $@
+
+$(ECO_WORK)/patch.tcl: $(ECO_WORK)/points.txt eco/cones.py
+	python3 eco/cones.py --netlist $(NETLIST) --points $< --output $@
+
+$(eval $(call stamp,table_hold,eco/table_hold.tcl eco/extract_scaled.tcl eco/settings.mk flow/extract.tcl \
+  flow/pre_global_route.tcl $(SDC) flow/config.mk $(FLOW_CONFIG) $(ECO_WORK)/patch.tcl $(BASE_BUILD)/6_final.def))
+$(STAMPS)/table_hold: $(ECO_WORK)/patch.tcl base-final
+TABLE_HOLD_ENV = THREADS=$(THREADS) HOLD_SLACK_MARGIN=$(call flow_setting,HOLD_SLACK_MARGIN) \
+  ECO_HOLD_ALLOWANCE=$(TABLE_HOLD_ALLOWANCE) FILL_CELLS="$(call flow_setting,FILL_CELLS)" \
+  MIN_ROUTING_LAYER=$(call flow_setting,MIN_ROUTING_LAYER) MAX_ROUTING_LAYER=$(call flow_setting,MAX_ROUTING_LAYER) \
+  ECO_FLOW_DIR=$(CURDIR)/eco ECO_INPUT=$(BASE_RESULTS)/6_final.odb ECO_PATCH=$(ECO_WORK)/patch.tcl $(STAGE_ENV)
+.PHONY: eco eco-report
+eco: $(BUILD)/5_4_eco.def
+$(BUILD)/5_4_eco.def: $(STAMPS)/table_hold
+	mkdir -p $(RESULTS)
+	cp $(BASE_RESULTS)/5_route.sdc $(RESULTS)/5_route.sdc
+	ECO_OUTPUT=$(RESULTS)/5_4_eco.odb ECO_DRC=$(BUILD)/5_4_eco_drc.rpt ECO_CELLS=$(ECO_WORK)/cells.txt \
+	  $(TABLE_HOLD_ENV) $(DEF_CMD) eco/table_hold.tcl 2>&1 | tee $(BUILD)/5_4_eco.log
+	STAGE_ODB=$(RESULTS)/5_4_eco.odb STAGE_DEF=$@ $(DEF_CMD) flow/write_def.tcl
+
+# The stage must fail where its repair aims under the margin, here with no hold aim at all, with its output in a
+# scratch folder.
+.PHONY: eco-fails
+eco-fails: $(STAMPS)/table_hold
+	mkdir -p $(PLANTED)/eco
+	@if ECO_OUTPUT=$(PLANTED)/eco/5_4_eco.odb ECO_DRC=$(PLANTED)/eco/drc.rpt ECO_CELLS=$(PLANTED)/eco/cells.txt \
+	  $(TABLE_HOLD_ENV) ECO_HOLD_ALLOWANCE=-1 $(DEF_CMD) eco/table_hold.tcl > $(PLANTED)/eco/eco.log 2>&1; \
+	  then echo "FAIL eco passed a repair with no hold aim"; exit 1; fi
+	@grep -E '^FAIL eco: (func|shift) hold' $(PLANTED)/eco/eco.log
+
+# The report-only pass: the patch, its routes and the repair that it calls for, with nothing written but the cell
+# list, from which the sign-off configuration's frozen table and cell bounds are written ahead of the repair.
+# frozen-table then holds the real ECO's cells to that table.
+FROZEN_TABLE := signoff/$(DESIGN).frozen.toml
+FROZEN_TABLE_ARGS = --start $(BASE_BUILD)/final/$(TOP).def --output $(FROZEN_TABLE)
+.PHONY: frozen-table
+eco-report: $(STAMPS)/table_hold
+	ECO_REPORT_ONLY=1 ECO_OUTPUT=/dev/null ECO_DRC=$(ECO_WORK)/report_drc.rpt ECO_CELLS=$(ECO_WORK)/report_cells.txt \
+	  $(TABLE_HOLD_ENV) $(DEF_CMD) eco/table_hold.tcl 2>&1 | tee $(ECO_WORK)/report.log
+	python3 eco/frozen_table.py --cells $(ECO_WORK)/report_cells.txt $(FROZEN_TABLE_ARGS)
+
+frozen-table: $(call built,$(BUILD)/5_4_eco.def)
+	python3 eco/frozen_table.py --check --cells $(ECO_WORK)/cells.txt $(FROZEN_TABLE_ARGS)
+endif
 
 # final database and its GDS with the cells' and memories' layouts, copied where sign-off reads them. The block has
 # no metal fill, so the finish's fill step would only copy the routed database: the ECO's database takes its place.
@@ -278,7 +345,7 @@ model-check: $(if $(TABLE_HOLD_ECO),eco-sources)
 	$(MODEL_CHECK_CMD) $(MODEL_DIR)/cfa_model_pkg.sv $(MODEL_DIR)/check_model.sv
 
 # no control output unknown after reset, four-state
-xcheck: $(if $(TABLE_HOLD_ECO),eco-sources)
+xcheck: $(if $(TABLE_HOLD_ECO),$(call built,eco-sources))
 	mkdir -p $(SIM_CACHE)
 	$(XCHECK_CMD) $(RTL_FILES) $(BENCH_DIR)/$(XCHECK_TOP).sv
 
@@ -384,8 +451,17 @@ faults:
 # the level from its sources to GDS, every own check, then the whole sign-off run and the checks that read its
 # results. Every check runs even after one fails, and the target fails unless all pass and the verdict is
 # SIGNOFF PASS.
+ifeq ($(TABLE_HOLD_ECO),)
 OWN_CHECKS := model-check xcheck regions timing-limit check-targets final-timing slice-check clock-report \
   scan-shift equiv power-sources scan-clock-fails eco-fails tap-report
+else
+# the placement stage's checks are those of the base design, whose placement the ECO keeps
+OWN_CHECKS := model-check xcheck base-placement-checks check-targets final-timing slice-check clock-report \
+  scan-shift equiv power-sources scan-clock-fails eco-fails tap-report frozen-table
+endif
+.PHONY: base-placement-checks
+base-placement-checks:
+	$(MAKE) --no-print-directory DESIGN=$(BASE_DESIGN) regions timing-limit
 RESULT_CHECKS := current-density view-readback current-density-fails view-readback-fails
 SIGNOFF_FLAGS ?=
 signoff: final views
@@ -482,8 +558,26 @@ floor-proof-fails: $(addprefix $(FORMAL)/,divider.sby floor.sby wrong.il unclamp
 derived:
 	python3 scripts/derive_x4.py --check
 
-# continuous integration
-ci: derived model-check xcheck bench mutants place regions timing timing-limit check-targets early final final-timing \
-  slice-check clock-report scan-shift scan-clock-fails equiv power-sources faults layout-signoff picture
-	$(MAKE) --no-print-directory view-readback SIGNOFF_OUT=build/signoff/$(DESIGN)-layout
-	$(MAKE) --no-print-directory ci-x4
+# continuous integration: the release's flow and checks in one job, and beside it the derivative's function and
+# placement and the ECO designs' function in another, on fewer threads. The planted faults, the hand-off views and
+# their read-back are left to make signoff.
+CI_RELEASE := derived model-check xcheck bench mutants place regions timing timing-limit check-targets early final \
+  final-timing slice-check clock-report scan-shift scan-clock-fails equiv power-sources layout-signoff picture
+CI_VARIANT_THREADS ?= 4
+.PHONY: ci-release ci-variants ci-eco
+ci:
+	$(MAKE) --no-print-directory -j2 --output-sync=target ci-release ci-variants
+
+ci-release:
+	$(MAKE) --no-print-directory -j1 $(CI_RELEASE)
+
+ci-variants:
+	$(MAKE) --no-print-directory -j1 THREADS=$(CI_VARIANT_THREADS) SIM_CACHE=build/poppy-variants ci-x4 ci-eco
+
+# the table hold ECO's function on the patched copies of both designs
+ci-eco:
+	for design in ellsworth_cfa_eco1 ellsworth_cfa_x4_eco1; do \
+	  $(MAKE) --no-print-directory DESIGN=$$design eco-sources || exit 1; \
+	  signoff run signoff/$$design.toml -j $(THREADS) --only lock,design,bench --out build/signoff/$$design-function \
+	    || exit 1; \
+	done

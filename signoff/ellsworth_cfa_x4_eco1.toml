@@ -1,4 +1,4 @@
-include = ["signoff/ellsworth_cfa_x4.limits.toml", "signoff/ellsworth_cfa_x4.sources.toml"]
+include = ["signoff/ellsworth_cfa_x4.limits.toml", "signoff/ellsworth_cfa_x4.sources.toml", "signoff/ellsworth_cfa_x4_eco1.frozen.toml"]
 design = "designs/ellsworth_cfa_x4_eco1.json"
 patience = 3
 
@@ -97,6 +97,7 @@ needs = ["build/scan_shift/ellsworth_cfa_x4_eco1.v"]
 
 [[fault]]
 name = "table_valid_without_reset"
-patch = "tests/cases/table_valid_without_reset.patch"
-command = "make --no-print-directory xcheck DESIGN=ellsworth_cfa_x4_eco1"
+patch = "tests/cases/x4_eco_table_valid_without_reset.patch"
+command = "make --no-print-directory xcheck CHECK_ONLY=1 DESIGN=ellsworth_cfa_x4_eco1"
 says = "XCHECK FAIL"
+needs = ["build/ellsworth_cfa_x4_eco1/src/rtl/cfa_table.sv"]
