@@ -210,13 +210,14 @@ $(ECO_WORK)/points.txt: $(STAMPS)/eco_points
 $(ECO_WORK)/patch.tcl: $(ECO_WORK)/points.txt eco/cones.py
 	python3 eco/cones.py --netlist $(NETLIST) --points $< --output $@
 
-$(eval $(call stamp,table_hold,eco/table_hold.tcl eco/extract_scaled.tcl eco/settings.mk flow/extract.tcl \
+$(eval $(call stamp,table_hold,eco/table_hold.tcl eco/extract_scaled.tcl eco/settings.mk tools/eco_hold.tcl flow/extract.tcl \
   flow/pre_global_route.tcl $(SDC) flow/config.mk $(FLOW_CONFIG) $(ECO_WORK)/patch.tcl $(BASE_BUILD)/6_final.def))
 $(STAMPS)/table_hold: $(ECO_WORK)/patch.tcl base-final
 TABLE_HOLD_ENV = THREADS=$(THREADS) HOLD_SLACK_MARGIN=$(call flow_setting,HOLD_SLACK_MARGIN) \
   ECO_HOLD_ALLOWANCE=$(TABLE_HOLD_ALLOWANCE) FILL_CELLS="$(call flow_setting,FILL_CELLS)" \
   MIN_ROUTING_LAYER=$(call flow_setting,MIN_ROUTING_LAYER) MAX_ROUTING_LAYER=$(call flow_setting,MAX_ROUTING_LAYER) \
-  ECO_FLOW_DIR=$(CURDIR)/eco ECO_INPUT=$(BASE_RESULTS)/6_final.odb ECO_PATCH=$(ECO_WORK)/patch.tcl $(STAGE_ENV)
+  ECO_FLOW_DIR=$(CURDIR)/eco ECO_INPUT=$(BASE_RESULTS)/6_final.odb ECO_PATCH=$(ECO_WORK)/patch.tcl \
+  ECO_HOLD_TCL=$(CURDIR)/tools/eco_hold.tcl $(STAGE_ENV)
 .PHONY: eco eco-report
 eco: $(BUILD)/5_4_eco.def
 $(BUILD)/5_4_eco.def: $(STAMPS)/table_hold
@@ -246,6 +247,13 @@ eco-report: $(STAMPS)/table_hold
 	ECO_REPORT_ONLY=1 ECO_OUTPUT=/dev/null ECO_DRC=$(ECO_WORK)/report_drc.rpt ECO_CELLS=$(ECO_WORK)/report_cells.txt \
 	  $(TABLE_HOLD_ENV) $(DEF_CMD) eco/table_hold.tcl 2>&1 | tee $(ECO_WORK)/report.log
 	python3 eco/frozen_table.py --cells $(ECO_WORK)/report_cells.txt $(FROZEN_TABLE_ARGS)
+
+# the placed layout with the ECO's new and removed cells marked
+.PHONY: eco-picture
+eco-picture: $(call built,$(BUILD)/final/$(TOP).gds) eco/picture.py
+	python3 eco/picture.py --def $(BUILD)/final/$(TOP).def --start $(BASE_BUILD)/final/$(TOP).def \
+	  --cells $(ECO_WORK)/cells.txt --macro-lef $(SRAM_DIR)/lef/RM_IHPSG13_2P_512x32_c2_bm_bist.lef \
+	  --output $(BUILD)/eco_placed.png
 
 frozen-table: $(call built,$(BUILD)/5_4_eco.def)
 	python3 eco/frozen_table.py --check --cells $(ECO_WORK)/cells.txt $(FROZEN_TABLE_ARGS)

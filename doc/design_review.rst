@@ -443,3 +443,78 @@ Finding 38 came up in the record runs.
      - The sign-off's faults check, which failed on the derivative in
        run 023 and passed 5 of 5 on both designs after the fix (runs 023
        and 024).
+
+Review of the table hold ECO
+----------------------------
+
+The table hold ECO's plan was read against the requirements and the
+released layouts of both designs before the patch was written.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 30 7 30 20
+
+   * - No.
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - 39
+     - With TABLE_HOLD in force and a table ready at a vertical blanking,
+       a patch built from the data cones of changed registers changes only
+       ``tbl_valid_q``. ``u_table.u_table_gate`` and each lane's
+       ``u_gate_table`` still take the old ``table_taken``, so the table
+       loads into the table in force and every lane while ``tbl_valid``
+       stays low, and equivalence fails on about 660 registers.
+     - high
+     - The ECO points are every equivalence point whose function changed,
+       clock-gate enables included. Equivalence of the base netlist with
+       the patched one lists the registers without partner and the data
+       points that differ, and the points whose cones reach a new register
+       are found by tracing forward from it (the lane gates, the table
+       gate, ``tbl_valid_q`` and ``rdata_q[0]``). The gates' enables take
+       the new table load, and the engine keeps ``table_taken``.
+     - The bench's ``hold`` run against the patched model at the ports,
+       and the sign-off's equiv check of each ECO layout against the
+       patched RTL's synthesis (runs 025 and 026).
+   * - 40
+     - Only chain 11 of the derivative carries ``pclk`` flops, so the two
+       new ``pclk`` flops take it from 931 to 933 flops and the new core
+       flop another chain to 932, a spread of 2 against the one-flop
+       target.
+     - high
+     - The ECO stage puts each ``pclk`` flop into a chain that carries
+       ``pclk`` flops and the core flop into the shortest core chain, and
+       while the chains differ by more than one flop the longest gives the
+       core flop at its head to the shortest. The derivative ends with four
+       chains of 932 and eight of 931, the release with four of 779 and
+       eight of 778.
+     - The scan shift through every chain of each ECO netlist, and the
+       floorplan and scan targets on each ECO layout (runs 025 and 026).
+   * - 41
+     - The released hold stage resized 5 cells and left resized cells free
+       for legalization, and one moved (run 019). The ECO's goal allows no
+       start cell to move, while holding every start cell makes a wider
+       cell overlap its neighbour.
+     - high
+     - The ECO's repair holds every start cell (dont_touch), so it inserts
+       buffers and sizes only new cells, and legalization moves new cells
+       alone. The fill that no new cell covers goes back under its own name
+       and place.
+     - The sign-off's frozen check (placement and clock tree kept) and the
+       goals of 0 cells moved and 0 resized in each ECO configuration
+       (runs 025 and 026).
+   * - 42
+     - On parasitics scaled per corner the flow reads within about 10 ps
+       of the sign-off, but the released allowance of 0.03 ns (0.035 ns on
+       the derivative) sets the aim at 0.13 ns. Endpoints that the ECO does
+       not touch and that signed off at 0.108 ns read under it and get
+       buffers, so the cell bound can't be written before the run.
+     - low
+     - The ECO's timing reads one extraction with its capacitance scaled
+       per corner (0.88 fast, 1.12 slow), its own allowance is 0.011 ns,
+       and its repair is held to the new and changed nets. The bound is
+       written from a report-only pass on the patched, unrepaired layout.
+     - The run record's table of hold checks under the aim against the
+       buffers inserted, and the sign-off's hold at the fast corner in
+       both modes (runs 025 and 026).
