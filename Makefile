@@ -227,15 +227,15 @@ $(BUILD)/5_4_eco.def: $(STAMPS)/table_hold
 	  $(TABLE_HOLD_ENV) $(DEF_CMD) eco/table_hold.tcl 2>&1 | tee $(BUILD)/5_4_eco.log
 	STAGE_ODB=$(RESULTS)/5_4_eco.odb STAGE_DEF=$@ $(DEF_CMD) flow/write_def.tcl
 
-# The stage must fail where its repair aims under the margin, here with no hold aim at all, with its output in a
-# scratch folder.
+# The stage must fail where the layout misses the hold margin, here a margin of 0.2 ns, which the ECO's repair,
+# held to the new and changed nets, can't reach on the rest of the layout. Its output goes to a scratch folder.
 .PHONY: eco-fails
 eco-fails: $(STAMPS)/table_hold
 	mkdir -p $(PLANTED)/eco
 	@if ECO_OUTPUT=$(PLANTED)/eco/5_4_eco.odb ECO_DRC=$(PLANTED)/eco/drc.rpt ECO_CELLS=$(PLANTED)/eco/cells.txt \
-	  $(TABLE_HOLD_ENV) ECO_HOLD_ALLOWANCE=-1 $(DEF_CMD) eco/table_hold.tcl > $(PLANTED)/eco/eco.log 2>&1; \
-	  then echo "FAIL eco passed a repair with no hold aim"; exit 1; fi
-	@grep -E '^FAIL eco: (func|shift) hold' $(PLANTED)/eco/eco.log
+	  $(TABLE_HOLD_ENV) HOLD_SLACK_MARGIN=0.2 $(DEF_CMD) eco/table_hold.tcl > $(PLANTED)/eco/eco.log 2>&1; \
+	  then echo "FAIL eco passed a layout under a hold margin of 0.2 ns"; exit 1; fi
+	@grep -E '^FAIL eco: (func|shift) hold .* under the margin of 0.2 ns' $(PLANTED)/eco/eco.log
 
 # The report-only pass: the patch, its routes and the repair that it calls for, with nothing written but the cell
 # list, from which the sign-off configuration's frozen table and cell bounds are written ahead of the repair.

@@ -84,11 +84,14 @@ foreach cell $eco_cells {
   lassign $cell name master
   if {[odb::dbInst_create $block [$db findMaster $master] $name] eq "NULL"} { fail "could not create $name" }
 }
+# register names keep the database's escapes of bus brackets, as the released flops have them
+set new_registers {}
 foreach register $eco_registers {
   lassign $register name master sibling
   set scan_master [string map {sg13g2_dfrbpq sg13g2_sdfrbpq} $master]
   if {[$db findMaster $scan_master] eq "NULL"} { fail "no scan flop for $master" }
-  odb::dbInst_create $block [$db findMaster $scan_master] $name
+  odb::dbInst_create $block [$db findMaster $scan_master] [string map {[ \\[ ] \\]} $name]
+  lappend new_registers [$block findInst $name]
 }
 
 # boundary nets: a register's, gate's or macro's output as it stands, and an input port after its buffer
@@ -234,7 +237,7 @@ proc lengths {} {
 }
 
 # new flops are placed first, so that each joins its chain beside where it lies
-set new_cells [concat [lmap cell $eco_cells { lindex $cell 0 }] [lmap register $eco_registers { lindex $register 0 }]]
+set new_cells [concat [lmap cell $eco_cells { lindex $cell 0 }] [lmap inst $new_registers { $inst getName }]]
 proc place_at_pins {inst} {
   set x 0
   set y 0
@@ -278,11 +281,59 @@ for {set round 0} {[llength $unplaced] && $round < 20} {incr round} {
 }
 if {[llength $unplaced]} { fail "[llength $unplaced] new cells have no placed neighbour: [lrange $unplaced 0 4]" }
 
+# A new flop stays on its sibling's clock leaf while that leaf drives no more than Liberty's fanout limit of 8, and
+# otherwise moves to the nearest net of the same clock tree that has room, a leaf before a branch.
+proc clock_sinks {net} {
+  return [llength [lmap iterm [$net getITerms] { expr {[$iterm isInputSignal] ? $iterm : [continue]} }]]
+}
+proc net_driver {net} {
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} { return [$iterm getInst] }
+  }
+  return ""
+}
+proc tree_nets {root} {
+  set nets [list $root]
+  for {set i 0} {$i < [llength $nets]} {incr i} {
+    foreach iterm [[lindex $nets $i] getITerms] {
+      set inst [$iterm getInst]
+      if {[$iterm isInputSignal] && [regexp {_buf_} [[$inst getMaster] getName]]} {
+        set out [[$inst findITerm X] getNet]
+        if {$out ne "NULL"} { lappend nets $out }
+      }
+    }
+  }
+  return $nets
+}
+foreach flop $new_registers {
+  set leaf [[$flop findITerm CLK] getNet]
+  if {[clock_sinks $leaf] <= 8} continue
+  set root $leaf
+  while {[set driver [net_driver $root]] ne "" && [regexp {_buf_} [[$driver getMaster] getName]]} {
+    set root [[$driver findITerm A] getNet]
+  }
+  set best ""
+  foreach net [tree_nets $root] {
+    set driver [net_driver $net]
+    if {$driver eq "" || [clock_sinks $net] >= 8} continue
+    set branch [expr {[llength [lmap iterm [$net getITerms] {
+      expr {[$iterm isInputSignal] && [regexp {_buf_} [[[$iterm getInst] getMaster] getName]] ? 1 : [continue]}
+    }]] > 0}]
+    set cost [list $branch [distance $driver $flop]]
+    if {$best eq "" || [lindex $cost 0] < [lindex $best 0] ||
+        ([lindex $cost 0] == [lindex $best 0] && [lindex $cost 1] < [lindex $best 1])} {
+      set best [list {*}$cost $net]
+    }
+  }
+  if {$best eq ""} { fail "the clock tree of [$leaf getName] has no net with room for [$flop getName]" }
+  attach [$flop findITerm CLK] [lindex $best 2]
+  puts "eco: [$flop getName] clocked from [[lindex $best 2] getName], since [$leaf getName] drives 8 flops"
+}
+
 # pclk flops join the chains that carry pclk flops, core flops the shortest core chain, and while the chains
 # differ by more than one flop the longest gives the core flop at its head to the shortest
 set before [lengths]
-foreach register $eco_registers {
-  set flop [inst_named [lindex $register 0]]
+foreach flop $new_registers {
   set clock [clock_root [$flop findITerm CLK]]
   set chains [trace_chains]
   set choice -1
@@ -486,7 +537,11 @@ foreach name [dict keys $start] {
 }
 repair_design
 repair_timing -setup -setup_margin 0
-repair_timing -hold -hold_margin $target -hold_missed_only
+if {[info exists ::env(ECO_HOLD_TCL)]} {
+  source $::env(ECO_HOLD_TCL)
+} else {
+  repair_timing -hold -hold_margin $target
+}
 foreach name [dict keys $start] {
   set inst [$block findInst $name]
   if {$inst ne "NULL"} { $inst setDoNotTouch 0 }

@@ -563,7 +563,17 @@
        core_config = default_config();
        apb_regs = default_config();
        commit_set = default_config();
-@@ -2517,6 +2804,7 @@
+@@ -2512,11 +2799,16 @@
+         "columns":     test_columns();
+         "saturation":  test_saturation();
+         "registers":   test_registers();
+-        "commit":      test_commit();
++        // the sign-off takes twelve runs at most, so the commit run also takes the table hold cases
++        "commit": begin
++          test_commit();
++          test_hold();
++        end
+         "core_reset":  test_core_reset();
          "apb_reset":   test_apb_reset();
          "reset_sweep": test_reset_sweep();
          "random":      test_random();

@@ -66,13 +66,6 @@ from = ["u_config_sync.hold_q"]
 reason = "status snapshot: the core side holds it still from request to acknowledge, and the pclk side loads it only through a clock gate enabled by the synchronized request"
 
 
-# the table hold test, here because the design's bench already has the twelve runs allowed
-[[extra_bench]]
-top = "ellsworth_cfa_x4_tb"
-files = ["build/ellsworth_cfa_x4_eco1/src/model/cfa_model_pkg.sv", "build/ellsworth_cfa_x4_eco1/src/tb/x4/ellsworth_cfa_x4_tb.sv"]
-timescale = "1ns/1ps"
-plusargs = ["+test=hold"]
-
 # own checks, each shown failing on a planted fault
 [[fault]]
 name = "feed_point_off_crossing"
