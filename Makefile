@@ -248,6 +248,14 @@ eco-report: $(STAMPS)/table_hold
 	  $(TABLE_HOLD_ENV) $(DEF_CMD) eco/table_hold.tcl 2>&1 | tee $(ECO_WORK)/report.log
 	python3 eco/frozen_table.py --cells $(ECO_WORK)/report_cells.txt $(FROZEN_TABLE_ARGS)
 
+# The base layout that the ECO starts from must be release 1.1's, as make rebuilds it from the frozen sources: its
+# final DEF against the hash of run 023's, which run 024 rebuilt byte for byte.
+.PHONY: base-release-match
+base-release-match: $(call built,base-final)
+	@grep -F "  $(BASE_BUILD)/final/$(TOP).def" eco/release_1.1.sha256 | sha256sum --check --status \
+	  || { echo "FAIL base layout: $(BASE_BUILD)/final/$(TOP).def differs from release 1.1's"; exit 1; }
+	@echo "PASS base layout: $(BASE_BUILD)/final/$(TOP).def is release 1.1's"
+
 # the placed layout with the ECO's new and removed cells marked
 .PHONY: eco-picture
 eco-picture: $(call built,$(BUILD)/final/$(TOP).gds) eco/picture.py
@@ -465,7 +473,7 @@ OWN_CHECKS := model-check xcheck regions timing-limit check-targets final-timing
 else
 # the placement stage's checks are those of the base design, whose placement the ECO keeps
 OWN_CHECKS := model-check xcheck base-placement-checks check-targets final-timing slice-check clock-report \
-  scan-shift equiv power-sources scan-clock-fails eco-fails tap-report frozen-table
+  scan-shift equiv power-sources scan-clock-fails eco-fails tap-report frozen-table base-release-match
 endif
 .PHONY: base-placement-checks
 base-placement-checks:

@@ -166,19 +166,21 @@ Target                        What it does and gives
 Continuous integration
 ----------------------
 
-Continuous integration runs ``.ci/run``, which calls ``make ci``. For the
-release it runs the function checks, the flow to GDS, the sign-off's
-early, layout, logic and timing checks, the faults check, the own checks on
-the layout and the view read-back. For the derivative it runs ``make
-derived``, the four-state check, the testbench with coverage, mutants and
-the flow through placement with its placed timing, floorplan and scan
-targets and the early checks.
+Continuous integration runs ``.ci/run``, which calls ``make ci``. It runs
+two jobs side by side. The first takes the release through the function
+checks, the flow to GDS, the sign-off's early, layout, logic and timing
+checks and the own checks on the layout. The second runs, on four threads,
+the derivative's ``make derived``, four-state check, testbench with
+coverage, mutants and flow through placement with its placed timing,
+floorplan and scan targets and early checks, and then
+``signoff run --only lock,design,bench`` on both ECO configurations, on
+their patched copies.
 
 It leaves out the release's IR drop, power, DRC, LVS, clock, rtl,
-gate-level simulation and record checks, which the whole sign-off runs,
-and the derivative's clock trees, routing and everything after them. A
-clean clone with an empty home folder took 35 minutes at eight threads
-with nothing else running (commit bf13f9a).
+gate-level simulation, faults and record checks, its hand-off views and
+their read-back, which the whole sign-off and ``make signoff`` run, the
+derivative's clock trees, routing and everything after them, and every
+ECO layout. CI_TIME_PLACEHOLDER
 
 Four-lane derivative
 --------------------
@@ -197,6 +199,76 @@ settings ``flow/ellsworth_cfa_x4.mk`` and the sign-off configuration
 limits for the derivative. ``make signoff-x4`` runs its sign-off. Its RTL
 freeze and outline are given in the integration notes (RTL freeze and
 outline).
+
+Table hold ECO
+--------------
+
+The table hold (TABLE_HOLD, from release 1.2 on) is added to both designs
+as a functional ECO on their signed-off layouts. The ECO designs are
+``ellsworth_cfa_eco1`` and ``ellsworth_cfa_x4_eco1``, each with its own
+description in ``designs/`` and its own sign-off configuration, which
+includes the design's locked limits unchanged, a ``[frozen]`` table and
+its own goals.
+
+The released RTL, model, benches, constraints and flow are not edited, so
+make still rebuilds the release 1.1 databases from them. The ECO's
+changes are patches in ``eco/`` for the RTL, the model, the testbench and
+the chain tracer of the floorplan and scan target check, which must pass
+the hold ECO's delay cells on the routed layout. ``make eco-sources``
+applies them to a copy of ``rtl/``, ``model/``, ``tb/`` and ``flow/`` in
+the ECO design's build folder, and derives the derivative's top and
+benches from the patched release files.
+
+The layout stage (``make eco``) starts from the base design's final
+database:
+
+#. The patched RTL is synthesized with the released synthesis script.
+   Equivalence of the base netlist with the patched one lists the new
+   registers and the data points that differ, and every point whose
+   fan-in cone reaches a new register (the clock-gate enables of the table
+   and of every lane among them) is changed too.
+#. The cones of the changed points are copied from the patched netlist,
+   back to registers, memories and input ports, and the released logic
+   that they leave without a load is removed.
+#. The new flops are scan flops on their siblings' clock, reset and scan
+   enable nets, on a clock net with room under the fanout limit. Each
+   ``pclk`` flop joins a chain that carries ``pclk`` flops and the core
+   flop the shortest core chain, and a chain longer by two gives the core
+   flop at its head to the shortest, so the chains stay within one flop.
+#. New cells are placed at the mean of their neighbours and legalized with
+   every start cell held. The fill that no new cell covers goes back under
+   its own name.
+#. The new and changed nets are routed incrementally. Timing then reads
+   one extraction with its capacitance scaled per corner as the sign-off
+   scales it (0.88 fast, 1.12 slow), and the repair holds every start cell
+   and every other net, so it only buffers the new and changed nets and
+   sizes new cells. Its hold aim is the margin plus the ECO's own allowance
+   of 0.011 ns. The repaired nets are routed again, and the stage fails on
+   a routing violation, an antenna, a moved or resized start cell, hold
+   under the margin at the fast corner or negative setup at the slow one.
+
+``make eco-report`` runs the same stage as a report-only pass that writes
+no database, and writes the ECO's frozen table and cell bounds
+(``signoff/DESIGN.frozen.toml``) from its cell list before the repair is
+run: the cells added are bounded by the patch's synthesized cells plus
+the cells that the report-only pass's repair calls for, the cells removed
+by the gates that the patch leaves without a load, and the cells moved
+and resized by 0. ``make frozen-table`` holds the real run's cells to the
+committed table.
+
+Every own check of the base designs runs on the ECO layouts too, with
+these differences. The model check, four-state check, testbench,
+coverage and mutants run on the patched copies. The testbench's hold
+cases run inside its ``commit`` run, because the sign-off takes twelve
+runs at most and an extra bench does not count at a release. The
+placement stage's checks (region utilization and placed timing) are the
+base design's, whose placement the ECO keeps. The floorplan and scan
+targets read the base design's floorplan and the ECO's final layout. The
+hold ECO's failing case is replaced by the ECO stage run under a 0.2 ns
+hold margin, which it must fail, and the four-state fault is planted in
+the patched copy. The default mutant draw holds no mutant in the new
+logic; ``signoff run --only mutants --seed 2`` draws two there, and both
+were caught (run 025).
 
 Sign-off runs
 -------------

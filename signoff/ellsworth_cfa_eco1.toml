@@ -100,3 +100,10 @@ patch = "tests/cases/eco_table_valid_without_reset.patch"
 command = "make --no-print-directory xcheck CHECK_ONLY=1 DESIGN=ellsworth_cfa_eco1"
 says = "XCHECK FAIL"
 needs = ["build/ellsworth_cfa_eco1/src/rtl/cfa_table.sv"]
+
+[[fault]]
+name = "base_layout_changed"
+build = "python3 tests/cases/plant.py move build/ellsworth_cfa/final/ellsworth_cfa.def \"gen_lane[1].u_lane.s05_m_secondary[10]\" 139.77"
+command = "make --no-print-directory base-release-match CHECK_ONLY=1 DESIGN=ellsworth_cfa_eco1"
+says = "FAIL base layout"
+needs = ["build/ellsworth_cfa/final/ellsworth_cfa.def"]

@@ -101,3 +101,10 @@ patch = "tests/cases/x4_eco_table_valid_without_reset.patch"
 command = "make --no-print-directory xcheck CHECK_ONLY=1 DESIGN=ellsworth_cfa_x4_eco1"
 says = "XCHECK FAIL"
 needs = ["build/ellsworth_cfa_x4_eco1/src/rtl/cfa_table.sv"]
+
+[[fault]]
+name = "base_layout_changed"
+build = "python3 tests/cases/plant.py move build/ellsworth_cfa_x4/final/ellsworth_cfa_x4.def \"gen_lane[3].u_lane.s05_m_secondary[10]\" 150.42"
+command = "make --no-print-directory base-release-match CHECK_ONLY=1 DESIGN=ellsworth_cfa_x4_eco1"
+says = "FAIL base layout"
+needs = ["build/ellsworth_cfa_x4/final/ellsworth_cfa_x4.def"]
