@@ -108,3 +108,10 @@ build = "python3 tests/cases/plant.py move build/ellsworth_cfa_x4/final/ellswort
 command = "make --no-print-directory base-release-match CHECK_ONLY=1 DESIGN=ellsworth_cfa_x4_eco1"
 says = "FAIL base layout"
 needs = ["build/ellsworth_cfa_x4/final/ellsworth_cfa_x4.def"]
+
+[[fault]]
+name = "frozen_table_short"
+patch = "tests/cases/x4_eco_frozen_table_short.patch"
+command = "make --no-print-directory frozen-table CHECK_ONLY=1 DESIGN=ellsworth_cfa_x4_eco1"
+says = "FAIL frozen table"
+needs = ["build/ellsworth_cfa_x4_eco1/eco/cells.txt"]
