@@ -655,3 +655,47 @@ netlist. The 65.72% that the specification gives for the release
 (Floorplan, Outline) matches neither figure. It is the outline's estimate
 from an earlier synthesis (design review, Review of the release and the
 four-lane derivative, finding 26).
+
+Table hold ECO (release 1.2)
+----------------------------
+
+Release 1.2 adds the table hold register (TABLE_HOLD at 0x06C, interface
+document, Registers) to both designs as a functional ECO on their release
+1.1 layouts, as ``ellsworth_cfa_eco1`` and ``ellsworth_cfa_x4_eco1``. The
+ports, pins, outline, straps, feed points, placement and clock trees of
+release 1.1 are kept, so the chip integrates either ECO design by the
+rules of the sections above, with the cell names ``ellsworth_cfa`` and
+``ellsworth_cfa_x4`` unchanged. ``make views DESIGN=ellsworth_cfa_eco1``
+(or ``ellsworth_cfa_x4_eco1``) writes its views to
+``build/ellsworth_cfa_eco1/views``, in the same sessions and with the same
+contents as the release's. Software that never writes TABLE_HOLD sees the
+function of release 1.1, except that 0x06C is a register and no longer
+unmapped.
+
+The ECO adds three scan flops, ``u_regs.table_hold_q`` and
+``u_regs.commit_set_q[300]`` on ``pclk`` and ``u_config_sync.table_hold_q``
+on ``core_clk``, and the logic that they feed, and removes the released
+gates that the new logic replaced. The scan chains stay within one flop of
+each other:
+
+=======  ==================  ==================  ===================================
+Chain    Release ECO flops   Derivative ECO      Change
+                             flops
+=======  ==================  ==================  ===================================
+0        779                 932                 none
+1        779                 932                 the new core flop
+2        778                 932                 release none; derivative the core
+                                                 flop ``u_config_sync.hold_q[97]``
+                                                 from the head of chain 11
+3 to 9   778                 931                 none
+10       779                 931                 release ``commit_set_q[300]``
+11       779                 932                 release ``table_hold_q``;
+                                                 derivative both new ``pclk`` flops,
+                                                 less ``hold_q[97]``
+=======  ==================  ==================  ===================================
+
+The release's ECO has 9,340 scan flops in all and the derivative's
+11,176. The scan ports keep their clocks (Timing), since every chain still
+starts and ends on flops of the same clocks: the derivative's chain 11 now
+starts on ``u_config_sync.hold_q[68]``, a ``core_clk`` flop like the
+``hold_q[97]`` that it gave away. The shift procedure is unchanged.
