@@ -360,6 +360,21 @@ same layouts without a marker (862 rules), and the release runs rebuilt
 those layouts byte for byte in the DEF and, but for time stamps, in the
 GDS (run 024). The weaknesses below stand.
 
+Release 1.2
+~~~~~~~~~~~
+
+Release 1.2 releases the table hold ECO of both designs from commit
+c84c2e3. ``make signoff`` of each ECO design at commit 1fefe1e, in fresh
+checkouts with empty build folders and with ``--record`` and ``--only``
+naming every check but DRC and LVS, wrote the record (run 025). It passed
+29 checks of each design, every own check with its failing case, and the
+checks that read the run's results. ``make release`` of each ECO design at
+commit c84c2e3, again from fresh checkouts and empty build folders, rebuilt
+release 1.1 from its frozen sources, the ECO on it and everything after
+(run 026)::
+
+   RELEASE_12_VERDICTS
+
 Slack by mode and corner
 ~~~~~~~~~~~~~~~~~~~~~~~~
 
@@ -440,3 +455,28 @@ own figures.
   build again, and ran the kit's extra DRC rules on them. The release
   runs themselves leave the extra rules out, as the release bars do at
   this size.
+* The table hold ECO's record was written by runs that left out DRC and
+  LVS (run 025), and the kit's extra DRC rules were never run on the ECO
+  layouts. The release runs ran the release bars' DRC and LVS (run 026).
+* The sign-off's default mutant draw on the patched RTL holds no mutant in
+  the new logic. The draw with ``--seed 2`` holds two there, which the
+  bench caught, and leaves ``u_regs.phase_open`` stuck at 1 in the logic
+  of ``error_q`` alive, which raises ``pslverr`` only outside a transfer,
+  where the interface does not specify it (run 025).
+* The bench counts a held table as discarded only once it is surely
+  complete, 4,002 cycles after its frame closed with the lanes empty, and
+  holds back the next start of frame until then, so it does not check the
+  cycle of the discard.
+* The ECO's cell bound is the patch's synthesized cells plus the cells
+  that the report-only pass's repair called for. Those were buffers for
+  fanout, capacitance and slew on the new nets (5 and 10), not hold
+  buffers, of which the pass found no need (run 025).
+* The ECO stage's own timing, on parasitics scaled as the sign-off scales
+  them, reads the release's worst slow-corner setup at +0.147 ns where the
+  sign-off reads +0.263 ns on the same path. The gap was not traced. The
+  stage fails only on negative setup.
+* The released floorplan and scan target check follows buffers and
+  inverters on the scan links, and stops at the hold ECO's delay cells on
+  any final layout, so the base designs run it on the placed layout. The
+  ECO designs run a patched copy that follows delay cells too.
+* Continuous integration builds no ECO layout.
