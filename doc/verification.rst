@@ -160,7 +160,29 @@ Target                        What it does and gives
 ``make derived``              the four-lane derivative's top and benches compared with
                               the release files they are written from
 ``make ci``                   what continuous integration runs, the derivative's
-                              part being ``make ci-x4``
+                              part being ``make ci-x4`` and the ECO designs'
+                              ``make ci-eco``
+============================  ========================================================
+
+With ``DESIGN=ellsworth_cfa_eco1`` or ``ellsworth_cfa_x4_eco1`` the targets
+above work on the ECO design, and ``make final`` and ``make signoff``
+build the base design's layout first. These targets serve the ECO alone:
+
+============================  ========================================================
+Target                        What it does and gives
+============================  ========================================================
+``make eco-sources``          the patches of ``eco/`` applied to a copy of the RTL,
+                              model, benches and flow, and the derivative's files
+                              derived from it
+``make eco``                  the ECO's points, cones and layout stage on the base
+                              design's final database (``make eco-fails`` shows the
+                              stage failing under a 0.2 ns hold margin)
+``make eco-report``           the report-only pass, which writes the frozen table and
+                              cell bounds to ``signoff/DESIGN.frozen.toml``
+``make frozen-table``         the ECO's cells held to the committed frozen table
+``make base-release-match``   the rebuilt base layout held to release 1.1's final DEF
+``make eco-picture``          the placed ECO layout with its new and removed cells
+                              marked
 ============================  ========================================================
 
 Continuous integration
