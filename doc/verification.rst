@@ -386,7 +386,7 @@ Release 1.2
 ~~~~~~~~~~~
 
 Release 1.2 releases the table hold ECO of both designs from commit
-c84c2e3. ``make signoff`` of each ECO design at commit 1fefe1e, in fresh
+c84c2e3. ``make signoff`` of each ECO design at commit 133fa1f, in fresh
 checkouts with empty build folders and with ``--record`` and ``--only``
 naming every check but DRC and LVS, wrote the record (run 025). It passed
 29 checks of each design, every own check with its failing case, and the

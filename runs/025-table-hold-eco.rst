@@ -108,10 +108,10 @@ patch, since the report-only pass called for them as well. The real runs gave th
 Record runs
 -----------
 
-``make signoff THREADS=7`` ran for each ECO design at commit 1fefe1e, side
+``make signoff THREADS=7`` ran for each ECO design at commit 133fa1f, side
 by side, each in a fresh checkout with an empty build folder, with
 ``SIGNOFF_FLAGS="--record --only ..."`` naming every check but DRC and
-LVS, so that the record was written in 43 and 47 minutes instead of the
+LVS, so that the record was written in 43 and 52 minutes instead of the
 70 that the kit's extra DRC rules take on the derivative alone. Each built
 its base design from the frozen sources to release 1.1's final DEF, the ECO
 on it, the views, every own check and the checks that read the run's

@@ -34,8 +34,8 @@ Run  Commit   Stage reached    WNS     TNS     Hold    Overflow  DRC  Area   Rec
 023  b45099f  x4, 29 of 30     +0.175  0       +0.112  0         0    1.887  ``023-extraction.rst``
 024  b6223c9  GDS, release     +0.271  0       +0.108  1         0    1.521  ``024-release-1.1.rst``
 024  b6223c9  x4, release      +0.175  0       +0.112  0         0    1.887  ``024-release-1.1.rst``
-025  1fefe1e  ECO record       +0.263  0       +0.108  n/a       n/a  1.522  ``025-table-hold-eco.rst``
-025  1fefe1e  x4 ECO record    +0.175  0       +0.112  n/a       n/a  1.888  ``025-table-hold-eco.rst``
+025  133fa1f  ECO record       +0.263  0       +0.108  n/a       n/a  1.522  ``025-table-hold-eco.rst``
+025  133fa1f  x4 ECO record    +0.175  0       +0.112  n/a       n/a  1.888  ``025-table-hold-eco.rst``
 ===  =======  ===============  ======  ======  ======  ========  ===  =====  ==============================
 
 Hold, overflow and DRC count are reported from routing on. The synthesis
