@@ -395,7 +395,18 @@ commit c84c2e3, again from fresh checkouts and empty build folders, rebuilt
 release 1.1 from its frozen sources, the ECO on it and everything after
 (run 026)::
 
-   RELEASE_12_VERDICTS
+   SIGNOFF PASS ellsworth_cfa_eco1: 32 passed; not applicable: rebuilt, levels
+   SIGNOFF PASS ellsworth_cfa_x4_eco1: 32 passed; not applicable: rebuilt, levels
+
+The derivative's first release run was killed by the memory limit given
+to it and was made again from a fresh checkout (run 026). Closed at
+release 1.2, for each ECO design, were every check of the sign-off, the
+frozen check against the rebuilt release 1.1 layout, the ECO's goals
+(no cell moved or resized, the cell bounds) and the specification's, the
+faults check with seven planted faults, the record check, every own check
+with its failing case, and the checks that read the run's results. The
+release bars leave out the kit's extra DRC rules at this size, and no run
+made them on the ECO layouts.
 
 Slack by mode and corner
 ~~~~~~~~~~~~~~~~~~~~~~~~

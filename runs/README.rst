@@ -36,6 +36,9 @@ Run  Commit   Stage reached    WNS     TNS     Hold    Overflow  DRC  Area   Rec
 024  b6223c9  x4, release      +0.175  0       +0.112  0         0    1.887  ``024-release-1.1.rst``
 025  133fa1f  ECO record       +0.263  0       +0.108  n/a       n/a  1.522  ``025-table-hold-eco.rst``
 025  133fa1f  x4 ECO record    +0.175  0       +0.112  n/a       n/a  1.888  ``025-table-hold-eco.rst``
+026  c84c2e3  ECO, release     +0.263  0       +0.108  n/a       0    1.522  ``026-release-1.2.rst``
+026  c84c2e3  x4 ECO, killed   n/a     n/a     n/a     n/a       n/a  n/a    ``026-release-1.2.rst``
+026  c84c2e3  x4 ECO, release  +0.175  0       +0.112  n/a       0    1.888  ``026-release-1.2.rst``
 ===  =======  ===============  ======  ======  ======  ========  ===  =====  ==============================
 
 Hold, overflow and DRC count are reported from routing on. The synthesis
