@@ -202,7 +202,8 @@ It leaves out the release's IR drop, power, DRC, LVS, clock, rtl,
 gate-level simulation, faults and record checks, its hand-off views and
 their read-back, which the whole sign-off and ``make signoff`` run, the
 derivative's clock trees, routing and everything after them, and every
-ECO layout. CI_TIME_PLACEHOLDER
+ECO layout. Before the two jobs, a clean clone with an empty home folder took
+35 minutes at eight threads with nothing else running (commit bf13f9a).
 
 Four-lane derivative
 --------------------
