@@ -699,3 +699,25 @@ The release's ECO has 9,340 scan flops in all and the derivative's
 starts and ends on flops of the same clocks: the derivative's chain 11 now
 starts on ``u_config_sync.hold_q[68]``, a ``core_clk`` flop like the
 ``hold_q[97]`` that it gave away. The shift procedure is unchanged.
+
+Both ECO designs were signed off with the release bars from commit
+c84c2e3 (run 026). Their figures at the sign-off:
+
+===========================  ========================  ========================
+Figure                       ellsworth_cfa_eco1        ellsworth_cfa_x4_eco1
+===========================  ========================  ========================
+Setup, slow, func            +0.263 ns                 +0.175 ns
+Setup, slow, shift           +16.857 ns                +17.113 ns
+Hold, fast, func             +0.108 ns                 +0.112 ns
+Hold, fast, shift            +0.121 ns                 +0.122 ns
+Power, workload              129.9 mW                  132.2 mW
+Static IR drop               0.184%                    0.151%
+Cells added, removed         130, 32                   131, 35
+Nets rerouted                342                       345
+===========================  ========================  ========================
+
+The release's worst setup path is release 1.1's, on the analysis engine's
+shared multiplier, 8 ps below release 1.1's figure. The derivative's worst
+shift hold is the new scan link into ``u_regs.commit_set_q[300]``. The
+memory clock lead is 472 to 654 ps (release) and 466 to 608 ps
+(derivative) at the slow corner.
