@@ -202,8 +202,10 @@ It leaves out the release's IR drop, power, DRC, LVS, clock, rtl,
 gate-level simulation, faults and record checks, its hand-off views and
 their read-back, which the whole sign-off and ``make signoff`` run, the
 derivative's clock trees, routing and everything after them, and every
-ECO layout. Before the two jobs, a clean clone with an empty home folder took
-35 minutes at eight threads with nothing else running (commit bf13f9a).
+ECO layout. A clean clone with an empty home folder took 31 minutes at
+eight threads, with four in the second job and nothing else running
+(commit 7d54f87), where one job had taken 35 minutes with less to run
+(commit bf13f9a).
 
 Four-lane derivative
 --------------------
