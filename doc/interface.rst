@@ -87,7 +87,8 @@ third rising edge of ``pclk`` after its release, ``pready`` is low,
 at the end of the setup phase, so an access whose setup phase ends on or
 after that edge completes in its first access phase, and one under way
 earlier is held with ``pready`` low until then. ``prdata`` is zero outside
-the access phase of a read.
+the access phase of a read, and ``pslverr`` is low outside the access
+phase of a refused write.
 
 Registers
 ---------
