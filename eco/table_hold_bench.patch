@@ -170,7 +170,16 @@
        record_input();
      endfunction
  
-@@ -1082,6 +1147,7 @@
+@@ -924,6 +989,8 @@
+       // a reset asserted at the sampling instant is judged from the next sample
+       if ($realtime == apb_assert_time)
+         return;
++      if (!(vif.psel && vif.penable && vif.pwrite) && vif.pslverr !== 1'b0)
++        fail($sformatf("pslverr %b outside the access phase of a write", vif.pslverr));
+       if (vif.presetn !== 1'b1 || upcoming <= apb_release_edge + 2) begin
+         if (vif.pready !== 1'b0)
+           fail("pready not low while the APB domain is in reset");
+@@ -1082,6 +1149,7 @@
        drive.presetn = 1'b0;
        ->driven;
        apb_regs = default_config();
@@ -178,7 +187,7 @@
        commit_outstanding = 1'b0;
        apb_reset_cycle = vif.cycle;
        if (vif.core_rst_n !== 1'b1)
-@@ -1166,7 +1232,8 @@
+@@ -1166,7 +1234,8 @@
          return PENDING_SURE;
        if (frame_open && frame_start_edge < commit_core_cycle)
          return PENDING_SURE;
@@ -188,7 +197,7 @@
          return PENDING_SURE;
        return PENDING_MAYBE;
      endfunction
-@@ -1181,6 +1248,7 @@
+@@ -1181,6 +1250,7 @@
  
      function void start_commit();
        if (candidate_valid && candidate_mode == TAKE_FORCED && expected.size() == 0) begin
@@ -196,7 +205,7 @@
          core_config = candidate_config;
          candidate_valid = 1'b0;
          config_switches++;
-@@ -1188,6 +1256,7 @@
+@@ -1188,6 +1258,7 @@
        if (candidate_valid)
          fail("bench: a new commit before the configuration of the last one was seen");
        commit_set = apb_regs;
@@ -204,7 +213,7 @@
        commit_outstanding = 1'b1;
        commit_edge = access_edge;
        commit_core_cycle = access_core_cycle;
-@@ -1221,13 +1290,13 @@
+@@ -1221,13 +1292,13 @@
            if (error)
              fail($sformatf("write of %h to %h refused with nothing pending", data, address));
            else
@@ -220,7 +229,7 @@
          end
        end else if (kind == REG_CONTROL) begin
          if (data[0]) begin
-@@ -1276,9 +1345,8 @@
+@@ -1276,9 +1347,8 @@
        if (error)
          fail($sformatf("read of %h ended with pslverr", address));
        if (is_config_register(kind)) begin
@@ -232,7 +241,7 @@
        end else if (kind == REG_CONTROL || kind == REG_NONE) begin
          if (value !== 32'h0)
            fail($sformatf("read of %h: expected zero, got %h", address, value));
-@@ -1296,6 +1364,7 @@
+@@ -1296,6 +1366,7 @@
        reg_read(12'h060, value);
        reg_read(12'h064, value);
        reg_read(12'h068, value);
@@ -240,7 +249,7 @@
      endtask
  
      task write_config(input config_t c, input bit every = 1'b0);
-@@ -1982,9 +2051,8 @@
+@@ -1982,9 +2053,8 @@
  
      task test_registers();
        logic [31:0] value;
@@ -252,7 +261,7 @@
        logic [11:0] read_only[$] = '{12'h074, 12'h080, 12'h084, 12'h088, 12'h090, 12'h0A8, 12'h0AC};
        logic [15:0] filter_probe[7] = '{16'h0000, 16'h0001, 16'h7FFF, 16'h8000, 16'h8001, 16'hC000,
                                         16'hFFFF};
-@@ -2003,7 +2071,10 @@
+@@ -2003,7 +2073,10 @@
        for (int f = 0; f < 7; f++)
          reg_write(12'(12'h040 + 4 * f), random32());
        reg_write(12'h068, random32());
@@ -263,7 +272,7 @@
        for (int k = 0; k < 7; k++) begin
          reg_write(12'h060, {16'h0, filter_probe[k]});
          reg_write(12'h064, {16'h0, filter_probe[6 - k]});
-@@ -2036,6 +2107,7 @@
+@@ -2036,6 +2109,7 @@
        reg_read(12'h074, value, 1'b1);
        reg_write(12'h000, 32'h0000_7777);
        reg_write(12'h068, 32'h0000_0003);
@@ -271,7 +280,7 @@
        read_config_registers();
        wait_commit_taken();
        reg_write(12'h000, 32'h0000_2000);
-@@ -2209,10 +2281,38 @@
+@@ -2209,10 +2283,38 @@
        check_status("after committing again");
      endtask
  
@@ -310,7 +319,7 @@
        a.matrix = matrix_of('{4400, -300, 0, -200, 4300, -100, 0, -100, 4200});
        a.pct = {16'hF000, 16'hFD71, 16'hE000, 16'hFD71, 16'hFD71, 16'hC000, 16'hFD71};
        a.lines = 12'd8;
-@@ -2252,30 +2352,11 @@
+@@ -2252,30 +2354,11 @@
        drive.presetn = 1'b1;
        ->driven;
        apb_release_edge = vif.pclk_cycle + 1;
@@ -343,7 +352,7 @@
        reg_read(12'h00C, value);
        check_status("right after the APB reset");
        plan_frame(8, 32, 1, 8);
-@@ -2467,6 +2548,211 @@
+@@ -2467,6 +2550,211 @@
        check_status("end of the random test");
      endtask
  
@@ -555,7 +564,7 @@
      function new(virtual cfa_bench_if bus, input real period, input string name, input int seed_value);
        logic [63:0] mixed;
        vif = bus;
-@@ -2480,6 +2766,7 @@
+@@ -2480,6 +2768,7 @@
        random_state = (mixed == 0) ? 64'h1 : mixed;
        analysis_model = new();
        planning_model = new();
@@ -563,7 +572,7 @@
        core_config = default_config();
        apb_regs = default_config();
        commit_set = default_config();
-@@ -2512,11 +2799,16 @@
+@@ -2512,11 +2801,16 @@
          "columns":     test_columns();
          "saturation":  test_saturation();
          "registers":   test_registers();
