@@ -701,7 +701,8 @@ starts on ``u_config_sync.hold_q[68]``, a ``core_clk`` flop like the
 ``hold_q[97]`` that it gave away. The shift procedure is unchanged.
 
 Both ECO designs were signed off with the release bars from commit
-c84c2e3 (run 026). Their figures at the sign-off:
+5bcc202 (run 027), as from commit c84c2e3 before it (run 026), with the
+same figures:
 
 ===========================  ========================  ========================
 Figure                       ellsworth_cfa_eco1        ellsworth_cfa_x4_eco1

@@ -293,7 +293,9 @@ hold ECO's failing case is replaced by the ECO stage run under a 0.2 ns
 hold margin, which it must fail, and the four-state fault is planted in
 the patched copy. The default mutant draw holds no mutant in the new
 logic; ``signoff run --only mutants --seed 2`` draws two there, and both
-were caught (run 025).
+were caught (run 025). The ECO's bench also holds ``pslverr`` low outside
+the access phase of a write, which the released bench does not check, and
+the draw with ``--seed 2`` is then caught in full (run 027).
 
 Sign-off runs
 -------------
@@ -389,20 +391,21 @@ Release 1.2
 ~~~~~~~~~~~
 
 Release 1.2 releases the table hold ECO of both designs from commit
-c84c2e3. ``make signoff`` of each ECO design at commit 133fa1f, in fresh
+5bcc202. ``make signoff`` of each ECO design at commit 133fa1f, in fresh
 checkouts with empty build folders and with ``--record`` and ``--only``
 naming every check but DRC and LVS, wrote the record (run 025). It passed
 29 checks of each design, every own check with its failing case, and the
 checks that read the run's results. ``make release`` of each ECO design at
-commit c84c2e3, again from fresh checkouts and empty build folders, rebuilt
+commit 5bcc202, again from fresh checkouts and empty build folders, rebuilt
 release 1.1 from its frozen sources, the ECO on it and everything after
-(run 026)::
+(run 027)::
 
    SIGNOFF PASS ellsworth_cfa_eco1: 32 passed; not applicable: rebuilt, levels
    SIGNOFF PASS ellsworth_cfa_x4_eco1: 32 passed; not applicable: rebuilt, levels
 
-The derivative's first release run was killed by the memory limit given
-to it and was made again from a fresh checkout (run 026). Closed at
+Commit c84c2e3 had released the same RTL, scripts and layouts with the
+same verdicts before the ECO's bench checked ``pslverr`` outside the
+access phase (run 026). Closed at
 release 1.2, for each ECO design, were every check of the sign-off, the
 frozen check against the rebuilt release 1.1 layout, the ECO's goals
 (no cell moved or resized, the cell bounds) and the specification's, the
@@ -496,9 +499,12 @@ own figures.
   layouts. The release runs ran the release bars' DRC and LVS (run 026).
 * The sign-off's default mutant draw on the patched RTL holds no mutant in
   the new logic. The draw with ``--seed 2`` holds two there, which the
-  bench caught, and leaves ``u_regs.phase_open`` stuck at 1 in the logic
-  of ``error_q`` alive, which raises ``pslverr`` only outside a transfer,
-  where the interface does not specify it (run 025).
+  bench caught (run 025). That draw also left ``u_regs.phase_open`` stuck
+  at 1 in the logic of ``error_q`` alive, which raises ``pslverr`` outside
+  the access phase. The interface document now specifies ``pslverr`` there,
+  and the ECO's bench checks it, so the draw is caught in full (run 027).
+  The released bench of ``tb/``, which the base designs run, does not
+  check ``pslverr`` outside the access phase.
 * The bench counts a held table as discarded only once it is surely
   complete, 4,002 cycles after its frame closed with the lanes empty, and
   holds back the next start of frame until then, so it does not check the
@@ -509,8 +515,19 @@ own figures.
   buffers, of which the pass found no need (run 025).
 * The ECO stage's own timing, on parasitics scaled as the sign-off scales
   them, reads the release's worst slow-corner setup at +0.147 ns where the
-  sign-off reads +0.263 ns on the same path. The gap was not traced. The
-  stage fails only on negative setup.
+  sign-off reads +0.263 ns on the same path. The gap is the extraction
+  (run 027). The router's extraction gives short data nets more
+  capacitance than the sign-off's extraction does from the same rules
+  (23.5% more on nets under 1 fF, 2.6% over all nets), so each of the
+  path's 33 cells is 1 to 9 ps slower. Timed on the sign-off's parasitics,
+  the stage's timer reads +0.263 ns as well. Loading both modes and both
+  corners in one session changes nothing (+0.147 ns with the slow
+  functional scene alone), and the clock tree agrees within 4.4 ps. The
+  stage's setup reading is thus about 0.11 ns pessimistic on such paths,
+  and it fails only on negative setup. On hold the same capacitance errs
+  the other way, which is the residual gap that the ECO's allowance of
+  0.011 ns covers. Which part of the extraction adds the capacitance was
+  not traced.
 * The released floorplan and scan target check follows buffers and
   inverters on the scan links, and stops at the hold ECO's delay cells on
   any final layout, so the base designs run it on the placed layout. The
