@@ -411,8 +411,9 @@ frozen check against the rebuilt release 1.1 layout, the ECO's goals
 (no cell moved or resized, the cell bounds) and the specification's, the
 faults check with seven planted faults, the record check, every own check
 with its failing case, and the checks that read the run's results. The
-release bars leave out the kit's extra DRC rules at this size, and no run
-made them on the ECO layouts.
+release bars leave out the kit's extra DRC rules at this size. Runs of
+DRC alone made them on the same ECO layouts, 862 rules without a marker
+(run 027).
 
 Slack by mode and corner
 ~~~~~~~~~~~~~~~~~~~~~~~~
@@ -495,8 +496,9 @@ own figures.
   runs themselves leave the extra rules out, as the release bars do at
   this size.
 * The table hold ECO's record was written by runs that left out DRC and
-  LVS (run 025), and the kit's extra DRC rules were never run on the ECO
-  layouts. The release runs ran the release bars' DRC and LVS (run 026).
+  LVS (run 025). The release runs ran the release bars' DRC and LVS (runs
+  026 and 027), and the kit's extra rules ran on the same ECO layouts
+  without a marker in runs of DRC alone (run 027).
 * The sign-off's default mutant draw on the patched RTL holds no mutant in
   the new logic. The draw with ``--seed 2`` holds two there, which the
   bench caught (run 025). That draw also left ``u_regs.phase_open`` stuck

@@ -119,7 +119,27 @@ the scaling are thus not the cause. The stage reads setup about 0.11 ns
 pessimistically on paths of short nets, and hold slightly optimistically,
 which its allowance covers.
 
+The kit's extra DRC rules
+-------------------------
+
+The release bars leave out the kit's extra DRC rules at this size, and no
+run had made them on the ECO layouts. ``signoff run --only drc`` without
+the release bars ran them on both ECO layouts, built at commits 3d29774
+and 3eefad1, whose final DEFs hash as the release runs' above:
+
+.. code-block:: text
+
+   PASS  drc          3 of 3 items passed, 3552 s
+   ran 862 KLayout rules; markers in build/signoff/eco1-drc/drc
+   PASS  drc          3 of 3 items passed, 4467 s
+   ran 862 KLayout rules; markers in build/signoff/x4eco1-drc/drc
+
+Neither found a marker, and both held the GDS to the database (no shape
+missing, no cell differing).
+
 Not run
 -------
 
-The density rules, since the block carries no fill.
+The density rules, since the block carries no fill. A first pair of these
+DRC runs was stopped partway, to leave the release runs the memory they
+need.
