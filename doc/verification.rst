@@ -205,7 +205,8 @@ derivative's clock trees, routing and everything after them, and every
 ECO layout. A clean clone with an empty home folder took 31 minutes at
 eight threads, with four in the second job and nothing else running
 (commit 7d54f87), where one job had taken 35 minutes with less to run
-(commit bf13f9a).
+(commit bf13f9a). At commit 796cf44 it took 30 minutes beside two DRC
+runs of six threads in all.
 
 Four-lane derivative
 --------------------
