@@ -4,39 +4,26 @@ SHELL := /bin/bash
 BUILD := build/$(DESIGN)
 
 # the release, or the four-lane derivative of the same units, each with its own description, flow settings and
-# benches, and each with its table hold ECO (eco1) on the routed layout
-TABLE_HOLD_ECO := $(filter %_eco1,$(DESIGN))
-BASE_DESIGN := $(DESIGN:_eco1=)
-TOP := $(BASE_DESIGN)
-ifeq ($(BASE_DESIGN),ellsworth_cfa)
+# benches
+TOP := $(DESIGN)
+ifeq ($(DESIGN),ellsworth_cfa)
 DESCRIPTION := design.json
 FLOW_CONFIG := flow/config.mk
 BENCH_DIR := tb
 XCHECK_TOP := ellsworth_cfa_xcheck_tb
 SCAN_SHIFT_TOP := scan_shift_tb
-else ifeq ($(BASE_DESIGN),ellsworth_cfa_x4)
-DESCRIPTION := designs/$(BASE_DESIGN).json
-FLOW_CONFIG := flow/$(BASE_DESIGN).mk
-BENCH_DIR := tb/x4
-XCHECK_TOP := $(BASE_DESIGN)_xcheck_tb
-SCAN_SHIFT_TOP := $(BASE_DESIGN)_scan_shift_tb
-else
-$(error DESIGN is ellsworth_cfa or ellsworth_cfa_x4, or either with _eco1, not $(DESIGN))
-endif
-
-# an ECO design reads the patched copy of the RTL, model and benches, and its layout starts from the base
-# design's routed database
-ECO_SOURCES := $(BUILD)/src
-MODEL_DIR := model
-ifneq ($(TABLE_HOLD_ECO),)
+else ifeq ($(DESIGN),ellsworth_cfa_x4)
 DESCRIPTION := designs/$(DESIGN).json
-BENCH_DIR := $(ECO_SOURCES)/$(BENCH_DIR)
-MODEL_DIR := $(ECO_SOURCES)/model
-BASE_BUILD := build/$(BASE_DESIGN)
+FLOW_CONFIG := flow/$(DESIGN).mk
+BENCH_DIR := tb/x4
+XCHECK_TOP := $(DESIGN)_xcheck_tb
+SCAN_SHIFT_TOP := $(DESIGN)_scan_shift_tb
+else
+$(error DESIGN is ellsworth_cfa or ellsworth_cfa_x4, not $(DESIGN))
 endif
+MODEL_DIR := model
 include tools/tools.mk
 include tools/eco.mk
-include eco/settings.mk
 
 # CHECK_ONLY=1 runs the own checks on the build folder as it stands, without remaking what they read
 built = $(if $(filter 1,$(CHECK_ONLY)),,$(1))
@@ -75,23 +62,9 @@ $(eval $(call stamp,place,flow/pre_place.tcl flow/slice_place.tcl flow/slices.tc
 $(eval $(call stamp,cts,flow/post_cts.tcl flow/capture_lead.tcl))
 $(eval $(call stamp,grt,flow/pre_global_route.tcl))
 
-# the table hold ECO's patches, applied to a copy of the released RTL, model and benches, and the derivative's
-# files derived again from the patched release files
-ECO_PATCHES := $(sort $(wildcard eco/*.patch))
-.PHONY: eco-sources
-eco-sources: $(STAMPS)/eco_sources
-$(eval $(call stamp,eco_patches,$(ECO_PATCHES) scripts/derive_x4.py $(shell find rtl model tb flow -type f | sort)))
-$(STAMPS)/eco_sources: $(STAMPS)/eco_patches
-	rm -rf $(ECO_SOURCES)
-	mkdir -p $(ECO_SOURCES)
-	cp -r rtl model tb flow $(ECO_SOURCES)/
-	for patch in $(ECO_PATCHES); do patch -p1 -s -d $(ECO_SOURCES) < $$patch || exit 1; done
-	python3 scripts/derive_x4.py --root $(ECO_SOURCES)
-	cp $< $@
-
 # synthesis
 synth: $(NETLIST)
-$(BUILD)/synth/$(TOP).v: $(if $(TABLE_HOLD_ECO),$(STAMPS)/eco_sources) $(STAMPS)/synth
+$(BUILD)/synth/$(TOP).v: $(STAMPS)/synth
 	@test -n "$(RTL_FILES)" || { echo "synth: no RTL in rtl/"; exit 1; }
 	mkdir -p $(BUILD)/synth
 	$(SYNTH_CMD) $(TOP) $(BUILD)/synth $(SDC) $(RTL_FILES) 2>&1 | tee $(BUILD)/synth/synth.log
@@ -135,14 +108,11 @@ $(BUILD)/4_cts_timing.txt: $(BUILD)/4_cts.def flow/stage_timing.tcl
 	sed -n '/^corner/,/^Startpoint/p' $@ | head -n -1
 
 # floorplan and scan targets on the floorplan and placed DEF files and the flow's settings
-# An ECO design has no placement of its own, so its floorplan is the base's and its chains are read on its final
-# layout.
-CHECK_FLOORPLAN_DEF := $(if $(TABLE_HOLD_ECO),$(BASE_BUILD),$(BUILD))/2_floorplan.def
-CHECK_PLACED_DEF ?= $(BUILD)/$(if $(TABLE_HOLD_ECO),6_final,3_place).def
-CHECK_TARGETS_SCRIPT := $(if $(TABLE_HOLD_ECO),$(ECO_SOURCES)/flow/check_targets.tcl,flow/check_targets.tcl)
-check-targets: $(if $(TABLE_HOLD_ECO),eco-sources) $(call built,$(CHECK_FLOORPLAN_DEF) $(CHECK_PLACED_DEF))
+CHECK_FLOORPLAN_DEF := $(BUILD)/2_floorplan.def
+CHECK_PLACED_DEF ?= $(BUILD)/3_place.def
+check-targets: $(call built,$(CHECK_FLOORPLAN_DEF) $(CHECK_PLACED_DEF))
 	FLOORPLAN_DEF=$(CHECK_FLOORPLAN_DEF) PLACED_DEF=$(CHECK_PLACED_DEF) FLOW_CONFIG=$(FLOW_CONFIG) \
-	  $(STAGE_ENV) $(DEF_CMD) $(CHECK_TARGETS_SCRIPT) 2>&1 | grep -E '^(PASS|FAIL|OPEN|placed design|check targets)|ERROR|Error'
+	  $(STAGE_ENV) $(DEF_CMD) flow/check_targets.tcl 2>&1 | grep -E '^(PASS|FAIL|OPEN|placed design|check targets)|ERROR|Error'
 
 cts: $(BUILD)/4_cts.def
 $(BUILD)/4_cts.def: $(BUILD)/3_place.def $(STAMPS)/cts
@@ -166,9 +136,7 @@ $(BUILD)/5_route.def: $(BUILD)/5_1_grt.def
 # The repair command itself stands in the hook, since it takes the router's own option.
 # a setting of the flow as make reads it, includes followed
 flow_setting = $(shell printf 'include $(FLOW_CONFIG)\n$$(info $$($(1)))\nnone: ;\n' | $(MAKE) --no-print-directory -s -f -)
-ifeq ($(TABLE_HOLD_ECO),)
 ECO_HOLD_TCL ?= tools/eco_hold.tcl
-FLOW_CONFIG ?= flow/config.mk
 $(eval $(call stamp,eco,flow/eco.tcl flow/extract.tcl flow/pre_global_route.tcl $(SDC) flow/config.mk $(FLOW_CONFIG) tools/tools.mk \
   $(ECO_HOLD_TCL)))
 ECO_ENV = THREADS=$(THREADS) HOLD_SLACK_MARGIN=$(call flow_setting,HOLD_SLACK_MARGIN) \
@@ -191,81 +159,6 @@ eco-fails: $(BUILD)/5_route.def
 	  then echo "FAIL eco passed a repair aimed at 0.03 ns"; exit 1; fi
 	@grep -E '^FAIL eco: (func|shift) hold' $(PLANTED)/eco/eco.log
 
-else
-# The table hold ECO starts from the base design's routed database, as make rebuilds it from the frozen sources.
-# Its points come from comparing the base's netlist with the patched RTL's, and the patch from the cones of the
-# patched netlist.
-BASE_RESULTS := $(BASE_BUILD)/orfs/results/ihp-sg13g2/$(TOP)/base
-ECO_WORK := $(BUILD)/eco
-.PHONY: base-final
-base-final:
-	$(MAKE) --no-print-directory DESIGN=$(BASE_DESIGN) final
-
-$(eval $(call stamp,eco_points,$(NETLIST) $(BASE_BUILD)/synth/$(TOP).v tools/eco_points.sh tools/eco_points.py))
-$(STAMPS)/eco_points: $(NETLIST) base-final
-$(ECO_WORK)/points.txt: $(STAMPS)/eco_points
-	$(ECO_POINTS_CMD) $(ECO_WORK)/points $(TOP) $(BASE_BUILD)/synth/$(TOP).v $(NETLIST) $(RTL_FILES)
-	cp $(ECO_WORK)/points/points.txt $@
-
-$(ECO_WORK)/patch.tcl: $(ECO_WORK)/points.txt eco/cones.py
-	python3 eco/cones.py --netlist $(NETLIST) --points $< --output $@
-
-$(eval $(call stamp,table_hold,eco/table_hold.tcl eco/extract_scaled.tcl eco/settings.mk tools/eco_hold.tcl flow/extract.tcl \
-  flow/pre_global_route.tcl $(SDC) flow/config.mk $(FLOW_CONFIG) $(ECO_WORK)/patch.tcl $(BASE_BUILD)/6_final.def))
-$(STAMPS)/table_hold: $(ECO_WORK)/patch.tcl base-final
-TABLE_HOLD_ENV = THREADS=$(THREADS) HOLD_SLACK_MARGIN=$(call flow_setting,HOLD_SLACK_MARGIN) \
-  ECO_HOLD_ALLOWANCE=$(TABLE_HOLD_ALLOWANCE) FILL_CELLS="$(call flow_setting,FILL_CELLS)" \
-  MIN_ROUTING_LAYER=$(call flow_setting,MIN_ROUTING_LAYER) MAX_ROUTING_LAYER=$(call flow_setting,MAX_ROUTING_LAYER) \
-  ECO_FLOW_DIR=$(CURDIR)/eco ECO_INPUT=$(BASE_RESULTS)/6_final.odb ECO_PATCH=$(ECO_WORK)/patch.tcl \
-  ECO_HOLD_TCL=$(CURDIR)/tools/eco_hold.tcl $(STAGE_ENV)
-.PHONY: eco eco-report
-eco: $(BUILD)/5_4_eco.def
-$(BUILD)/5_4_eco.def: $(STAMPS)/table_hold
-	mkdir -p $(RESULTS)
-	cp $(BASE_RESULTS)/5_route.sdc $(RESULTS)/5_route.sdc
-	ECO_OUTPUT=$(RESULTS)/5_4_eco.odb ECO_DRC=$(BUILD)/5_4_eco_drc.rpt ECO_CELLS=$(ECO_WORK)/cells.txt \
-	  $(TABLE_HOLD_ENV) $(DEF_CMD) eco/table_hold.tcl 2>&1 | tee $(BUILD)/5_4_eco.log
-	STAGE_ODB=$(RESULTS)/5_4_eco.odb STAGE_DEF=$@ $(DEF_CMD) flow/write_def.tcl
-
-# The stage must fail where the layout misses the hold margin, here a margin of 0.2 ns, which the ECO's repair,
-# held to the new and changed nets, can't reach on the rest of the layout. Its output goes to a scratch folder.
-.PHONY: eco-fails
-eco-fails: $(STAMPS)/table_hold
-	mkdir -p $(PLANTED)/eco
-	@if ECO_OUTPUT=$(PLANTED)/eco/5_4_eco.odb ECO_DRC=$(PLANTED)/eco/drc.rpt ECO_CELLS=$(PLANTED)/eco/cells.txt \
-	  $(TABLE_HOLD_ENV) HOLD_SLACK_MARGIN=0.2 $(DEF_CMD) eco/table_hold.tcl > $(PLANTED)/eco/eco.log 2>&1; \
-	  then echo "FAIL eco passed a layout under a hold margin of 0.2 ns"; exit 1; fi
-	@grep -E '^FAIL eco: (func|shift) hold .* under the margin of 0.2 ns' $(PLANTED)/eco/eco.log
-
-# The report-only pass: the patch, its routes and the repair that it calls for, with nothing written but the cell
-# list, from which the sign-off configuration's frozen table and cell bounds are written ahead of the repair.
-# frozen-table then holds the real ECO's cells to that table.
-FROZEN_TABLE := signoff/$(DESIGN).frozen.toml
-FROZEN_TABLE_ARGS = --start $(BASE_BUILD)/final/$(TOP).def --output $(FROZEN_TABLE)
-.PHONY: frozen-table
-eco-report: $(STAMPS)/table_hold
-	ECO_REPORT_ONLY=1 ECO_OUTPUT=/dev/null ECO_DRC=$(ECO_WORK)/report_drc.rpt ECO_CELLS=$(ECO_WORK)/report_cells.txt \
-	  $(TABLE_HOLD_ENV) $(DEF_CMD) eco/table_hold.tcl 2>&1 | tee $(ECO_WORK)/report.log
-	python3 eco/frozen_table.py --cells $(ECO_WORK)/report_cells.txt $(FROZEN_TABLE_ARGS)
-
-# The base layout that the ECO starts from must be release 1.1's, as make rebuilds it from the frozen sources: its
-# final DEF against the hash of run 023's, which run 024 rebuilt byte for byte.
-.PHONY: base-release-match
-base-release-match: $(call built,base-final)
-	@grep -F "  $(BASE_BUILD)/final/$(TOP).def" eco/release_1.1.sha256 | sha256sum --check --status \
-	  || { echo "FAIL base layout: $(BASE_BUILD)/final/$(TOP).def differs from release 1.1's"; exit 1; }
-	@echo "PASS base layout: $(BASE_BUILD)/final/$(TOP).def is release 1.1's"
-
-# the placed layout with the ECO's new and removed cells marked
-.PHONY: eco-picture
-eco-picture: $(call built,$(BUILD)/final/$(TOP).gds) eco/picture.py
-	python3 eco/picture.py --def $(BUILD)/final/$(TOP).def --start $(BASE_BUILD)/final/$(TOP).def \
-	  --cells $(ECO_WORK)/cells.txt --macro-lef $(SRAM_DIR)/lef/RM_IHPSG13_2P_512x32_c2_bm_bist.lef \
-	  --output $(BUILD)/eco_placed.png
-
-frozen-table: $(call built,$(BUILD)/5_4_eco.def)
-	python3 eco/frozen_table.py --check --cells $(ECO_WORK)/cells.txt $(FROZEN_TABLE_ARGS)
-endif
 
 # final database and its GDS with the cells' and memories' layouts, copied where sign-off reads them. The block has
 # no metal fill, so the finish's fill step would only copy the routed database: the ECO's database takes its place.
@@ -356,20 +249,20 @@ clean:
 	rm -rf $(BUILD)
 
 # reference model against its hand-worked cases
-model-check: $(if $(TABLE_HOLD_ECO),eco-sources)
+model-check:
 	mkdir -p $(SIM_CACHE)
 	$(MODEL_CHECK_CMD) $(MODEL_DIR)/cfa_model_pkg.sv $(MODEL_DIR)/check_model.sv
 
 # no control output unknown after reset, four-state
-xcheck: $(if $(TABLE_HOLD_ECO),$(call built,eco-sources))
+xcheck:
 	mkdir -p $(SIM_CACHE)
 	$(XCHECK_CMD) $(RTL_FILES) $(BENCH_DIR)/$(XCHECK_TOP).sv
 
 # the testbench on the RTL, and its mutants, by the sign-off command
-bench: $(if $(TABLE_HOLD_ECO),eco-sources)
+bench:
 	signoff run signoff/$(DESIGN).toml -j $(THREADS) --only lock,design,bench,coverage --out build/signoff/$(DESIGN)-function
 
-mutants: $(if $(TABLE_HOLD_ECO),eco-sources)
+mutants:
 	signoff run signoff/$(DESIGN).toml -j $(THREADS) --only mutants --out build/signoff/$(DESIGN)-mutants
 
 # placed worst slack within 5% of the period
@@ -385,7 +278,7 @@ layout-signoff: final
 
 # feed points of the IR-drop analysis at the chip's TopMetal2 crossings, found on the final layout's straps.
 # The sign-off reads the committed copy, which must match the layout.
-SOURCES := signoff/$(BASE_DESIGN).sources.toml
+SOURCES := signoff/$(DESIGN).sources.toml
 SOURCE_GRID = --pitch 200 --offset 50
 power-sources: $(call built,$(BUILD)/final/$(TOP).gds)
 	python3 flow/power_sources.py --def $(BUILD)/final/$(TOP).def $(SOURCE_GRID) --output $(BUILD)/power_sources.toml
@@ -429,8 +322,8 @@ READBACK := $(BUILD)/readback
 READBACK_TABLE := $(BUILD)/views/readback.txt
 READBACK_SESSIONS := func_slow func_fast shift_slow shift_fast
 READBACK_ENV = DESIGN=$(TOP) PLATFORM_DIR=$(PLATFORM_DIR) SIGNOFF_TIMING=$(SIGNOFF_OUT)/timing
-READBACK_LIMITS = python3 flow/readback_limits.py --limits signoff/$(BASE_DESIGN).limits.toml
-view-readback: $(call built,$(VIEWS)/$(TOP).lef) flow/read_views.tcl flow/readback_limits.py signoff/$(BASE_DESIGN).limits.toml
+READBACK_LIMITS = python3 flow/readback_limits.py --limits signoff/$(DESIGN).limits.toml
+view-readback: $(call built,$(VIEWS)/$(TOP).lef) flow/read_views.tcl flow/readback_limits.py signoff/$(DESIGN).limits.toml
 	mkdir -p $(READBACK) $(dir $(READBACK_TABLE))
 	rm -f $(READBACK)/*.txt $(READBACK)/limits_*.tcl $(READBACK_TABLE)
 	$(READBACK_LIMITS) --mode func --output $(READBACK)/limits_func.tcl
@@ -467,17 +360,8 @@ faults:
 # the level from its sources to GDS, every own check, then the whole sign-off run and the checks that read its
 # results. Every check runs even after one fails, and the target fails unless all pass and the verdict is
 # SIGNOFF PASS.
-ifeq ($(TABLE_HOLD_ECO),)
 OWN_CHECKS := model-check xcheck regions timing-limit check-targets final-timing slice-check clock-report \
   scan-shift equiv power-sources scan-clock-fails eco-fails tap-report
-else
-# the placement stage's checks are those of the base design, whose placement the ECO keeps
-OWN_CHECKS := model-check xcheck base-placement-checks check-targets final-timing slice-check clock-report \
-  scan-shift equiv power-sources scan-clock-fails eco-fails tap-report frozen-table base-release-match
-endif
-.PHONY: base-placement-checks
-base-placement-checks:
-	$(MAKE) --no-print-directory DESIGN=$(BASE_DESIGN) regions timing-limit
 RESULT_CHECKS := current-density view-readback current-density-fails view-readback-fails
 SIGNOFF_FLAGS ?=
 signoff: final views
@@ -575,12 +459,12 @@ derived:
 	python3 scripts/derive_x4.py --check
 
 # continuous integration: the release's flow and checks in one job, and beside it the derivative's function and
-# placement and the ECO designs' function in another, on fewer threads. The planted faults, the hand-off views and
+# placement in another, on fewer threads. The planted faults, the hand-off views and
 # their read-back are left to make signoff.
 CI_RELEASE := derived model-check xcheck bench mutants place regions timing timing-limit check-targets early final \
   final-timing slice-check clock-report scan-shift scan-clock-fails equiv power-sources layout-signoff picture
 CI_VARIANT_THREADS ?= 4
-.PHONY: ci-release ci-variants ci-eco
+.PHONY: ci-release ci-variants
 ci:
 	$(MAKE) --no-print-directory -j2 --output-sync=target ci-release ci-variants
 
@@ -588,12 +472,5 @@ ci-release:
 	$(MAKE) --no-print-directory -j1 $(CI_RELEASE)
 
 ci-variants:
-	$(MAKE) --no-print-directory -j1 THREADS=$(CI_VARIANT_THREADS) SIM_CACHE=build/poppy-variants ci-x4 ci-eco
+	$(MAKE) --no-print-directory -j1 THREADS=$(CI_VARIANT_THREADS) SIM_CACHE=build/poppy-variants ci-x4
 
-# the table hold ECO's function on the patched copies of both designs
-ci-eco:
-	for design in ellsworth_cfa_eco1 ellsworth_cfa_x4_eco1; do \
-	  $(MAKE) --no-print-directory DESIGN=$$design eco-sources || exit 1; \
-	  signoff run signoff/$$design.toml -j $(THREADS) --only lock,design,bench --out build/signoff/$$design-function \
-	    || exit 1; \
-	done

@@ -7,6 +7,7 @@ package cfa_model_pkg;
   localparam logic [15:0]  DEFAULT_RISE   = 16'h4000;
   localparam logic [15:0]  DEFAULT_FALL   = 16'h4000;
   localparam logic [11:0]  DEFAULT_ACTIVE_LINES = 12'd2160;
+  localparam logic         DEFAULT_TABLE_HOLD = 1'b0;
 
   localparam longint unsigned REFERENCE_DURATION = 9362;
 
@@ -263,6 +264,66 @@ package cfa_model_pkg;
       for (int f = 0; f < 7; f++)
         duration[16 * f +: 16] = 16'(scaled[f]);
       order = order_of(duration);
+    endfunction
+  endclass
+
+  // table hold, from release 1.2 on
+  class cfa_hold_model;
+    logic register_hold = DEFAULT_TABLE_HOLD;
+    logic commit_hold = DEFAULT_TABLE_HOLD;
+    logic core_hold = DEFAULT_TABLE_HOLD;
+    bit   requested = 1'b0;
+    int   presented = 0;
+    int   discarded = 0;
+
+    // the caller refuses a write while a commit is pending, as for every configuration register
+    function void write(input logic [31:0] data);
+      register_hold = data[0];
+    endfunction
+
+    function logic [31:0] read();
+      return {31'h0, register_hold};
+    endfunction
+
+    function void commit();
+      commit_hold = register_hold;
+      requested = 1'b1;
+    endfunction
+
+    // the core's copy loads from the commit set at a frame gap
+    function void take();
+      if (requested)
+        core_hold = commit_hold;
+      requested = 1'b0;
+    endfunction
+
+    function void withdraw();
+      requested = 1'b0;
+    endfunction
+
+    // The commit set is not reset, so a request still pending on the pclk side is taken again after
+    // a core reset. Whether an APB reset withdrew a request before the core took it is for the caller.
+    function void core_reset(input bit pending);
+      core_hold = DEFAULT_TABLE_HOLD;
+      requested = pending;
+    endfunction
+
+    function void apb_reset();
+      register_hold = DEFAULT_TABLE_HOLD;
+    endfunction
+
+    // a completed table at its swap point; under the hold the table in force stays, and with it the
+    // filter's previous table
+    function bit swap(input logic [111:0] completed_duration, input logic [20:0] completed_order,
+                      inout logic [111:0] duration, inout logic [20:0] order);
+      if (core_hold) begin
+        discarded++;
+        return 1'b0;
+      end
+      duration = completed_duration;
+      order = completed_order;
+      presented++;
+      return 1'b1;
     endfunction
   endclass
 

@@ -62,9 +62,13 @@ module check_model;
   logic [83:0]  drives;
   longint       sum;
   cfa_analysis_model analysis;
+  cfa_hold_model hold;
+  logic [111:0] completed_duration;
+  logic [20:0]  completed_order;
 
   initial begin
     analysis = new();
+    hold = new();
 
     // seed table
     expect_equal("seed 0", seed(0), 32514);
@@ -212,6 +216,64 @@ module check_model;
     analysis.add_sample(seven_bins(0, 0, 7, 0, 0, 0, 0));
     expect_equal("saturated count", analysis.hist[2][7], 32'hFFFF_FFFF);
     expect_equal("count beside it", analysis.hist[1][0], 2);
+
+    // table hold register, its commit and the core's copy
+    expect_equal("hold register at reset", hold.read(), 0);
+    hold.write(32'hFFFF_FFFE);
+    expect_equal("hold register bit 0 only", hold.read(), 0);
+    hold.write(32'h0000_0003);
+    expect_equal("hold register written", hold.read(), 1);
+    hold.take();
+    expect_equal("hold taken with no commit", hold.core_hold, 0);
+    hold.commit();
+    expect_equal("hold committed, not yet taken", hold.core_hold, 0);
+    hold.take();
+    expect_equal("hold taken at a frame gap", hold.core_hold, 1);
+
+    // a table discarded under the hold, the next filtered against the held reset table
+    duration = RESET_DURATION;
+    order = RESET_ORDER;
+    analysis.clear();
+    analysis.add_sample(seven_bins(511, 511, 511, 511, 511, 511, 0));
+    analysis.analyze(DEFAULT_PCT, 16'h8000, 16'h8000, duration, completed_duration, completed_order);
+    expect_equal("table under the hold", hold.swap(completed_duration, completed_order, duration, order), 0);
+    expect_table("held table", duration, order, RESET_DURATION, RESET_ORDER);
+    analysis.analyze(DEFAULT_PCT, DEFAULT_RISE, DEFAULT_FALL, duration, completed_duration, completed_order);
+    expect_table("filtered against the held table", completed_duration, completed_order,
+                 seven(10138, 10141, 10141, 10141, 10141, 10141, 4692), slots(1, 2, 3, 4, 5, 0, 6));
+    hold.write(32'h0);
+    hold.commit();
+    hold.take();
+    expect_equal("table after the hold", hold.swap(completed_duration, completed_order, duration, order), 1);
+    expect_table("table in force after the hold", duration, order,
+                 seven(10138, 10141, 10141, 10141, 10141, 10141, 4692), slots(1, 2, 3, 4, 5, 0, 6));
+    expect_equal("tables discarded", hold.discarded, 1);
+    expect_equal("tables presented", hold.presented, 1);
+
+    // each reset alone with the hold in force
+    hold.write(32'h1);
+    hold.commit();
+    hold.take();
+    hold.core_reset(1'b0);
+    expect_equal("hold register after a core reset", hold.read(), 1);
+    expect_equal("core's hold after a core reset", hold.core_hold, 0);
+    hold.commit();
+    hold.take();
+    hold.apb_reset();
+    expect_equal("hold register after an APB reset", hold.read(), 0);
+    expect_equal("core's hold after an APB reset", hold.core_hold, 1);
+    hold.write(32'h1);
+    hold.commit();
+    hold.core_reset(1'b1);
+    expect_equal("core's hold with a commit pending at a core reset", hold.core_hold, 0);
+    hold.take();
+    expect_equal("commit set taken again after a core reset", hold.core_hold, 1);
+    hold.write(32'h0);
+    hold.commit();
+    hold.apb_reset();
+    hold.withdraw();
+    hold.take();
+    expect_equal("commit withdrawn by an APB reset", hold.core_hold, 1);
 
     // the table never sums above 1.0
     void'($urandom(1));

@@ -2,7 +2,7 @@ module cfa_config_sync (
   input  logic         pclk,
   input  logic         pclk_rst_n,
   input  logic         commit,
-  input  logic [299:0] commit_set,
+  input  logic [300:0] commit_set,
   output logic         pending,
   output logic         status_valid,
   output logic [180:0] status_data_pclk,
@@ -16,6 +16,7 @@ module cfa_config_sync (
   output logic [15:0]  rise,
   output logic [15:0]  fall,
   output logic [11:0]  active_lines,
+  output logic         table_hold,
   input  logic         status_capture,
   input  logic [180:0] status_data
 );
@@ -37,6 +38,7 @@ module cfa_config_sync (
   logic [15:0]  rise_q;
   logic [15:0]  fall_q;
   logic [11:0]  active_lines_q;
+  logic         table_hold_q;
   logic         status_acknowledge_core;
   logic         status_request_q;
   logic         status_wanted_q;
@@ -123,11 +125,13 @@ module cfa_config_sync (
       rise_q         <= 16'h4000;
       fall_q         <= 16'h4000;
       active_lines_q <= 12'd2160;
+      table_hold_q   <= 1'b0;
     end else begin
       pct_q          <= commit_set[255:144];
       rise_q         <= commit_set[271:256];
       fall_q         <= commit_set[287:272];
       active_lines_q <= commit_set[299:288];
+      table_hold_q   <= commit_set[300];
     end
   end
 
@@ -135,6 +139,7 @@ module cfa_config_sync (
   assign rise         = rise_q;
   assign fall         = fall_q;
   assign active_lines = active_lines_q;
+  assign table_hold   = table_hold_q;
 
   // status request, core side
   cfa_sync u_status_acknowledge_sync (

@@ -14,7 +14,7 @@ module cfa_regs (
   input  logic         status_valid,
   input  logic [180:0] status_data,
   output logic         commit,
-  output logic [299:0] commit_set
+  output logic [300:0] commit_set
 );
 
   localparam logic [9:0] MATRIX_WORD             = 10'h000;
@@ -22,6 +22,7 @@ module cfa_regs (
   localparam logic [9:0] RISE_WORD               = 10'h018;
   localparam logic [9:0] FALL_WORD               = 10'h019;
   localparam logic [9:0] ACTIVE_LINES_WORD       = 10'h01A;
+  localparam logic [9:0] TABLE_HOLD_WORD         = 10'h01B;
   localparam logic [9:0] CONTROL_WORD            = 10'h01C;
   localparam logic [9:0] STATUS_WORD             = 10'h01D;
   localparam logic [9:0] FRAME_COUNT_WORD        = 10'h020;
@@ -37,6 +38,7 @@ module cfa_regs (
   logic         rise_select;
   logic         fall_select;
   logic         active_lines_select;
+  logic         table_hold_select;
   logic         control_select;
   logic         config_select;
   logic         write_refused;
@@ -54,9 +56,10 @@ module cfa_regs (
   logic [15:0]  rise_q;
   logic [15:0]  fall_q;
   logic [11:0]  active_lines_q;
+  logic         table_hold_q;
   logic [15:0]  filter_limited;
   logic         commit_clk;
-  logic [299:0] commit_set_q;
+  logic [300:0] commit_set_q;
 
   // address decode
   assign word = paddr[11:2];
@@ -73,8 +76,10 @@ module cfa_regs (
   assign rise_select         = word == RISE_WORD;
   assign fall_select         = word == FALL_WORD;
   assign active_lines_select = word == ACTIVE_LINES_WORD;
+  assign table_hold_select   = word == TABLE_HOLD_WORD;
   assign control_select      = word == CONTROL_WORD;
-  assign config_select       = |matrix_select || |pct_select || rise_select || fall_select || active_lines_select;
+  assign config_select       = |matrix_select || |pct_select || rise_select || fall_select || active_lines_select ||
+                               table_hold_select;
   assign write_refused       = pending || !(config_select || control_select);
 
   // read data
@@ -97,6 +102,7 @@ module cfa_regs (
       RISE_WORD:               read_value[15:0] = rise_q;
       FALL_WORD:               read_value[15:0] = fall_q;
       ACTIVE_LINES_WORD:       read_value[11:0] = active_lines_q;
+      TABLE_HOLD_WORD:         read_value[0]    = table_hold_q;
       STATUS_WORD:             read_value[1:0]  = {status_valid, pending};
       FRAME_COUNT_WORD:        read_value[15:0] = status_data[15:0];
       OVERRUN_COUNT_WORD:      read_value[15:0] = status_data[31:16];
@@ -222,6 +228,15 @@ module cfa_regs (
     end
   end
 
+  // a single bit takes a load enable rather than a clock gate of its own
+  always_ff @(posedge pclk or negedge rst_n) begin
+    if (!rst_n) begin
+      table_hold_q <= 1'b0;
+    end else if (write_enable && table_hold_select) begin
+      table_hold_q <= pwdata[0];
+    end
+  end
+
   // commit set
   // no reset, so an APB reset during a transfer leaves the core a complete
   // set to capture
@@ -235,7 +250,7 @@ module cfa_regs (
   );
 
   always_ff @(posedge commit_clk) begin
-    commit_set_q <= {active_lines_q, fall_q, rise_q, pct_value, matrix_value};
+    commit_set_q <= {table_hold_q, active_lines_q, fall_q, rise_q, pct_value, matrix_value};
   end
 
   assign commit_set = commit_set_q;

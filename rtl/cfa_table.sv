@@ -11,8 +11,10 @@ module cfa_table (
   input  logic         lanes_busy,
   input  logic         engine_idle,
   input  logic         cfg_request,
+  input  logic         table_hold,
   output logic         table_taken,
   output logic         cfg_take,
+  output logic         table_load,
   output logic [111:0] gain,
   output logic [63:0]  cap,
   output logic [111:0] prev_duration,
@@ -50,6 +52,10 @@ module cfa_table (
   assign table_taken = table_ready && frame_gap;
   assign cfg_take    = cfg_request && engine_idle && !table_ready && frame_gap;
 
+  // under the hold the engine is still released, but the table in force,
+  // the lanes' constants and tbl_valid stay as they are
+  assign table_load  = table_taken && !table_hold;
+
   // lane constants
   // the engine holds its results while table_ready is high, and the lanes
   // copy them straight from it in the swap cycle
@@ -59,7 +65,7 @@ module cfa_table (
   // table in force
   cfa_clock_gate u_table_gate (
     .clk         (clk),
-    .enable      (table_taken),
+    .enable      (table_load),
     .test_enable (scan_en),
     .gated_clk   (table_clk)
   );
@@ -86,7 +92,7 @@ module cfa_table (
       status_capture_q <= 1'b0;
     end else begin
       started_q        <= 1'b1;
-      tbl_valid_q      <= table_taken || !started_q;
+      tbl_valid_q      <= table_load || !started_q;
       status_capture_q <= close_normal || length_error || !started_q;
     end
   end

@@ -61,6 +61,8 @@ module ellsworth_cfa #(
   logic [63:0]         new_cap;
   logic                table_taken;
   logic                cfg_take;
+  logic                table_load;
+  logic                table_hold;
   logic                cfg_request;
   logic [111:0]        gain;
   logic [63:0]         cap;
@@ -73,7 +75,7 @@ module ellsworth_cfa #(
   logic [15:0]         fall;
   logic [11:0]         active_lines;
   logic                commit;
-  logic [299:0]        commit_set;
+  logic [300:0]        commit_set;
   logic                pending;
   logic                status_valid;
   logic [180:0]        status_data_pclk;
@@ -107,7 +109,7 @@ module ellsworth_cfa #(
       .in_pixel    (s_axis_tdata[36*lane +: 36]),
       .matrix_load (cfg_take),
       .matrix      (matrix),
-      .table_load  (table_taken),
+      .table_load  (table_load),
       .gain        (gain),
       .cap         (cap),
       .tap_valid   (tap_valid[lane]),
@@ -196,8 +198,10 @@ module ellsworth_cfa #(
     .lanes_busy     (lanes_busy),
     .engine_idle    (engine_idle),
     .cfg_request    (cfg_request),
+    .table_hold     (table_hold),
     .table_taken    (table_taken),
     .cfg_take       (cfg_take),
+    .table_load     (table_load),
     .gain           (gain),
     .cap            (cap),
     .prev_duration  (prev_duration),
@@ -249,6 +253,7 @@ module ellsworth_cfa #(
     .rise             (rise),
     .fall             (fall),
     .active_lines     (active_lines),
+    .table_hold       (table_hold),
     .status_capture   (status_capture),
     .status_data      (status_data)
   );

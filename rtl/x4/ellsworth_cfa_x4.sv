@@ -62,6 +62,8 @@ module ellsworth_cfa_x4 #(
   logic [63:0]         new_cap;
   logic                table_taken;
   logic                cfg_take;
+  logic                table_load;
+  logic                table_hold;
   logic                cfg_request;
   logic [111:0]        gain;
   logic [63:0]         cap;
@@ -74,7 +76,7 @@ module ellsworth_cfa_x4 #(
   logic [15:0]         fall;
   logic [11:0]         active_lines;
   logic                commit;
-  logic [299:0]        commit_set;
+  logic [300:0]        commit_set;
   logic                pending;
   logic                status_valid;
   logic [180:0]        status_data_pclk;
@@ -108,7 +110,7 @@ module ellsworth_cfa_x4 #(
       .in_pixel    (s_axis_tdata[36*lane +: 36]),
       .matrix_load (cfg_take),
       .matrix      (matrix),
-      .table_load  (table_taken),
+      .table_load  (table_load),
       .gain        (gain),
       .cap         (cap),
       .tap_valid   (tap_valid[lane]),
@@ -197,8 +199,10 @@ module ellsworth_cfa_x4 #(
     .lanes_busy     (lanes_busy),
     .engine_idle    (engine_idle),
     .cfg_request    (cfg_request),
+    .table_hold     (table_hold),
     .table_taken    (table_taken),
     .cfg_take       (cfg_take),
+    .table_load     (table_load),
     .gain           (gain),
     .cap            (cap),
     .prev_duration  (prev_duration),
@@ -250,6 +254,7 @@ module ellsworth_cfa_x4 #(
     .rise             (rise),
     .fall             (fall),
     .active_lines     (active_lines),
+    .table_hold       (table_hold),
     .status_capture   (status_capture),
     .status_data      (status_data)
   );
