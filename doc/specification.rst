@@ -257,6 +257,71 @@ A, and the incremented count is written on port B two clocks after the read.
 Two samples of one field that fall in the same bin one or two cycles apart
 are both counted, by forwarding the newer count.
 
+Memory accesses
+~~~~~~~~~~~~~~~
+
+From release 2.0 on, a sample reads and writes its memory only where the
+count cannot be had otherwise, since the memories' power follows their
+accesses. Every count stays exact, saturation included, and the sweep sees
+the same histograms as before.
+
+Bin 0 of each field is counted in a register beside the memory, the bin-0
+count, 32 bits wide and saturating at 2^32 - 1. A sample whose demand of
+field f falls in bin 0 increments the bin-0 count of f and never reads or
+writes memory f. A pixel leaves at least four of its seven demands at
+zero, so most accesses fall in bin 0.
+
+A sample in bin b (1 to 511) follows these rules, where "ahead" means in
+an earlier clock cycle of the same field's pipeline, counted in cycles and
+not in samples:
+
+==============  ============================================================
+Access          Rule
+==============  ============================================================
+Read, port A    Skipped when the sample one or two cycles ahead falls in
+                bin b, because that sample's count is forwarded. Made in
+                every other case.
+Write, port B   Skipped when the sample in the next cycle falls in bin b,
+                because that sample writes the count of both. Made in
+                every other case.
+==============  ============================================================
+
+A cycle without a sample ends every run of same-bin samples, so the last
+sample of a run always writes, and a read is skipped only where the
+forwarding window of release 1.2 already supplied the count. Runs are
+not affected by line boundaries, which leave the sample stream in
+consecutive cycles unless the source pauses.
+
+The engine reads bin 0 of every field from its bin-0 count. A sweep and a
+clear pass clear the bin-0 count in the cycle in which they write zero to
+bin 0 of the memory. A core reset clears every bin-0 count at once.
+
+These hazards are resolved as follows:
+
+==========================  ================================================
+Event                       Effect on the bin-0 counts and the accesses
+==========================  ================================================
+Sweep                       Starts only with every statistics stage empty,
+                            so every skipped write has been made by its run's
+                            last sample. No sample arrives during a sweep,
+                            because a frame is sampled only with the engine
+                            idle and the memories clean.
+Clear pass                  No sample arrives during a pass, because the
+                            memories are not clean. The pass leaves every
+                            bin, the bin-0 counts included, at zero.
+Core reset in mid-frame     The stages, the bin-0 counts and every access in
+                            flight are dropped with the frame. The clear pass
+                            that follows clears what the frame wrote.
+Length error                The closed frame's bin-0 counts stay until its
+                            clear pass clears them with bin 0. The new frame
+                            is not sampled.
+Overrun                     The frame is not sampled, so it makes no access.
+Frame gap                   The first sample of a sampled frame follows the
+                            last sample of the previous one by at least the
+                            sweep or clear pass between them, so no run and
+                            no forwarding crosses a frame.
+==========================  ================================================
+
 Analysis
 --------
 
