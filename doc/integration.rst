@@ -665,12 +665,17 @@ document, Registers) to both designs as a functional ECO on their release
 ports, pins, outline, straps, feed points, placement and clock trees of
 release 1.1 are kept, so the chip integrates either ECO design by the
 rules of the sections above, with the cell names ``ellsworth_cfa`` and
-``ellsworth_cfa_x4`` unchanged. ``make views DESIGN=ellsworth_cfa_eco1``
-(or ``ellsworth_cfa_x4_eco1``) writes its views to
+``ellsworth_cfa_x4`` unchanged. At commit 5bcc202, which builds release
+1.2, ``make views DESIGN=ellsworth_cfa_eco1`` (or
+``ellsworth_cfa_x4_eco1``) writes its views to
 ``build/ellsworth_cfa_eco1/views``, in the same sessions and with the same
 contents as the release's. Software that never writes TABLE_HOLD sees the
 function of release 1.1, except that 0x06C is a register and no longer
 unmapped.
+
+From release 2.0 on the table hold is part of the RTL of both designs, and
+the ECO designs are no longer built from main. A release 2.0 layout is
+placed and routed anew, so its chains and cell names are its own.
 
 The ECO adds three scan flops, ``u_regs.table_hold_q`` and
 ``u_regs.commit_set_q[300]`` on ``pclk`` and ``u_config_sync.table_hold_q``

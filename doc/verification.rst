@@ -160,29 +160,7 @@ Target                        What it does and gives
 ``make derived``              the four-lane derivative's top and benches compared with
                               the release files they are written from
 ``make ci``                   what continuous integration runs, the derivative's
-                              part being ``make ci-x4`` and the ECO designs'
-                              ``make ci-eco``
-============================  ========================================================
-
-With ``DESIGN=ellsworth_cfa_eco1`` or ``ellsworth_cfa_x4_eco1`` the targets
-above work on the ECO design, and ``make final`` and ``make signoff``
-build the base design's layout first. These targets serve the ECO alone:
-
-============================  ========================================================
-Target                        What it does and gives
-============================  ========================================================
-``make eco-sources``          the patches of ``eco/`` applied to a copy of the RTL,
-                              model, benches and flow, and the derivative's files
-                              derived from it
-``make eco``                  the ECO's points, cones and layout stage on the base
-                              design's final database (``make eco-fails`` shows the
-                              stage failing under a 0.2 ns hold margin)
-``make eco-report``           the report-only pass, which writes the frozen table and
-                              cell bounds to ``signoff/DESIGN.frozen.toml``
-``make frozen-table``         the ECO's cells held to the committed frozen table
-``make base-release-match``   the rebuilt base layout held to release 1.1's final DEF
-``make eco-picture``          the placed ECO layout with its new and removed cells
-                              marked
+                              part being ``make ci-x4``
 ============================  ========================================================
 
 Continuous integration
@@ -194,15 +172,12 @@ checks, the flow to GDS, the sign-off's early, layout, logic and timing
 checks and the own checks on the layout. The second runs, on four threads,
 the derivative's ``make derived``, four-state check, testbench with
 coverage, mutants and flow through placement with its placed timing,
-floorplan and scan targets and early checks, and then
-``signoff run --only lock,design,bench`` on both ECO configurations, on
-their patched copies.
+floorplan and scan targets and early checks.
 
 It leaves out the release's IR drop, power, DRC, LVS, clock, rtl,
 gate-level simulation, faults and record checks, its hand-off views and
 their read-back, which the whole sign-off and ``make signoff`` run, the
-derivative's clock trees, routing and everything after them, and every
-ECO layout. A clean clone with an empty home folder took 31 minutes at
+derivative's clock trees, routing and everything after them. A clean clone with an empty home folder took 31 minutes at
 eight threads, with four in the second job and nothing else running
 (commit 7d54f87), where one job had taken 35 minutes with less to run
 (commit bf13f9a). At commit 796cf44 it took 30 minutes beside two DRC
@@ -229,23 +204,21 @@ outline).
 Table hold ECO
 --------------
 
-The table hold (TABLE_HOLD, from release 1.2 on) is added to both designs
-as a functional ECO on their signed-off layouts. The ECO designs are
-``ellsworth_cfa_eco1`` and ``ellsworth_cfa_x4_eco1``, each with its own
-description in ``designs/`` and its own sign-off configuration, which
-includes the design's locked limits unchanged, a ``[frozen]`` table and
-its own goals.
+Release 1.2 added the table hold (TABLE_HOLD) to both designs as a
+functional ECO on their release 1.1 layouts, as the ECO designs
+``ellsworth_cfa_eco1`` and ``ellsworth_cfa_x4_eco1``. Their descriptions,
+sign-off configurations with the ``[frozen]`` tables, the patches and the
+layout stage are in commit 5bcc202, which builds release 1.2. From release
+2.0 on the table hold is part of ``rtl/``, ``model/``, ``tb/`` and the
+floorplan and scan target check, which since then passes the hold stage's
+delay cells on a final layout, and the ECO designs are gone from main.
+The testbench and model are the locked ones, byte for byte the patched
+files of release 1.2. The scripts that a later functional ECO can use
+again stay in ``eco/`` (the cone copy, the frozen table, the scaled
+extraction and the ECO picture), with the equivalence step that finds the
+points in ``tools/``.
 
-The released RTL, model, benches, constraints and flow are not edited, so
-make still rebuilds the release 1.1 databases from them. The ECO's
-changes are patches in ``eco/`` for the RTL, the model, the testbench and
-the chain tracer of the floorplan and scan target check, which must pass
-the hold ECO's delay cells on the routed layout. ``make eco-sources``
-applies them to a copy of ``rtl/``, ``model/``, ``tb/`` and ``flow/`` in
-the ECO design's build folder, and derives the derivative's top and
-benches from the patched release files.
-
-The layout stage (``make eco``) starts from the base design's final
+Release 1.2's layout stage started from the base design's final
 database:
 
 #. The patched RTL is synthesized with the released synthesis script.
@@ -273,30 +246,31 @@ database:
    a routing violation, an antenna, a moved or resized start cell, hold
    under the margin at the fast corner or negative setup at the slow one.
 
-``make eco-report`` runs the same stage as a report-only pass that writes
-no database, and writes the ECO's frozen table and cell bounds
+Its report-only pass (``make eco-report`` there) ran the same stage
+without writing a database, and wrote the ECO's frozen table and cell bounds
 (``signoff/DESIGN.frozen.toml``) from its cell list before the repair is
 run: the cells added are bounded by the patch's synthesized cells plus
 the cells that the report-only pass's repair calls for, the cells removed
 by the gates that the patch leaves without a load, and the cells moved
-and resized by 0. ``make frozen-table`` holds the real run's cells to the
+and resized by 0. ``make frozen-table`` held the real run's cells to the
 committed table.
 
-Every own check of the base designs runs on the ECO layouts too, with
+Every own check of the base designs ran on the ECO layouts too, with
 these differences. The model check, four-state check, testbench,
-coverage and mutants run on the patched copies. The testbench's hold
+coverage and mutants ran on the patched copies. The testbench's hold
 cases run inside its ``commit`` run, because the sign-off takes twelve
 runs at most and an extra bench does not count at a release. The
 placement stage's checks (region utilization and placed timing) are the
-base design's, whose placement the ECO keeps. The floorplan and scan
+base design's, whose placement the ECO kept. The floorplan and scan
 targets read the base design's floorplan and the ECO's final layout. The
-hold ECO's failing case is replaced by the ECO stage run under a 0.2 ns
-hold margin, which it must fail, and the four-state fault is planted in
+hold ECO's failing case was replaced by the ECO stage run under a 0.2 ns
+hold margin, which it had to fail, and the four-state fault was planted in
 the patched copy. The default mutant draw holds no mutant in the new
 logic; ``signoff run --only mutants --seed 2`` draws two there, and both
-were caught (run 025). The ECO's bench also holds ``pslverr`` low outside
-the access phase of a write, which the released bench does not check, and
-the draw with ``--seed 2`` is then caught in full (run 027).
+were caught (run 025). The ECO's bench also held ``pslverr`` low outside
+the access phase of a write, which release 1.1's bench did not check, and
+the draw with ``--seed 2`` was then caught in full (run 027). That bench
+is now ``tb/``'s.
 
 Sign-off runs
 -------------
@@ -506,8 +480,7 @@ own figures.
   at 1 in the logic of ``error_q`` alive, which raises ``pslverr`` outside
   the access phase. The interface document now specifies ``pslverr`` there,
   and the ECO's bench checks it, so the draw is caught in full (run 027).
-  The released bench of ``tb/``, which the base designs run, does not
-  check ``pslverr`` outside the access phase.
+  That bench is ``tb/``'s since the table hold was folded into the RTL.
 * The bench counts a held table as discarded only once it is surely
   complete, 4,002 cycles after its frame closed with the lanes empty, and
   holds back the next start of frame until then, so it does not check the
@@ -531,8 +504,6 @@ own figures.
   the other way, which is the residual gap that the ECO's allowance of
   0.011 ns covers. Which part of the extraction adds the capacitance was
   not traced.
-* The released floorplan and scan target check follows buffers and
-  inverters on the scan links, and stops at the hold ECO's delay cells on
-  any final layout, so the base designs run it on the placed layout. The
-  ECO designs run a patched copy that follows delay cells too.
-* Continuous integration builds no ECO layout.
+* The floorplan and scan target check runs on the placed layout in
+  ``make signoff``. It follows buffers, inverters and delay cells on the
+  scan links, as release 1.2's patched copy did on the final ECO layouts.
