@@ -2,6 +2,11 @@ include = ["signoff/ellsworth_cfa.limits.toml", "signoff/ellsworth_cfa.sources.t
 design = "design.json"
 patience = 3
 
+# release 2.0: at most 85% of release 1.2's 129.9 mW on the testbench's workload (run 027)
+[[goal]]
+figure = "power_mw"
+max = 110.4
+
 [files]
 synth = "build/ellsworth_cfa/synth/ellsworth_cfa.v"
 def = "build/ellsworth_cfa/final/ellsworth_cfa.def"

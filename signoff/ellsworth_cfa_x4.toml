@@ -2,6 +2,11 @@ include = ["signoff/ellsworth_cfa_x4.limits.toml", "signoff/ellsworth_cfa_x4.sou
 design = "designs/ellsworth_cfa_x4.json"
 patience = 3
 
+# release 2.0: at most 85% of release 1.2's 132.2 mW on the testbench's workload (run 027)
+[[goal]]
+figure = "power_mw"
+max = 112.4
+
 [files]
 synth = "build/ellsworth_cfa_x4/synth/ellsworth_cfa_x4.v"
 def = "build/ellsworth_cfa_x4/final/ellsworth_cfa_x4.def"
