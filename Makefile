@@ -597,3 +597,25 @@ ci-eco:
 	  signoff run signoff/$$design.toml -j $(THREADS) --only lock,design,bench --out build/signoff/$$design-function \
 	    || exit 1; \
 	done
+
+# sign-off power by class and by unit, the flow's flat-named cells placed by the cells they drive, checked against
+# the run's report.json; the failing case drops the memories' rows from a copy of the power table
+POWER_INSTANCES ?= $(SIGNOFF_OUT)/power/instances.tsv
+POWER_GROUPS ?= $(SIGNOFF_OUT)/power/clocks.log
+POWER_REPORT ?= $(SIGNOFF_OUT)/report.json
+POWER_DEF ?= $(BUILD)/final/$(TOP).def
+POWER_BREAKDOWN ?= $(BUILD)/power_breakdown.txt
+.PHONY: power-breakdown power-breakdown-fails
+power-breakdown:
+	python3 flow/power_breakdown.py --instances $(POWER_INSTANCES) --groups $(POWER_GROUPS) --report $(POWER_REPORT) \
+	  --def $(POWER_DEF) --lef $(PLATFORM_DIR)/lef/sg13g2_stdcell.lef --lef $(SRAM_DIR)/lef/RM_IHPSG13_2P_512x32_c2_bm_bist.lef \
+	  --output $(POWER_BREAKDOWN) --csv $(POWER_BREAKDOWN:.txt=.csv)
+
+power-breakdown-fails:
+	rm -rf $(PLANTED)/power
+	mkdir -p $(PLANTED)/power
+	awk -F'\t' '$$2 !~ /^RM_IHPSG13_/' $(POWER_INSTANCES) > $(PLANTED)/power/instances.tsv
+	@if $(MAKE) --no-print-directory power-breakdown POWER_INSTANCES=$(PLANTED)/power/instances.tsv \
+	  POWER_BREAKDOWN=$(PLANTED)/power/power_breakdown.txt > $(PLANTED)/power/power_breakdown.log 2>&1; then \
+	  echo "FAIL power breakdown passed a power table without the memories"; exit 1; fi
+	@grep -E '^FAIL power breakdown: memories is 0.000 mW here and [0-9.]+ mW in report.json' $(PLANTED)/power/power_breakdown.log
