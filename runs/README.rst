@@ -41,6 +41,8 @@ Run  Commit   Stage reached    WNS     TNS     Hold    Overflow  DRC  Area   Rec
 026  c84c2e3  x4 ECO, release  +0.175  0       +0.112  n/a       0    1.888  ``026-release-1.2.rst``
 027  5bcc202  ECO, release     +0.263  0       +0.108  n/a       0    1.522  ``027-release-1.2-pslverr.rst``
 027  5bcc202  x4 ECO, release  +0.175  0       +0.112  n/a       0    1.888  ``027-release-1.2-pslverr.rst``
+028  577f2cb  power split      n/a     n/a     n/a     n/a       n/a  n/a    ``028-power-baseline.rst``
+028  577f2cb  x4 power split   n/a     n/a     n/a     n/a       n/a  n/a    ``028-power-baseline.rst``
 ===  =======  ===============  ======  ======  ======  ========  ===  =====  ==============================
 
 Hold, overflow and DRC count are reported from routing on. The synthesis
