@@ -362,7 +362,7 @@ faults:
 # SIGNOFF PASS.
 OWN_CHECKS := model-check xcheck regions timing-limit check-targets final-timing slice-check clock-report \
   scan-shift equiv power-sources scan-clock-fails eco-fails tap-report
-RESULT_CHECKS := current-density view-readback current-density-fails view-readback-fails
+RESULT_CHECKS := current-density view-readback power-breakdown current-density-fails view-readback-fails power-breakdown-fails
 SIGNOFF_FLAGS ?=
 signoff: final views
 	@status=0; \

@@ -152,6 +152,9 @@ Target                        What it does and gives
                               matches no instance
 ``make current-density``      the current density of every strap and via, from the
                               whole sign-off's analysis of each supply
+``make power-breakdown``      the sign-off's power by class and by unit, held to its
+                              report (``make power-breakdown-fails`` shows it failing
+                              on a power table without the memories)
 ``make signoff``              everything above from the sources, the whole sign-off
                               run and the checks that read its results
                               (``SIGNOFF_FLAGS=--record`` writes ``runs/signoff.csv``)
