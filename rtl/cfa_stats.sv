@@ -251,28 +251,56 @@ module cfa_stats #(
     logic        write_clk;
     logic        near_clk;
     logic        far_clk;
+    logic        bin0_clk;
     logic        read_sample_q;
     logic        read_engine_q;
     logic        read_clear_q;
+    logic        read_made_q;
+    logic        read_zero_q;
+    logic        read_near_q;
+    logic        read_far_q;
     logic [8:0]  read_bin_q;
     logic        access_sample_q;
     logic        access_engine_q;
     logic        access_clear_q;
+    logic        access_read_q;
+    logic        access_zero_q;
+    logic        access_near_q;
+    logic        access_far_q;
     logic [8:0]  access_bin_q;
     logic        write_sample_q;
     logic        write_engine_q;
     logic        write_clear_q;
+    logic        write_made_q;
+    logic        write_read_q;
+    logic        write_zero_q;
     logic [8:0]  write_bin_q;
     logic        hit_near_q;
     logic        hit_far_q;
+    logic [8:0]  bin_next;
+    logic        zero_next;
+    logic        near_next;
+    logic        far_next;
+    logic        read_next;
+    logic        write_next;
+    logic        near_load;
     logic [31:0] read_data;
     logic [31:0] count_base;
     logic [31:0] count_next;
     logic [31:0] write_data;
     logic        near_valid_q;
-    logic [8:0]  near_bin_q;
     logic [31:0] near_count_q;
     logic [31:0] far_count_q;
+    logic [31:0] bin0_count_q;
+
+    // access decisions, registered ahead of the ports they drive
+    // Samples and engine requests never share the stages, so the hits need no request term.
+    assign bin_next   = request ? mem_address : transport2_bins_q[9 * f +: 9];
+    assign zero_next  = (bin_next == 9'd0);
+    assign near_next  = read_sample_q & (read_bin_q == bin_next) & ~zero_next;
+    assign far_next   = access_sample_q & (access_bin_q == bin_next) & ~zero_next & ~near_next;
+    assign read_next  = (transport2_valid_q | mem_read) & ~zero_next & ~near_next & ~far_next;
+    assign write_next = access_sample_q & ~access_zero_q & ~(read_sample_q & read_near_q);
 
     // stage valids
     always_ff @(posedge clk or negedge rst_n) begin
@@ -280,24 +308,30 @@ module cfa_stats #(
         read_sample_q   <= 1'b0;
         read_engine_q   <= 1'b0;
         read_clear_q    <= 1'b0;
+        read_made_q     <= 1'b0;
         access_sample_q <= 1'b0;
         access_engine_q <= 1'b0;
         access_clear_q  <= 1'b0;
+        access_read_q   <= 1'b0;
         write_sample_q  <= 1'b0;
         write_engine_q  <= 1'b0;
         write_clear_q   <= 1'b0;
+        write_made_q    <= 1'b0;
         near_valid_q    <= 1'b0;
       end else begin
         read_sample_q   <= transport2_valid_q;
         read_engine_q   <= mem_read;
         read_clear_q    <= mem_clear;
+        read_made_q     <= read_next;
         access_sample_q <= read_sample_q;
         access_engine_q <= read_engine_q;
         access_clear_q  <= read_clear_q;
+        access_read_q   <= read_made_q;
         write_sample_q  <= access_sample_q;
         write_engine_q  <= access_engine_q;
         write_clear_q   <= access_clear_q;
-        near_valid_q    <= write_sample_q;
+        write_made_q    <= write_next;
+        near_valid_q    <= near_load;
       end
     end
 
@@ -310,7 +344,10 @@ module cfa_stats #(
     );
 
     always_ff @(posedge read_clk) begin
-      read_bin_q <= request ? mem_address : transport2_bins_q[9 * f +: 9];
+      read_bin_q  <= bin_next;
+      read_zero_q <= zero_next;
+      read_near_q <= near_next;
+      read_far_q  <= far_next;
     end
 
     // memory access
@@ -322,10 +359,13 @@ module cfa_stats #(
     );
 
     always_ff @(posedge access_clk) begin
-      access_bin_q <= read_bin_q;
+      access_bin_q  <= read_bin_q;
+      access_zero_q <= read_zero_q;
+      access_near_q <= read_near_q;
+      access_far_q  <= read_far_q;
     end
 
-    // write stage, with the forwarding compare made one stage early
+    // write stage, with one select per count source
     cfa_clock_gate u_write_gate (
       .clk         (clk),
       .enable      (access_sample_q | access_clear_q),
@@ -334,49 +374,62 @@ module cfa_stats #(
     );
 
     always_ff @(posedge write_clk) begin
-      write_bin_q <= access_bin_q;
-      hit_near_q  <= write_sample_q & (write_bin_q == access_bin_q);
-      hit_far_q   <= near_valid_q & (near_bin_q == access_bin_q);
+      write_bin_q  <= access_bin_q;
+      write_read_q <= access_read_q;
+      write_zero_q <= access_zero_q;
+      hit_near_q   <= access_near_q;
+      hit_far_q    <= access_far_q;
     end
 
     cfa_hist_ram u_ram (
       .clk            (clk),
       .scan_en        (scan_en),
-      .read_enable    (read_sample_q | read_engine_q),
+      .read_enable    (read_made_q),
       .read_address   (read_bin_q),
-      .capture_enable (access_sample_q | access_engine_q),
+      .capture_enable (access_read_q),
       .read_data      (read_data),
-      .write_enable   (write_sample_q | write_clear_q),
+      .write_enable   (write_made_q | write_clear_q),
       .write_address  (write_bin_q),
       .write_data     (write_data)
     );
 
     // increment
-    // The two samples before this one write their counts after this read,
-    // so a hit on either takes the count it wrote, the newer first.
-    always_comb begin
-      if (hit_near_q) begin
-        count_base = near_count_q;
-      end else if (hit_far_q) begin
-        count_base = far_count_q;
-      end else begin
-        count_base = read_data;
-      end
-    end
-
+    // The selects are one-hot. The sweep reads through them too, which gives it bin 0 from the bin-0 count.
+    assign count_base = ({32{write_read_q}} & read_data) |
+                        ({32{hit_near_q}}   & near_count_q) |
+                        ({32{hit_far_q}}    & far_count_q) |
+                        ({32{write_zero_q}} & bin0_count_q);
     assign count_next = (count_base == 32'hFFFF_FFFF) ? count_base : count_base + 32'd1;
     assign write_data = write_sample_q ? count_next : 32'd0;
 
-    // counts in flight
+    // bin-0 count
+    // It loads the written count, which is zero where a sweep or clear pass writes bin 0.
+    cfa_clock_gate u_bin0_gate (
+      .clk         (clk),
+      .enable      ((write_sample_q | write_clear_q) & write_zero_q),
+      .test_enable (scan_en),
+      .gated_clk   (bin0_clk)
+    );
+
+    always_ff @(posedge bin0_clk or negedge rst_n) begin
+      if (!rst_n) begin
+        bin0_count_q <= 32'd0;
+      end else begin
+        bin0_count_q <= write_data;
+      end
+    end
+
+    // counts in flight, kept for samples outside bin 0 only
+    assign near_load = write_sample_q & ~write_zero_q;
+
     cfa_clock_gate u_near_gate (
       .clk         (clk),
-      .enable      (write_sample_q),
+      .enable      (near_load),
       .test_enable (scan_en),
       .gated_clk   (near_clk)
     );
 
     always_ff @(posedge near_clk) begin
-      near_bin_q   <= write_bin_q;
       near_count_q <= count_next;
     end
 
@@ -397,7 +450,7 @@ module cfa_stats #(
     assign field_busy_next[f] = transport2_valid_q | request |
                                 read_sample_q | read_engine_q | read_clear_q |
                                 access_sample_q | access_engine_q | access_clear_q;
-    assign sweep_data[32 * f +: 32] = read_data;
+    assign sweep_data[32 * f +: 32] = count_base;
 
     if (f == 0) begin : gen_sweep_valid
       assign sweep_valid = write_engine_q;
