@@ -28,6 +28,12 @@ SIM_KIT_MODELS = $(KIT_DIR)/sg13g2_stdcell/verilog/sg13g2_udp.v $(KIT_DIR)/sg13g
 MODEL_CHECK_CMD = $(SIM_CMD) --top check_model
 XCHECK_CMD = $(SIM_CMD) --timescale 1ns/1ps +notimingchecks --top $(XCHECK_TOP) $(SIM_KIT_MODELS)
 SCAN_SHIFT_CMD = $(SIM_CMD) --timescale 1ns/1ps +notimingchecks --top $(SCAN_SHIFT_TOP) $(SIM_KIT_MODELS)
+# unit bench: $(call UNIT_SIM_CMD,TOP,LANES,DEFINES), then its sources and plusargs
+UNIT_SIM_CMD = $(SIM_CMD) --timescale 1ns/1ps +notimingchecks --top $(1) -G LANES=$(2) $(addprefix +define+,$(3)) \
+  $(SIM_KIT_MODELS)
+# a design's bench with a second top beside it: $(call BESIDE_SIM_CMD,BENCH_TOP,SECOND_TOP,DEFINES)
+BESIDE_SIM_CMD = $(SIM_CMD) --timescale 1ns/1ps +notimingchecks --top $(1) --top $(2) $(addprefix +define+,$(3)) \
+  $(SIM_KIT_MODELS)
 
 # equivalence: gatesyn writes the reference from the RTL and eqcheck proves each netlist against it
 include tools/equiv.mk
