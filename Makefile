@@ -474,3 +474,85 @@ ci-release:
 ci-variants:
 	$(MAKE) --no-print-directory -j1 THREADS=$(CI_VARIANT_THREADS) SIM_CACHE=build/poppy-variants ci-x4
 
+
+# Statistics unit: its own bench and access checker at three and four lanes in the simulator and at three lanes in
+# Verilator, and the planted faults, each applied to a copy of the unit, which the bench must fail with the message
+# named in the patch. STATS_RTL takes another copy of the unit, STATS_DEFINES the bench's defines.
+STATS_RTL ?= rtl/cfa_stats.sv
+STATS_DEFINES ?=
+STATS_OUT := build/stats
+STATS_RUNS := 3:1 4:1 3:2 4:3
+STATS_UNITS := rtl/cfa_clock_gate.sv rtl/cfa_hist_ram.sv
+STATS_BENCH := tests/stats/stats_checker.sv tests/stats/stats_tb.sv
+STATS_FAULTS := $(sort $(wildcard tests/cases/stats_*.patch))
+STATS_MEMORY_MODELS := $(SRAM_DIR)/verilog/RM_IHPSG13_2P_512x32_c2_bm_bist.v \
+  $(SRAM_DIR)/verilog/RM_IHPSG13_2P_core_behavioral_bm_bist_ideal.v
+# --unroll-count keeps the bench's loops rolled, without which its build takes 11 minutes instead of one
+STATS_VERILATOR = verilator --binary --timing -j 2 --unroll-count 4 -Wno-fatal -Wno-lint -Wno-style -Wno-TIMESCALEMOD \
+  -DFUNCTIONAL $(addprefix -D,$(STATS_DEFINES)) --top-module stats_tb
+stats_run = $(call UNIT_SIM_CMD,stats_tb,$(1),$(STATS_DEFINES)) $(STATS_UNITS) $(4) $(STATS_BENCH) +seed=$(2) > $(3) 2>&1
+.PHONY: stats-check stats-check-fails memory-accesses
+
+stats-check:
+	@mkdir -p $(STATS_OUT) $(SIM_CACHE)
+	@status=0; \
+	for run in $(STATS_RUNS); do \
+	  lanes=$${run%:*}; seed=$${run#*:}; log=$(STATS_OUT)/lanes$$lanes-seed$$seed.log; \
+	  $(call stats_run,$$lanes,$$seed,$$log,$(STATS_RTL)) || status=1; \
+	  grep -E '^STATS (PASS|FAIL)' $$log || { echo "FAIL stats bench at $$lanes lanes, seed $$seed: no verdict in $$log"; \
+	    tail -3 $$log; status=1; }; \
+	  grep -q '^STATS PASS' $$log || { grep -m 8 '^STATS ERROR' $$log; status=1; }; \
+	done; \
+	log=$(STATS_OUT)/verilator.log; rm -rf $(STATS_OUT)/verilator; \
+	if $(STATS_VERILATOR) --Mdir $(STATS_OUT)/verilator -o stats_tb $(STATS_MEMORY_MODELS) tests/stats/gate_cell.sv \
+	  $(STATS_UNITS) $(STATS_RTL) $(STATS_BENCH) > $$log 2>&1; then \
+	  $(STATS_OUT)/verilator/stats_tb +seed=1 > $(STATS_OUT)/verilator_run.log 2>&1 || status=1; \
+	  grep -E '^STATS (PASS|FAIL)' $(STATS_OUT)/verilator_run.log | sed 's/^/Verilator: /' \
+	    || { echo "FAIL stats bench in Verilator: no verdict"; status=1; }; \
+	  grep -q '^STATS PASS' $(STATS_OUT)/verilator_run.log || status=1; \
+	else \
+	  echo "FAIL stats bench: Verilator did not build it, see $$log"; grep -m 5 '%Error' $$log; status=1; \
+	fi; \
+	if [ $$status = 0 ]; then echo "PASS stats check: $(STATS_RTL)"; else echo "FAIL stats check: $(STATS_RTL)"; fi; \
+	exit $$status
+
+stats-check-fails:
+	@mkdir -p $(STATS_OUT)/faults $(SIM_CACHE)
+	@test -n "$(STATS_FAULTS)" || { echo "FAIL stats faults: no tests/cases/stats_*.patch"; exit 1; }
+	@status=0; \
+	for patch in $(STATS_FAULTS); do \
+	  name=$$(basename $$patch .patch); dir=$(STATS_OUT)/faults/$$name; log=$$dir/bench.log; \
+	  says=$$(sed -n 's/^caught by: //p' $$patch); \
+	  rm -rf $$dir; mkdir -p $$dir; \
+	  if [ -z "$$says" ]; then echo "FAIL $$name: the patch names no message"; status=1; continue; fi; \
+	  if ! patch -s -o - $(STATS_RTL) $$patch > $$dir/cfa_stats.sv 2> $$dir/patch.log; then \
+	    echo "FAIL $$name: the patch does not apply to $(STATS_RTL)"; status=1; continue; \
+	  fi; \
+	  if $(call stats_run,3,1,$$log,$$dir/cfa_stats.sv); then \
+	    echo "FAIL $$name: the bench passed the planted fault"; status=1; \
+	  elif grep -q -F "$$says" $$log; then \
+	    echo "caught $$name: $$(grep -m 1 -F "$$says" $$log)"; \
+	  else \
+	    echo "FAIL $$name: the bench failed without '$$says', see $$log"; status=1; \
+	  fi; \
+	done; \
+	if [ $$status = 0 ]; then echo "PASS stats faults: $(words $(STATS_FAULTS)) caught"; else echo "FAIL stats faults"; fi; \
+	exit $$status
+
+# Reads and writes of each field's memory on the testbench's workload, in both designs, counted by a second top
+# beside the bench. ACCESS_RTL takes another statistics unit in place of rtl/cfa_stats.sv.
+ACCESS_RTL ?= rtl/cfa_stats.sv
+ACCESS_BENCHES := design.json:ellsworth_cfa_tb designs/ellsworth_cfa_x4.json:ellsworth_cfa_x4_tb
+memory-accesses:
+	@mkdir -p $(STATS_OUT) $(SIM_CACHE)
+	@status=0; \
+	for entry in $(ACCESS_BENCHES); do \
+	  description=$${entry%:*}; bench=$${entry#*:}; log=$(STATS_OUT)/accesses_$$bench.log; \
+	  sources=$$(python3 -c 'import json, sys; d = json.load(open(sys.argv[1])); print(" ".join(d["files"] + d["bench"]["files"]))' \
+	    $$description | sed 's#rtl/cfa_stats.sv#$(ACCESS_RTL)#'); \
+	  $(call BESIDE_SIM_CMD,$$bench,stats_access_count,ACCESS_DUT=$$bench.dut.u_stats) $$sources \
+	    tests/stats/access_count.sv +test=workload > $$log 2>&1 || status=1; \
+	  grep -q '^BENCH PASS' $$log || { echo "FAIL memory accesses: the workload did not pass in $$bench, see $$log"; status=1; }; \
+	  echo "$$bench with $(ACCESS_RTL)"; sed -n 's/^ACCESSES //p' $$log; \
+	done; \
+	exit $$status
