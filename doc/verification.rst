@@ -100,6 +100,93 @@ target fails unless all pass and the verdict is ``SIGNOFF PASS``. The
 view read-back writes its table to
 ``build/ellsworth_cfa/views/readback.txt``.
 
+Statistics unit
+---------------
+
+From release 2.0 on, the statistics unit skips memory accesses
+(specification, Memory accesses). The locked testbench sees the histograms
+only through the tables, so the unit has a bench of its own in
+``tests/stats``. It drives ``cfa_stats`` alone, with the lanes' taps
+reduced to their bins and the analysis engine's memory protocol (sweep,
+clear pass, drain and idle) copied into a small driver. A checker beside
+the unit follows the frames and samples from the unit's ports and holds
+the unit to these rules, field by field and cycle by cycle:
+
+==========================  ==================================================
+Rule                        Checked
+==========================  ==================================================
+bin-0 read, bin-0 write     a sample in bin 0 never enables port A or B
+read skipped, read made     a sample in bin b reads exactly when no sample of
+                            bin b stands one or two cycles ahead
+write skipped, write made   a sample in bin b writes exactly when the next
+                            cycle's sample is not in bin b
+count                       every count written is the reference count, 32
+                            bits saturating
+pass write                  a sweep and a clear pass write zero to every bin
+sweep                       the sweep returns the reference histogram of
+                            every field, bin 0 included, bit for bit
+bin-0 count                 the bin-0 count equals the reference whenever no
+                            sample is in flight, is zero in the cycle after
+                            bin 0 is cleared by a sweep or clear pass, and is
+                            zero in a core reset
+==========================  ==================================================
+
+The table's skips are checked as required, not as allowed, because the
+specification says that every other access is made. The sweep's read of
+bin 0 is the one access left free, since the engine takes bin 0 from the
+bin-0 count. The checker places port A seven cycles after the input
+register and port B two cycles later, the depth of the unit's transport
+and address registers.
+
+The bench runs ten cases: same-bin runs of 1 to 5 samples with gaps of 0
+to 3 cycles, made of empty cycles or of samples in other bins, the
+sequence of bins 37, 5, 9 and 37 and its variants, runs across line ends
+with and without pauses, a sweep over all 512 bins, a length error on a
+sampled frame and its clear pass, a core reset in mid-frame, overruns
+during an analysis and during a clear pass, bin-0 runs, saturation, and
+40 random frames from a seed. Saturation is reached by writing the kit
+model's memory array and the bin-0 count to a few counts short of
+2^32 - 1, since the count path can't be driven that far. ``make
+stats-check`` runs it at three and four lanes in the simulator and at
+three lanes in Verilator. Its planted faults, each a patch of the unit in
+``tests/cases`` applied to a copy, are these:
+
+==============================  ======================================
+Fault                           Caught by
+==============================  ======================================
+read skipped while the bin is   read skipped
+three cycles ahead
+write merged across an empty    write skipped
+cycle
+bin-0 sample writing bin 0      bin-0 write
+bin-0 count not cleared by the  bin-0 count not cleared
+clear pass
+bin-0 count wrapping            bin-0 count
+==============================  ======================================
+
+The release 1.2 unit fails the bench on the bin-0 and access rules and
+nowhere else. Built with ``STATS_DEFINES="EVERY_ACCESS NO_BIN0_COUNT"``,
+which holds it to the earlier rule that every sample reads and writes, it
+passes.
+
+``make memory-accesses`` runs the testbench's workload of both designs
+with a counting module as a second top and gives each field's reads and
+writes. The release 2.0 figures are those of its unit at commit fef77b8.
+
+====================  ==============  ==============  ==============  ==============
+Accesses, all fields  1.2 reads       1.2 writes      2.0 reads       2.0 writes
+====================  ==============  ==============  ==============  ==============
+ellsworth_cfa         207,872         211,505         93,839          98,036
+of which samples      172,032         172,032         58,069          58,563
+ellsworth_cfa_x4      172,032         175,665         76,811          80,753
+of which samples      136,192         136,192         41,041          41,280
+====================  ==============  ==============  ==============  ==============
+
+The sweeps and clear passes make the rest (35,840 reads and 39,473 writes,
+and 70 reads fewer in release 2.0, which skips bin 0 in each sweep). The
+samples' accesses fall to 34% of release 1.2's in the release and to 30%
+in the derivative, and all accesses to 46% and 45%.
+
 Make targets
 ------------
 
@@ -157,6 +244,13 @@ Target                        What it does and gives
                               (``SIGNOFF_FLAGS=--record`` writes ``runs/signoff.csv``)
 ``make release``              the same with the sign-off's release bars
 ``make signoff-x4``           ``make signoff`` of the four-lane derivative
+``make stats-check``          the statistics unit's bench at three and four lanes;
+                              ``STATS_RTL`` names another copy of the unit
+                              (``make stats-check-fails`` shows it failing on each
+                              planted fault)
+``make memory-accesses``      each field's memory reads and writes on the workload
+                              of both designs; ``ACCESS_RTL`` names another copy of
+                              the unit
 ``make derived``              the four-lane derivative's top and benches compared with
                               the release files they are written from
 ``make ci``                   what continuous integration runs, the derivative's
@@ -536,3 +630,9 @@ own figures.
   any final layout, so the base designs run it on the placed layout. The
   ECO designs run a patched copy that follows delay cells too.
 * Continuous integration builds no ECO layout.
+* ``make stats-check`` fails on the release 1.2 unit, which has no bin-0
+  count, until release 2.0's unit stands in ``rtl/``, and continuous
+  integration does not run it. Its Verilator run covers three lanes only.
+  The checker's stage offsets come from the unit's structure, not from
+  the specification, which gives no latency from the input to the memory
+  ports.
