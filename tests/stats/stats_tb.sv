@@ -259,6 +259,17 @@ module stats_tb;
 `endif
   endtask
 
+  // frame outcomes, so that a case can tell that its event happened
+  int overruns = 0;
+  int length_errors = 0;
+
+  always @(posedge clk) begin
+    if (overrun === 1'b1)
+      overruns++;
+    if (length_error === 1'b1)
+      length_errors++;
+  end
+
   // stimulus
   beat_t stream[$];
   bit    next_user = 1'b0;
@@ -662,11 +673,19 @@ module stats_tb;
     wait_ready();
   endtask
 
+  task automatic expect_events(input string name, input int overrun_count, input int error_count);
+    if (overruns < overrun_count || length_errors < error_count)
+      u_checker.report("bench", $sformatf("case %s: %0d overruns and %0d length errors, expected %0d and %0d", name,
+                                          overruns, length_errors, overrun_count, error_count));
+  endtask
+
   task automatic run_case(input string name);
     int errors_before = u_checker.errors;
     int sweeps_before = u_checker.sweeps;
     core_reset();
     wait_ready();
+    overruns = 0;
+    length_errors = 0;
     case (name)
       "runs":         case_runs();
       "abcd":         case_abcd();
@@ -681,6 +700,10 @@ module stats_tb;
       default:        u_checker.report("bench", {"no case named ", name});
     endcase
     cycles(20);
+    if (name == "overrun")
+      expect_events(name, 2, 0);
+    if (name == "length_error")
+      expect_events(name, 0, 1);
     case_sweeps = u_checker.sweeps - sweeps_before;
     if (case_sweeps == 0)
       u_checker.report("bench", {"case ", name, " ended without a sweep"});
