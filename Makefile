@@ -525,7 +525,7 @@ stats-check-fails:
 	  says=$$(sed -n 's/^caught by: //p' $$patch); \
 	  rm -rf $$dir; mkdir -p $$dir; \
 	  if [ -z "$$says" ]; then echo "FAIL $$name: the patch names no message"; status=1; continue; fi; \
-	  if ! patch -s -o - $(STATS_RTL) $$patch > $$dir/cfa_stats.sv 2> $$dir/patch.log; then \
+	  if ! patch -s -r - -o - $(STATS_RTL) $$patch > $$dir/cfa_stats.sv 2> $$dir/patch.log; then \
 	    echo "FAIL $$name: the patch does not apply to $(STATS_RTL)"; status=1; continue; \
 	  fi; \
 	  if $(call stats_run,3,1,$$log,$$dir/cfa_stats.sv); then \
