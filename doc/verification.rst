@@ -265,7 +265,8 @@ Continuous integration
 
 Continuous integration runs ``.ci/run``, which calls ``make ci``. It runs
 two jobs side by side. The first takes the release through the function
-checks, the flow to GDS, the sign-off's early, layout, logic and timing
+checks, the statistics unit's bench with its planted faults, the flow to
+GDS, the sign-off's early, layout, logic and timing
 checks and the own checks on the layout. The second runs, on four threads,
 the derivative's ``make derived``, four-state check, testbench with
 coverage, mutants and flow through placement with its placed timing,
