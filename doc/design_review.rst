@@ -518,3 +518,87 @@ released layouts of both designs before the patch was written.
      - The run record's table of hold checks under the aim against the
        buffers inserted, and the sign-off's hold at the fast corner in
        both modes (runs 025 and 026).
+
+Review of the power recovery plan
+---------------------------------
+
+Release 2.0's plan to bring the power on the workload to 85% of release
+1.2's was read against the requirements and the released layouts of both
+designs before the statistics unit was changed.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 30 7 30 20
+
+   * - No.
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - 43
+     - Field 0 takes samples in bins 37, 5, 9 and 37 in consecutive
+       cycles. A rule that lets a sample skip its read while any earlier
+       count of its bin is held in the pipeline lets the second 37 skip
+       its read, but by its write stage the near and far registers hold
+       the counts of bins 9 and 5, no forwarding hit fires, and bin 37 is
+       written as the count of bin 9 plus one. A write held back across a
+       two-cycle line gap fails the same way.
+     - high
+     - A sample skips its read only when the sample one or two cycles
+       ahead in its field has the same bin, a write is merged only into
+       the next cycle's same-bin sample, and bin 0 is counted in a
+       register of its own (specification, Memory accesses). Every other
+       sample reads and writes as in release 1.2.
+     - The locked testbench against the model, and the statistics unit's
+       own bench, whose checker holds every read and write to the rules
+       cycle by cycle, with its planted faults (a read skipped three
+       cycles behind, a write merged across a gap), in CI
+       (``make stats-check``, ``make stats-check-fails``).
+   * - 44
+     - Spares of 1% spread evenly take the fullest lane bands from 69.8%
+       (69.9% in the derivative) to 70.5% (70.6%). Seven 32-bit bin-0
+       counters of about 19,500 um2 in the channels take them from about
+       70% to 80%, or spill 16,700 um2 into lane 0's band (69.6% to
+       72.5%). Moving the derivative's lane logic out of the north-east
+       corner only adds to its fullest bands.
+     - high
+     - The new statistics cells are kept out of the lane bands by a
+       placement region over the north-east corner and the channels,
+       their area was held against those regions before the RTL, the
+       spares go mainly to the corner and the channels and into a lane
+       band no more than its headroom, and the derivative keeps its
+       released placement of the north-east corner.
+     - Run 029 (area against the regions), and the region report and the
+       floorplan and scan target check at placement in CI.
+   * - 45
+     - With TABLE_HOLD in ``rtl/`` and ``tb/`` as locked before the fold,
+       the locked bench's register run writes 0x06C as unmapped and fails.
+       With the patched bench in ``tb/`` the lock check fails, and CI's
+       function checks fail every landing.
+     - medium
+     - The patched bench and model of release 1.2 are the locked ones, and
+       the RTL, bench and model of the fold landed in one commit
+       (30c1c0a).
+     - The lock check and the bench in CI from that commit on.
+   * - 46
+     - Three attempts end at a power just over the goal. The goal goes to
+       the pending list, and ``make release``, which allows nothing open,
+       can't give ``SIGNOFF PASS``.
+     - medium
+     - A goal still missed after three attempts stays pending with its
+       best figure, ``make signoff`` ends in ``SIGNOFF OPEN`` on it alone,
+       and the README says that release 2.0 is not signed off at its
+       power goal.
+     - The release run's verdict.
+   * - 47
+     - The flow's extraction gives nets under 1 fF 23.5% more capacitance
+       than the sign-off's (run 027). With the corner scaling alone the
+       flow still reads up to 10.5 ps more hold, so an endpoint repaired
+       to 0.100 ns signs off near 0.090 ns.
+     - low
+     - The flow scales both corners' capacitance as the sign-off does,
+       each design's allowance becomes the residual gap on scaled
+       parasitics, and the short-net gap is traced to its cause.
+     - The run record's table of the flow's and the sign-off's worst setup
+       and hold in both modes.
+
