@@ -44,8 +44,8 @@ Run  Commit   Stage reached    WNS     TNS     Hold    Overflow  DRC  Area   Rec
 028  577f2cb  power split      n/a     n/a     n/a     n/a       n/a  n/a    ``028-power-baseline.rst``
 028  577f2cb  x4 power split   n/a     n/a     n/a     n/a       n/a  n/a    ``028-power-baseline.rst``
 029  5bcc202  area estimate    n/a     n/a     n/a     n/a       n/a  n/a    ``029-area-check.rst``
-030  e92ec1c  GDS, power       +0.215  0       +0.127  n/a       n/a  n/a    ``030-power-trial.rst``
-030  e92ec1c  x4 GDS, power    +0.305  0       +0.117  n/a       n/a  n/a    ``030-power-trial.rst``
+030  e92ec1c  GDS, power       n/a     n/a     n/a     n/a       n/a  n/a    ``030-power-trial.rst``
+030  e92ec1c  x4 GDS, power    n/a     n/a     n/a     n/a       n/a  n/a    ``030-power-trial.rst``
 ===  =======  ===============  ======  ======  ======  ========  ===  =====  ==============================
 
 Hold, overflow and DRC count are reported from routing on. The synthesis
