@@ -175,7 +175,7 @@ $(BUILD)/final/$(TOP).gds: $(BUILD)/6_final.def
 
 # setup and hold at both corners, on the global routes and on the final wires
 define route_timing
-$(BUILD)/$(1)_timing.txt: $(BUILD)/$(1).def flow/route_timing.tcl flow/load_stage.tcl
+$(BUILD)/$(1)_timing.txt: $(BUILD)/$(1).def flow/route_timing.tcl flow/load_stage.tcl flow/extract.tcl
 	for corner in slow fast; do \
 	  STAGE_ODB=$(RESULTS)/$(1).odb CORNER=$$$$corner $(STAGE_ENV) $(DEF_CMD) flow/route_timing.tcl || exit 1; \
 	done > $$@.new

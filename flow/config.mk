@@ -66,11 +66,10 @@ export SKIP_CTS_REPAIR_TIMING = 1
 export POST_CTS_TCL = $(CFA_FLOW_DIR)/post_cts.tcl
 export HOLD_SLACK_MARGIN = 0.1
 
-# hold ECO on the routed layout: it aims past the margin by the most that the flow's extraction reads over the
-# sign-off's on endpoints under 0.2 ns of hold at the fast corner, 26 ps on this layout (memory data inputs,
-# run 020). The flow times every corner on the nominal capacitance, which the sign-off scales to 0.88 at the fast
-# corner.
-export ECO_HOLD_ALLOWANCE = 0.03
+# hold ECO on the routed layout: it aims past the margin by the most that the flow reads over the sign-off on
+# endpoints under 0.2 ns of hold at the fast corner, with both extractions scaled per corner, 10.5 ps on release
+# 1.2's layout (memory data inputs)
+export ECO_HOLD_ALLOWANCE = 0.011
 
 # routing
 export PRE_GLOBAL_ROUTE_TCL = $(CFA_FLOW_DIR)/pre_global_route.tcl

@@ -17,10 +17,12 @@ set ::clock_tree_built 1
 
 # Each mode's constraints are read while only the fast scenes exist, so that its port budgets count from the fast
 # corner's mean clock arrival, as in sign-off, which times one corner a session. The slow scenes come after them
-# and guard setup.
+# and guard setup. Every scene reads the extraction with its corner's capacitance scaling.
+set extract_scenes {}
 foreach mode $modes {
   set_mode $mode
   define_scene ${mode}_fast -mode $mode -liberty [dict get $libraries fast]
+  lappend extract_scenes ${mode}_fast fast
 }
 source $::env(CFA_FLOW_DIR)/extract.tcl
 foreach mode $modes {
@@ -31,6 +33,7 @@ foreach mode $modes {
 foreach mode $modes {
   set_mode $mode
   define_scene ${mode}_slow -mode $mode -liberty [dict get $libraries slow]
+  lappend extract_scenes ${mode}_slow slow
 }
 source $::env(CFA_FLOW_DIR)/extract.tcl
 

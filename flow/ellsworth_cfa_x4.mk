@@ -11,6 +11,5 @@ include $(dir $(lastword $(MAKEFILE_LIST)))config.mk
 # started at 70.3 and 70.5%.
 export PLACE_DENSITY = 0.63
 
-# hold ECO: the flow's extraction reads up to 30 ps more hold than the sign-off's on this layout (run 021), for the
-# release's reason
-export ECO_HOLD_ALLOWANCE = 0.035
+# ECO: the flow reads up to 11.0 ps more hold than the sign-off on release 1.2's layout of the derivative
+export ECO_HOLD_ALLOWANCE = 0.011

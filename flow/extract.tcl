@@ -30,5 +30,24 @@ apply {{tech_lef} {
 extract_parasitics -ext_model_file $::env(PLATFORM_DIR)/rcx_patterns.rules
 close [file tempfile spef_file extract.spef]
 write_spef $spef_file
-read_spef $spef_file
+
+# The sign-off extracts once and scales the capacitance per corner through the SPEF's unit, to 0.88 of the nominal
+# at the fast corner and 1.12 at the slow one. A caller that sets extract_scenes (scene and corner, an empty scene
+# for a session of one corner) reads such a copy into each scene, so its timing compares with the sign-off's.
+if {[info exists extract_scenes]} {
+  foreach {scene corner} $extract_scenes {
+    set scaled $spef_file.$corner
+    set scale [dict get {fast 0.88 slow 1.12} $corner]
+    exec sed -e "s/^\\*C_UNIT 1 PF\$/*C_UNIT $scale PF/" $spef_file > $scaled
+    if {[catch {exec grep -c "^\\*C_UNIT $scale PF\$" $scaled}]} { error "extract: no capacitance unit to scale in $spef_file" }
+    if {$scene eq ""} {
+      read_spef $scaled
+    } else {
+      read_spef -corner $scene $scaled
+    }
+    file delete $scaled
+  }
+} else {
+  read_spef $spef_file
+}
 file delete $spef_file

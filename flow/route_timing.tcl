@@ -1,7 +1,9 @@
-# setup and hold of a routed stage at one corner, on the global routes or on the extracted wires
+# setup and hold of a routed stage at one corner, on the global routes or on the extracted wires with the
+# sign-off's capacitance scaling for that corner
 source $::env(CFA_FLOW_DIR)/load_stage.tcl
 
 if {[design_is_routed]} {
+  set extract_scenes [list {} $corner]
   source $::env(CFA_FLOW_DIR)/extract.tcl
   set wires "extracted wires"
 } else {
