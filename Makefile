@@ -132,18 +132,20 @@ $(BUILD)/5_route.def: $(BUILD)/5_1_grt.def
 	STAGE_ODB=$(RESULTS)/5_2_route.odb STAGE_DEF=$(BUILD)/5_2_route.def $(DEF_CMD) flow/write_def.tcl
 	STAGE_ODB=$(RESULTS)/5_route.odb STAGE_DEF=$@ $(DEF_CMD) flow/write_def.tcl
 
-# hold repair of the routed layout in both modes, with the touched nets routed again and the rows filled.
-# The repair command itself stands in the hook, since it takes the router's own option.
+# power recovery and hold repair of the routed layout in both modes, with the touched nets routed again and the rows
+# filled. The repair commands themselves stand in the hooks, since they take the router's own options.
 # a setting of the flow as make reads it, includes followed
 flow_setting = $(shell printf 'include $(FLOW_CONFIG)\n$$(info $$($(1)))\nnone: ;\n' | $(MAKE) --no-print-directory -s -f -)
 ECO_HOLD_TCL ?= tools/eco_hold.tcl
+ECO_POWER_TCL ?= tools/eco_power.tcl
 $(eval $(call stamp,eco,flow/eco.tcl flow/extract.tcl flow/pre_global_route.tcl $(SDC) flow/config.mk $(FLOW_CONFIG) tools/tools.mk \
-  $(ECO_HOLD_TCL)))
+  $(ECO_HOLD_TCL) $(ECO_POWER_TCL)))
 ECO_ENV = THREADS=$(THREADS) HOLD_SLACK_MARGIN=$(call flow_setting,HOLD_SLACK_MARGIN) \
-  ECO_HOLD_ALLOWANCE=$(call flow_setting,ECO_HOLD_ALLOWANCE) \
+  ECO_HOLD_ALLOWANCE=$(call flow_setting,ECO_HOLD_ALLOWANCE) ECO_SETUP_MARGIN=$(call flow_setting,ECO_SETUP_MARGIN) \
   FILL_CELLS="$(call flow_setting,FILL_CELLS)" \
   MIN_ROUTING_LAYER=$(call flow_setting,MIN_ROUTING_LAYER) MAX_ROUTING_LAYER=$(call flow_setting,MAX_ROUTING_LAYER) \
-  $(if $(ECO_HOLD_TCL),ECO_HOLD_TCL=$(CURDIR)/$(ECO_HOLD_TCL)) $(STAGE_ENV)
+  $(if $(ECO_HOLD_TCL),ECO_HOLD_TCL=$(CURDIR)/$(ECO_HOLD_TCL)) $(if $(ECO_POWER_TCL),ECO_POWER_TCL=$(CURDIR)/$(ECO_POWER_TCL)) \
+  $(STAGE_ENV)
 .PHONY: eco eco-fails
 eco: $(BUILD)/5_4_eco.def
 $(BUILD)/5_4_eco.def: $(BUILD)/5_route.def $(STAMPS)/eco
@@ -151,13 +153,19 @@ $(BUILD)/5_4_eco.def: $(BUILD)/5_route.def $(STAMPS)/eco
 	  $(DEF_CMD) flow/eco.tcl 2>&1 | tee $(BUILD)/5_4_eco.log
 	STAGE_ODB=$(RESULTS)/5_4_eco.odb STAGE_DEF=$@ $(DEF_CMD) flow/write_def.tcl
 
-# The stage must fail where its repair aims under the margin, here at 0.03 ns, with its output in a scratch folder.
+# The stage must fail where its hold repair aims under the margin, here at 0.03 ns, where setup falls under its
+# margin and where a slew limit is broken, and it must refuse a wider master that has no room. The faults are
+# planted in one run, behind the hold repair, with its output in a scratch folder.
 eco-fails: $(BUILD)/5_route.def
 	mkdir -p $(PLANTED)/eco
 	@if ECO_INPUT=$(RESULTS)/5_route.odb ECO_OUTPUT=$(PLANTED)/eco/5_4_eco.odb ECO_DRC=$(PLANTED)/eco/drc.rpt \
-	  $(ECO_ENV) ECO_HOLD_ALLOWANCE=-0.07 $(DEF_CMD) flow/eco.tcl > $(PLANTED)/eco/eco.log 2>&1; \
+	  $(ECO_ENV) ECO_HOLD_ALLOWANCE=-0.07 ECO_HOLD_TCL=$(CURDIR)/tests/cases/eco_planted.tcl \
+	  ECO_PLANTED_HOLD=$(CURDIR)/$(ECO_HOLD_TCL) $(DEF_CMD) flow/eco.tcl > $(PLANTED)/eco/eco.log 2>&1; \
 	  then echo "FAIL eco passed a repair aimed at 0.03 ns"; exit 1; fi
-	@grep -E '^FAIL eco: (func|shift) hold' $(PLANTED)/eco/eco.log
+	@status=0; for pattern in '^FAIL eco: (func|shift) hold' '^FAIL eco: func setup .* under the margin' \
+	  '^FAIL eco: [0-9]+ slew limit violations' '^eco: .* of which [1-9][0-9]* refused'; do \
+	  grep -E "$$pattern" $(PLANTED)/eco/eco.log || { echo "FAIL eco-fails: no line '$$pattern' in $(PLANTED)/eco/eco.log"; status=1; }; \
+	done; exit $$status
 
 
 # final database and its GDS with the cells' and memories' layouts, copied where sign-off reads them. The block has

@@ -66,10 +66,12 @@ export SKIP_CTS_REPAIR_TIMING = 1
 export POST_CTS_TCL = $(CFA_FLOW_DIR)/post_cts.tcl
 export HOLD_SLACK_MARGIN = 0.1
 
-# hold ECO on the routed layout: it aims past the margin by the most that the flow reads over the sign-off on
-# endpoints under 0.2 ns of hold at the fast corner, with both extractions scaled per corner, 10.5 ps on release
-# 1.2's layout (memory data inputs)
+# ECO on the routed layout. Its hold repair aims past the margin by the most that the flow reads over the sign-off
+# on endpoints under 0.2 ns of hold at the fast corner, with both extractions scaled per corner: 10.5 ps on
+# release 1.2's layout (memory data inputs). Its power recovery keeps setup at the slow corner at 0.05 ns, where
+# the flow reads at most 27.5 ps more setup than the sign-off on any endpoint under 1 ns.
 export ECO_HOLD_ALLOWANCE = 0.011
+export ECO_SETUP_MARGIN = 0.05
 
 # routing
 export PRE_GLOBAL_ROUTE_TCL = $(CFA_FLOW_DIR)/pre_global_route.tcl

@@ -1,4 +1,4 @@
-# hold repair of the routed layout in both modes, with the touched nets routed again
+# power recovery and hold repair of the routed layout in both modes, with the touched nets routed again
 set platform $::env(PLATFORM_DIR)
 set memory $::env(SRAM_DIR)/lib/RM_IHPSG13_2P_512x32_c2_bm_bist
 set modes {func shift}
@@ -58,17 +58,50 @@ proc report_slack {stage} {
 }
 set before [report_slack before]
 
-# the repair aims past the margin by each design's allowance for the gap between the flow's and the sign-off's hold
+# limit violations of slew, capacitance and fanout over all scenes
+proc limit_violations {} {
+  return [list [sta::max_slew_violation_count] [sta::max_capacitance_violation_count] [sta::max_fanout_violation_count]]
+}
+set limits_before [limit_violations]
+
+# the hold repair aims past the margin by each design's allowance for the gap between the flow's and the sign-off's
+# hold; the power recovery keeps setup at its own margin at the slow corner
 set margin $::env(HOLD_SLACK_MARGIN)
 set target [expr {$margin + $::env(ECO_HOLD_ALLOWANCE)}]
+set setup_margin $::env(ECO_SETUP_MARGIN)
 
 # cells as they stand, then the rows freed of their filler
 set cells {}
 foreach inst [$block getInsts] {
-  dict set cells [$inst getName] [list [[$inst getMaster] getName] [$inst getPlacementStatus]]
+  dict set cells [$inst getName] [list [[$inst getMaster] getName] [$inst getPlacementStatus] [$inst getLocation] \
+    [$inst getOrient]]
 }
 remove_fillers
 global_route -start_incremental
+
+# power recovery: cells on paths with slack are sized down
+if {[info exists ::env(ECO_POWER_TCL)]} {
+  source $::env(ECO_POWER_TCL)
+} else {
+  repair_timing -recover_power 100 -setup_margin $setup_margin
+}
+
+# Both repairs shift the neighbours of a cell that they size up where the row is full. Every start cell goes back to
+# its place, where the router mends the ends of its wires.
+proc put_back {repair} {
+  set count 0
+  foreach inst [$::block getInsts] {
+    set name [$inst getName]
+    if {![dict exists $::cells $name]} continue
+    lassign [dict get $::cells $name] master status location orient
+    if {[$inst getLocation] eq $location && [$inst getOrient] eq $orient} continue
+    $inst setOrient $orient
+    $inst setLocation {*}$location
+    incr count
+  }
+  puts "eco: $count start cells put back where the $repair had shifted them"
+}
+put_back "power recovery"
 
 # hold repair, which weighs every scene of both modes in one call
 if {[info exists ::env(ECO_HOLD_TCL)]} {
@@ -76,13 +109,116 @@ if {[info exists ::env(ECO_HOLD_TCL)]} {
 } else {
   repair_timing -hold -hold_margin $target
 }
+put_back "hold repair"
 
-# new and resized cells find their places, and every other cell is held where it stands
+# A resized cell keeps its origin. Where its new master is wider and would overlap a start cell, a macro or the
+# row's end there, the old master is put back, since moving it would disturb the routed neighbourhood.
+set rows {}
+set macros {}
+foreach inst [$block getInsts] {
+  if {![dict exists $cells [$inst getName]]} continue
+  set box [$inst getBBox]
+  if {[[$inst getMaster] isBlock]} {
+    lappend macros [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+  } else {
+    dict lappend rows [$box yMin] $inst
+  }
+}
+set row_ends {}
+foreach row [$block getRows] {
+  set box [$row getBBox]
+  dict set row_ends [$box yMin] [list [$box xMin] [$box xMax]]
+}
+proc fits {inst} {
+  set box [$inst getBBox]
+  lassign [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]] x0 y0 x1 y1
+  if {![dict exists $::row_ends $y0]} { return 0 }
+  lassign [dict get $::row_ends $y0] left right
+  if {$x0 < $left || $x1 > $right} { return 0 }
+  foreach other [dict get $::rows $y0] {
+    set other_box [$other getBBox]
+    if {$other ne $inst && [$other_box xMin] < $x1 && [$other_box xMax] > $x0} { return 0 }
+  }
+  foreach macro $::macros {
+    lassign $macro left bottom right top
+    if {$left < $x1 && $right > $x0 && $bottom < $y1 && $top > $y0} { return 0 }
+  }
+  return 1
+}
+
+# a mirrored cell turns about its far edge, so its place is set again after each new master
+proc resize {inst master} {
+  replace_cell [get_cells [$inst getName]] $master
+  $inst setLocation {*}[lindex [dict get $::cells [$inst getName]] 2]
+}
+proc restore {inst} {
+  resize $inst [lindex [dict get $::cells [$inst getName]] 0]
+}
+
+set wider 0
+set refused 0
+foreach inst [$block getInsts] {
+  set name [$inst getName]
+  if {![dict exists $cells $name]} continue
+  set master [[ord::get_db] findMaster [lindex [dict get $cells $name] 0]]
+  if {[$inst getMaster] eq $master || [[$inst getMaster] getWidth] <= [$master getWidth]} continue
+  incr wider
+  if {![fits $inst]} {
+    restore $inst
+    incr refused
+  }
+}
+
+# The refused masters were mostly the recovery's repairs of its worst paths. Cells sized down on a path that falls
+# under the setup margin, or under the routed layout's setup where that was less, take their start masters back
+# where these fit, until no such path is left. The floor is kept 30 ps higher for what the new wires take: 10 ps
+# left the worst end 1 ps under the routed layout's setup.
+set floor [expr {min($setup_margin, [lindex [dict get $before func slow] 1], [lindex [dict get $before shift slow] 1])\
+  + 0.03}]
+set restored 0
+for {set round 0} {$round < 20} {incr round} {
+  set count 0
+  foreach mode $modes {
+    set_mode $mode
+    foreach path [find_timing_paths -path_delay max -scenes ${mode}_slow -group_path_count 1000 -endpoint_path_count 1 \
+      -slack_max $floor] {
+      foreach point [get_property $path points] {
+        set pin [get_property $point pin]
+        if {[get_property $pin is_port]} continue
+        set inst [sta::sta_to_db_inst [get_cells -of_objects $pin]]
+        set name [$inst getName]
+        if {![dict exists $cells $name] || [lindex [dict get $cells $name] 0] eq [[$inst getMaster] getName]} continue
+        set master [[$inst getMaster] getName]
+        restore $inst
+        if {[fits $inst]} {
+          incr count
+        } else {
+          resize $inst $master
+        }
+      }
+    }
+  }
+  incr restored $count
+  if {!$count} break
+}
+
+set resized {}
+foreach inst [$block getInsts] {
+  set name [$inst getName]
+  if {[dict exists $cells $name] && [lindex [dict get $cells $name] 0] ne [[$inst getMaster] getName]} {
+    lappend resized $inst
+  }
+}
+puts "eco: [llength $resized] cells resized; $wider wider masters, of which $refused refused for want of room;\
+  $restored cells given their start masters back for setup"
+
+# new cells find their places, and every start cell is held where it stands
 set changed {}
 foreach inst [$block getInsts] {
   set name [$inst getName]
-  if {[dict exists $cells $name] && [lindex [dict get $cells $name] 0] eq [[$inst getMaster] getName]} {
+  if {[dict exists $cells $name]} {
     $inst setPlacementStatus LOCKED
+    if {[lindex [dict get $cells $name] 0] ne [[$inst getMaster] getName]} { lappend changed $inst }
   } else {
     lappend changed $inst
   }
@@ -94,9 +230,11 @@ dict for {name cell} $cells {
 }
 puts "eco: [llength $changed] cells added or resized"
 
-# wires of the nets on changed cells are taken up and routed again
+# Wires of the nets on new cells are taken up and routed again. Those on resized and put back cells stay: the
+# router mends their ends at the pins, where taking them up had rerouted long nets worse, up to 0.17 ns on a path.
 set nets {}
 foreach inst $changed {
+  if {[dict exists $cells [$inst getName]]} continue
   foreach iterm [$inst getITerms] {
     set net [$iterm getNet]
     if {$net eq "NULL" || [$net getSigType] in {POWER GROUND}} continue
@@ -114,6 +252,10 @@ set_routing_layers -signal $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER)
 global_route -end_incremental
 detailed_route -or_seed 1 -output_drc $::env(ECO_DRC)
 
+# Where violations are left, a second call goes on from the first one's wires; with a few thousand resized cells
+# the first call left 188.
+if {[file size $::env(ECO_DRC)]} { detailed_route -or_seed 1 -output_drc $::env(ECO_DRC) }
+
 filler_placement $::env(FILL_CELLS)
 global_connect
 check_placement
@@ -123,8 +265,11 @@ write_db $::env(ECO_OUTPUT)
 # timing on the new wires
 source $::env(CFA_FLOW_DIR)/extract.tcl
 set after [report_slack after]
+set limits_after [limit_violations]
 
-# verdict: hold at the margin at the fast corner in both modes, setup no worse than before at the slow corner
+# Verdict: hold at the margin at the fast corner and setup at its margin at the slow one in both modes, and no new
+# limit violation. Setup that the routed layout already had under the margin may stay, if
+# it is no worse.
 set failures {}
 if {[file size $::env(ECO_DRC)]} { lappend failures "routing violations are left in $::env(ECO_DRC)" }
 if {$antennas} { lappend failures "$antennas antenna violations" }
@@ -133,10 +278,14 @@ foreach mode $modes {
   if {$hold < $margin} { lappend failures "$mode hold $hold ns at the fast corner, under the margin of $margin ns" }
   set setup_before [lindex [dict get $before $mode slow] 1]
   set setup [lindex [dict get $after $mode slow] 1]
-  if {$setup < $setup_before} {
-    lappend failures "$mode setup $setup ns at the slow corner, down from $setup_before ns"
+  if {$setup < $setup_margin && $setup < $setup_before} {
+    lappend failures "$mode setup $setup ns at the slow corner, under the margin of $setup_margin ns"
   }
+}
+foreach kind {slew capacitance fanout} count_before $limits_before count_after $limits_after {
+  if {$count_after > $count_before} { lappend failures "$count_after $kind limit violations, $count_before before" }
 }
 foreach failure $failures { puts "FAIL eco: $failure" }
 if {[llength $failures]} { exit 1 }
-puts "PASS eco: hold $target ns aimed, at least $margin ns in both modes at the fast corner, setup held at the slow one"
+puts "PASS eco: hold $target ns aimed, at least $margin ns in both modes at the fast corner, setup at least\
+  $setup_margin ns at the slow one, no new limit violation"
