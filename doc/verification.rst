@@ -31,8 +31,8 @@ Flow
 The flow takes the RTL to a routed GDS through these stages: synthesis,
 the floorplan, scan swap and stitching (12 chains of 778 and 779 flops in
 the release, one lockup latch), slice placement, clock trees, global
-route, detailed routing with no violation, the hold ECO, filler cells and
-the GDS. Each stage ends with a DEF. The global route ended with no
+route, detailed routing with no violation, the ECO (power recovery and
+hold repair), filler cells and the GDS. Each stage ends with a DEF. The global route ended with no
 overflow in runs 010 to 017 and in run 021, and with one track over the
 reserve in runs 020 and 022, as the table of runs gives it.
 
@@ -40,6 +40,45 @@ The flow took under four minutes from synthesis to GDS on eight threads
 (3 minutes 46 seconds in run 015, before the ECO stage joined it). It
 repeats exactly from an empty build folder, and in run 022 the synthesized
 netlist and the final DEF equal those of run 020.
+
+ECO stage
+~~~~~~~~~
+
+The ECO stage works on the routed database and times both modes at the
+fast and slow corners in one session. Its timing reads one extraction
+with the capacitance scaled per corner as the sign-off scales it (0.88 of
+the nominal at the fast corner, 1.12 at the slow one), and so do the
+routed timing reports (``make final-timing``). It first sizes cells down
+on paths with setup slack, then repairs hold, places the new cells with
+every start cell held, and routes the new cells' nets. A resized cell
+keeps its origin. The repairs shift the neighbours of a cell that they
+size up, and every start cell is put back. A wider master that would
+overlap a start cell, a macro or the row's end is refused. Cells sized
+down on a path that then falls under the setup floor get their start
+masters back. The stage fails on a routing violation, an antenna, hold
+under the margin at the fast corner, setup under its margin at the slow
+corner (unless the routed layout had less and the stage made it no
+worse), or a new slew, capacitance or fanout violation.
+
+======================  ========  ==========  ========================================
+Setting                 Release   Derivative  Derived from
+======================  ========  ==========  ========================================
+``HOLD_SLACK_MARGIN``   0.1 ns    0.1 ns      hold into the SRAMs at the fast corner
+``ECO_HOLD_ALLOWANCE``  0.011 ns  0.011 ns    the most that the flow reads over the
+                                              sign-off's hold on endpoints under
+                                              0.2 ns, 10.5 and 11.0 ps on release
+                                              1.2's layouts
+``ECO_SETUP_MARGIN``    0.05 ns   0.05 ns     the most that the flow reads over the
+                                              sign-off's setup on endpoints under
+                                              1 ns at the slow corner, 27.5 and
+                                              11.6 ps, with 20 ps to spare
+======================  ========  ==========  ========================================
+
+The hold repair aims at the margin plus the allowance. The setup floor for
+the restored masters is the setup margin, or the routed layout's setup
+where that is less, plus 30 ps for what the new wires take. The wires of
+resized cells stay, and the router mends their ends, because taking them
+up rerouted long nets and cost a path up to 0.17 ns.
 
 Own checks
 ----------
@@ -87,9 +126,12 @@ Target                    Holds                                         Failing 
 ========================  ============================================  ============================================
 
 Two failing cases stand on their own. ``make scan-clock-fails`` joins a
-second flop to a scan input and must see the constraints stop, and ``make
-eco-fails`` must see the ECO stage fail on a repair aimed under the margin
-(at 0.03 ns). The SDC does not limit the slew of clock paths, so no clock
+second flop to a scan input and must see the constraints stop. ``make
+eco-fails`` plants four faults in one run of the ECO stage: a hold repair
+aimed under the margin (at 0.03 ns), setup and slew limits tightened after
+the stage has taken its first figures, and a start cell given a wider
+master where another start cell abuts it. The stage must fail on hold,
+setup and slew, and refuse the wider master. The SDC does not limit the slew of clock paths, so no clock
 slew check of the project's own is needed.
 
 ``make signoff`` runs every own check of the table before the whole
@@ -118,9 +160,10 @@ Target                        What it does and gives
 ``make early``                the sign-off's early checks on the placed design
 ``make cts``, ``make grt``    clock trees, global route
 ``make eco``                  detailed routing, antenna repair and filler cells, then
-                              hold repaired on the routed layout in both modes with
-                              the touched nets routed again (``make eco-fails`` shows
-                              it failing on a repair aimed under the margin)
+                              cells sized down for power and hold repaired on the
+                              routed layout in both modes, with the new cells' nets
+                              routed again (``make eco-fails`` shows it failing on
+                              planted faults)
 ``make final``                the final database from the ECO's, and its GDS
 ``make final-timing``         setup and hold of the routed layout at both corners
 ``make tap-report``           the worst tap path of every lane band into the
@@ -214,9 +257,9 @@ floorplan and scan target check, which since then passes the hold stage's
 delay cells on a final layout, and the ECO designs are gone from main.
 The testbench and model are the locked ones, byte for byte the patched
 files of release 1.2. The scripts that a later functional ECO can use
-again stay in ``eco/`` (the cone copy, the frozen table, the scaled
-extraction and the ECO picture), with the equivalence step that finds the
-points in ``tools/``.
+again stay in ``eco/`` (the cone copy, the frozen table and the ECO
+picture), with the equivalence step that finds the points in ``tools/``.
+The scaled extraction is now the flow's own.
 
 Release 1.2's layout stage started from the base design's final
 database:
@@ -428,17 +471,14 @@ own figures.
 * The thinnest hold margin of the release is 0.108 ns at the fast corner
   in functional mode, on a memory data input, and 0.121 ns in shift mode.
   The derivative has 0.112 and 0.130 ns (run 023). The ECO stage aims
-  30 ps (release) and 35 ps (derivative) above the 0.1 ns margin, because
-  the flow reads up to 26 and 30 ps more hold than the sign-off on
-  endpoints under 0.2 ns. That allowance was measured on the layouts of
-  runs 021 and 022 and holds for a layout like them. The gap comes from
-  the sign-off's corner scaling of the capacitance (0.88 of the nominal at
-  the fast corner, 1.12 at the slow one), which the flow does not apply.
-  With it the flow's hold agreed with the sign-off's within 10.5 ps on the
-  released layouts (run 024), so an ECO that applied it could aim at about
-  0.11 ns. The resets' removal in shift mode has
-  0.143 ns (``presetn``) and 0.154 ns (``core_rst_n``) in the release and
-  0.176 and 0.164 ns in the derivative.
+  11 ps above the 0.1 ns margin in both designs, because on parasitics
+  scaled per corner the flow reads at most 10.5 ps (release) and 11.0 ps
+  (derivative) more hold than the sign-off on endpoints under 0.2 ns. That
+  allowance was measured on release 1.2's layouts (run 030) and holds for
+  a layout like them. The derivative's ECO has not run with it. The
+  resets' removal in shift mode has 0.143 ns (``presetn``) and 0.154 ns
+  (``core_rst_n``) in the release and 0.176 and 0.164 ns in the
+  derivative.
 * Setup at the slow corner is +0.271 ns in the release, on the analysis
   engine's shared multiplier. In the derivative it is +0.175 ns, from
   ``gen_lane[0].u_lane.s00_pixel[15]`` to
@@ -490,20 +530,18 @@ own figures.
   fanout, capacitance and slew on the new nets (5 and 10), not hold
   buffers, of which the pass found no need (run 025).
 * The ECO stage's own timing, on parasitics scaled as the sign-off scales
-  them, reads the release's worst slow-corner setup at +0.147 ns where the
-  sign-off reads +0.263 ns on the same path. The gap is the extraction
-  (run 027). The router's extraction gives short data nets more
-  capacitance than the sign-off's extraction does from the same rules
-  (23.5% more on nets under 1 fF, 2.6% over all nets), so each of the
-  path's 33 cells is 1 to 9 ps slower. Timed on the sign-off's parasitics,
-  the stage's timer reads +0.263 ns as well. Loading both modes and both
-  corners in one session changes nothing (+0.147 ns with the slow
-  functional scene alone), and the clock tree agrees within 4.4 ps. The
-  stage's setup reading is thus about 0.11 ns pessimistic on such paths,
-  and it fails only on negative setup. On hold the same capacitance errs
-  the other way, which is the residual gap that the ECO's allowance of
-  0.011 ns covers. Which part of the extraction adds the capacitance was
-  not traced.
+  them, reads setup about 50 ps pessimistically on average (+0.147 ns on
+  release 1.2's worst path, where the sign-off reads +0.263 ns), and at
+  most 27.5 ps optimistically on an endpoint under 1 ns, which its setup
+  margin of 0.05 ns covers (run 030). The router's extraction gives short
+  nets more capacitance than the sign-off's does from the same rules
+  (23.5% more on nets under 1 fF, 2.6% over all nets), because it counts
+  about 0.035 to 0.045 fF at each via end, which the sign-off's extraction
+  does not. On hold the same capacitance errs the other way, which is the
+  residual gap that the ECO's allowance of 0.011 ns covers.
+* The ECO's power recovery sizes cells only. It resized 2,154 cells of the
+  release and saved 0.19 mW of 128.45 mW at the sign-off (run 030), since
+  92% of the logic cells already had the least drive.
 * The floorplan and scan target check runs on the placed layout in
   ``make signoff``. It follows buffers, inverters and delay cells on the
   scan links, as release 1.2's patched copy did on the final ECO layouts.

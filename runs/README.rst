@@ -42,6 +42,7 @@ Run  Commit   Stage reached    WNS     TNS     Hold    Overflow  DRC  Area   Rec
 027  5bcc202  ECO, release     +0.263  0       +0.108  n/a       0    1.522  ``027-release-1.2-pslverr.rst``
 027  5bcc202  x4 ECO, release  +0.175  0       +0.112  n/a       0    1.888  ``027-release-1.2-pslverr.rst``
 029  5bcc202  area estimate    n/a     n/a     n/a     n/a       n/a  n/a    ``029-area-check.rst``
+030  ebdec84  ECO, 3 checks    +0.108  0       +0.108  n/a       n/a  n/a    ``030-eco-scaling-and-power.rst``
 ===  =======  ===============  ======  ======  ======  ========  ===  =====  ==============================
 
 Hold, overflow and DRC count are reported from routing on. The synthesis
