@@ -46,6 +46,7 @@ Run  Commit   Stage reached    WNS     TNS     Hold    Overflow  DRC  Area   Rec
 029  5bcc202  area estimate    n/a     n/a     n/a     n/a       n/a  n/a    ``029-area-check.rst``
 030  e92ec1c  GDS, power       n/a     n/a     n/a     n/a       n/a  n/a    ``030-power-trial.rst``
 030  e92ec1c  x4 GDS, power    n/a     n/a     n/a     n/a       n/a  n/a    ``030-power-trial.rst``
+031  ebdec84  ECO, 3 checks    +0.108  0       +0.108  n/a       n/a  n/a    ``031-eco-scaling-and-power.rst``
 ===  =======  ===============  ======  ======  ======  ========  ===  =====  ==============================
 
 Hold, overflow and DRC count are reported from routing on. The synthesis
