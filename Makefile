@@ -154,7 +154,7 @@ $(BUILD)/5_4_eco.def: $(BUILD)/5_route.def $(STAMPS)/eco
 	STAGE_ODB=$(RESULTS)/5_4_eco.odb STAGE_DEF=$@ $(DEF_CMD) flow/write_def.tcl
 
 # The stage must fail where its hold repair aims under the margin, here at 0.03 ns, where setup falls under its
-# margin and where a slew limit is broken, and it must refuse a wider master that has no room. The faults are
+# margin and where a slew limit is broken, and it must find a wider master that has no room and legalize it. The faults are
 # planted in one run, behind the hold repair, with its output in a scratch folder.
 eco-fails: $(BUILD)/5_route.def
 	mkdir -p $(PLANTED)/eco
@@ -163,7 +163,7 @@ eco-fails: $(BUILD)/5_route.def
 	  ECO_PLANTED_HOLD=$(CURDIR)/$(ECO_HOLD_TCL) $(DEF_CMD) flow/eco.tcl > $(PLANTED)/eco/eco.log 2>&1; \
 	  then echo "FAIL eco passed a repair aimed at 0.03 ns"; exit 1; fi
 	@status=0; for pattern in '^FAIL eco: (func|shift) hold' '^FAIL eco: func setup .* under the margin' \
-	  '^FAIL eco: [0-9]+ slew limit violations' '^eco: .* of which [1-9][0-9]* refused'; do \
+	  '^FAIL eco: [0-9]+ slew limit violations' '^eco: .* of which [1-9][0-9]* legalized'; do \
 	  grep -E "$$pattern" $(PLANTED)/eco/eco.log || { echo "FAIL eco-fails: no line '$$pattern' in $(PLANTED)/eco/eco.log"; status=1; }; \
 	done; exit $$status
 

@@ -53,7 +53,9 @@ on paths with setup slack, then repairs hold, places the new cells with
 every start cell held, and routes the new cells' nets. A resized cell
 keeps its origin. The repairs shift the neighbours of a cell that they
 size up, and every start cell is put back. A wider master that would
-overlap a start cell, a macro or the row's end is refused. Cells sized
+overlap a start cell, a macro or the row's end is legalized, and its
+nets are routed again, since putting its old master back undid the hold
+repair's sizing on the derivative. Cells sized
 down on a path that then falls under the setup floor get their start
 masters back. The stage fails on a routing violation, an antenna, hold
 under the margin at the fast corner, setup under its margin at the slow
@@ -131,7 +133,7 @@ eco-fails`` plants four faults in one run of the ECO stage: a hold repair
 aimed under the margin (at 0.03 ns), setup and slew limits tightened after
 the stage has taken its first figures, and a start cell given a wider
 master where another start cell abuts it. The stage must fail on hold,
-setup and slew, and refuse the wider master. The SDC does not limit the slew of clock paths, so no clock
+setup and slew, and legalize the wider master. The SDC does not limit the slew of clock paths, so no clock
 slew check of the project's own is needed.
 
 ``make signoff`` runs every own check of the table before the whole

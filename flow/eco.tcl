@@ -111,8 +111,9 @@ if {[info exists ::env(ECO_HOLD_TCL)]} {
 }
 put_back "hold repair"
 
-# A resized cell keeps its origin. Where its new master is wider and would overlap a start cell, a macro or the
-# row's end there, the old master is put back, since moving it would disturb the routed neighbourhood.
+# A resized cell keeps its origin where its new master fits there. A wider master that would overlap a start
+# cell, a macro or the row's end is legalized instead, with its nets routed again: putting its old master back
+# undid the hold repair's sizing and left the derivative's hold at 0.050 ns after routing.
 set rows {}
 set macros {}
 foreach inst [$block getInsts] {
@@ -156,20 +157,17 @@ proc restore {inst} {
 }
 
 set wider 0
-set refused 0
+set moving {}
 foreach inst [$block getInsts] {
   set name [$inst getName]
   if {![dict exists $cells $name]} continue
   set master [[ord::get_db] findMaster [lindex [dict get $cells $name] 0]]
   if {[$inst getMaster] eq $master || [[$inst getMaster] getWidth] <= [$master getWidth]} continue
   incr wider
-  if {![fits $inst]} {
-    restore $inst
-    incr refused
-  }
+  if {![fits $inst]} { dict set moving $name 1 }
 }
 
-# The refused masters were mostly the recovery's repairs of its worst paths. Cells sized down on a path that falls
+# Cells sized down on a path that falls
 # under the setup margin, or under the routed layout's setup where that was less, take their start masters back
 # where these fit, until no such path is left. The floor is kept 30 ps higher for what the new wires take: 10 ps
 # left the worst end 1 ps under the routed layout's setup.
@@ -187,7 +185,8 @@ for {set round 0} {$round < 20} {incr round} {
         if {[get_property $pin is_port]} continue
         set inst [sta::sta_to_db_inst [get_cells -of_objects $pin]]
         set name [$inst getName]
-        if {![dict exists $cells $name] || [lindex [dict get $cells $name] 0] eq [[$inst getMaster] getName]} continue
+        if {![dict exists $cells $name] || [dict exists $moving $name]} continue
+        if {[lindex [dict get $cells $name] 0] eq [[$inst getMaster] getName]} continue
         set master [[$inst getMaster] getName]
         restore $inst
         if {[fits $inst]} {
@@ -209,14 +208,14 @@ foreach inst [$block getInsts] {
     lappend resized $inst
   }
 }
-puts "eco: [llength $resized] cells resized; $wider wider masters, of which $refused refused for want of room;\
-  $restored cells given their start masters back for setup"
+puts "eco: [llength $resized] cells resized; $wider wider masters, of which [dict size $moving] legalized for want of\
+  room; $restored cells given their start masters back for setup"
 
-# new cells find their places, and every start cell is held where it stands
+# new cells and the wider masters without room find their places, and every other start cell is held where it stands
 set changed {}
 foreach inst [$block getInsts] {
   set name [$inst getName]
-  if {[dict exists $cells $name]} {
+  if {[dict exists $cells $name] && ![dict exists $moving $name]} {
     $inst setPlacementStatus LOCKED
     if {[lindex [dict get $cells $name] 0] ne [[$inst getMaster] getName]} { lappend changed $inst }
   } else {
@@ -230,11 +229,13 @@ dict for {name cell} $cells {
 }
 puts "eco: [llength $changed] cells added or resized"
 
-# Wires of the nets on new cells are taken up and routed again. Those on resized and put back cells stay: the
-# router mends their ends at the pins, where taking them up had rerouted long nets worse, up to 0.17 ns on a path.
+# Wires of the nets on new and legalized cells are taken up and routed again. Those on resized and put back cells
+# stay: the router mends their ends at the pins, where taking them up had rerouted long nets worse, up to 0.17 ns on
+# a path.
 set nets {}
 foreach inst $changed {
-  if {[dict exists $cells [$inst getName]]} continue
+  set name [$inst getName]
+  if {[dict exists $cells $name] && ![dict exists $moving $name]} continue
   foreach iterm [$inst getITerms] {
     set net [$iterm getNet]
     if {$net eq "NULL" || [$net getSigType] in {POWER GROUND}} continue
