@@ -56,6 +56,11 @@ export PRE_GLOBAL_PLACE_TCL = $(CFA_FLOW_DIR)/reset_hold.tcl
 export POST_GLOBAL_PLACE_TCL = $(CFA_FLOW_DIR)/post_global_place.tcl
 # Below the placed average of about 69%, so the cells spread evenly and no lane band starts over 70%.
 export PLACE_DENSITY = 0.64
+# release 2.0's bin-0 counts and the gates around them stay in the north-east corner and the channels. Placement
+# fails unless exactly STATS_REGION_COUNT registers match, 0 before the RTL has the counts and 224 (seven fields
+# of 32 bits) with it. Each ? stands for a bracket of the register's name.
+export STATS_REGION_REGISTERS = u_stats.gen_field?*?.bin0_count_q*
+export STATS_REGION_COUNT = 0
 # Repair keeps edges within 1.5 ns, 60% of the library's limit of 2.5 ns. At the library's limit a weak gate was
 # left driving a 0.09 pF wire from a memory channel to the north-east corner, with a 2.4 ns edge and 2.2 ns of delay.
 export SLEW_MARGIN = 40
