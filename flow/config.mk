@@ -61,6 +61,13 @@ export PLACE_DENSITY = 0.64
 # of 32 bits) with it. Each ? stands for a bracket of the register's name.
 export STATS_REGION_REGISTERS = u_stats.gen_field?*?.bin0_count_q*
 export STATS_REGION_COUNT = 0
+# spare cells for metal-only ECOs, about 1% of the cell area, set before legalization where the placement leaves
+# room. They fill the corner and the channels up to 76%, under the 77% that run 029 allowed there, and a lane band
+# only up to 69.7%, since legalization moves a few cells across the band's edges and the band's limit is 70%.
+export PRE_DETAIL_PLACE_TCL = $(CFA_FLOW_DIR)/spare_cells.tcl
+export SPARE_SHARE = 1.0
+export SPARE_ROOM_LIMIT = 76
+export SPARE_LANE_LIMIT = 69.7
 # Repair keeps edges within 1.5 ns, 60% of the library's limit of 2.5 ns. At the library's limit a weak gate was
 # left driving a 0.09 pF wire from a memory channel to the north-east corner, with a 2.4 ns edge and 2.2 ns of delay.
 export SLEW_MARGIN = 40

@@ -131,3 +131,40 @@ proc plan::northeast {} {
   set last [lindex [macro_slots 7] end 0]
   return [list [expr {$last + $width + $halo}] [band_bottom] $x1 $y1]
 }
+
+# lane bands, channels and corner: {tag label box} each
+proc plan::regions {} {
+  set found {}
+  for {set lane 0} {$lane < [lanes]} {incr lane} { lappend found [list lane$lane "lane $lane" [lane_band $lane]] }
+  set k 0
+  foreach channel [channels] {
+    lappend found [list ch$k "channel $k" $channel]
+    incr k
+  }
+  lappend found [list ne north-east [northeast]]
+  return $found
+}
+
+proc plan::overlap {a b} {
+  lassign $a ax0 ay0 ax1 ay1
+  lassign $b bx0 by0 bx1 by1
+  set width [expr {min($ax1, $bx1) - max($ax0, $bx0)}]
+  set height [expr {min($ay1, $by1) - max($ay0, $by0)}]
+  if {$width <= 0 || $height <= 0} { return 0.0 }
+  return [expr {$width * $height}]
+}
+
+# a box's area less the macros and their halos
+proc plan::free_area {box} {
+  variable halo
+  set dbu [dbu]
+  set free [overlap $box $box]
+  foreach inst [[ord::get_db_block] getInsts] {
+    if {![[$inst getMaster] isBlock]} continue
+    set macro [$inst getBBox]
+    set keepout [list [expr {[$macro xMin] / double($dbu) - $halo}] [expr {[$macro yMin] / double($dbu) - $halo}] \
+      [expr {[$macro xMax] / double($dbu) + $halo}] [expr {[$macro yMax] / double($dbu) + $halo}]]
+    set free [expr {$free - [overlap $box $keepout]}]
+  }
+  return $free
+}
