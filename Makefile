@@ -91,7 +91,8 @@ $(BUILD)/3_place.def: $(BUILD)/2_floorplan.def $(STAMPS)/place
 # utilization of each floorplan region on the placed design, held to the plan's 70%
 regions: $(BUILD)/3_place_regions.txt
 $(BUILD)/3_place_regions.txt: $(BUILD)/3_place.def
-	REGION_DEF=$< PLATFORM_DIR=$(PLATFORM_DIR) SRAM_DIR=$(SRAM_DIR) $(DEF_CMD) flow/region_use.tcl | tee $@.new
+	REGION_DEF=$< STATS_REGION_REGISTERS='$(call flow_setting,STATS_REGION_REGISTERS)' PLATFORM_DIR=$(PLATFORM_DIR) \
+	  SRAM_DIR=$(SRAM_DIR) $(DEF_CMD) flow/region_use.tcl | tee $@.new
 	mv $@.new $@
 
 # setup timing at the slow corner of the placed design, and of the tree once it is built

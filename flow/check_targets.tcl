@@ -254,7 +254,7 @@ set flops 0
 set plain {}
 foreach inst [$block getInsts] {
   set master [$inst getMaster]
-  if {![dict exists $flop_cells [$master getName]]} continue
+  if {![dict exists $flop_cells [$master getName]] || [string match spare_* [$inst getName]]} continue
   incr flops
   set enable [$inst findITerm SCE]
   if {$enable eq "NULL" || [$enable getNet] eq "NULL" || [$inst findITerm SCD] eq "NULL"} { lappend plain [$inst getName] }
@@ -380,6 +380,86 @@ set passed [expr {![llength $faults] && [llength $lengths] == $chains && $longes
   [dict size $on_chain] == $scan_flops && $scan_flops > 0}]
 report $passed "scan stitching" [expr {[llength $faults] ? "[llength $faults] faults: [join [lrange $faults 0 2] {; }]" : \
   "[llength $lengths] chains of $shortest to $longest flops, [dict size $on_chain] of $scan_flops scan flops, $lockups lockup latches"}]
+
+# spare cells: spare_<region>_<kind>_<number>, inside the box of their region
+source $::env(CFA_FLOW_DIR)/plan.tcl
+source $::env(CFA_FLOW_DIR)/stats_cells.tcl
+set spare_boxes {}
+foreach entry [plan::regions] {
+  lassign $entry tag label rect
+  dict set spare_boxes $tag $rect
+}
+set spares {}
+set misplaced {}
+set kinds {}
+set spare_area 0.0
+set cell_area 0.0
+foreach inst [$block getInsts] {
+  set master [$inst getMaster]
+  if {[$master isBlock] || [$master getType] eq "CORE_SPACER"} continue
+  set area [expr {[microns [$master getWidth]] * [microns [$master getHeight]]}]
+  set cell_area [expr {$cell_area + $area}]
+  if {![string match spare_* [$inst getName]]} continue
+  lappend spares $inst
+  set spare_area [expr {$spare_area + $area}]
+  if {![regexp {^spare_([a-z]+[0-9]*)_([a-z0-9]+)_[0-9]+$} [$inst getName] -> tag kind] || ![dict exists $spare_boxes $tag]} {
+    lappend misplaced "[$inst getName] (no region in its name)"
+    continue
+  }
+  dict incr kinds $kind
+  set rect [box [$inst getBBox]]
+  if {[overlap $rect [dict get $spare_boxes $tag]] < [overlap $rect $rect] - 1e-6} { lappend misplaced [$inst getName] }
+}
+set share [expr {100.0 * $spare_area / $cell_area}]
+set missing [lmap kind {inv nand2 nor2 mux2 buf flop tie} { if {[dict exists $kinds $kind]} continue; set kind }]
+report [expr {![llength $misplaced] && ![llength $missing] && $share <= 1.05 * [setting SPARE_SHARE]}] "spare cells" \
+  [format "%d cells, %.0f um2, %.2f%% of the cell area (setting %s%%)%s%s" [llength $spares] $spare_area $share \
+    [setting SPARE_SHARE] [expr {[llength $missing] ? ", no [join $missing {, }]" : ""}] \
+    [expr {[llength $misplaced] ? ", [llength $misplaced] outside their region: [join [lrange $misplaced 0 2] {, }]" : ""}]]
+
+# spare flops plain and off the chains, their outputs open, every input on a spare tie cell but the clock,
+# which is on core_clk
+set faults {}
+foreach inst $spares {
+  set name [$inst getName]
+  set master [$inst getMaster]
+  if {[dict exists $on_chain $name] || [$master findMTerm SCD] ne "NULL"} { lappend faults "$name is a scan flop or on a chain" }
+  foreach iterm [$inst getITerms] {
+    if {[$iterm isSpecial] || [[$iterm getMTerm] getSigType] ni {SIGNAL CLOCK}} continue
+    set net [$iterm getNet]
+    set pin [[$iterm getMTerm] getName]
+    if {[$iterm isOutputSignal]} {
+      if {[string match *_tie_* $name]} continue
+      if {$net ne "NULL" && [llength [$net getITerms]] + [llength [$net getBTerms]] > 1} { lappend faults "$name/$pin drives a load" }
+    } elseif {$pin eq "CLK"} {
+      if {[clock_root $iterm] ne "core_clk"} { lappend faults "$name/CLK is not on core_clk" }
+    } else {
+      set driver ""
+      if {$net ne "NULL"} {
+        foreach other [$net getITerms] {
+          if {[$other isOutputSignal]} { set driver [$other getInst] }
+        }
+      }
+      if {$driver eq "" || ![string match spare_*_tie_* [$driver getName]] || ![regexp {_tie(lo|hi)$} [[$driver getMaster] getName]]} {
+        lappend faults "$name/$pin is not tied"
+      }
+    }
+  }
+}
+report [expr {[llength $spares] && ![llength $faults]}] "spare connections" \
+  [expr {[llength $faults] ? "[llength $faults] faults: [join [lrange $faults 0 2] {; }]" : \
+    "[dict get $kinds flop] plain spare flops off the chains, every spare input tied, every output open"}]
+
+# release 2.0's bin-0 counts and the gates around them, inside the north-east corner and the channels
+set pattern [setting STATS_REGION_REGISTERS]
+set registers [stats::registers $pattern]
+set stats_cells [stats::cells $pattern]
+set boxes [stats::region_boxes]
+set outside [lmap inst $stats_cells { if {[stats::inside $inst $boxes]} continue; $inst getName }]
+report [expr {[llength $registers] == [setting STATS_REGION_COUNT] && ![llength $outside]}] "statistics region" \
+  "[llength $registers] registers match $pattern ([setting STATS_REGION_COUNT] expected),\
+  [llength $stats_cells] cells with their gates, [llength $outside] outside the corner and the channels\
+  [join [lrange $outside 0 2] {, }]"
 
 # read capture: each A_DOUT pin drives one flop D pin within 30 um
 set pins 0
