@@ -58,7 +58,8 @@ $(eval $(call stamp,synth,tools/synth.tcl $(SDC) $(RTL_FILES)))
 $(eval $(call stamp,floorplan,$(FLOORPLAN_INPUTS)))
 $(eval $(call stamp,place,flow/pre_place.tcl flow/slice_place.tcl flow/slices.tcl flow/capture_place.tcl flow/reset_nets.tcl \
   flow/reset_hold.tcl flow/post_global_place.tcl flow/reset_tree.tcl flow/buffer_tree.tcl flow/scan_stitch.tcl \
-  flow/plan.tcl flow/region_use.tcl flow/stats_cells.tcl flow/stats_region.tcl flow/spare_cells.tcl))
+  flow/plan.tcl flow/region_use.tcl flow/stats_cells.tcl flow/stats_region.tcl flow/spare_cells.tcl flow/lane_screen.tcl \
+  flow/pre_detail_place.tcl flow/post_detail_place.tcl))
 $(eval $(call stamp,cts,flow/post_cts.tcl flow/capture_lead.tcl))
 $(eval $(call stamp,grt,flow/pre_global_route.tcl))
 

@@ -61,13 +61,19 @@ export PLACE_DENSITY = 0.64
 # of 32 bits) with it. Each ? stands for a bracket of the register's name.
 export STATS_REGION_REGISTERS = u_stats.gen_field?*?.bin0_count_q*
 export STATS_REGION_COUNT = 0
+# The lane bands are held to 95% of their room in global placement, so that the cells that release 2.0 adds go to
+# the corner and the channels. With the bin-0 counts the release's bands still reached 70.3% at 99 and 70.1% at 97,
+# and at 94 its placed slack fell to -0.73 ns.
+export LANE_SCREEN_DENSITY = 95
 # spare cells for metal-only ECOs, about 1% of the cell area, set before legalization where the placement leaves
 # room. They fill the corner and the channels up to 76%, under the 77% that run 029 allowed there, and a lane band
-# only up to 69.7%, since legalization moves a few cells across the band's edges and the band's limit is 70%.
-export PRE_DETAIL_PLACE_TCL = $(CFA_FLOW_DIR)/spare_cells.tcl
+# only up to 69.5%, since legalization moved up to 0.3 points of cells across the band's edges and the band's
+# limit is 70%.
+export PRE_DETAIL_PLACE_TCL = $(CFA_FLOW_DIR)/pre_detail_place.tcl
+export POST_DETAIL_PLACE_TCL = $(CFA_FLOW_DIR)/post_detail_place.tcl
 export SPARE_SHARE = 1.0
 export SPARE_ROOM_LIMIT = 76
-export SPARE_LANE_LIMIT = 69.7
+export SPARE_LANE_LIMIT = 69.5
 # Repair keeps edges within 1.5 ns, 60% of the library's limit of 2.5 ns. At the library's limit a weak gate was
 # left driving a 0.09 pF wire from a memory channel to the north-east corner, with a 2.4 ns edge and 2.2 ns of delay.
 export SLEW_MARGIN = 40

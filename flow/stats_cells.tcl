@@ -98,7 +98,8 @@ proc stats::feeds_unit {inst reach_name} {
 }
 
 # the registers, the clock gate that clocks them alone with its enable logic, and the gates of both cones.
-# Scan data and enable pins and resets are left out, since they belong to the chains and reset trees.
+# Scan data and enable pins and resets are left out, since they belong to the chains and reset trees, and so
+# are the buffers and inverters that timing repair adds, which the legalizer may move towards a memory pin.
 proc stats::cells {pattern} {
   set registers [registers $pattern]
   set members [dict create]
@@ -126,7 +127,9 @@ proc stats::cells {pattern} {
     dict set members $gate 1
     lappend data_pins [$gate findITerm GATE]
   }
-  foreach inst [concat [fanin $data_pins] [fanout $output_pins]] { dict set members $inst 1 }
+  foreach inst [concat [fanin $data_pins] [fanout $output_pins]] {
+    if {[$inst getSourceType] ne "TIMING"} { dict set members $inst 1 }
+  }
   return [dict keys $members]
 }
 
@@ -145,4 +148,62 @@ proc stats::inside {inst boxes} {
     if {[$box xMin] >= $x0 && [$box yMin] >= $y0 && [$box xMax] <= $x1 && [$box yMax] <= $y1} { return 1 }
   }
   return 0
+}
+
+# Cells not yet a row and two sites inside a box are moved there, to the nearest point, since legalization could
+# otherwise move one over the edge into a lane band. Gives the number moved.
+proc stats::bring_inside {cells boxes} {
+  set dbu [plan::dbu]
+  set row [expr {round($plan::row_height * $dbu)}]
+  set sites [expr {round(2 * $plan::site_width * $dbu)}]
+  set inner [lmap box $boxes {
+    lassign $box x0 y0 x1 y1
+    list [expr {$x0 + $sites}] [expr {$y0 + $row}] [expr {$x1 - $sites}] [expr {$y1 - $row}]
+  }]
+  set moved 0
+  foreach inst $cells {
+    if {[inside $inst $inner] || [$inst getPlacementStatus] ne "PLACED"} continue
+    set box [$inst getBBox]
+    set best {}
+    foreach region $inner {
+      lassign $region x0 y0 x1 y1
+      set x [expr {min(max([$box xMin], $x0), $x1 - [$box getDX])}]
+      set y [expr {min(max([$box yMin], $y0), $y1 - [$box getDY])}]
+      set distance [expr {abs($x - [$box xMin]) + abs($y - [$box yMin])}]
+      if {![llength $best] || $distance < [lindex $best 0]} { set best [list $distance $x $y] }
+    }
+    $inst setLocation [lindex $best 1] [lindex $best 2]
+    incr moved
+  }
+  return $moved
+}
+
+# A region over the boxes that holds the given cells and every cell that already reaches into the boxes. The
+# placer keeps a region as a fence, so a region of the given cells alone would push every other cell out, and
+# a cell on an edge goes inside rather than into a lane band.
+proc stats::hold {cells boxes} {
+  set region [odb::dbRegion_create [ord::get_db_block] stats_bin0]
+  foreach box $boxes { odb::dbBox_create $region {*}$box }
+  foreach inst [[ord::get_db_block] getInsts] {
+    if {[[$inst getMaster] isBlock]} continue
+    set box [$inst getBBox]
+    foreach region_box $boxes {
+      lassign $region_box x0 y0 x1 y1
+      if {[$box xMax] > $x0 && [$box xMin] < $x1 && [$box yMax] > $y0 && [$box yMin] < $y1} {
+        $region addInst $inst
+        break
+      }
+    }
+  }
+  foreach inst $cells {
+    if {[$inst getRegion] eq "NULL"} { $region addInst $inst }
+  }
+  return $region
+}
+
+proc stats::release {} {
+  set region [[ord::get_db_block] findRegion stats_bin0]
+  if {$region eq "NULL"} return
+  foreach inst [$region getRegionInsts] { $region removeInst $inst }
+  odb::dbRegion_destroy $region
 }
