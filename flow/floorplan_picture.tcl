@@ -12,7 +12,7 @@ proc pattern {name default} {
 }
 
 # highlight groups of the GUI and the colors it draws them in
-set palette {4 #ff0000 1 #ffff00 2 #00ffff 8 #ffa500 0 #00ff00 3 #ff00ff 7 #0000ff 12 #ffc0cb}
+set palette {4 #ff0000 1 #ffff00 2 #00ffff 8 #ffa500 0 #00ff00 3 #ff00ff 7 #0000ff 12 #ffc0cb 10 #bfff00 15 #40e0d0}
 
 # groups: legend label, instance pattern, highlight group
 # The database keeps the DEF's escapes (gen_lane\[0\]) and select has no escape of its own, so each
@@ -28,6 +28,15 @@ lappend groups "statistics (u_stats)" [pattern stats u_stats.*] 0
 lappend groups "analysis (u_analysis)" [pattern analysis u_analysis.*] 3
 lappend groups "registers (u_regs)" [pattern regs u_regs.*] 7
 lappend groups "table (u_table)" [pattern table u_table.*] 12
+lappend groups "spare cells" [pattern spares spare_*] 15
+
+# The bin-0 counts' gates have no names of their own, so their cells, found as the placement finds them, are
+# renamed in this session only, ahead of the units' vote below.
+if {$::env(STATS_REGION_COUNT) > 0} {
+  source [file dirname [info script]]/stats_cells.tcl
+  foreach inst [stats::cells $::env(STATS_REGION_REGISTERS)] { $inst rename "bin0_count.[$inst getName]" }
+  lappend groups "bin-0 counts" bin0_count.* 10
+}
 
 # select works only while the GUI runs, and exit inside gui::show returns to the script with status 0,
 # so a group that matches nothing is raised as an error, which ends the run with status 1.
@@ -142,19 +151,23 @@ proc swatch {x y color label} {
   return [list -fill $color -draw "rectangle $x,$y [expr {$x + 11}],[expr {$y + 11}]" \
     -fill white -annotate +[expr {$x + 16}]+[expr {$y + 11}] $label]
 }
-set legend [list -size $::env(PICTURE_WIDTH)x64 xc:black -font DejaVu-Sans -pointsize 12 \
+set legend [list -size $::env(PICTURE_WIDTH)x84 xc:black -font DejaVu-Sans -pointsize 12 \
   -fill white -annotate +8+17 "[[ord::get_db_block] getName], [file tail $::env(PICTURE_DEF)]"]
 set lane_x 230
 set unit_x 8
+set added_x 8
 foreach {label query group} $groups {
   if {[string match "lane *" $label]} {
     lappend legend {*}[swatch $lane_x 6 [dict get $palette $group] $label]
     incr lane_x 90
+  } elseif {$group in {10 15}} {
+    lappend legend {*}[swatch $added_x 46 [dict get $palette $group] $label]
+    incr added_x 150
   } else {
     lappend legend {*}[swatch $unit_x 26 [dict get $palette $group] $label]
     incr unit_x 150
   }
 }
 lappend legend {*}[swatch $unit_x 26 #a0a0a0 "other cells"]
-lappend legend -fill white -annotate +8+57 "logic gates take the unit of the registers they are wired to"
+lappend legend -fill white -annotate +8+77 "logic gates take the unit of the registers they are wired to"
 exec convert $::env(PICTURE_PNG) ( {*}$legend ) -append $::env(PICTURE_PNG)
