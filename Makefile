@@ -116,6 +116,14 @@ check-targets: $(call built,$(CHECK_FLOORPLAN_DEF) $(CHECK_PLACED_DEF))
 	FLOORPLAN_DEF=$(CHECK_FLOORPLAN_DEF) PLACED_DEF=$(CHECK_PLACED_DEF) FLOW_CONFIG=$(FLOW_CONFIG) \
 	  $(STAGE_ENV) $(DEF_CMD) flow/check_targets.tcl 2>&1 | grep -E '^(PASS|FAIL|OPEN|placed design|check targets)|ERROR|Error'
 
+# Faults in copies of the placed DEF and of the settings, each of which the check must fail: a spare moved out of
+# its region, a spare input left open, a spare flop made a scan flop, more bin-0 count registers expected than the
+# RTL has, and a register of a stand-in region moved into a lane band.
+.PHONY: check-targets-fails
+check-targets-fails: $(call built,$(CHECK_FLOORPLAN_DEF) $(CHECK_PLACED_DEF))
+	PLANTED_DIR=$(PLANTED)/targets FLOORPLAN_DEF=$(CHECK_FLOORPLAN_DEF) PLACED_DEF=$(CHECK_PLACED_DEF) \
+	  FLOW_CONFIG=$(FLOW_CONFIG) DEF_CMD="$(DEF_CMD)" $(STAGE_ENV) tests/cases/placement_faults.sh
+
 cts: $(BUILD)/4_cts.def
 $(BUILD)/4_cts.def: $(BUILD)/3_place.def $(STAMPS)/cts
 	$(FLOW) do-cts
@@ -226,8 +234,10 @@ $(basename $(PICTURE_DEF))_small.png: $(call built,$(PICTURE_DEF)) flow/picture.
 # the placed floorplan, its lanes and units highlighted in separate colors
 FLOORPLAN_PICTURE_DEF ?= $(BUILD)/3_place.def
 floorplan-picture: $(basename $(FLOORPLAN_PICTURE_DEF))_floorplan_small.png
-$(basename $(FLOORPLAN_PICTURE_DEF))_floorplan_small.png: $(call built,$(FLOORPLAN_PICTURE_DEF)) flow/floorplan_picture.tcl flow/plan.tcl
-	PICTURE_DEF=$(FLOORPLAN_PICTURE_DEF) $(PICTURE_ENV) $(PICTURE_CMD) flow/floorplan_picture.tcl
+$(basename $(FLOORPLAN_PICTURE_DEF))_floorplan_small.png: $(call built,$(FLOORPLAN_PICTURE_DEF)) flow/floorplan_picture.tcl flow/plan.tcl \
+  flow/stats_cells.tcl
+	PICTURE_DEF=$(FLOORPLAN_PICTURE_DEF) STATS_REGION_REGISTERS='$(call flow_setting,STATS_REGION_REGISTERS)' \
+	  STATS_REGION_COUNT=$(call flow_setting,STATS_REGION_COUNT) $(PICTURE_ENV) $(PICTURE_CMD) flow/floorplan_picture.tcl
 	$(shrink_picture)
 
 # constraints and taps of the placed design, by the sign-off command's early run
