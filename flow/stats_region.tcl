@@ -1,8 +1,8 @@
 # bin-0 counts of release 2.0, brought into the north-east corner and the channels after global placement
 # The region holds every cell already in the corner and the channels beside the new cells, since the placer
 # keeps a region as a fence (stats::hold). An incremental placement brings the new cells in, and the region is
-# removed again so that repair treats them like every other cell. Legalization holds them by a region of its
-# own (flow/pre_detail_place.tcl).
+# removed again so that repair treats them like every other cell. Those that repair or legalization moves out
+# are brought back by the next hooks.
 source $::env(CFA_FLOW_DIR)/plan.tcl
 source $::env(CFA_FLOW_DIR)/stats_cells.tcl
 
