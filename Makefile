@@ -372,8 +372,8 @@ faults:
 # the level from its sources to GDS, every own check, then the whole sign-off run and the checks that read its
 # results. Every check runs even after one fails, and the target fails unless all pass and the verdict is
 # SIGNOFF PASS.
-OWN_CHECKS := model-check xcheck regions timing-limit check-targets final-timing slice-check clock-report \
-  scan-shift equiv power-sources scan-clock-fails eco-fails tap-report
+OWN_CHECKS := model-check xcheck regions timing-limit check-targets check-targets-fails final-timing slice-check \
+  clock-report scan-shift equiv power-sources scan-clock-fails eco-fails tap-report
 RESULT_CHECKS := current-density view-readback current-density-fails view-readback-fails
 SIGNOFF_FLAGS ?=
 signoff: final views
@@ -473,8 +473,8 @@ derived:
 # continuous integration: the release's flow and checks in one job, and beside it the derivative's function and
 # placement in another, on fewer threads. The planted faults, the hand-off views and
 # their read-back are left to make signoff.
-CI_RELEASE := derived model-check xcheck bench mutants place regions timing timing-limit check-targets early final \
-  final-timing slice-check clock-report scan-shift scan-clock-fails equiv power-sources layout-signoff picture
+CI_RELEASE := derived model-check xcheck bench mutants place regions timing timing-limit check-targets check-targets-fails \
+  early final final-timing slice-check clock-report scan-shift scan-clock-fails equiv power-sources layout-signoff picture
 CI_VARIANT_THREADS ?= 4
 .PHONY: ci-release ci-variants
 ci:
