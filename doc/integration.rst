@@ -395,6 +395,88 @@ memory enables low, so shifting does not write the memories. ``test_mode``
 bypasses the reset synchronizers, and the tester then drives both resets
 directly.
 
+Spare cells
+-----------
+
+The block carries spare cells for metal-only ECOs, about 1% of its
+standard-cell area. They stand in clusters, each of the cells below with
+its own two tie cells, and every input is tied low except the flop's
+clock. The outputs are left open. A cluster takes 156.0 um2.
+
+=========  ===================  =======  ====================================
+Kind       Cell                 Number   Inputs
+=========  ===================  =======  ====================================
+``inv``    sg13g2_inv_2         2        tied low
+``nand2``  sg13g2_nand2_2       2        tied low
+``nor2``   sg13g2_nor2_2        2        tied low
+``mux2``   sg13g2_mux2_2        1        tied low
+``buf``    sg13g2_buf_4         1        tied low
+``flop``   sg13g2_dfrbpq_1      1        ``D`` and ``RESET_B`` tied low,
+                                         ``CLK`` on ``core_clk``
+``tie``    sg13g2_tielo         2        none, each drives eight inputs
+=========  ===================  =======  ====================================
+
+The spare flop is a plain flop held in reset. It is added after the scan
+swap and the stitching, so it is on no scan chain and the scan shift does
+not count it. Its clock is on ``core_clk`` so that the clock tree reaches
+it with balanced skew and an ECO never has to connect a clock. A tied
+clock would also leave an unclocked register, which the sign-off's
+constraint check fails.
+
+Each spare is named ``spare_REGION_KIND_NN``, such as
+``spare_ne_nand2_03``, numbered from 01 within its region and kind, and
+each tie net takes the name of its tie cell. The regions are the floorplan's
+(specification, Floorplan): ``lane0`` to ``lane2``, ``lane3`` in the
+derivative, the pin channels ``ch0`` to ``ch2`` from west to east, and
+``ne`` for the north-east corner. A timing or layout session finds them by
+name, for example all spare NAND gates of the corner with
+``get_cells spare_ne_nand2_*`` and every spare flop with
+``get_cells spare_*_flop_*``.
+
+The placement sets the clusters after timing repair, at the emptiest
+tiles of about 40 um of each region, and legalizes them with every other
+cell. It shares them out by each region's room at that point, under 76%
+in the corner and the channels and under 69.5% in a lane band, so a lane
+band takes no more than its headroom under the 70% limit and a full one
+takes none. The cells of release 2.0's bin-0 counts are placed first, so
+the spares take only the room that the counts leave. The floorplan and
+scan target check holds every spare inside the region its name gives,
+every spare flop plain and off the chains with its output open, every
+other input on a spare tie cell, and the spare area at no more than 1.05
+times the set share. The release's layout at this level holds these
+spares:
+
+======  ====  =====  ====  ====  ===  ====  ===  =========
+Region  inv   nand2  nor2  mux2  buf  flop  tie  Area um2
+======  ====  =====  ====  ====  ===  ====  ===  =========
+lane0   22    22     22    11    11   11    22   1,716
+lane1   16    16     16    8     8    8     16   1,248
+lane2   18    18     18    9     9    9     18   1,404
+ch0     10    10     10    5     5    5     10   780
+ch1     10    10     10    5     5    5     10   780
+ch2     8     8      8     4     4    4     8    624
+ne      100   100    100   50    50   50    100  7,802
+======  ====  =====  ====  ====  ===  ====  ===  =========
+
+That is 14,356 um2, 0.97% of the cell area. The lane bands then start at
+69.0 to 69.1%, the channels at 73.9 to 74.4% and the corner at 69.7%.
+The derivative's are given under Four-lane derivative.
+
+The bin-0 counts of release 2.0 and the gates of their fan-in and of the
+sweep select are held to the north-east corner and the channels. The
+placement finds the registers by name (``STATS_REGION_REGISTERS``) and
+their gates by tracing the cones to the next registers, memories or
+ports, and fails unless it finds exactly ``STATS_REGION_COUNT`` registers,
+0 before the RTL has them and 224 with it. The placer keeps a placement
+region as a fence that no other cell may enter, so a region of the new
+cells alone would push out every other cell of the corner and the
+channels. The region therefore holds every cell that global placement has
+left there beside the new ones, and it is removed before timing repair.
+Cells that repair or legalization moves out are brought back. Global
+placement also holds each lane band to 95% of its room, because it
+spreads cells evenly and the added cells would otherwise raise every band
+over its limit.
+
 Not checked
 -----------
 
@@ -559,6 +641,35 @@ Chain 11 is the only one that changes clock, where the release's is chain
 10, and it holds every ``pclk`` flop of the derivative. Its lockup latch is
 again ``scan_lockup_0`` (sg13g2_dllrq_1). The shift procedure is the
 release's.
+
+Spare cells
+~~~~~~~~~~~
+
+The derivative's spares follow the release's rules, with the same
+clusters and names:
+
+======  ====  =====  ====  ====  ===  ====  ===  =========
+Region  inv   nand2  nor2  mux2  buf  flop  tie  Area um2
+======  ====  =====  ====  ====  ===  ====  ===  =========
+lane0   8     8      8     4     4    4     8    624
+lane1   10    10     10    5     5    5     10   780
+lane2   2     2      2     1     1    1     2    156
+lane3   10    10     10    5     5    5     10   780
+ch0     12    12     12    6     6    6     12   936
+ch1     14    14     14    7     7    7     14   1,092
+ch2     14    14     14    7     7    7     14   1,092
+ne      160   160    160   80    80   80    160  12,483
+======  ====  =====  ====  ====  ===  ====  ===  =========
+
+That is 17,944 um2, 0.96% of the cell area. The lane bands then start at
+69.2 to 69.4%, the channels at 73.4 to 73.9% and the corner at 70.2%.
+
+The derivative's placement puts part of lane 0's and lane 1's logic in the
+north-east corner, since its four bands have no room for it. The region
+that holds the bin-0 counts takes every cell already in the corner as a
+member, that lane logic included, so the counts do not push it out into
+the bands. Placed with the RTL of the counts, the corner kept that logic,
+and the bands started at 69.7 to 69.9% with every count cell inside.
 
 Sign-off figures
 ~~~~~~~~~~~~~~~~
