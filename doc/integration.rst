@@ -425,7 +425,8 @@ constraint check fails.
 
 Each spare is named ``spare_REGION_KIND_NN``, such as
 ``spare_ne_nand2_03``, numbered from 01 within its region and kind, and
-each tie net takes the name of its tie cell. The regions are the floorplan's
+the net of tie cell ``spare_REGION_tie_NN`` is ``spare_REGION_low_NN``.
+The regions are the floorplan's
 (specification, Floorplan): ``lane0`` to ``lane2``, ``lane3`` in the
 derivative, the pin channels ``ch0`` to ``ch2`` from west to east, and
 ``ne`` for the north-east corner. A timing or layout session finds them by

@@ -150,10 +150,10 @@ foreach entry $regions {
     set x $start
     while {[llength $pins]} {
       incr ties
-      set name [format "spare_%s_tie_%02d" $tag $ties]
-      set cell [odb::dbInst_create $block $tie $name]
+      set cell [odb::dbInst_create $block $tie [format "spare_%s_tie_%02d" $tag $ties]]
       set x [place_row $cell $x $y]
-      set net [odb::dbNet_create $block $name]
+      # A net named as its tie cell stops the sign-off's netlist reader.
+      set net [odb::dbNet_create $block [format "spare_%s_low_%02d" $tag $ties]]
       [$cell findITerm L_LO] connect $net
       foreach iterm [lrange $pins 0 [expr {$tie_fanout - 1}]] { $iterm connect $net }
       set pins [lrange $pins $tie_fanout end]
