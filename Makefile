@@ -58,7 +58,8 @@ $(eval $(call stamp,synth,tools/synth.tcl $(SDC) $(RTL_FILES)))
 $(eval $(call stamp,floorplan,$(FLOORPLAN_INPUTS)))
 $(eval $(call stamp,place,flow/pre_place.tcl flow/slice_place.tcl flow/slices.tcl flow/capture_place.tcl flow/reset_nets.tcl \
   flow/reset_hold.tcl flow/post_global_place.tcl flow/reset_tree.tcl flow/buffer_tree.tcl flow/scan_stitch.tcl \
-  flow/plan.tcl flow/region_use.tcl))
+  flow/plan.tcl flow/region_use.tcl flow/stats_cells.tcl flow/stats_region.tcl flow/spare_cells.tcl flow/lane_screen.tcl \
+  flow/pre_detail_place.tcl flow/post_detail_place.tcl))
 $(eval $(call stamp,cts,flow/post_cts.tcl flow/capture_lead.tcl))
 $(eval $(call stamp,grt,flow/pre_global_route.tcl))
 
@@ -91,7 +92,8 @@ $(BUILD)/3_place.def: $(BUILD)/2_floorplan.def $(STAMPS)/place
 # utilization of each floorplan region on the placed design, held to the plan's 70%
 regions: $(BUILD)/3_place_regions.txt
 $(BUILD)/3_place_regions.txt: $(BUILD)/3_place.def
-	REGION_DEF=$< PLATFORM_DIR=$(PLATFORM_DIR) SRAM_DIR=$(SRAM_DIR) $(DEF_CMD) flow/region_use.tcl | tee $@.new
+	REGION_DEF=$< STATS_REGION_REGISTERS='$(call flow_setting,STATS_REGION_REGISTERS)' PLATFORM_DIR=$(PLATFORM_DIR) \
+	  SRAM_DIR=$(SRAM_DIR) $(DEF_CMD) flow/region_use.tcl | tee $@.new
 	mv $@.new $@
 
 # setup timing at the slow corner of the placed design, and of the tree once it is built
@@ -113,6 +115,14 @@ CHECK_PLACED_DEF ?= $(BUILD)/3_place.def
 check-targets: $(call built,$(CHECK_FLOORPLAN_DEF) $(CHECK_PLACED_DEF))
 	FLOORPLAN_DEF=$(CHECK_FLOORPLAN_DEF) PLACED_DEF=$(CHECK_PLACED_DEF) FLOW_CONFIG=$(FLOW_CONFIG) \
 	  $(STAGE_ENV) $(DEF_CMD) flow/check_targets.tcl 2>&1 | grep -E '^(PASS|FAIL|OPEN|placed design|check targets)|ERROR|Error'
+
+# Faults in copies of the placed DEF and of the settings, each of which the check must fail: a spare moved out of
+# its region, a spare input left open, a spare flop made a scan flop, more bin-0 count registers expected than the
+# RTL has, and a register of a stand-in region moved into a lane band.
+.PHONY: check-targets-fails
+check-targets-fails: $(call built,$(CHECK_FLOORPLAN_DEF) $(CHECK_PLACED_DEF))
+	PLANTED_DIR=$(PLANTED)/targets FLOORPLAN_DEF=$(CHECK_FLOORPLAN_DEF) PLACED_DEF=$(CHECK_PLACED_DEF) \
+	  FLOW_CONFIG=$(FLOW_CONFIG) DEF_CMD="$(DEF_CMD)" $(STAGE_ENV) tests/cases/placement_faults.sh
 
 cts: $(BUILD)/4_cts.def
 $(BUILD)/4_cts.def: $(BUILD)/3_place.def $(STAMPS)/cts
@@ -232,8 +242,10 @@ $(basename $(PICTURE_DEF))_small.png: $(call built,$(PICTURE_DEF)) flow/picture.
 # the placed floorplan, its lanes and units highlighted in separate colors
 FLOORPLAN_PICTURE_DEF ?= $(BUILD)/3_place.def
 floorplan-picture: $(basename $(FLOORPLAN_PICTURE_DEF))_floorplan_small.png
-$(basename $(FLOORPLAN_PICTURE_DEF))_floorplan_small.png: $(call built,$(FLOORPLAN_PICTURE_DEF)) flow/floorplan_picture.tcl flow/plan.tcl
-	PICTURE_DEF=$(FLOORPLAN_PICTURE_DEF) $(PICTURE_ENV) $(PICTURE_CMD) flow/floorplan_picture.tcl
+$(basename $(FLOORPLAN_PICTURE_DEF))_floorplan_small.png: $(call built,$(FLOORPLAN_PICTURE_DEF)) flow/floorplan_picture.tcl flow/plan.tcl \
+  flow/stats_cells.tcl
+	PICTURE_DEF=$(FLOORPLAN_PICTURE_DEF) STATS_REGION_REGISTERS='$(call flow_setting,STATS_REGION_REGISTERS)' \
+	  STATS_REGION_COUNT=$(call flow_setting,STATS_REGION_COUNT) $(PICTURE_ENV) $(PICTURE_CMD) flow/floorplan_picture.tcl
 	$(shrink_picture)
 
 # constraints and taps of the placed design, by the sign-off command's early run
@@ -369,7 +381,8 @@ faults:
 # results. Every check runs even after one fails, and the target fails unless all pass and the verdict is
 # SIGNOFF PASS.
 OWN_CHECKS := model-check xcheck stats-check stats-check-fails memory-accesses regions timing-limit check-targets \
-  final-timing slice-check clock-report scan-shift equiv power-sources scan-clock-fails eco-fails tap-report
+  check-targets-fails final-timing slice-check clock-report scan-shift equiv power-sources scan-clock-fails eco-fails \
+  tap-report
 RESULT_CHECKS := current-density view-readback power-breakdown current-density-fails view-readback-fails power-breakdown-fails
 SIGNOFF_FLAGS ?=
 signoff: final views
@@ -469,8 +482,9 @@ derived:
 # continuous integration: the release's flow and checks in one job, and beside it the derivative's function and
 # placement in another, on fewer threads. The planted faults, the hand-off views and
 # their read-back are left to make signoff.
-CI_RELEASE := derived model-check xcheck stats-check stats-check-fails bench mutants place regions timing timing-limit check-targets early final \
-  final-timing slice-check clock-report scan-shift scan-clock-fails equiv power-sources layout-signoff picture
+CI_RELEASE := derived model-check xcheck stats-check stats-check-fails bench mutants place regions timing timing-limit \
+  check-targets check-targets-fails early final final-timing slice-check clock-report scan-shift scan-clock-fails equiv \
+  power-sources layout-signoff picture
 CI_VARIANT_THREADS ?= 4
 .PHONY: ci-release ci-variants
 ci:
