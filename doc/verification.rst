@@ -105,8 +105,10 @@ Target                    Holds                                         Failing 
                           bands at most 70%
 ``make timing-limit``     placed worst slack within 5% of the period
                           (-0.375 ns)
-``make check-targets``    the placed design held to the floorplan and
-                          scan targets
+``make check-targets``    the placed design held to the floorplan and   a spare out of its region, an open spare
+                          scan targets, the spares and the bin-0        input, a spare flop made a scan flop, a
+                          counts' region                                register count too high, a count register
+                                                                        in a lane band (``make check-targets-fails``)
 ``make final-timing``     setup and hold of the routed layout at both
                           corners
 ``make slice-check``      every lane pipeline register inside its       a lane register moved out of its slice
@@ -245,7 +247,10 @@ Target                        What it does and gives
 ``make place``                floorplan, power grid, scan swap, slice placement, scan
                               stitching and placement, with a DEF after each stage
 ``make regions``              utilization of each floorplan region
-``make check-targets``        the placed design held to the floorplan and scan targets
+``make check-targets``        the placed design held to the floorplan and scan targets,
+                              with the spare cells and the bin-0 counts' region
+                              (``make check-targets-fails`` shows it failing on five
+                              planted faults)
 ``make early``                the sign-off's early checks on the placed design
 ``make cts``, ``make grt``    clock trees, global route
 ``make eco``                  detailed routing, antenna repair and filler cells, then
