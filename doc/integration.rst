@@ -468,7 +468,7 @@ sweep select are held to the north-east corner and the channels. The
 placement finds the registers by name (``STATS_REGION_REGISTERS``) and
 their gates by tracing the cones to the next registers, memories or
 ports, and fails unless it finds exactly ``STATS_REGION_COUNT`` registers,
-0 before the RTL has them and 224 with it. The placer keeps a placement
+224 (seven fields of 32 bits). The placer keeps a placement
 region as a fence that no other cell may enter, so a region of the new
 cells alone would push out every other cell of the corner and the
 channels. The region therefore holds every cell that global placement has
