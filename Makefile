@@ -41,7 +41,7 @@ FLOORPLAN_INPUTS := $(NETLIST) $(SDC) $(sort flow/config.mk $(FLOW_CONFIG)) tool
   $(addprefix flow/,plan.tcl tracks.tcl fastroute.tcl post_floorplan.tcl scan_swap.tcl memory_lead.tcl \
     pins.tcl macro_place.tcl cut_rows.tcl pdn.tcl write_def.tcl)
 
-.PHONY: all bench mutants model-check xcheck timing-limit ci synth outline floorplan place regions timing cts-timing check-targets early equiv scan-shift cts grt grt-timing route final final-timing picture floorplan-picture clean FORCE slice-check clock-report tap-report \
+.PHONY: all bench mutants model-check xcheck timing-limit ci synth outline floorplan place regions timing cts-timing check-targets early equiv scan-shift cts grt grt-timing route final final-timing picture floorplan-picture added-picture clean FORCE slice-check clock-report tap-report \
   layout-signoff current-density signoff release signoff-x4 ci-x4 views power-sources faults fault-memory-clock view-readback current-density-fails view-readback-fails scan-clock-fails floor-proof floor-proof-fails
 all: final regions
 
@@ -246,6 +246,15 @@ $(basename $(FLOORPLAN_PICTURE_DEF))_floorplan_small.png: $(call built,$(FLOORPL
   flow/stats_cells.tcl
 	PICTURE_DEF=$(FLOORPLAN_PICTURE_DEF) STATS_REGION_REGISTERS='$(call flow_setting,STATS_REGION_REGISTERS)' \
 	  STATS_REGION_COUNT=$(call flow_setting,STATS_REGION_COUNT) $(PICTURE_ENV) $(PICTURE_CMD) flow/floorplan_picture.tcl
+	$(shrink_picture)
+
+# the same placed layout with only the spare cells and the bin-0 counts drawn
+added-picture: $(basename $(FLOORPLAN_PICTURE_DEF))_added_small.png
+$(basename $(FLOORPLAN_PICTURE_DEF))_added_small.png: $(call built,$(FLOORPLAN_PICTURE_DEF)) flow/floorplan_picture.tcl \
+  flow/plan.tcl flow/stats_cells.tcl
+	PICTURE_DEF=$(FLOORPLAN_PICTURE_DEF) STATS_REGION_REGISTERS='$(call flow_setting,STATS_REGION_REGISTERS)' \
+	  STATS_REGION_COUNT=$(call flow_setting,STATS_REGION_COUNT) PICTURE_ADDED_ONLY=1 $(PICTURE_ENV) $(PICTURE_CMD) \
+	  flow/floorplan_picture.tcl
 	$(shrink_picture)
 
 # constraints and taps of the placed design, by the sign-off command's early run

@@ -38,6 +38,18 @@ if {$::env(STATS_REGION_COUNT) > 0} {
   lappend groups "bin-0 counts" bin0_count.* 10
 }
 
+# With PICTURE_ADDED_ONLY the spares and the bin-0 counts alone are drawn, in red and yellow, since turquoise and
+# lime are hard to tell from the lanes' cyan and yellow.
+set added_only [expr {[info exists ::env(PICTURE_ADDED_ONLY)] && $::env(PICTURE_ADDED_ONLY)}]
+if {$added_only} {
+  set kept {}
+  foreach {label query group} $groups {
+    if {$label eq "spare cells"} { lappend kept $label $query 4 }
+    if {$label eq "bin-0 counts"} { lappend kept $label $query 1 }
+  }
+  set groups $kept
+}
+
 # select works only while the GUI runs, and exit inside gui::show returns to the script with status 0,
 # so a group that matches nothing is raised as an error, which ends the run with status 1.
 gui::show {
@@ -160,7 +172,7 @@ foreach {label query group} $groups {
   if {[string match "lane *" $label]} {
     lappend legend {*}[swatch $lane_x 6 [dict get $palette $group] $label]
     incr lane_x 90
-  } elseif {$group in {10 15}} {
+  } elseif {$label in {"spare cells" "bin-0 counts"}} {
     lappend legend {*}[swatch $added_x 46 [dict get $palette $group] $label]
     incr added_x 150
   } else {
@@ -169,5 +181,9 @@ foreach {label query group} $groups {
   }
 }
 lappend legend {*}[swatch $unit_x 26 #a0a0a0 "other cells"]
-lappend legend -fill white -annotate +8+77 "logic gates take the unit of the registers they are wired to"
+if {$added_only} {
+  lappend legend -fill white -annotate +8+77 "spare cells and the bin-0 counts with the gates of their cones, the rest grey"
+} else {
+  lappend legend -fill white -annotate +8+77 "logic gates take the unit of the registers they are wired to"
+}
 exec convert $::env(PICTURE_PNG) ( {*}$legend ) -append $::env(PICTURE_PNG)
