@@ -11,15 +11,17 @@ derivative differs from it only as given under Four-lane derivative, with
 figures of its own layout. The ports and registers are given in the
 interface document and the function in the specification.
 
-The release's figures on this page were measured on the layout of run
-023 (commit b45099f), which the sign-off passed. It is built as in run 020,
+Release 2.0's layouts were signed off by the record runs of run 032,
+which give their timing, power, IR drop, utilization, spares and chains.
+The power and IR drop under Supply and the spare cells are run 032's.
+The other figures on this page were measured on the release 1.1 layout of
+run 023 (commit b45099f), which the sign-off passed, and are replaced with
+release 2.0's at its release runs. That layout is built as in run 020,
 with each scan input on the clock of its chain's first flop and the hold
-ECO in both modes, but the flow now extracts with the technology LEF's cut
-resistances, as the sign-off does, and the ECO aims at 0.13 ns of hold. The
-layout therefore differs from run 020's from the ECO on, and from release
-1.0 (runs 010 to 017) from the clock trees on. The pin positions, straps
-and feed points are the same in all of them, and the power and IR drop
-below are run 023's.
+ECO in both modes, but the flow then extracted with the technology LEF's
+cut resistances, as the sign-off does, and the ECO aimed at 0.13 ns of
+hold. The pin positions, straps and feed points are the same in all of
+them and in release 2.0.
 
 Hand-off
 --------
@@ -159,14 +161,17 @@ every 200 um, because the block's static IR drop was analyzed with the
 supplies fed only at such crossings. The analysis has one east-west strap
 of each net every 200 um, ``VDD`` at y = 50 um to 1450 um (472 feed points)
 and ``VSS`` 100 um above each, at y = 150 um to 1350 um (413 feed points).
-It gives a drop of 0.184% (2.21 mV) against the specification's 3% per
-rail. A sparser grid is not covered by that result. The block uses no
+It gives a drop of 0.120% (1.43 mV) against the specification's 3% per
+rail (run 032). A sparser grid is not covered by that result. The block uses no
 TopMetal2.
 
-The block takes 129.9 mW on the testbench's workload at the typical
-corner, 60.1 mW of it in the memories and 12.9 mW in the clock trees. The
-activity comes from a simulation without cell delays, so glitch power is
-left out.
+The block takes 97.6 mW on the testbench's workload at the typical corner
+(run 032), 30.2 mW of it in the memories, 10.7 mW in the clock trees,
+33.4 mW in the flops and 23.3 mW in the logic. Release 1.2 took 129.9 mW.
+The memories' power follows their accesses, so a picture with fewer
+pixels at zero demand reads and writes them more often than the
+workload does. The activity comes from a simulation without cell delays,
+so glitch power is left out.
 
 Clocks and resets
 -----------------
@@ -366,18 +371,19 @@ asynchronous crossings with no removal check at the boundary.
 Test
 ----
 
-Scan has 12 chains of 9,337 flops in all. Chain k enters on ``scan_in[k]``
+Scan has 12 chains of 9,578 flops in all in release 2.0 (run 032). Chain k
+enters on ``scan_in[k]``
 through a buffer beside the pin and leaves on ``scan_out[k]`` through a
 buffer beside its last flop.
 
 =======  ====================  ===================  ======  ==============================
 Chain    Input                 Output               Flops   Clock
 =======  ====================  ===================  ======  ==============================
-0        ``scan_in[0]``        ``scan_out[0]``      779     core_clk
-1 to 9   ``scan_in[9:1]``      ``scan_out[9:1]``    778     core_clk
-10       ``scan_in[10]``       ``scan_out[10]``     778     core_clk, then pclk behind the
+0 to 1   ``scan_in[1:0]``      ``scan_out[1:0]``    799     core_clk
+2 to 9   ``scan_in[9:2]``      ``scan_out[9:2]``    798     core_clk
+10       ``scan_in[10]``       ``scan_out[10]``     798     core_clk, then pclk behind the
                                                             lockup latch
-11       ``scan_in[11]``       ``scan_out[11]``     778     pclk
+11       ``scan_in[11]``       ``scan_out[11]``     798     pclk
 =======  ====================  ===================  ======  ==============================
 
 Each chain's scan input and scan output are timed on the clock of the
@@ -450,17 +456,19 @@ spares:
 ======  ====  =====  ====  ====  ===  ====  ===  =========
 Region  inv   nand2  nor2  mux2  buf  flop  tie  Area um2
 ======  ====  =====  ====  ====  ===  ====  ===  =========
-lane0   22    22     22    11    11   11    22   1,716
-lane1   16    16     16    8     8    8     16   1,248
-lane2   18    18     18    9     9    9     18   1,404
+lane0   10    10     10    5     5    5     10   780
+lane1   0     0      0     0     0    0     0    0
+lane2   0     0      0     0     0    0     0    0
 ch0     10    10     10    5     5    5     10   780
 ch1     10    10     10    5     5    5     10   780
-ch2     8     8      8     4     4    4     8    624
-ne      100   100    100   50    50   50    100  7,802
+ch2     10    10     10    5     5    5     10   780
+ne      148   148    148   74    74   74    148  11,544
 ======  ====  =====  ====  ====  ===  ====  ===  =========
 
-That is 14,356 um2, 0.97% of the cell area. The lane bands then start at
-69.0 to 69.1%, the channels at 73.9 to 74.4% and the corner at 69.7%.
+That is 94 clusters, 14,668 um2 and 0.97% of the cell area (run 032).
+The lane bands then start at 69.5 to 69.7%, the channels at 75.5 to 75.7%
+and the corner at 73.0%, each figure with the bin-0 counts and the
+spares.
 The derivative's are given under Four-lane derivative.
 
 The bin-0 counts of release 2.0 and the gates of their fan-in and of the
@@ -626,15 +634,15 @@ Ports                          Clock        Functional                       Shi
 Test
 ~~~~
 
-Scan has 12 chains of 11,173 flops in all, as the flow's scan stitching
-reports them.
+Scan has 12 chains of 11,414 flops in all in release 2.0, as the flow's
+scan stitching reports them (run 032).
 
 =======  ====================  ===================  ======  ==============================
 Chain    Input                 Output               Flops   Clock
 =======  ====================  ===================  ======  ==============================
-0        ``scan_in[0]``        ``scan_out[0]``      932     core_clk
-1 to 10  ``scan_in[10:1]``     ``scan_out[10:1]``   931     core_clk
-11       ``scan_in[11]``       ``scan_out[11]``     931     core_clk, then pclk behind the
+0 to 1   ``scan_in[1:0]``      ``scan_out[1:0]``    952     core_clk
+2 to 10  ``scan_in[10:2]``     ``scan_out[10:2]``   951     core_clk
+11       ``scan_in[11]``       ``scan_out[11]``     951     core_clk, then pclk behind the
                                                             lockup latch
 =======  ====================  ===================  ======  ==============================
 
@@ -652,18 +660,19 @@ clusters and names:
 ======  ====  =====  ====  ====  ===  ====  ===  =========
 Region  inv   nand2  nor2  mux2  buf  flop  tie  Area um2
 ======  ====  =====  ====  ====  ===  ====  ===  =========
-lane0   8     8      8     4     4    4     8    624
-lane1   10    10     10    5     5    5     10   780
-lane2   2     2      2     1     1    1     2    156
-lane3   10    10     10    5     5    5     10   780
+lane0   0     0      0     0     0    0     0    0
+lane1   0     0      0     0     0    0     0    0
+lane2   0     0      0     0     0    0     0    0
+lane3   0     0      0     0     0    0     0    0
 ch0     12    12     12    6     6    6     12   936
 ch1     14    14     14    7     7    7     14   1,092
-ch2     14    14     14    7     7    7     14   1,092
-ne      160   160    160   80    80   80    160  12,483
+ch2     18    18     18    9     9    9     18   1,404
+ne      192   192    192   96    96   96    192  14,976
 ======  ====  =====  ====  ====  ===  ====  ===  =========
 
-That is 17,944 um2, 0.96% of the cell area. The lane bands then start at
-69.2 to 69.4%, the channels at 73.4 to 73.9% and the corner at 70.2%.
+That is 118 clusters, 18,413 um2 and 0.98% of the cell area (run 032).
+No lane band has room for a cluster. The lane bands start at 69.7 to
+69.9%, the channels at 74.5 to 75.5% and the corner at 71.9%.
 
 The derivative's placement puts part of lane 0's and lane 1's logic in the
 north-east corner, since its four bands have no room for it. The region
@@ -675,7 +684,7 @@ and the bands started at 69.7 to 69.9% with every count cell inside.
 Sign-off figures
 ~~~~~~~~~~~~~~~~
 
-The derivative's whole sign-off (run 023) measured the following on its
+The derivative's release 1.1 layout (run 023) measured the following on its
 layout, whose hold ECO aims at 0.135 ns. Its verdict was a fail on the
 planted-fault check alone. On the derivative the script of the memory
 clock fault shorted a neighbouring cell, so the clock report stopped
