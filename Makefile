@@ -415,9 +415,9 @@ current-density-fails:
 	rm -rf $(PLANTED)/ir
 	mkdir -p $(PLANTED)/ir
 	cp $(SIGNOFF_OUT)/ir/VDD.current.csv $(SIGNOFF_OUT)/ir/VSS.current.csv $(PLANTED)/ir/
-	python3 tests/cases/plant.py scale $(PLANTED)/ir/VDD.current.csv 8
+	python3 tests/cases/plant.py scale $(PLANTED)/ir/VDD.current.csv 16
 	@if $(MAKE) --no-print-directory current-density CURRENTS=$(PLANTED)/ir DENSITY_REPORT=$(PLANTED)/current_density.txt \
-	  > $(PLANTED)/current_density.log 2>&1; then echo "FAIL current density passed supply currents scaled by 8"; exit 1; fi
+	  > $(PLANTED)/current_density.log 2>&1; then echo "FAIL current density passed supply currents scaled by 16"; exit 1; fi
 	@grep -E '^FAIL current density: [0-9]+ segments? and [0-9]+ vias? over the limit' $(PLANTED)/current_density.log
 
 view-readback-fails:

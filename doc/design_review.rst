@@ -568,8 +568,10 @@ designs before the statistics unit was changed.
        spares go mainly to the corner and the channels and into a lane
        band no more than its headroom, and the derivative keeps its
        released placement of the north-east corner.
-     - Run 029 (area against the regions), and the region report and the
-       floorplan and scan target check at placement in CI.
+     - Run 029 (area against the regions), the region report and the
+       floorplan and scan target check at placement in CI and in the
+       record runs (run 032: lane bands at most 69.7% and 69.9%, every
+       counter cell in the corner and the channels).
    * - 45
      - With TABLE_HOLD in ``rtl/`` and ``tb/`` as locked before the fold,
        the locked bench's register run writes 0x06C as unmapped and fails.
@@ -589,7 +591,9 @@ designs before the statistics unit was changed.
        best figure, ``make signoff`` ends in ``SIGNOFF OPEN`` on it alone,
        and the README says that release 2.0 is not signed off at its
        power goal.
-     - The release run's verdict.
+     - The record runs' verdicts, ``SIGNOFF PASS`` with the goals met at
+       97.6 and 99.9 mW (run 032), and the release runs' verdicts, which
+       are still to come.
    * - 47
      - The flow's extraction gives nets under 1 fF 23.5% more capacitance
        than the sign-off's (run 027). With the corner scaling alone the
@@ -599,6 +603,8 @@ designs before the statistics unit was changed.
      - The flow scales both corners' capacitance as the sign-off does,
        each design's allowance becomes the residual gap on scaled
        parasitics, and the short-net gap is traced to its cause.
-     - The run record's table of the flow's and the sign-off's worst setup
-       and hold in both modes.
+     - The tables of the flow's and the sign-off's worst setup and hold in
+       both modes of run 031 (release 1.2's layouts) and run 032 (release
+       2.0's record runs, where the flow read 4 and 6 ps more hold than the
+       sign-off).
 

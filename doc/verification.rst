@@ -124,7 +124,7 @@ Target                    Holds                                         Failing 
 ``make tap-report``       the worst tap path of every lane band into
                           the statistics unit, with its length
 ``make current-density``  the current density of every strap and via    supply currents over their limit, VDD
-                                                                        scaled by 8 (``make current-density-fails``)
+                                                                        scaled by 16 (``make current-density-fails``)
 ``make view-readback``    the views read back as the chip will read     the fast Liberty views of both modes without
                           them, in both modes at both corners           ``pready`` (``make view-readback-fails``)
 ========================  ============================================  ============================================
@@ -538,6 +538,30 @@ release bars leave out the kit's extra DRC rules at this size. Runs of
 DRC alone made them on the same ECO layouts, 862 rules without a marker
 (run 027).
 
+Release 2.0
+~~~~~~~~~~~
+
+Release 2.0 keeps release 1.2's function, with the table hold in the RTL,
+and must take at most 85% of release 1.2's power on the workload (110.4
+mW for the release, 112.4 mW for the derivative, goals in each design's
+sign-off configuration). ``make signoff`` with ``--record`` of each design
+in fresh checkouts with empty build folders, the release at commit
+421efdc and the derivative at 277a6c7, ran every check of the sign-off,
+the kit's extra DRC rules included, every own check with its failing case
+and the checks that read the run's results, and wrote the record (run
+032)::
+
+   SIGNOFF PASS ellsworth_cfa: 30 passed; not applicable: frozen, rebuilt, levels, record
+   SIGNOFF PASS ellsworth_cfa_x4: 30 passed; not applicable: frozen, rebuilt, levels, record
+
+The release takes 97.6 mW on the workload and the derivative 99.9
+mW. The derivative's ``make signoff`` failed one own check, the failing case
+of the current density: its supply currents scaled by 8 broke no limit,
+since its highest strap or via now carries 9.9% of the limit on VDD. The
+case now scales them by 16 and fails as it must on both runs' results.
+The release runs, ``make release`` of both designs from one commit
+against this record, have not been made yet.
+
 Slack by mode and corner
 ~~~~~~~~~~~~~~~~~~~~~~~~
 
@@ -573,27 +597,27 @@ own figures.
   (Supply).
 * The kit's density rules were not run on the block, which carries no
   metal fill. The chip's fill must cover it.
-* The thinnest hold margin of the release is 0.108 ns at the fast corner
-  in functional mode, on a memory data input, and 0.121 ns in shift mode.
-  The derivative has 0.112 and 0.130 ns (run 023). The ECO stage aims
-  11 ps above the 0.1 ns margin in both designs, because on parasitics
-  scaled per corner the flow reads at most 10.5 ps (release) and 11.0 ps
-  (derivative) more hold than the sign-off on endpoints under 0.2 ns. That
-  allowance was measured on release 1.2's layouts (run 031) and holds for
-  a layout like them. The derivative's ECO has not run with it. The
-  resets' removal in shift mode has 0.143 ns (``presetn``) and 0.154 ns
-  (``core_rst_n``) in the release and 0.176 and 0.164 ns in the
-  derivative.
-* Setup at the slow corner is +0.271 ns in the release, on the analysis
-  engine's shared multiplier. In the derivative it is +0.175 ns, from
-  ``gen_lane[0].u_lane.s00_pixel[15]`` to
-  ``gen_lane[0].u_lane.s01_product[4][24]`` (run 021).
+* The thinnest hold margin of release 2.0 is 0.106 ns at the fast corner
+  in functional mode and 0.110 ns in shift mode. The derivative has
+  0.102 and 0.105 ns (run 032). The ECO stage aims 11 ps above the 0.1 ns margin in
+  both designs, because on parasitics scaled per corner the flow read at
+  most 10.5 ps (release) and 11.0 ps (derivative) more hold than the
+  sign-off on endpoints under 0.2 ns of release 1.2's layouts (run 031).
+  On release 2.0 the stage read 4 ps more than the sign-off (run 032).
+* Setup at the slow corner is +0.243 ns in release 2.0, from
+  ``gen_lane[2].u_lane.s00_pixel[13]`` to
+  ``gen_lane[2].u_lane.s01_product[1][26]``, and +0.265 ns, from
+  ``gen_lane[0].u_lane.s12_demand[6][11]`` to
+  ``gen_lane[0].u_lane.s13_product[6][16]``, in the
+  derivative (run 032).
 * The memory clock lead is 0.2 to 0.3 ns at the fast corner. It is judged
   at the slow corner only, where the read path needs it.
-* Lane bands reach 69.8% at placement against the 70% limit, and 69.9% in
-  the derivative. The derivative's placement puts part of lane 0's and
-  lane 1's logic in the north-east corner beside the analysis engine
-  (``runs/023-x4-placed.png``).
+* Lane bands reach 69.7% at placement against the 70% limit, and 69.9% in
+  the derivative, with the bin-0 counts and the spares (run 032). The
+  channels reach 75.7%, and their routing was judged only by the whole
+  run's routing and DRC checks. The derivative's placement puts part of
+  lane 0's and lane 1's logic in the north-east corner beside the
+  analysis engine (``runs/023-x4-placed.png``).
 * The floorplan pictures give each unnamed gate the unit that most cells
   on its signal nets belong to. On the placed layouts of runs 021 and 022,
   9.1% (release) and 8.0% (derivative) of the standard-cell area stays
@@ -645,8 +669,19 @@ own figures.
   does not. On hold the same capacitance errs the other way, which is the
   residual gap that the ECO's allowance of 0.011 ns covers.
 * The ECO's power recovery sizes cells only. It resized 2,154 cells of the
-  release and saved 0.19 mW of 128.45 mW at the sign-off (run 031), since
-  92% of the logic cells already had the least drive.
+  release 1.2 layout and saved 0.19 mW of 128.45 mW at the sign-off (run
+  031), since 92% of the logic cells already had the least drive. On
+  release 2.0 it resized 13 cells of the release, its repair being taken
+  back where it cost setup (run 032).
+* The spare flops are clocked by ``core_clk`` without a gate and take
+  0.67 mW of release 2.0's power with their clock. A spare flop behind a
+  clock gate held off would take none, which was not tried.
+* The clock trees of small buffers spread the flops' clock arrivals over
+  0.49 ns at the slow corner (0.22 ns before), and the clock tree stage's
+  hold repair inserts 729 buffers in the release, against 217 in release
+  1.2 (run 032).
+* Release 2.0's release runs (``make release`` of both designs from one
+  commit against the record of run 032) have not been made.
 * The floorplan and scan target check runs on the placed layout in
   ``make signoff``. It follows buffers, inverters and delay cells on the
   scan links, as release 1.2's patched copy did on the final ECO layouts.

@@ -3,36 +3,19 @@ ellsworth_cfa,bench_cycles,36676
 ellsworth_cfa,bench_pixel_latency_cycles,16
 ellsworth_cfa,bench_pixels_per_cycle,3
 ellsworth_cfa,bench_table_cycles,1070
-ellsworth_cfa,cell_area_um2,1.52062e+06
+ellsworth_cfa,cell_area_um2,1.56416e+06
 ellsworth_cfa,core_area_um2,3.31369e+06
 ellsworth_cfa,die_area_um2,3.39474e+06
-ellsworth_cfa,excepted_endpoints,1469
+ellsworth_cfa,excepted_endpoints,1472
 ellsworth_cfa,exceptions,16
-ellsworth_cfa,hold_slack_ns,0.108363
+ellsworth_cfa,hold_slack_ns,0.106056
 ellsworth_cfa,max_delays_ns,7.5
 ellsworth_cfa,period_ns,7.501
-ellsworth_cfa,power_mw,129.887
-ellsworth_cfa,setup_slack_ns,0.271106
-ellsworth_cfa,synth_cells,94809
-ellsworth_cfa,timed_endpoints,43958
-ellsworth_cfa,wire_length_um,5.168e+06
-ellsworth_cfa_eco1,bench_cycles,36676
-ellsworth_cfa_eco1,bench_pixel_latency_cycles,16
-ellsworth_cfa_eco1,bench_pixels_per_cycle,3
-ellsworth_cfa_eco1,bench_table_cycles,1070
-ellsworth_cfa_eco1,cell_area_um2,1.52156e+06
-ellsworth_cfa_eco1,core_area_um2,3.31369e+06
-ellsworth_cfa_eco1,die_area_um2,3.39474e+06
-ellsworth_cfa_eco1,excepted_endpoints,1472
-ellsworth_cfa_eco1,exceptions,16
-ellsworth_cfa_eco1,hold_slack_ns,0.107723
-ellsworth_cfa_eco1,max_delays_ns,7.5
-ellsworth_cfa_eco1,period_ns,7.501
-ellsworth_cfa_eco1,power_mw,129.913
-ellsworth_cfa_eco1,setup_slack_ns,0.263366
-ellsworth_cfa_eco1,synth_cells,94784
-ellsworth_cfa_eco1,timed_endpoints,43974
-ellsworth_cfa_eco1,wire_length_um,5.18878e+06
+ellsworth_cfa,power_mw,97.5691
+ellsworth_cfa,setup_slack_ns,0.242785
+ellsworth_cfa,synth_cells,96056
+ellsworth_cfa,timed_endpoints,45430
+ellsworth_cfa,wire_length_um,5.23221e+06
 ellsworth_cfa_x4,bench_cycles,31556
 ellsworth_cfa_x4,bench_pixel_latency_cycles,16
 ellsworth_cfa_x4,bench_pixels_per_cycle,4
@@ -50,20 +33,3 @@ ellsworth_cfa_x4,setup_slack_ns,0.174899
 ellsworth_cfa_x4,synth_cells,122105
 ellsworth_cfa_x4,timed_endpoints,52346
 ellsworth_cfa_x4,wire_length_um,6.34176e+06
-ellsworth_cfa_x4_eco1,bench_cycles,31556
-ellsworth_cfa_x4_eco1,bench_pixel_latency_cycles,16
-ellsworth_cfa_x4_eco1,bench_pixels_per_cycle,4
-ellsworth_cfa_x4_eco1,bench_table_cycles,1070
-ellsworth_cfa_x4_eco1,cell_area_um2,1.88772e+06
-ellsworth_cfa_x4_eco1,core_area_um2,3.8391e+06
-ellsworth_cfa_x4_eco1,die_area_um2,3.9263e+06
-ellsworth_cfa_x4_eco1,excepted_endpoints,1472
-ellsworth_cfa_x4_eco1,exceptions,16
-ellsworth_cfa_x4_eco1,hold_slack_ns,0.112398
-ellsworth_cfa_x4_eco1,max_delays_ns,7.5
-ellsworth_cfa_x4_eco1,period_ns,7.501
-ellsworth_cfa_x4_eco1,power_mw,132.161
-ellsworth_cfa_x4_eco1,setup_slack_ns,0.174868
-ellsworth_cfa_x4_eco1,synth_cells,121974
-ellsworth_cfa_x4_eco1,timed_endpoints,52362
-ellsworth_cfa_x4_eco1,wire_length_um,6.38482e+06
