@@ -47,6 +47,8 @@ Run  Commit   Stage reached    WNS     TNS     Hold    Overflow  DRC  Area   Rec
 030  e92ec1c  GDS, power       n/a     n/a     n/a     n/a       n/a  n/a    ``030-power-trial.rst``
 030  e92ec1c  x4 GDS, power    n/a     n/a     n/a     n/a       n/a  n/a    ``030-power-trial.rst``
 031  ebdec84  ECO, 3 checks    +0.108  0       +0.108  n/a       n/a  n/a    ``031-eco-scaling-and-power.rst``
+032  421efdc  GDS, record      +0.243  0       +0.106  n/a       0    1.564  ``032-release-2.0-record.rst``
+032  277a6c7  x4 GDS, record   +0.265  0       +0.102  n/a       0    1.934  ``032-release-2.0-record.rst``
 ===  =======  ===============  ======  ======  ======  ========  ===  =====  ==============================
 
 Hold, overflow and DRC count are reported from routing on. The synthesis

@@ -20,16 +20,16 @@ ellsworth_cfa_x4,bench_cycles,31556
 ellsworth_cfa_x4,bench_pixel_latency_cycles,16
 ellsworth_cfa_x4,bench_pixels_per_cycle,4
 ellsworth_cfa_x4,bench_table_cycles,1070
-ellsworth_cfa_x4,cell_area_um2,1.88679e+06
+ellsworth_cfa_x4,cell_area_um2,1.93413e+06
 ellsworth_cfa_x4,core_area_um2,3.8391e+06
 ellsworth_cfa_x4,die_area_um2,3.9263e+06
-ellsworth_cfa_x4,excepted_endpoints,1469
+ellsworth_cfa_x4,excepted_endpoints,1472
 ellsworth_cfa_x4,exceptions,16
-ellsworth_cfa_x4,hold_slack_ns,0.112383
+ellsworth_cfa_x4,hold_slack_ns,0.102274
 ellsworth_cfa_x4,max_delays_ns,7.5
 ellsworth_cfa_x4,period_ns,7.501
-ellsworth_cfa_x4,power_mw,132.129
-ellsworth_cfa_x4,setup_slack_ns,0.174899
-ellsworth_cfa_x4,synth_cells,122105
-ellsworth_cfa_x4,timed_endpoints,52346
-ellsworth_cfa_x4,wire_length_um,6.34176e+06
+ellsworth_cfa_x4,power_mw,99.8571
+ellsworth_cfa_x4,setup_slack_ns,0.264591
+ellsworth_cfa_x4,synth_cells,122339
+ellsworth_cfa_x4,timed_endpoints,53818
+ellsworth_cfa_x4,wire_length_um,6.34356e+06
