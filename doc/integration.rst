@@ -11,17 +11,13 @@ derivative differs from it only as given under Four-lane derivative, with
 figures of its own layout. The ports and registers are given in the
 interface document and the function in the specification.
 
-Release 2.0's layouts were signed off by the record runs of run 032,
-which give their timing, power, IR drop, utilization, spares and chains.
-The power and IR drop under Supply and the spare cells are run 032's.
-The other figures on this page were measured on the release 1.1 layout of
-run 023 (commit b45099f), which the sign-off passed, and are replaced with
-release 2.0's at its release runs. That layout is built as in run 020,
-with each scan input on the clock of its chain's first flop and the hold
-ECO in both modes, but the flow then extracted with the technology LEF's
-cut resistances, as the sign-off does, and the ECO aimed at 0.13 ns of
-hold. The pin positions, straps and feed points are the same in all of
-them and in release 2.0.
+Release 2.0's layouts were signed off by the record runs of run 032, at
+commit 421efdc for the release and 277a6c7 for the derivative, which
+differ in a document only. Every figure on this page is release 2.0's,
+measured on those layouts, the views written from them and their sign-off,
+unless it says otherwise. The section on the table hold ECO keeps release
+1.2's figures. The pin positions, straps and feed points are those of
+release 1.1 and 1.2.
 
 Hand-off
 --------
@@ -180,8 +176,8 @@ Clocks and resets
 Clock       Pin             Functional                Shift            Uncertainty  Mean insertion
                                                                        setup, hold  slow, fast
 ==========  ==============  ========================  ===============  ===========  ===================
-core_clk    south, Metal4   7.501 ns (133.3125 MHz)   40 ns (25 MHz)   225, 50 ps   1.763 ns, 0.773 ns
-pclk        south, Metal2   20 ns (50 MHz)            40 ns (25 MHz)   600, 50 ps   1.106 ns, 0.466 ns
+core_clk    south, Metal4   7.501 ns (133.3125 MHz)   40 ns (25 MHz)   225, 50 ps   2.677 ns, 1.030 ns
+pclk        south, Metal2   20 ns (50 MHz)            40 ns (25 MHz)   600, 50 ps   1.667 ns, 0.632 ns
 ==========  ==============  ========================  ===============  ===========  ===================
 
 In functional mode the two clocks are asynchronous, and the block needs no
@@ -189,8 +185,8 @@ phase relation between them. In shift mode the constraints create both at
 40 ns with the same edges at the block's pins, as from one tester source,
 and time them together. The insertion is the mean clock arrival at the
 registers on the routed layout. At the slow corner the flops of
-``core_clk`` take 1.694 to 1.912 ns and those of ``pclk`` 1.087 to
-1.154 ns in the block's clock report.
+``core_clk`` take 2.474 to 2.960 ns and those of ``pclk`` 1.633 to
+1.735 ns in the block's clock report.
 
 ==============  ==============  =========  ===================================  ==========================
 Reset           Pin             Domain     Minimum length                       Release
@@ -225,7 +221,7 @@ Port budgets count from the mean clock arrival at the block's registers.
 The SDC takes as reference the register whose clock arrives nearest the
 mean, through ``at_mean_arrival``, a proc that it sources from the sign-off
 command's SDC helpers. A chip flow without that command must define the
-proc. The port registers lie within 120 ps of the mean.
+proc. The port registers lie within 280 ps of the mean.
 
 =============================  ===========  ===============================  ================
 Ports                          Clock        Functional                       Shift
