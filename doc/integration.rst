@@ -294,13 +294,13 @@ The read-back is compared with the sign-off's timing of the same mode and
 corner, and it lists what it can't compare, which is the typical corner
 and, in functional mode, the two resets. The Liberty views give the
 block's clock latency as clock tree paths, the same in both modes. The
-longest is the latest register, 1.825 ns on ``core_clk`` and 1.116 ns on
-``pclk`` at the slow corner, and 0.851 ns and 0.520 ns at the fast
+longest is the latest register, 2.902 ns on ``core_clk`` and 1.698 ns on
+``pclk`` at the slow corner, and 1.278 ns and 0.730 ns at the fast
 corner. The chip's tree must balance its registers against the longest
-figure. The shortest path on ``core_clk``
-belongs to the memories, which are clocked 0.4 to 0.7 ns early on purpose,
-so that spread is not skew. These figures carry no derate and sit 2 to 5%
-below the block's own clock report.
+figure. The shortest path on ``core_clk`` belongs to the memories, which
+are clocked 0.44 to 0.73 ns early on purpose at the slow corner, so that
+spread is not skew. These figures carry no derate and sit 0.4 to 2.1%
+below the latest flop of the block's own clock report.
 
 The chip must time the block on propagated clocks. On ideal clocks the
 timer moves the block's clock pin early by the shortest clock tree path,
@@ -308,61 +308,72 @@ which credits every input with the memories' lead. The chip must also
 apply its own 5% derates, because the clock-to-output arcs are written
 without the block's derates, while the setup and hold arcs include them.
 The boundary slack read back then differs from the block's sign-off as
-follows (run 023). The views and the sign-off now extract with the same
-cut resistances, yet the gaps at the slow corner moved by about 0.05 ns at
-most from run 020's.
+follows (run 032).
 
-* Setup reads better in the read-back at the slow corner, by 0.17 to 0.29
-  ns on the inputs and 0.10 to 0.26 ns on the outputs, and worse at the
-  fast corner, by 0.06 to 0.10 ns on the inputs and 0.02 to 0.05 ns on the
-  outputs. The known difference between the two sets of parasitics is in
-  the wire capacitance. The views carry the router's extraction with the
-  platform's nominal rules at both corners, 804.6 pF in all. That is 2.6%
-  more than the sign-off's own extraction at the typical corner (784.0
-  pF), and on one net compared alone 19.8 against 18.1 fF. The sign-off
-  scales its capacitance by 1.12 at the slow corner and 0.88 at the fast
-  corner, so the views carry less wire capacitance than the sign-off at
-  the slow corner and more at the fast one. The setup gaps go the same
-  way, as do the Liberty's clock tree paths against the sign-off's
-  register arrivals (1.825 against 1.883 ns on ``core_clk`` at the slow
-  corner, 0.851 against 0.818 ns at the fast corner). The read-back was
-  not repeated on the sign-off's parasitics, so the share of each gap that
+* At the slow corner setup reads better in the read-back, by up to 0.28
+  ns on the inputs, where ``s_axis_`` stays within 0.01 ns of the block,
+  and by 0.13 to 0.30 ns on the outputs. At the fast corner it reads worse
+  on the inputs, by 0.12 to 0.16 ns, and within 0.05 ns of the block on
+  the outputs. The known difference between the two sets of parasitics is
+  in the wire capacitance. The views carry the router's extraction with
+  the platform's nominal rules at both corners, 810.2 pF in all. That is
+  2.7% more than the sign-off's own extraction at the typical corner
+  (788.9 pF), and the views carry more on 92% of the nets, by 8.5% at the
+  median, since the router counts about 0.04 fF at each via end that the
+  sign-off's extraction does not (run 031). The sign-off scales its
+  capacitance by 1.12 at the slow corner and 0.88 at the fast corner, so
+  the views carry less wire capacitance than the sign-off at the slow
+  corner and more at the fast one. The input setup gaps go the same way,
+  as do the Liberty's clock tree paths against the sign-off's register
+  arrivals (2.902 against 2.957 ns on ``core_clk`` at the slow corner,
+  1.278 against 1.160 ns at the fast corner). The read-back was not
+  repeated on the sign-off's parasitics, so the share of each gap that
   this accounts for is not shown. On the views' own parasitics the block's
-  input setup agreed with the read-back within 0.02 ns in run 013.
-* Hold reads better on the inputs, by 0.06 to 0.22 ns at the slow corner
-  and 0.05 to 0.10 ns at the fast corner, and worse on the outputs, by
-  0.10 to 0.23 ns and 0.04 to 0.09 ns. The thinnest hold read back is the
-  output hold at the fast corner, 0.106 ns on ``m_axis_tdata[80]`` against
-  the block's 0.191 ns. The block counts its budgets from the derated
-  arrival at a reference register near the mean, and credits output paths
-  with the clock path they share with it. The read-back counts them from
-  the longest clock tree path, which lies after the block's reference by
-  0.06 ns on ``core_clk`` and 0.01 ns on ``pclk`` at the slow corner, and
-  by 0.08 ns and 0.05 ns at the fast corner. That moves hold in the
-  direction seen but by less than each gap, and the cause of the rest is
-  not shown.
-* In shift mode the removal of the resets reads 0.197 ns at the fast
-  corner, against the block's 0.143 ns on ``presetn``.
+  input setup agreed with the read-back within 0.02 ns in run 013, which
+  was not repeated on release 2.0's layout.
+* Hold reads better on the inputs, by 0.16 to 0.43 ns at the slow corner
+  and 0.07 to 0.18 ns at the fast corner, and worse on the outputs, by
+  0.15 to 0.47 ns and 0.06 to 0.19 ns. At the slow corner these gaps are
+  about twice release 1.1's. The thinnest hold read back is the output
+  hold at the fast corner, 0.022 ns on ``m_axis_tdata[133]`` against the
+  block's 0.216 ns on the same port, and ``scan_out[8]`` reads 0.067 ns
+  against 0.255 ns. The block counts its budgets from the derated arrival
+  at a reference register near the mean, and credits output paths with
+  the clock path they share with it. The read-back counts them from the
+  longest clock tree path, which lies after the block's reference by
+  0.225 ns on ``core_clk`` and 0.031 ns on ``pclk`` at the slow corner,
+  and by 0.248 ns and 0.098 ns at the fast corner. That moves hold in the
+  direction seen. At the slow corner it is about half of each
+  ``core_clk`` gap and a fifth of each ``pclk`` gap, and the cause of the
+  rest is not shown. At the fast corner it exceeds each gap of the pixel
+  and APB interfaces by 0.03 to 0.07 ns.
+* In shift mode the removal of the resets reads 0.181 ns at the fast
+  corner, against the block's 0.121 ns on ``presetn``.
 * The model's setup and hold arcs on ``s_axis_tvalid`` were within 0.03 ns
-  of the layout's paths in run 013.
+  of the layout's paths in run 013. This was not rechecked on release
+  2.0's layout.
 
-The thinnest hold margin of the block is 0.108 ns at the fast corner in
+The thinnest hold margin of the block is 0.106 ns at the fast corner in
 functional mode, inside the block, from
-``u_stats.gen_field[5].write_sample_q`` to ``B_DIN[16]`` of that field's
-memory (run 023). In shift mode it is 0.121 ns at the boundary, from
-``scan_in[11]`` to ``u_regs.commit_set_q[45]``. The ECO stage repairs hold
-in both modes on the routed layout at the fast corner. It aims at 0.13 ns,
-0.03 ns past its margin of 0.1 ns, because the flow's extraction reads
-more hold than the sign-off's, and it fails if either mode ends under the
-margin. In shift mode the removal of the resets at their synchronizers has
-0.154 ns (``core_rst_n``) and 0.143 ns (``presetn``), with the tester's
-release at the mean clock arrival (the minimum input delay of zero).
-Before the ECO the flow gave the removal of ``core_rst_n`` 0.026 ns at the
-fast corner. The chip's skew between its reset drivers and the block's
-clock adds to the 50 ps of uncertainty that these margins already cover,
-so a test program that changes the resets in test mode with the clocks
-stopped keeps the most margin. In functional mode the resets are
-asynchronous crossings with no removal check at the boundary.
+``u_stats.gen_field[5].far_count_q[13]`` to ``B_DIN[13]`` of that field's
+memory. In shift mode it is 0.110 ns, also inside the block, from
+``u_stats.gen_field[2].near_count_q[10]`` to
+``u_stats.gen_field[2].far_count_q[10]``. The ECO stage repairs hold in
+both modes on the routed layout at the fast corner, on the flow's
+extraction scaled per corner as the sign-off's. It aims at 0.111 ns,
+0.011 ns past its margin of 0.1 ns, because the flow still reads a little
+more hold than the sign-off (up to 11 ps on release 1.2's layouts in run
+031, 4 ps on release 2.0's), and it fails if either mode ends under the
+margin. In shift mode the removal of the resets at their synchronizers
+has 0.216 ns (``core_rst_n``) and 0.121 ns (``presetn``), with the
+tester's release at the mean clock arrival (the minimum input delay of
+zero). Before the ECO the flow gave the removal of ``core_rst_n`` a
+slack of -0.010 ns at the fast corner. The chip's skew between its reset
+drivers and the block's clock adds to the 50 ps of uncertainty that these
+margins already cover, so a test program that changes the resets in test
+mode with the clocks stopped keeps the most margin. In functional mode
+the resets are asynchronous crossings with no removal check at the
+boundary.
 
 Test
 ----
