@@ -469,7 +469,7 @@ lane2   0     0      0     0     0    0     0    0
 ch0     10    10     10    5     5    5     10   780
 ch1     10    10     10    5     5    5     10   780
 ch2     10    10     10    5     5    5     10   780
-ne      148   148    148   74    74   74    148  11,544
+ne      148   148    148   74    74   74    148  11,547
 ======  ====  =====  ====  ====  ===  ====  ===  =========
 
 That is 94 clusters, 14,668 um2 and 0.97% of the cell area (run 032).
@@ -515,7 +515,8 @@ Not checked
   scan outputs. The chains of the final netlist were checked by shifting a
   pattern through each of them in simulation.
 * The memory clock lead is judged at the slow corner only, where the read
-  path needs it. At the fast corner it is 0.2 to 0.3 ns.
+  path needs it. At the fast corner it is 0.18 to 0.31 ns in the release
+  and 0.19 to 0.29 ns in the derivative.
 
 Four-lane derivative
 --------------------
@@ -674,7 +675,7 @@ lane3   0     0      0     0     0    0     0    0
 ch0     12    12     12    6     6    6     12   936
 ch1     14    14     14    7     7    7     14   1,092
 ch2     18    18     18    9     9    9     18   1,404
-ne      192   192    192   96    96   96    192  14,976
+ne      192   192    192   96    96   96    192  14,980
 ======  ====  =====  ====  ====  ===  ====  ===  =========
 
 That is 118 clusters, 18,413 um2 and 0.98% of the cell area (run 032).
