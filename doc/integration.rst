@@ -526,9 +526,9 @@ takes four pixels per core clock on a 144-bit input and gives 336 bits of
 field drives, which serves 3840 x 2160 at 60 Hz with reduced blanking. Its
 die is 2426.88 x 1617.84 um. The chip integrates it by the rules of the
 sections above, and this section gives only what differs. Every measured
-figure in it comes from the derivative's layout of run 023 (commit
-b45099f), read in its final DEF and database and in the views written from
-them.
+figure in it comes from the derivative's layout of run 032 (commit
+277a6c7), read in its final DEF and in the views and sign-off of its
+record run.
 
 Hand-off
 ~~~~~~~~
@@ -617,13 +617,13 @@ driven by sg13g2_buf_4 on the rising edge, they span the following.
 ==========  ==================  ==================
 Clock       Slow corner         Fast corner
 ==========  ==================  ==================
-core_clk    1.166 to 1.909 ns   0.574 to 0.909 ns
-pclk        1.178 to 1.267 ns   0.548 to 0.602 ns
+core_clk    2.156 to 3.115 ns   0.913 to 1.319 ns
+pclk        1.792 to 2.039 ns   0.757 to 0.866 ns
 ==========  ==================  ==================
 
 The chip's tree must balance the block's registers against the longest
-path, 1.909 ns on ``core_clk`` and 1.267 ns on ``pclk`` at the slow
-corner, and 0.909 ns and 0.602 ns at the fast corner.
+path, 3.115 ns on ``core_clk`` and 2.039 ns on ``pclk`` at the slow
+corner, and 1.319 ns and 0.866 ns at the fast corner.
 
 Each scan port is timed on the clock of the flop at its end of the chain,
 as in the release, and the derivative's chains put only ``scan_out[11]``
@@ -692,35 +692,39 @@ and the bands started at 69.7 to 69.9% with every count cell inside.
 Sign-off figures
 ~~~~~~~~~~~~~~~~
 
-The derivative's release 1.1 layout (run 023) measured the following on its
-layout, whose hold ECO aims at 0.135 ns. Its verdict was a fail on the
-planted-fault check alone. On the derivative the script of the memory
-clock fault shorted a neighbouring cell, so the clock report stopped
-before it showed the lost lead. The script has since been fixed, and the
-check then passed all five faults on its own. Every other check passed.
+The derivative's release 2.0 layout measured the following in its record
+run (run 032), whose hold ECO aims at 0.111 ns. The verdict is SIGNOFF
+PASS, with 30 checks passed and the frozen, rebuilt, levels and record
+checks not applicable. The record run's make target still exited 2, on
+one own check: the failing case of the current density scaled the supply
+currents by 8, which no longer broke a limit on the derivative, whose
+highest strap or via on ``VDD`` carries 9.9% of its limit. The case now
+scales them by 16, and on the record runs' currents of both designs it
+fails as it must. Every other own check passed.
 
 =============================  ================================================
-Item                           Derivative, run 023
+Item                           Derivative, run 032
 =============================  ================================================
-Static IR drop                 0.151% (1.81 mV), fed at the feed points above
-Strap and via current          16.3% of the technology LEF's limit at most
-                               (VDD, Metal1)
-Power                          132.1 mW on the workload at the typical corner,
-                               57.9 mW of it in the memories and 13.8 mW in
+Static IR drop                 0.100% (1.20 mV), fed at the feed points above
+Strap and via current          14.3% of the technology LEF's limit at most
+                               (VSS, Metal1)
+Power                          99.9 mW on the workload at the typical corner,
+                               26.8 mW of it in the memories and 12.4 mW in
                                the clock trees
-Mean clock insertion           core_clk 1.869 ns slow, 0.818 ns fast; pclk
-                               1.267 ns slow, 0.555 ns fast
-Register clock arrivals, slow  core_clk flops 1.752 to 1.998 ns, pclk flops
-                               1.235 to 1.325 ns
-Memory clock lead, slow        465 to 608 ps
-Port registers about the mean  within 133 ps
-Thinnest hold, fast corner     0.112 ns in functional mode, inside
-                               ``u_stats.gen_field[5]`` (``far_count_q[13]``
-                               to ``B_DIN[13]`` of its memory), 0.130 ns in
-                               shift mode (from ``threshold_q[0]`` of
-                               ``u_analysis.gen_field[4].u_scanner`` to
-                               ``u_stats.gen_field[5].access_bin_q[3]``)
-Reset removal, shift, fast     0.164 ns (``core_rst_n``), 0.176 ns
+Mean clock insertion           core_clk 2.978 ns slow, 1.151 ns fast; pclk
+                               2.025 ns slow, 0.789 ns fast
+Register clock arrivals, slow  core_clk flops 2.736 to 3.263 ns, pclk flops
+                               1.875 to 2.129 ns
+Memory clock lead, slow        450 to 665 ps
+Port registers about the mean  within 225 ps
+Thinnest hold, fast corner     0.102 ns in functional mode, inside
+                               ``u_stats.gen_field[0]`` (``write_bin_q[4]``
+                               to ``B_ADDR[4]`` of its memory), 0.105 ns in
+                               shift mode (from
+                               ``u_stats.gen_field[2].access_far_q`` to the
+                               scan input of
+                               ``gen_lane[0].u_lane.s05_m_secondary[10]``)
+Reset removal, shift, fast     0.140 ns (``core_rst_n``), 0.134 ns
                                (``presetn``)
 Slice check                    6,061 lane registers in 64 slices, none outside
 =============================  ================================================
@@ -731,19 +735,25 @@ slack in ns, setup / hold, read-back against the block's sign-off:
 ==============  ===  =====  ================  ================  ================  ================
 Interface       Dir  Mode   Slow, read-back   Slow, block       Fast, read-back   Fast, block
 ==============  ===  =====  ================  ================  ================  ================
-s_axis\_        in   func   1.316 / 0.620     1.071 / 0.405     3.036 / 0.237     3.130 / 0.140
-m_axis\_ tbl\_  out  func   2.386 / 0.324     2.298 / 0.534     3.061 / 0.102     3.077 / 0.193
-APB             in   func   5.511 / 0.489     5.200 / 0.395     8.411 / 0.190     8.537 / 0.131
-APB             out  func   8.344 / 0.483     8.190 / 0.577     9.570 / 0.160     9.629 / 0.211
-test            in   func   2.896 / 0.688     2.746 / 0.489     4.330 / 0.249     4.472 / 0.151
-test            out  func   3.464 / 0.407     3.298 / 0.609     4.574 / 0.122     4.624 / 0.216
-test            in   shift  27.270 / 0.688    27.120 / 0.489    28.704 / 0.249    28.846 / 0.151
-test            out  shift  27.839 / 0.408    27.672 / 0.609    28.880 / 0.122    28.912 / 0.216
-resets          in   shift  26.650 / 0.612    26.506 / 0.427    28.158 / 0.237    28.208 / 0.164
+s_axis\_        in   func   0.998 / 0.798     0.856 / 0.383     2.893 / 0.279     3.038 / 0.115
+m_axis\_ tbl\_  out  func   2.437 / 0.119     2.260 / 0.515     3.083 / 0.022     3.064 / 0.179
+APB             in   func   5.371 / 0.580     5.207 / 0.394     8.309 / 0.223     8.419 / 0.143
+APB             out  func   8.593 / 0.366     8.439 / 0.578     9.661 / 0.119     9.712 / 0.190
+test            in   func   2.254 / 0.976     2.107 / 0.574     4.113 / 0.353     4.277 / 0.182
+test            out  func   3.775 / 0.282     3.513 / 0.713     4.671 / 0.114     4.687 / 0.265
+test            in   shift  26.628 / 0.976    26.481 / 0.574    28.487 / 0.353    28.652 / 0.182
+test            out  shift  28.150 / 0.282    27.887 / 0.713    29.003 / 0.114    29.030 / 0.265
+resets          in   shift  26.442 / 0.580    26.471 / 0.357    28.143 / 0.207    28.185 / 0.134
 ==============  ===  =====  ================  ================  ================  ================
 
 The differences have the signs and about the sizes of the release's, and
-the release's account of them under Timing applies.
+the release's account of them under Timing applies. The thinnest hold
+read back is again an output hold at the fast corner, 0.022 ns on
+``tbl_order[4]`` against the block's 0.179 ns. The longest clock tree path
+lies after the block's reference by 0.137 ns on ``core_clk`` and 0.014 ns
+on ``pclk`` at the slow corner, a third or less of each hold gap there,
+and by 0.168 ns and 0.077 ns at the fast corner, where it matches each
+hold gap of the pixel and APB interfaces within 0.02 ns.
 
 RTL freeze and outline
 ----------------------
