@@ -768,21 +768,25 @@ check called for). The derivative's RTL is frozen with the release's units
 and the derived top of commit 251a111. Each outline is fixed from its
 freeze on. The derivative's was sized by ``make outline`` at 66% over the
 free area and 3:2, and its limits hold its die area to at most
-3,926,304 um2.
+3,926,304 um2. Release 2.0 changes the RTL of both designs (the table
+hold and the statistics unit) within the same outlines, so its cells at
+the floorplan were measured again.
 
-==========================  ========================  ========================
-Item                        ellsworth_cfa             ellsworth_cfa_x4
-==========================  ========================  ========================
-RTL freeze                  commit 1bf8152            commit 251a111
-Die                         2256.48 x 1504.44 um      2426.88 x 1617.84 um
-Die area                    3,394,738.8 um2           3,926,303.5 um2
-Core                        2236.32 x 1481.76 um      2406.72 x 1595.16 um
-Core area                                             3,839,103.5 um2
-Free area                   2,149,220 um2             2,674,634 um2
-Cells at the floorplan      1,399,980 um2             1,761,543 um2
-Utilization, measured       65.14% (run 023)          65.86% (run 023)
-Utilization, estimated      65.40%                    65.96%
-==========================  ========================  ========================
+====================================  ========================  ========================
+Item                                  ellsworth_cfa             ellsworth_cfa_x4
+====================================  ========================  ========================
+RTL freeze                            commit 1bf8152            commit 251a111
+Die                                   2256.48 x 1504.44 um      2426.88 x 1617.84 um
+Die area                              3,394,738.8 um2           3,926,303.5 um2
+Core                                  2236.32 x 1481.76 um      2406.72 x 1595.16 um
+Core area                                                       3,839,103.5 um2
+Free area                             2,149,220 um2             2,674,634 um2
+Cells at the floorplan, release 1.1   1,399,980 um2             1,761,543 um2
+Utilization, measured, release 1.1    65.14% (run 023)          65.86% (run 023)
+Utilization, estimated at the freeze  65.40%                    65.96%
+Cells at the floorplan, release 2.0   1,429,891 um2             1,776,715 um2
+Utilization, measured, release 2.0    66.53% (run 032)          66.43% (run 032)
+====================================  ========================  ========================
 
 The free area is the core less the memories and their 10 um halos. The
 measured utilization is that of ``make check-targets``, the placed
@@ -793,7 +797,9 @@ halos as whole rectangles. For the release it reads 65.40% on the frozen
 netlist. The 65.72% that the specification gives for the release
 (Floorplan, Outline) matches neither figure. It is the outline's estimate
 from an earlier synthesis (design review, Review of the release and the
-four-lane derivative, finding 26).
+four-lane derivative, finding 26). Release 2.0's netlists were not
+estimated again. Both designs stay within the floorplan check's 66% plus
+or minus 1.
 
 Table hold ECO (release 1.2)
 ----------------------------
