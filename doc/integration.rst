@@ -310,27 +310,27 @@ without the block's derates, while the setup and hold arcs include them.
 The boundary slack read back then differs from the block's sign-off as
 follows (run 032).
 
-* At the slow corner setup reads better in the read-back, by up to 0.28
-  ns on the inputs, where ``s_axis_`` stays within 0.01 ns of the block,
-  and by 0.13 to 0.30 ns on the outputs. At the fast corner it reads worse
-  on the inputs, by 0.12 to 0.16 ns, and within 0.05 ns of the block on
-  the outputs. The known difference between the two sets of parasitics is
-  in the wire capacitance. The views carry the router's extraction with
-  the platform's nominal rules at both corners, 810.2 pF in all. That is
-  2.7% more than the sign-off's own extraction at the typical corner
-  (788.9 pF), and the views carry more on 92% of the nets, by 8.5% at the
-  median, since the router counts about 0.04 fF at each via end that the
-  sign-off's extraction does not (run 031). The sign-off scales its
-  capacitance by 1.12 at the slow corner and 0.88 at the fast corner, so
-  the views carry less wire capacitance than the sign-off at the slow
-  corner and more at the fast one. The input setup gaps go the same way,
-  as do the Liberty's clock tree paths against the sign-off's register
-  arrivals (2.902 against 2.957 ns on ``core_clk`` at the slow corner,
-  1.278 against 1.160 ns at the fast corner). The read-back was not
-  repeated on the sign-off's parasitics, so the share of each gap that
-  this accounts for is not shown. On the views' own parasitics the block's
-  input setup agreed with the read-back within 0.02 ns in run 013, which
-  was not repeated on release 2.0's layout.
+* At the slow corner setup reads better in the read-back, by up to 0.28 ns
+  on the APB inputs, while ``s_axis_`` and the scan inputs stay within
+  0.01 ns of the block, and by 0.13 to 0.30 ns on the outputs. At the fast
+  corner it reads worse on the inputs, by 0.12 to 0.16 ns, and within 0.05
+  ns of the block on the outputs. The known difference between the two
+  sets of parasitics is in the wire capacitance. The views carry the
+  router's extraction with the platform's nominal rules at both corners,
+  810.2 pF in all. That is 2.7% more than the sign-off's own extraction at
+  the typical corner (788.9 pF), and the views carry more on 92% of the
+  nets, by 8.5% at the median, which run 031 traced to about 0.04 fF that
+  the router counts at each via end and the sign-off's extraction does
+  not. The sign-off scales its capacitance by 1.12 at the slow corner and
+  0.88 at the fast corner, so the views carry less wire capacitance than
+  the sign-off at the slow corner and more at the fast one. The input
+  setup gaps go the same way, as do the Liberty's clock tree paths against
+  the sign-off's register arrivals (2.902 against 2.957 ns on ``core_clk``
+  at the slow corner, 1.278 against 1.160 ns at the fast corner). The
+  read-back was not repeated on the sign-off's parasitics, so the share of
+  each gap that this accounts for is not shown. On the views' own
+  parasitics the block's input setup agreed with the read-back within 0.02
+  ns in run 013, which was not repeated on release 2.0's layout.
 * Hold reads better on the inputs, by 0.16 to 0.43 ns at the slow corner
   and 0.07 to 0.18 ns at the fast corner, and worse on the outputs, by
   0.15 to 0.47 ns and 0.06 to 0.19 ns. At the slow corner these gaps are
