@@ -49,6 +49,8 @@ Run  Commit   Stage reached    WNS     TNS     Hold    Overflow  DRC  Area   Rec
 031  ebdec84  ECO, 3 checks    +0.108  0       +0.108  n/a       n/a  n/a    ``031-eco-scaling-and-power.rst``
 032  421efdc  GDS, record      +0.243  0       +0.106  n/a       0    1.564  ``032-release-2.0-record.rst``
 032  277a6c7  x4 GDS, record   +0.265  0       +0.102  n/a       0    1.934  ``032-release-2.0-record.rst``
+033  7de76b7  GDS, release     +0.243  0       +0.106  1         0    1.564  ``033-release-2.0.rst``
+033  7de76b7  x4, release      +0.265  0       +0.102  1         0    1.934  ``033-release-2.0.rst``
 ===  =======  ===============  ======  ======  ======  ========  ===  =====  ==============================
 
 Hold, overflow and DRC count are reported from routing on. The synthesis
