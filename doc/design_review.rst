@@ -592,8 +592,8 @@ designs before the statistics unit was changed.
        and the README says that release 2.0 is not signed off at its
        power goal.
      - The record runs' verdicts, ``SIGNOFF PASS`` with the goals met at
-       97.6 and 99.9 mW (run 032), and the release runs' verdicts, which
-       are still to come.
+       97.6 and 99.9 mW (run 032), and the release runs' verdicts,
+       ``SIGNOFF PASS`` with nothing open and the same figures (run 033).
    * - 47
      - The flow's extraction gives nets under 1 fF 23.5% more capacitance
        than the sign-off's (run 027). With the corner scaling alone the

@@ -13,9 +13,11 @@ interface document and the function in the specification.
 
 Release 2.0's layouts were signed off by the record runs of run 032, at
 commit 421efdc for the release and 277a6c7 for the derivative, which
-differ in a document only. Every figure on this page is release 2.0's,
-measured on those layouts, the views written from them and their sign-off,
-unless it says otherwise. The section on the table hold ECO keeps release
+differ in a document only. The release runs of run 033 at commit 7de76b7,
+which is release 2.0, rebuilt the same layouts and views and gave the same
+sign-off figures. Every figure on this page is release 2.0's, measured on
+those layouts, the views written from them and their sign-off, unless it
+says otherwise. The section on the table hold ECO keeps release
 1.2's figures. The pin positions, straps and feed points are those of
 release 1.1 and 1.2.
 

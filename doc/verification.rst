@@ -559,22 +559,37 @@ mW. The derivative's ``make signoff`` failed one own check, the failing case
 of the current density: its supply currents scaled by 8 broke no limit,
 since its highest strap or via now carries 9.9% of the limit on VDD. The
 case now scales them by 16 and fails as it must on both runs' results.
-The release runs, ``make release`` of both designs from one commit
-against this record, have not been made yet.
+
+Release 2.0 releases both designs from commit 7de76b7. ``make release`` of
+each design there, from fresh checkouts with empty build folders and at
+the record runs' thread counts, rebuilt the floorplan, placed and final
+DEFs and the views of run 032 byte for byte, and the GDS but for its time
+stamps (run 033)::
+
+   SIGNOFF PASS ellsworth_cfa: 31 passed; not applicable: frozen, rebuilt, levels
+   SIGNOFF PASS ellsworth_cfa_x4: 31 passed; not applicable: frozen, rebuilt, levels
+
+Closed at release 2.0, for each design, were every check of the sign-off
+in both modes at every corner, the specification's goals and the power
+goal, the faults check with five planted faults, the record check against
+``runs/signoff.csv``, every own check with its failing case, and the
+checks that read the run's results, the view read-back among them.
+``signoff/pending`` did not exist. The release bars leave out the kit's
+extra DRC rules at this size, which the record runs of run 032 ran on the
+same layouts without a marker (862 rules).
 
 Slack by mode and corner
 ~~~~~~~~~~~~~~~~~~~~~~~~
 
-Slack in ns, both designs from run 023, which the release runs of run 024
-repeat:
+Slack in ns, both designs from run 033, which equals run 032:
 
 ==========  =====  ==========  ==========  ==========  ==========  ==========  ==========
 Design      Mode   Setup slow  Setup typ   Setup fast  Hold slow   Hold typ    Hold fast
 ==========  =====  ==========  ==========  ==========  ==========  ==========  ==========
-release     func   +0.271      +2.044      +2.652      +0.285      +0.180      +0.108
-release     shift  +16.845     +17.821     +18.368     +0.338      +0.212      +0.121
-derivative  func   +0.175      +2.421      +3.077      +0.282      +0.182      +0.112
-derivative  shift  +17.117     +18.018     +18.504     +0.321      +0.215      +0.130
+release     func   +0.243      +2.491      +2.900      +0.255      +0.162      +0.106
+release     shift  +16.721     +17.812     +18.402     +0.267      +0.174      +0.110
+derivative  func   +0.265      +2.270      +3.038      +0.271      +0.169      +0.102
+derivative  shift  +16.656     +17.784     +18.391     +0.281      +0.171      +0.105
 ==========  =====  ==========  ==========  ==========  ==========  ==========  ==========
 
 Weaknesses and open items
@@ -634,11 +649,12 @@ own figures.
   synthesized netlist against the RTL is complete.
 * The sign-off's lock check reads the specification's limits beside the
   checkout, so in the clean clone of continuous integration it is not
-  applicable. It passed in runs 015 to 024.
-* The record runs of run 023 built the layouts that the release runs
-  build again, and ran the kit's extra DRC rules on them. The release
-  runs themselves leave the extra rules out, as the release bars do at
-  this size.
+  applicable. It passed in runs 015 to 024 and in the record and release
+  runs of release 2.0 (runs 032 and 033).
+* The record runs of run 032 built the layouts that the release runs of
+  run 033 built again, and ran the kit's extra DRC rules on them. The
+  release runs themselves leave the extra rules out, as the release bars
+  do at this size.
 * The table hold ECO's record was written by runs that left out DRC and
   LVS (run 025). The release runs ran the release bars' DRC and LVS (runs
   026 and 027), and the kit's extra rules ran on the same ECO layouts
@@ -680,8 +696,21 @@ own figures.
   0.49 ns at the slow corner (0.22 ns before), and the clock tree stage's
   hold repair inserts 729 buffers in the release, against 217 in release
   1.2 (run 032).
-* Release 2.0's release runs (``make release`` of both designs from one
-  commit against the record of run 032) have not been made.
+* The views read back with no negative slack, but the thinnest hold read
+  back is 0.022 ns at the fast corner, on the output ``m_axis_tdata[133]``
+  of the release and ``tbl_order[4]`` of the derivative, where the block's
+  own sign-off reads 0.212 and 0.179 ns on its outputs (run 033). The
+  read-back counts the output budgets from the Liberty's longest clock
+  tree path, which lies 0.25 ns (release) and 0.17 ns (derivative) after
+  the block's reference register at the fast corner, because the trees
+  of small buffers spread the registers' clock arrivals. The chip's own
+  timing of the block's outputs decides that margin.
+* The constraints take as reference the register whose clock arrives
+  nearest the mean. In the release at the fast corner that is a spare
+  flop of the north-east corner (``spare_ne_flop_16``), which is clocked
+  by ``core_clk`` like the rest, so the budgets are those of any register
+  at the mean. The port registers lie within 280 ps of the mean in the
+  release and 225 ps in the derivative (run 032).
 * The floorplan and scan target check runs on the placed layout in
   ``make signoff``. It follows buffers, inverters and delay cells on the
   scan links, as release 1.2's patched copy did on the final ECO layouts.
