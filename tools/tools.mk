@@ -31,6 +31,8 @@ SCAN_SHIFT_CMD = $(SIM_CMD) --timescale 1ns/1ps +notimingchecks --top $(SCAN_SHI
 # unit bench: $(call UNIT_SIM_CMD,TOP,LANES,DEFINES), then its sources and plusargs
 UNIT_SIM_CMD = $(SIM_CMD) --timescale 1ns/1ps +notimingchecks --top $(1) -G LANES=$(2) $(addprefix +define+,$(3)) \
   $(SIM_KIT_MODELS)
+# a design's bench on its RTL or a netlist: $(call BENCH_SIM_CMD,BENCH_TOP), then the design, the bench and plusargs
+BENCH_SIM_CMD = $(SIM_CMD) --timescale 1ns/1ps +notimingchecks --top $(1) $(SIM_KIT_MODELS)
 # a design's bench with a second top beside it: $(call BESIDE_SIM_CMD,BENCH_TOP,SECOND_TOP,DEFINES)
 BESIDE_SIM_CMD = $(SIM_CMD) --timescale 1ns/1ps +notimingchecks --top $(1) --top $(2) $(addprefix +define+,$(3)) \
   $(SIM_KIT_MODELS)
