@@ -128,6 +128,10 @@ on) into the commit set and raises a request. STATUS bit 0 (pending) is high fro
 acknowledge has returned and been withdrawn, and is read live from the
 handshake.
 
+FRAME_COUNT wraps at 16 bits in every release. From release 2.1 on,
+OVERRUN_COUNT and LENGTH_ERROR_COUNT stop at 0xFFFF and keep that value
+until a core reset clears them. In release 2.0 and earlier they wrap.
+
 TABLE_HOLD is present from release 1.2 on. In release 1.1, 0x06C is
 unmapped. It is a configuration register like those from 0x000 to 0x068.
 A read returns the pclk side's value, and the core takes a change only
@@ -182,6 +186,9 @@ core_rst_n during a status transfer           the pclk side keeps its last compl
 presetn during a status transfer              the pclk side reads zero until the next snapshot
 start of frame with the engine busy           overrun counted, frame not sampled
 start of frame while a frame is open          length error counted, new frame not sampled
+overrun or length error with its count at     the event is ignored and the count stays at
+0xFFFF (release 2.1 on)                       0xFFFF until a core reset; the frame is handled
+                                              as any other overrun or length error
 new table ready outside vertical blanking     waits for the next vertical blanking
 table completed with the hold in force        discarded at its swap point: the engine goes
 (release 1.2 on)                              idle, nothing is presented, no ``tbl_valid``

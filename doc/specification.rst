@@ -449,8 +449,12 @@ count, the table in force) at every frame close, normal or not, and once
 after every release of the core reset, and sends it to the pclk domain by
 a handshake. A snapshot taken while the previous one is still in transfer
 is sent when that transfer ends, with the values at that time. The frame
-count counts normal closes. All three counts are 16 bits and wrap. The pclk
-side reads zero until its first snapshot after an APB reset.
+count counts normal closes. All three counts are 16 bits. The frame count
+wraps, since software takes frame rates from its differences. From release
+2.1 on, the overrun and length-error counts stop at 0xFFFF: a count there
+ignores further events of its kind until a core reset clears it. In
+earlier releases they wrap. The pclk side reads zero until its first
+snapshot after an APB reset.
 
 Resets
 ------
