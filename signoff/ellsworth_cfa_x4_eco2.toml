@@ -1,0 +1,145 @@
+include = ["signoff/ellsworth_cfa_x4.limits.toml", "signoff/ellsworth_cfa_x4.sources.toml"]
+design = "designs/ellsworth_cfa_x4_eco2.json"
+patience = 3
+
+# release 2.0's goal, which the metal-only ECO of release 2.1 keeps: at most 85% of release 1.2's 132.2 mW on the
+# testbench's workload (run 027)
+[[goal]]
+figure = "power_mw"
+max = 112.4
+
+# release 2.1 is a metal-only ECO on release 2.0's base layers, which keeps every cell, filler included
+[[goal]]
+figure = "cells_added"
+max = 0
+
+[[goal]]
+figure = "cells_removed"
+max = 0
+
+[[goal]]
+figure = "cells_moved"
+max = 0
+
+[[goal]]
+figure = "cells_resized"
+max = 0
+
+[frozen]
+start = "build/ellsworth_cfa_x4/final/ellsworth_cfa_x4.def"
+keep = ["ports", "base_layers", "placement", "clock_tree", "pins", "pin_order", "outline"]
+layers = ["TopVia1", "TopMetal1", "TopVia2", "TopMetal2"]
+
+[files]
+synth = "build/ellsworth_cfa_x4_eco2/synth/ellsworth_cfa_x4.v"
+def = "build/ellsworth_cfa_x4_eco2/final/ellsworth_cfa_x4.def"
+gds = "build/ellsworth_cfa_x4_eco2/final/ellsworth_cfa_x4.gds"
+
+[[mode]]
+name = "func"
+sdc = ["constraints/ellsworth_cfa.sdc"]
+
+[[mode]]
+name = "shift"
+sdc = ["constraints/ellsworth_cfa.sdc"]
+
+[[macro]]
+name = "RM_IHPSG13_2P_512x32_c2_bm_bist"
+
+# both error counts driven to 0xFFFF by traffic: about 131,000 cycles, so it stays out of the bench's twelve runs,
+# which the netlists and mutants repeat many times
+[[extra_bench]]
+top = "ellsworth_cfa_x4_tb"
+files = ["build/ellsworth_cfa_x4_eco2/src/model/cfa_model_pkg.sv", "build/ellsworth_cfa_x4_eco2/src/tb/x4/ellsworth_cfa_x4_tb.sv"]
+plusargs = ["+test=count_saturation"]
+
+[[inserted]]
+hold = { scan_en = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "scan flops, chains and the scan enable tree are added in the layout after the floorplan"
+
+[[allow]]
+what = "latch"
+names = ["scan_lockup_*"]
+reason = "lockup latch where a scan chain passes from core_clk to pclk"
+
+[[allow]]
+what = "unread_input"
+names = ["paddr[0]", "paddr[1]", "pwdata[16]", "pwdata[17]", "pwdata[18]", "pwdata[19]", "pwdata[20]", "pwdata[21]",
+  "pwdata[22]", "pwdata[23]", "pwdata[24]", "pwdata[25]", "pwdata[26]", "pwdata[27]", "pwdata[28]", "pwdata[29]",
+  "pwdata[30]", "pwdata[31]"]
+reason = "APB byte address bits 1:0 are ignored (word access) and every register is 16 bits or narrower, so write data bits 31:16 are ignored, as the interface specification states"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_config_sync.request_q", "u_config_sync.acknowledge_q", "u_config_sync.status_request_q", "u_config_sync.status_acknowledge_q"]
+reason = "four-phase handshakes of the configuration commit (pclk to core_clk) and the status snapshot (core_clk to pclk): each request and acknowledge crosses through a two-flop synchronizer"
+
+[[crossing]]
+scheme = "reset"
+from = ["core_rst_n"]
+to = ["u_core_reset_sync.stage1_q", "u_core_reset_sync.stage2_q"]
+modes = ["func"]
+reason = "core reset: asserted at any time, released through its two-flop synchronizer"
+
+[[crossing]]
+scheme = "reset"
+from = ["presetn"]
+to = ["u_apb_reset_sync.stage1_q", "u_apb_reset_sync.stage2_q"]
+modes = ["func"]
+reason = "APB reset: asserted at any time, released through its two-flop synchronizer"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_regs.commit_set_q"]
+reason = "committed configuration: the pclk side holds it still from request to acknowledge, and the core side loads it only through clock gates enabled by the synchronized request"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_config_sync.hold_q"]
+reason = "status snapshot: the core side holds it still from request to acknowledge, and the pclk side loads it only through a clock gate enabled by the synchronized request"
+
+
+# own checks, each shown failing on a planted fault
+[[fault]]
+name = "feed_point_off_crossing"
+patch = "tests/cases/x4_feed_point_off_crossing.patch"
+command = "make --no-print-directory power-sources CHECK_ONLY=1 DESIGN=ellsworth_cfa_x4_eco2"
+says = "FAIL power sources"
+needs = ["build/ellsworth_cfa_x4_eco2/final/ellsworth_cfa_x4.def"]
+
+[[fault]]
+name = "lane_register_out_of_slice"
+build = "python3 tests/cases/plant.py move build/ellsworth_cfa_x4_eco2/6_final.def \"gen_lane[3].u_lane.s05_m_secondary[10]\" 150.42"
+command = "make --no-print-directory slice-check CHECK_ONLY=1 DESIGN=ellsworth_cfa_x4_eco2"
+says = "FAIL slice check: 1 of"
+needs = ["build/ellsworth_cfa_x4_eco2/6_final.def"]
+
+[[fault]]
+name = "memory_clock_delayed"
+build = "make --no-print-directory fault-memory-clock DESIGN=ellsworth_cfa_x4_eco2"
+command = "make --no-print-directory clock-report CHECK_ONLY=1 DESIGN=ellsworth_cfa_x4_eco2"
+says = "FAIL lead u_stats.gen_field[0].u_ram.u_macro"
+needs = ["build/ellsworth_cfa_x4_eco2/orfs/results/ihp-sg13g2/ellsworth_cfa_x4/base/6_final.odb"]
+
+[[fault]]
+name = "scan_chain_cut"
+build = "python3 tests/cases/plant.py tie build/scan_shift/ellsworth_cfa_x4_eco2.v 1000"
+command = "make --no-print-directory scan-shift CHECK_ONLY=1 DESIGN=ellsworth_cfa_x4_eco2"
+says = "never delivered the marker"
+needs = ["build/scan_shift/ellsworth_cfa_x4_eco2.v"]
+
+[[fault]]
+name = "table_valid_without_reset"
+patch = "tests/cases/x4_eco2_table_valid_without_reset.patch"
+command = "make --no-print-directory xcheck CHECK_ONLY=1 DESIGN=ellsworth_cfa_x4_eco2"
+says = "XCHECK FAIL"
+needs = ["build/ellsworth_cfa_x4_eco2/src/rtl/cfa_table.sv"]
+
+[[fault]]
+name = "base_layout_changed"
+build = "python3 tests/cases/plant.py move build/ellsworth_cfa_x4/final/ellsworth_cfa_x4.def \"gen_lane[3].u_lane.s05_m_secondary[10]\" 150.42"
+command = "make --no-print-directory base-release-match CHECK_ONLY=1 DESIGN=ellsworth_cfa_x4_eco2"
+says = "FAIL base layout"
+needs = ["build/ellsworth_cfa_x4/final/ellsworth_cfa_x4.def"]
