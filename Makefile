@@ -535,12 +535,14 @@ ci-release:
 
 ci-variants:
 	$(MAKE) --no-print-directory -j1 THREADS=$(CI_VARIANT_THREADS) SIM_CACHE=build/poppy-variants ci-x4
-	$(MAKE) --no-print-directory -j1 THREADS=$(CI_VARIANT_THREADS) SIM_CACHE=build/poppy-variants DESIGN=ellsworth_cfa_x4_eco2 bench
+	$(MAKE) --no-print-directory -j1 THREADS=$(CI_VARIANT_THREADS) SIM_CACHE=build/poppy-variants DESIGN=ellsworth_cfa_x4_eco2 bench \
+	  count-saturation
 
-# release 2.1's ECO stage on the release's routed layout, after the base check, and its function checks
+# release 2.1's ECO stage on the release's routed layout, after the base check, and its function checks with the
+# count saturation run, which the sign-off's bench check leaves out
 .PHONY: eco2
 eco2:
-	$(MAKE) --no-print-directory DESIGN=ellsworth_cfa_eco2 base-release-match eco bench
+	$(MAKE) --no-print-directory DESIGN=ellsworth_cfa_eco2 base-release-match eco bench count-saturation
 
 # sign-off power by class and by unit, the flow's flat-named cells placed by the cells they drive, checked against
 # the run's report.json; the failing case drops the memories' rows from a copy of the power table

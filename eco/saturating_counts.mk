@@ -39,13 +39,16 @@ ECO_STAGE_ENV = THREADS=$(THREADS) HOLD_SLACK_MARGIN=$(call flow_setting,HOLD_SL
   ECO_SETUP_MARGIN=$(call flow_setting,ECO_SETUP_MARGIN) MIN_ROUTING_LAYER=$(call flow_setting,MIN_ROUTING_LAYER) \
   MAX_ROUTING_LAYER=$(call flow_setting,MAX_ROUTING_LAYER) ECO_FLOW_DIR=$(CURDIR)/eco ECO_INPUT=$(BASE_RESULTS)/6_final.odb \
   $(STAGE_ENV)
+ECO_CELLS := $(ECO_WORK)/spares.tsv
+ECO_NETS := $(ECO_WORK)/nets.tsv
 ECO_SPARES := $(ECO_WORK)/spares.txt
 eco: $(BUILD)/5_4_eco.def
 $(BUILD)/5_4_eco.def: $(STAMPS)/saturating_counts
 	mkdir -p $(RESULTS) $(ECO_WORK)
 	cp $(BASE_RESULTS)/5_route.sdc $(RESULTS)/5_route.sdc
-	ECO_OUTPUT=$(RESULTS)/5_4_eco.odb ECO_DRC=$(BUILD)/5_4_eco_drc.rpt ECO_CELLS=$(ECO_SPARES) ECO_NETS=$(ECO_WORK)/nets.txt \
+	ECO_OUTPUT=$(RESULTS)/5_4_eco.odb ECO_DRC=$(BUILD)/5_4_eco_drc.rpt ECO_CELLS=$(ECO_CELLS) ECO_NETS=$(ECO_NETS) \
 	  $(ECO_STAGE_ENV) $(DEF_CMD) eco/saturating_counts.tcl 2>&1 | tee $(BUILD)/5_4_eco.log
+	awk -F'\t' 'NR > 1 { print $$1 }' $(ECO_CELLS) > $(ECO_SPARES)
 	STAGE_ODB=$(RESULTS)/5_4_eco.odb STAGE_DEF=$@ $(DEF_CMD) flow/write_def.tcl
 
 # floorplan and scan targets on the final layout, by the patched check, which holds the used spares connected and
@@ -62,7 +65,7 @@ check-targets-fails: $(call built,eco-sources $(CHECK_PLACED_DEF))
 	mkdir -p $(PLANTED)/targets
 	cp $(ECO_SPARES) $(PLANTED)/targets/spares.txt
 	grep -o -E '^ *- spare_[a-z0-9]+_nand2_[0-9]+ ' $(CHECK_PLACED_DEF) | awk '{ print $$2 }' \
-	  | grep -v -x -F -f <(awk '/^[^#]/ { print $$1 }' $(ECO_SPARES)) | head -1 >> $(PLANTED)/targets/spares.txt
+	  | grep -v -x -F -f $(ECO_SPARES) | head -1 >> $(PLANTED)/targets/spares.txt
 	@if ECO_SPARES=$(PLANTED)/targets/spares.txt PLACED_DEF=$(CHECK_PLACED_DEF) $(CHECK_TARGETS_ENV) $(DEF_CMD) \
 	  $(ECO_SOURCES)/flow/check_targets.tcl > $(PLANTED)/targets/check.log 2>&1; then \
 	  echo "FAIL check-targets-fails: a used spare left on its tie passed"; exit 1; fi
@@ -89,7 +92,7 @@ wrong-bit-fails: $(STAMPS)/saturating_counts $(NETLIST)
 	rm -rf $(PLANTED)/wrong_bit
 	mkdir -p $(PLANTED)/wrong_bit
 	ECO_FAULT=wrong_bit ECO_OUTPUT=$(PLANTED)/wrong_bit/5_4_eco.odb ECO_DRC=$(PLANTED)/wrong_bit/drc.rpt \
-	  ECO_CELLS=$(PLANTED)/wrong_bit/spares.txt ECO_NETS=$(PLANTED)/wrong_bit/nets.txt $(ECO_STAGE_ENV) \
+	  ECO_CELLS=$(PLANTED)/wrong_bit/spares.tsv ECO_NETS=$(PLANTED)/wrong_bit/nets.tsv $(ECO_STAGE_ENV) \
 	  $(DEF_CMD) eco/saturating_counts.tcl > $(PLANTED)/wrong_bit/eco.log 2>&1
 	@grep -E '^(planted|PASS|FAIL)' $(PLANTED)/wrong_bit/eco.log
 	@if $(EQUIV_CMD) $(PLANTED)/wrong_bit/equiv $(TOP) $(NETLIST) $(PLANTED)/wrong_bit/5_4_eco.odb $(RTL_FILES) \
@@ -101,7 +104,7 @@ moved-spare-fails: $(call built,$(BUILD)/final/$(TOP).gds)
 	rm -rf $(PLANTED)/moved_spare
 	mkdir -p $(PLANTED)/moved_spare
 	cp $(BUILD)/final/$(TOP).def $(BUILD)/final/$(TOP).gds $(PLANTED)/moved_spare/
-	python3 tests/cases/plant.py move $(PLANTED)/moved_spare/$(TOP).def $$(awk '/^[^#]/ { print $$1; exit }' $(ECO_SPARES)) $(SITE_UM)
+	python3 tests/cases/plant.py move $(PLANTED)/moved_spare/$(TOP).def $$(head -1 $(ECO_SPARES)) $(SITE_UM)
 	sed -e 's#"$(BUILD)/final/$(TOP)\.\(def\|gds\)"#"$(PLANTED)/moved_spare/$(TOP).\1"#' signoff/$(DESIGN).toml \
 	  > $(PLANTED)/moved_spare/config.toml
 	@if signoff run $(PLANTED)/moved_spare/config.toml -j $(THREADS) --only frozen --out $(PLANTED)/moved_spare/signoff \
@@ -110,3 +113,8 @@ moved-spare-fails: $(call built,$(BUILD)/final/$(TOP).gds)
 	@grep -q -E '^FAIL +frozen' $(PLANTED)/moved_spare/signoff.log
 
 eco-faults: wrong-bit-fails moved-spare-fails
+
+# the final layout with the used spares and the new nets as routed
+eco-picture: $(call built,$(BUILD)/final/$(TOP).gds) eco/picture.py
+	python3 eco/picture.py --def $(BUILD)/final/$(TOP).def --spares $(ECO_CELLS) --nets $(ECO_NETS) \
+	  --macro-lef $(SRAM_DIR)/lef/RM_IHPSG13_2P_512x32_c2_bm_bist.lef --output $(BUILD)/eco_spares.png
