@@ -420,6 +420,9 @@ dict for {spare role} $used {
     if {[$iterm getNet] eq "NULL"} { fail "$spare/[[$iterm getMTerm] getName] is left open" }
   }
 }
+dict for {name net} $held_nets {
+  if {[$net getITermCount] == 1} { puts "eco2: tie net $name has no load left" }
+}
 puts "eco2: [dict size $used] spares used, [dict size $new_nets] new nets, [dict size $changed_nets] nets changed\
   in all, dont_touch lifted from [dict size $used] spares and [dict size $held_nets] tie nets"
 
@@ -577,6 +580,7 @@ foreach mode $modes {
     lappend failures "$mode setup $setup ns at the slow corner, under the margin of $setup_margin ns and $setup_before ns before"
   }
 }
+puts "eco2: slew, capacitance and fanout limit violations [join $limits_after /], [join $limits_before /] before"
 foreach kind {slew capacitance fanout} count_before $limits_before count_after $limits_after {
   if {$count_after > $count_before} { lappend failures "$count_after $kind limit violations, $count_before before" }
 }
