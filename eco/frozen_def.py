@@ -162,7 +162,8 @@ if high:
 
 print(f"frozen_def: {len(start_cells)} instances compared, {moved} differ")
 print(f"frozen_def: {len(changed_pins)} nets with new or changed pins, {len(changed_wires)} with changed wires")
-print(f"frozen_def: mask layers that differ: {' '.join(sorted(mask_layers, key=lambda layer: layers.index(layer) if layer in layers else 99))}")
+order = sorted(mask_layers, key=lambda layer: layers.index(layer) if layer in layers else len(layers))
+print(f"frozen_def: mask layers that differ: {' '.join(order)}")
 for failure in failures[:20]:
     print(f"FAIL frozen_def: {failure}")
 if failures:

@@ -176,7 +176,9 @@ foreach inst [$block getInsts] {
   spare_map::add_spare [$inst getName] $kind $x $y
 }
 foreach kind $kinds {
-  set free_count [llength [dict keys [dict filter $spare_cells script {name spare} { expr {[lindex $spare 0] eq $kind} }]]]
+  set free_count [llength [dict keys [dict filter $spare_cells script {name spare} {
+    expr {[lindex $spare 0] eq $kind}
+  }]]]
   puts "eco2: $free_count free $kind spares[expr {[dict exists $busy $kind] ? ", [dict get $busy $kind] in use" : ""}]"
 }
 
@@ -316,7 +318,9 @@ foreach count $counts {
       set point [spare_map::spot $count.l1_$i]
       set bit [lindex [dict get $spare_map::slot_bits $slot] 1]
       set distance [spare_map::nearest {*}$point [dict get $spare_map::bit_points [list $count $bit]]]
-      if {$distance > $buffer_reach} { puts [format "eco2: count bit %s %d runs %.0f um to %s" $count $bit $distance $count.l1_$i] }
+      if {$distance > $buffer_reach} {
+        puts [format "eco2: count bit %s %d runs %.0f um to %s" $count $bit $distance $count.l1_$i]
+      }
     }
   }
 }
@@ -353,6 +357,11 @@ proc pin_of {cell pin} {
   if {$iterm eq "NULL"} { fail "[$inst getName] has no pin $pin" }
   return $iterm
 }
+proc output_of {cell} {
+  set spare [dict get $::spare_map::assign $cell]
+  set kind [lindex [dict get $::spare_cells $spare] 0]
+  return [[$::block findInst $spare] findITerm [lindex [dict get $::pins $kind] end]]
+}
 proc buffer_of {driver count} {
   dict for {spare entry} $::buffers {
     if {[lindex $entry 0] eq $count && [lindex $entry 1] eq $driver} { return [$::block findInst $spare] }
@@ -379,7 +388,7 @@ foreach connection $connections {
   } else {
     set name eco2_[string map {. _} $driver]
     set net [new_net $name]
-    connect [pin_of $driver [lindex [dict get $pins [dict get $logic $driver]] end]] $net
+    connect [output_of $driver] $net
   }
   set buffer [buffer_of $driver $count]
   if {$buffer ne ""} {
@@ -450,11 +459,6 @@ dict for {spare role} $used { [$block findInst $spare] setDoNotTouch 1 }
 dict for {name net} $held_nets { $net setDoNotTouch 1 }
 write_db $::env(ECO_OUTPUT)
 
-# timing on the new wires
-source $::env(CFA_FLOW_DIR)/extract.tcl
-set after [report_slack after]
-set limits_after [limit_violations]
-
 # used spares, and those left
 set table [open $::env(ECO_CELLS) w]
 puts $table [join {spare kind master region x_um y_um role} \t]
@@ -474,7 +478,9 @@ dict for {spare entry} $spare_cells {
   lassign $entry kind region
   if {![dict exists $used $spare]} { dict incr left "$kind $region" }
 }
-foreach key [lsort [dict keys $left]] { puts "eco2: left [lindex $key 0] spares in [lindex $key 1]: [dict get $left $key]" }
+foreach key [lsort [dict keys $left]] {
+  puts "eco2: left [lindex $key 0] spares in [lindex $key 1]: [dict get $left $key]"
+}
 
 # new and changed nets: routed length and layers
 set table [open $::env(ECO_NETS) w]
@@ -491,33 +497,7 @@ foreach name [lsort [dict keys $changed_nets]] {
 }
 close $table
 
-# slack of the new paths into each clock gate's enable, whole and by way of the event and the detector, and of the
-# count registers' own paths, setup then hold
-proc output_of {cell} {
-  set spare [dict get $::spare_map::assign $cell]
-  set kind [lindex [dict get $::spare_cells $spare] 0]
-  return [sta::db_to_sta_pin [[$::block findInst $spare] findITerm [lindex [dict get $::pins $kind] end]]]
-}
-puts [format "eco2 %-12s %-5s %-4s %15s %15s %15s %15s %15s" count mode corner gate event detector registers \
-  "registers before"]
-foreach count $counts {
-  set gate_pin [sta::db_to_sta_pin [[dict get $count_gate $count] findITerm GATE]]
-  foreach mode $modes {
-    foreach corner {fast slow} {
-      set row [list [slacks $mode $corner -to $gate_pin] \
-        [slacks $mode $corner -through [output_of $count.inv] -to $gate_pin] \
-        [slacks $mode $corner -through [output_of $count.l4_0] -to $gate_pin] \
-        [slacks $mode $corner -through [dict get $count_outputs $count]] \
-        [dict get $register_slacks $count $mode $corner]]
-      dict set new_slacks $count $mode $corner $row
-      puts [format "eco2 %-12s %-5s %-4s %15s %15s %15s %15s %15s" $count $mode $corner {*}[lmap pair $row {
-        join $pair " "
-      }]]
-    }
-  }
-}
-
-# Verdict: the frozen facts, routing, antennas and timing as the release's ECO stage judges them.
+# frozen facts, routing and antennas
 set failures {}
 set end_cells [layout_facts::cells $block]
 set differ {}
@@ -532,7 +512,8 @@ dict for {name fact} $end_cells {
   if {![dict exists $start_cells $name]} { lappend differ "$name added" }
 }
 if {[llength $differ]} {
-  lappend failures "instances added, removed, moved, flipped or resized ([llength $differ]): [join [lrange $differ 0 4] {; }]"
+  lappend failures "instances added, removed, moved, flipped or resized ([llength $differ]):\
+    [join [lrange $differ 0 4] {; }]"
 }
 if {[layout_facts::special_wires $block] ne $start_power} { lappend failures "the supply grid's special wires changed" }
 set high [layout_facts::nets_at_or_above $block TopVia1]
@@ -547,43 +528,78 @@ dict for {name shapes} $end_wires {
 puts "eco2: [dict size $changed_nets] nets changed by the ECO, $rerouted nets with new wires or vias"
 if {[file size $::env(ECO_DRC)]} { lappend failures "routing violations are left in $::env(ECO_DRC)" }
 if {$antennas} { lappend failures "$antennas antenna violations" }
-set margin $::env(HOLD_SLACK_MARGIN)
-set setup_margin $::env(ECO_SETUP_MARGIN)
 
-# The derivative's released layout reads 0.081 ns of hold on tbl_order[4] at the fast corner, which no metal-only
-# change of the counts can mend, so the whole layout's hold may stay where it was under the margin. The paths that
-# the change touches must meet both margins.
-foreach mode $modes {
-  set hold_before [lindex [dict get $before $mode fast] 0]
-  set hold [lindex [dict get $after $mode fast] 0]
-  if {$hold < $margin && $hold < $hold_before} {
-    lappend failures "$mode hold $hold ns at the fast corner, under the margin of $margin ns and $hold_before ns before"
-  } elseif {$hold < $margin} {
-    puts "eco2: $mode hold $hold ns at the fast corner, under the margin of $margin ns as before ($hold_before ns)"
-  }
+# Timing on the new wires, judged as the release's ECO stage does. An extraction that refuses the layout, as one
+# with a short, fails the stage with the other findings.
+if {[catch {source $::env(CFA_FLOW_DIR)/extract.tcl} message]} {
+  lappend failures "the routed layout was not extracted ($message)"
+} else {
+  set after [report_slack after]
+  set limits_after [limit_violations]
+
+  # slack of the new paths into each clock gate's enable, whole and by way of the event and the detector, and of the
+  # count registers' own paths, setup then hold
+  puts [format "eco2 %-12s %-5s %-4s %15s %15s %15s %15s %15s" count mode corner gate event detector registers \
+    "registers before"]
   foreach count $counts {
-    foreach path {gate event detector registers} entry [lrange [dict get $new_slacks $count $mode fast] 0 3] {
-      if {[lindex $entry 1] < $margin} {
-        lappend failures "$count $path hold [lindex $entry 1] ns in $mode at the fast corner, under the margin of $margin ns"
-      }
-    }
-    foreach path {gate event detector registers} entry [lrange [dict get $new_slacks $count $mode slow] 0 3] {
-      if {[lindex $entry 0] < $setup_margin} {
-        lappend failures "$count $path setup [lindex $entry 0] ns in $mode at the slow corner, under the margin of\
-          $setup_margin ns"
+    set gate_pin [sta::db_to_sta_pin [[dict get $count_gate $count] findITerm GATE]]
+    foreach mode $modes {
+      foreach corner {fast slow} {
+        set row [list [slacks $mode $corner -to $gate_pin] \
+          [slacks $mode $corner -through [sta::db_to_sta_pin [output_of $count.inv]] -to $gate_pin] \
+          [slacks $mode $corner -through [sta::db_to_sta_pin [output_of $count.l4_0]] -to $gate_pin] \
+          [slacks $mode $corner -through [dict get $count_outputs $count]] \
+          [dict get $register_slacks $count $mode $corner]]
+        dict set new_slacks $count $mode $corner $row
+        puts [format "eco2 %-12s %-5s %-4s %15s %15s %15s %15s %15s" $count $mode $corner {*}[lmap pair $row {
+          join $pair " "
+        }]]
       }
     }
   }
-  set setup_before [lindex [dict get $before $mode slow] 1]
-  set setup [lindex [dict get $after $mode slow] 1]
-  if {$setup < $setup_margin && $setup < $setup_before} {
-    lappend failures "$mode setup $setup ns at the slow corner, under the margin of $setup_margin ns and $setup_before ns before"
+
+  set margin $::env(HOLD_SLACK_MARGIN)
+  set setup_margin $::env(ECO_SETUP_MARGIN)
+
+  # The derivative's released layout reads 0.081 ns of hold on tbl_order[4] at the fast corner, which no metal-only
+  # change of the counts can mend, so the whole layout's hold may stay where it was under the margin. The paths that
+  # the change touches must meet both margins.
+  foreach mode $modes {
+    set hold_before [lindex [dict get $before $mode fast] 0]
+    set hold [lindex [dict get $after $mode fast] 0]
+    if {$hold < $margin && $hold < $hold_before} {
+      lappend failures "$mode hold $hold ns at the fast corner, under the margin of $margin ns and $hold_before ns\
+        before"
+    } elseif {$hold < $margin} {
+      puts "eco2: $mode hold $hold ns at the fast corner, under the margin of $margin ns as before ($hold_before ns)"
+    }
+    foreach count $counts {
+      foreach path {gate event detector registers} entry [lrange [dict get $new_slacks $count $mode fast] 0 3] {
+        if {[lindex $entry 1] < $margin} {
+          lappend failures "$count $path hold [lindex $entry 1] ns in $mode at the fast corner, under the margin of\
+            $margin ns"
+        }
+      }
+      foreach path {gate event detector registers} entry [lrange [dict get $new_slacks $count $mode slow] 0 3] {
+        if {[lindex $entry 0] < $setup_margin} {
+          lappend failures "$count $path setup [lindex $entry 0] ns in $mode at the slow corner, under the margin of\
+            $setup_margin ns"
+        }
+      }
+    }
+    set setup_before [lindex [dict get $before $mode slow] 1]
+    set setup [lindex [dict get $after $mode slow] 1]
+    if {$setup < $setup_margin && $setup < $setup_before} {
+      lappend failures "$mode setup $setup ns at the slow corner, under the margin of $setup_margin ns and\
+        $setup_before ns before"
+    }
+  }
+  puts "eco2: slew, capacitance and fanout limit violations [join $limits_after /], [join $limits_before /] before"
+  foreach kind {slew capacitance fanout} count_before $limits_before count_after $limits_after {
+    if {$count_after > $count_before} { lappend failures "$count_after $kind limit violations, $count_before before" }
   }
 }
-puts "eco2: slew, capacitance and fanout limit violations [join $limits_after /], [join $limits_before /] before"
-foreach kind {slew capacitance fanout} count_before $limits_before count_after $limits_after {
-  if {$count_after > $count_before} { lappend failures "$count_after $kind limit violations, $count_before before" }
-}
+
 foreach failure $failures { puts "FAIL eco2: $failure" }
 if {[llength $failures]} { exit 1 }
 puts "PASS eco2: [dict size $used] spares in use, no instance changed, [dict size $changed_nets] nets routed on\
