@@ -5,7 +5,7 @@
 # again from the patched release files
 ECO_PATCHES := $(sort $(wildcard eco/saturating_counts_*.patch))
 .PHONY: eco-sources base-final base-release-match base-placement-checks eco count-saturation count-saturation-netlist \
-  wrong-bit-fails moved-spare-fails eco-faults eco-picture
+  wrong-bit-fails moved-spare-fails eco-stage-fails eco-faults eco-picture layer-changes
 eco-sources: $(STAMPS)/eco_sources
 $(eval $(call stamp,eco_patches,$(ECO_PATCHES) scripts/derive_x4.py $(shell find rtl model tb flow -type f | sort)))
 $(STAMPS)/eco_sources: $(STAMPS)/eco_patches
@@ -94,7 +94,7 @@ wrong-bit-fails: $(STAMPS)/saturating_counts $(NETLIST)
 	ECO_FAULT=wrong_bit ECO_OUTPUT=$(PLANTED)/wrong_bit/5_4_eco.odb ECO_DRC=$(PLANTED)/wrong_bit/drc.rpt \
 	  ECO_CELLS=$(PLANTED)/wrong_bit/spares.tsv ECO_NETS=$(PLANTED)/wrong_bit/nets.tsv $(ECO_STAGE_ENV) \
 	  $(DEF_CMD) eco/saturating_counts.tcl > $(PLANTED)/wrong_bit/eco.log 2>&1
-	@grep -E '^(planted|PASS|FAIL)' $(PLANTED)/wrong_bit/eco.log
+	@grep -E '^(eco2: planted fault|PASS|FAIL)' $(PLANTED)/wrong_bit/eco.log
 	@if $(EQUIV_CMD) $(PLANTED)/wrong_bit/equiv $(TOP) $(NETLIST) $(PLANTED)/wrong_bit/5_4_eco.odb $(RTL_FILES) \
 	  > $(PLANTED)/wrong_bit/equiv.log 2>&1; then echo "FAIL wrong-bit-fails: the equivalence proof passed"; exit 1; fi
 	@grep -E '^equiv .*: FAIL' $(PLANTED)/wrong_bit/equiv.log
@@ -112,7 +112,23 @@ moved-spare-fails: $(call built,$(BUILD)/final/$(TOP).gds)
 	@grep -E '^(FAIL|SIGNOFF)' $(PLANTED)/moved_spare/signoff.log
 	@grep -q -E '^FAIL +frozen' $(PLANTED)/moved_spare/signoff.log
 
-eco-faults: wrong-bit-fails moved-spare-fails
+# the stage itself must refuse a layout in which a used spare moved
+eco-stage-fails: $(STAMPS)/saturating_counts
+	rm -rf $(PLANTED)/stage
+	mkdir -p $(PLANTED)/stage
+	@if ECO_FAULT=moved_spare ECO_OUTPUT=$(PLANTED)/stage/5_4_eco.odb ECO_DRC=$(PLANTED)/stage/drc.rpt \
+	  ECO_CELLS=$(PLANTED)/stage/spares.tsv ECO_NETS=$(PLANTED)/stage/nets.tsv $(ECO_STAGE_ENV) \
+	  $(DEF_CMD) eco/saturating_counts.tcl > $(PLANTED)/stage/eco.log 2>&1; then \
+	  echo "FAIL eco-stage-fails: the stage passed a moved spare"; exit 1; fi
+	@grep -E '^eco2: planted fault' $(PLANTED)/stage/eco.log
+	@grep -E '^FAIL eco2: instances added, removed, moved' $(PLANTED)/stage/eco.log
+
+eco-faults: wrong-bit-fails moved-spare-fails eco-stage-fails
+
+# nets and mask layers that the ECO changed against release 2.0, for the run record
+layer-changes: $(call built,$(BUILD)/final/$(TOP).gds) eco/layer_changes.py
+	python3 eco/layer_changes.py --start $(BASE_BUILD)/final/$(TOP).def --eco $(BUILD)/final/$(TOP).def \
+	  --tech-lef $(PLATFORM_DIR)/lef/sg13g2_tech.lef | tee $(ECO_WORK)/layer_changes.txt
 
 # the final layout with the used spares and the new nets as routed
 eco-picture: $(call built,$(BUILD)/final/$(TOP).gds) eco/picture.py

@@ -1,7 +1,6 @@
 #!/usr/bin/env python3
-"""Frozen facts of a metal-only change, read from the start's and the change's DEF: the same instances in the same
-places, the same supply grid, pins and rows, and signal wires no higher than the top routing layer. It lists the nets
-whose pins or wires differ and the mask layers on which they do."""
+"""Nets and mask layers that a metal-only change touched, read from the start's and the change's DEF, for the run
+record. Whether the change kept the base layers is the sign-off's frozen check."""
 import argparse
 import re
 import sys
@@ -10,7 +9,6 @@ parser = argparse.ArgumentParser()
 parser.add_argument("--start", required=True, help="DEF of the layout as taped out")
 parser.add_argument("--eco", required=True, help="DEF of the changed layout")
 parser.add_argument("--tech-lef", required=True)
-parser.add_argument("--top-layer", default="Metal5", help="highest layer that signal wires may use")
 args = parser.parse_args()
 
 
@@ -118,32 +116,16 @@ def read_net(words):
 layers, vias = read_tech(args.tech_lef)
 start_header, start_pins, start_power, start_cells, start_nets = read_def(args.start, vias)
 eco_header, eco_pins, eco_power, eco_cells, eco_nets = read_def(args.eco, vias)
-failures = []
-
-# instances
-for name, fact in start_cells.items():
-    if name not in eco_cells:
-        failures.append(f"{name} removed")
-    elif eco_cells[name] != fact:
-        failures.append(f"{name} is {' '.join(eco_cells[name])}, was {' '.join(fact)}")
-failures += [f"{name} added" for name in eco_cells if name not in start_cells]
-moved = len(failures)
-
-# outline, rows, pins and supply grid
-for what, start, eco in (("die, rows and tracks", start_header, eco_header), ("pins", start_pins, eco_pins),
-                         ("supply grid", start_power, eco_power)):
-    if start != eco:
-        failures.append(f"the {what} differ")
+if not start_nets or not eco_nets:
+    sys.exit(f"layer changes: no nets read from {args.start if not start_nets else args.eco}")
 
 
-# signal wires and the mask layers that differ
 def shape_layers(shape):
     name = shape[0]
     return vias.get(name, [name])
 
 
-ceiling = layers.index(args.top_layer)
-high, changed_pins, changed_wires, mask_layers = [], [], [], set()
+changed_pins, changed_wires, mask_layers = [], [], set()
 for name, (pins, shapes) in eco_nets.items():
     start_pins_of, start_shapes = start_nets.get(name, (set(), set()))
     if pins != start_pins_of:
@@ -152,21 +134,10 @@ for name, (pins, shapes) in eco_nets.items():
         changed_wires.append(name)
         for shape in shapes ^ start_shapes:
             mask_layers.update(shape_layers(shape))
-    if any(layer in layers and layers.index(layer) > ceiling for shape in shapes for layer in shape_layers(shape)):
-        high.append(name)
-for name in start_nets:
-    if name not in eco_nets:
-        failures.append(f"net {name} removed")
-if high:
-    failures.append(f"{len(high)} signal nets above {args.top_layer}: {' '.join(high[:5])}")
-
-print(f"frozen_def: {len(start_cells)} instances compared, {moved} differ")
-print(f"frozen_def: {len(changed_pins)} nets with new or changed pins, {len(changed_wires)} with changed wires")
+removed = [name for name in start_nets if name not in eco_nets]
 order = sorted(mask_layers, key=lambda layer: layers.index(layer) if layer in layers else len(layers))
-print(f"frozen_def: mask layers that differ: {' '.join(order)}")
-for failure in failures[:20]:
-    print(f"FAIL frozen_def: {failure}")
-if failures:
-    sys.exit(1)
-print("PASS frozen_def: every instance, pin, row and supply shape as at the start, signal wires no higher than "
-      f"{args.top_layer}")
+print(f"layer changes: {len(eco_nets)} nets, {len(changed_pins)} with new or changed pins, {len(changed_wires)} with "
+      f"changed wires, {len(removed)} removed")
+print(f"layer changes: mask layers that differ: {' '.join(order) if order else 'none'}")
+print(f"layer changes: supply grid {'the same' if start_power == eco_power else 'changed'}, pins "
+      f"{'the same' if start_pins == eco_pins else 'changed'}")
