@@ -608,3 +608,97 @@ designs before the statistics unit was changed.
        2.0's record runs, where the flow read 4 and 6 ps more hold than the
        sign-off).
 
+
+Review of the saturating counts ECO
+-----------------------------------
+
+Release 2.1's plan to make OVERRUN_COUNT and LENGTH_ERROR_COUNT stop at
+0xFFFF as a metal-only ECO on release 2.0's layouts was read against the
+requirements and the released layouts of both designs. The saturating
+logic held in every case worked through it: the ordinary sequence, a core
+reset mid-stream, two events in a row from 0xFFFE, the snapshot at
+saturation, scan shift and capture, and the clock gate's enable timing.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 30 7 30 20
+
+   * - No.
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - 48
+     - In release 2.0's placed picture (run 033) part of ``u_table`` lies
+       in lane 0's band at about x 1150 to 1530 um, y 520 to 640 um, some
+       800 um from the north-east corner's spares. The 32 detector inputs
+       and two enables would run 0.8 mm or more on flop outputs, with no
+       buffer insertion allowed.
+     - medium
+     - The ECO stage reads the positions of the count registers and their
+       clock gates from the database, maps the logic onto the free spares
+       nearest to them over every region, buffers long nets with spare
+       buffers and records each new net's length and layers.
+     - The run record's tables of used spares, new nets with their
+       lengths and layers, and slack on the new paths, and the sign-off's
+       slew, capacitance and slack on the ECO layouts (runs 034 and 035).
+   * - 49
+     - After a core reset ACTIVE_LINES is 2160, so back-to-back
+       single-beat frames are each closed by the next start as a length
+       error, which ranks before the overrun rule. OVERRUN_COUNT stops at
+       1. Each pause for APB reads also lets the waiting table swap in,
+       and the next start is sampled rather than counted. The traffic
+       takes about 131,000 cycles, 3.6 times the workload run, which the
+       netlists and the mutants would repeat.
+     - medium
+     - Overruns with ACTIVE_LINES committed to 1 and tlast on every beat,
+       length errors with ACTIVE_LINES at 2, and the sampled frame after
+       each pause expected by the bench. The run (``+test=count_saturation``)
+       stays out of the bench's twelve runs: make runs it on the RTL and on
+       the final netlist, and the sign-off takes it as an extra bench for
+       coverage and mutants.
+     - The saturation run reading 0xFFFE, 0xFFFF and the counts after
+       further events, on the patched RTL and on the ECO's final netlist
+       of both designs, in ``make signoff`` (runs 034 and 035), and its
+       failure on release 2.0's RTL (run 034).
+   * - 50
+     - At the 2.1 commit the specification's Status section still says
+       that all three counts wrap, and the interface's register table says
+       nothing of saturation, because the plan put the text in a patched
+       copy.
+     - medium
+     - The specification and the interface are edited in place with
+       release qualifiers, with a row in the interface's conflicts table
+       for an event with its count at 0xFFFF.
+     - The specification's Status section and the interface's register
+       notes and Conflicts table at the release commit.
+   * - 51
+     - A tool or kit change since release 2.0 moves one filler in make's
+       rebuild of release 2.0. The ECO stage, the frozen check and
+       ``cells_moved = 0`` all compare against that rebuild and pass, but
+       the base layers are no longer release 2.0's masks.
+     - medium
+     - Before the ECO stage, make holds each rebuilt release 2.0 final DEF
+       to the hash of its release run (run 033) and fails on any
+       difference (``make base-release-match``).
+     - The base check before every ECO stage, in CI and in the record
+       and release runs (runs 034 and 035), and its failing case in the
+       sign-off's faults check on a base DEF with one cell moved.
+   * - 52
+     - The released floorplan and scan target check fails its spare item
+       (every spare input tied, every output open) on the ECO layout, and
+       it runs in CI, while the plan kept ``flow/`` as released.
+     - low
+     - A patch of the check in ``eco/`` takes the stage's list of used
+       spares, holds them connected and the unused ones to the released
+       rules. It also follows the clock trees' delay cells, where the
+       released check, written for the placed layout, stops on a final one.
+     - The patched check on the ECO layouts in CI and in the record and
+       release runs, and its failing case of an unused spare listed as used
+       (runs 034 and 035).
+
+Minor: spares, tie cells and tie nets are dont_touch, so the stage lifts
+the mark only from those that it uses; ``ports`` joins the frozen table's
+keep list; CI runs the release's ECO stage and both designs' eco2 function
+checks, and the derivative's ECO layout is built by ``make signoff`` only,
+since CI's derivative job stops at placement.
