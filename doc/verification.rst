@@ -865,3 +865,43 @@ own figures.
   checker's stage offsets come from the unit's structure, not from the
   specification, which gives no latency from the input to the memory
   ports.
+* Release 2.1's saturation run is outside the sign-off's bench and
+  gate-level simulation, which take twelve runs at most and repeat each
+  run many times. It runs in ``make signoff`` on the patched RTL and on
+  the ECO's final netlist, in CI on the RTL, and as an extra bench in the
+  sign-off's coverage and mutants, which the release bars leave out.
+* The default mutant draw on release 2.1's patched RTL holds no mutant in
+  the new logic; the draws with ``--seed 2`` and ``--seed 5`` hold one
+  each, which the saturation run caught. The draws with ``--seed 3``, ``4``
+  and ``5`` leave survivors in release 2.0's logic, which the ECO does not
+  touch: ``read_clear_q`` of field 5 and ``sample_count_q`` of the
+  statistics unit, ``access_engine_q`` of field 0 and ``mem_clear`` of the
+  analysis never reset, bit 20 of field 6's memory write data stuck at 0,
+  ``!sum_valid_q`` inverted and ``last_field`` stuck at 1 in the analysis's
+  next state, a lane's ``rounded_sum[43]`` stuck at 0, a constant bit of
+  the line lane's wrap, the divider's ``overflow_q`` stuck at 0,
+  ``duration_sum_q[2]`` stuck at 0, the configuration synchronizer's
+  ``stage_matrix`` stuck at 1 and field 5's ``read_sample_q`` stuck at 0 in
+  its write select (run 034). No test was written for them in release 2.1.
+* The ECO stage holds the whole layout's hold at no worse than before where
+  it was already under the stage's margin of 0.1 ns: the derivative's
+  released layout reads 0.081 ns on ``tbl_order[4]`` in the stage's timing
+  at the fast corner (0.102 ns in the sign-off). Every new path and the
+  count registers' paths must meet the margin.
+* In the release one long net of the new logic (351 um) found no free
+  spare buffer within 40 um of its driver, and the count bits run up to
+  724 um from their registers to the detectors. The sign-off's slew,
+  capacitance and timing checks pass on them (run 034).
+* Release 2.1's views read back the thinnest output hold at 0.015 ns at
+  the fast corner on ``m_axis_tdata[133]`` (release), against 0.022 ns in
+  release 2.0, and the latest ``core_clk`` register arrival moves by 7 to
+  21 ps, although the clock trees' cells, places and wires are release
+  2.0's. The cause was not traced (run 034).
+* The equivalence checker ended the planted wrong-bit fault inconclusive,
+  with one failing point named in the release and 16 points undecided in
+  the derivative, rather than with a counterexample. Both fail the check.
+* The derivative's ECO leaves one tie net, ``spare_ne_low_163``, with no
+  load. The sign-off's structure check passes it.
+* Only the patched copy of the floorplan and scan target check follows the
+  clock trees' delay cells; the released check reads the placed layout,
+  where there are none.
