@@ -495,6 +495,110 @@ placement also holds each lane band to 95% of its room, because it
 spreads cells evenly and the added cells would otherwise raise every band
 over its limit.
 
+Release 2.1: saturating error counts
+------------------------------------
+
+Release 2.1 changes one thing for software: OVERRUN_COUNT and
+LENGTH_ERROR_COUNT stop at 0xFFFF and keep that value until a core reset
+(interface document, Registers). The change is a metal-only ECO on release
+2.0's layouts of both designs, built as ``ellsworth_cfa_eco2`` and
+``ellsworth_cfa_x4_eco2``. The top level keeps its name, ports, pins,
+outline, supply grid, clock trees and every cell in its place, fillers
+included, so release 2.0's base layers serve release 2.1 unchanged. Only
+Metal1 to Metal5 and Via1 to Via4 differ (Metal1 only where a new wire
+lands on a cell pin through Via1); TopVia1, TopMetal1 and TopMetal2 are as
+released.
+
+Each count's clock gate (``u_table.u_overrun_gate``,
+``u_table.u_length_error_gate``) now takes the event gated by "count below
+0xFFFF", built from 17 spare gates a count (10 NAND2, 6 NOR2, 1 inverter)
+and spare buffers on long nets:
+
+======================  ===========================  ===========================
+Item                    Release                      Derivative
+======================  ===========================  ===========================
+spares used             41: lane0 23, ch2 14, ch1 4  34, all in ne
+by kind                 20 nand2, 12 nor2, 2 inv,    20 nand2, 12 nor2, 2 inv
+                        7 buf
+new nets                41, 5,350 um in all, the     34, 1,904 um in all, the
+                        longest 759 um               longest 242 um
+count bits rerouted     32, the longest 724 um       32, the longest 179 um
+                        (``overrun_count_q[1]``)
+other nets rerouted     2, moved by the router       none
+======================  ===========================  ===========================
+
+In the release the 32 count registers lie in lane 0's band at x 1164 to
+1433 um, y 533 to 635 um, with their clock gates beside them, so the stage
+took lane 0's and the channels' spares rather than the corner's, some
+800 um away. The derivative's lie in the north-east corner at x 2236 to
+2388 um, y 934 to 1013 um, among its spares. One tie net of the derivative,
+``spare_ne_low_163``, drives no input any more, since the ECO used every
+spare on it. Its tie cell stays in place.
+
+Release 2.1's views are written from the ECO layouts by the same
+``make views``. The LEF abstract's pins are release 2.0's, and its
+obstructions differ only where a new wire fills a gap between two of
+release 2.0's on Metal1 to Metal5. The latest register clock arrival on
+``core_clk`` moves from 2.957 to 2.978 ns at the slow corner and from
+1.160 to 1.167 ns at the fast one, and the Liberty's longest clock path by
+about as much, although the clock trees' cells, places and wires are
+release 2.0's. The cause was not traced; the new wires beside clock wires
+are the likely one. The thinnest output hold read back at the fast corner
+falls from 0.022 to 0.015 ns on ``m_axis_tdata[133]`` (release, run 034).
+The derivative's read-back differs from release 2.0's by 1 ps at most,
+its thinnest output hold staying at 0.022 ns on ``tbl_order[4]``.
+
+The block's own sign-off of release 2.1 (run 034) reads the same worst
+setup as release 2.0 and hold within 2 ps of it:
+
+============================  ======================  ======================
+Figure                        Release 2.1             Derivative 2.1
+============================  ======================  ======================
+setup, slow, func / shift     +0.243 / +16.720 ns     +0.265 / +16.656 ns
+hold, fast, func / shift      +0.107 / +0.108 ns      +0.102 / +0.105 ns
+power on the workload         97.58 mW (97.57 in      99.86 mW (the same as
+                              release 2.0)            release 2.0's)
+static IR drop                0.120%                  0.100%
+mean core_clk insertion,      2.679 ns                2.978 ns
+slow
+============================  ======================  ======================
+
+The other figures on this page are release 2.0's, measured on its
+layouts. Of those that the sign-off reports, the release's port registers
+now lie within 299 ps of the mean clock arrival (280 ps in release 2.0),
+and the derivative's are unchanged.
+
+Spares left
+~~~~~~~~~~~
+
+The spares that the next ECO finds, by region and kind, after release
+2.1. Every spare flop and MUX2 is still free.
+
+======  ====  =====  ====  ====  ===  ====
+Region  inv   nand2  nor2  mux2  buf  flop
+======  ====  =====  ====  ====  ===  ====
+lane0   8     0      3     5     1    5
+ch0     10    10     10    5     5    5
+ch1     10    8      9     5     4    5
+ch2     10    2      6     5     3    5
+ne      148   148    148   74    74   74
+======  ====  =====  ====  ====  ===  ====
+
+The derivative's:
+
+======  ====  =====  ====  ====  ===  ====
+Region  inv   nand2  nor2  mux2  buf  flop
+======  ====  =====  ====  ====  ===  ====
+ch0     12    12     12    6     6    6
+ch1     14    14     14    7     7    7
+ch2     18    18     18    9     9    9
+ne      190   172    180   96    96   96
+======  ====  =====  ====  ====  ===  ====
+
+Near the release's counts, lane 0's band has no NAND2 and three NOR2
+spares left, and the channels 21 NAND2 and 25 NOR2. A later ECO there
+reaches the corner's spares over about 800 um.
+
 Not checked
 -----------
 

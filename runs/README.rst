@@ -51,6 +51,8 @@ Run  Commit   Stage reached    WNS     TNS     Hold    Overflow  DRC  Area   Rec
 032  277a6c7  x4 GDS, record   +0.265  0       +0.102  n/a       0    1.934  ``032-release-2.0-record.rst``
 033  7de76b7  GDS, release     +0.243  0       +0.106  1         0    1.564  ``033-release-2.0.rst``
 033  7de76b7  x4, release      +0.265  0       +0.102  1         0    1.934  ``033-release-2.0.rst``
+034  b3f23f5  ECO, record      +0.243  0       +0.107  n/a       0    1.564  ``034-saturating-counts-record.rst``
+034  b3f23f5  x4 ECO, record   +0.265  0       +0.102  n/a       0    1.934  ``034-saturating-counts-record.rst``
 ===  =======  ===============  ======  ======  ======  ========  ===  =====  ==============================
 
 Hold, overflow and DRC count are reported from routing on. The synthesis
