@@ -725,16 +725,58 @@ checks that read the run's results, the view read-back among them.
 extra DRC rules at this size, which the record runs of run 032 ran on the
 same layouts without a marker (862 rules).
 
+Release 2.1
+~~~~~~~~~~~
+
+Release 2.1 makes the two error counts saturate as a metal-only ECO on
+release 2.0's layouts (Saturating counts ECO above). ``make signoff`` with
+``--record`` of each ECO design at commit b3f23f5 ran every check of the
+sign-off, the frozen check, the cell goals and the kit's extra DRC rules
+included, every own check with its failing case and the checks that read
+the run's results, and wrote the record (run 034)::
+
+   SIGNOFF PASS ellsworth_cfa_eco2: 31 passed; not applicable: rebuilt, levels, record
+   SIGNOFF PASS ellsworth_cfa_x4_eco2: 31 passed; not applicable: rebuilt, levels, record
+
+Release 2.1 releases both ECO designs from commit 268bd83. ``make
+release`` of each there, from fresh checkouts with empty build folders and
+at the record runs' thread counts, rebuilt release 2.0 byte for byte, held
+it to run 033's hash, and rebuilt the ECO's final DEFs of run 034 byte for
+byte (run 035)::
+
+   SIGNOFF PASS ellsworth_cfa_eco2: 32 passed; not applicable: rebuilt, levels
+   SIGNOFF PASS ellsworth_cfa_x4_eco2: 32 passed; not applicable: rebuilt, levels
+
+Closed at release 2.1, for each ECO design, were every check of the
+sign-off in both modes at every corner, the frozen check against release
+2.0's final DEF with nothing excepted, the goals (power and the cells
+added, removed, moved and resized at 0), the faults check with six
+planted faults, the record check, every own check with its failing case
+and the checks that read the run's results. ``signoff/pending`` did not
+exist.
+
 Slack by mode and corner
 ~~~~~~~~~~~~~~~~~~~~~~~~
 
-Slack in ns, both designs from run 033, which equals run 032:
+Slack in ns, both designs from run 033, which equals run 032 (release
+2.0):
 
 ==========  =====  ==========  ==========  ==========  ==========  ==========  ==========
 Design      Mode   Setup slow  Setup typ   Setup fast  Hold slow   Hold typ    Hold fast
 ==========  =====  ==========  ==========  ==========  ==========  ==========  ==========
 release     func   +0.243      +2.491      +2.900      +0.255      +0.162      +0.106
 release     shift  +16.721     +17.812     +18.402     +0.267      +0.174      +0.110
+derivative  func   +0.265      +2.270      +3.038      +0.271      +0.169      +0.102
+derivative  shift  +16.656     +17.784     +18.391     +0.281      +0.171      +0.105
+==========  =====  ==========  ==========  ==========  ==========  ==========  ==========
+
+Release 2.1, both ECO designs from run 034:
+
+==========  =====  ==========  ==========  ==========  ==========  ==========  ==========
+Design      Mode   Setup slow  Setup typ   Setup fast  Hold slow   Hold typ    Hold fast
+==========  =====  ==========  ==========  ==========  ==========  ==========  ==========
+release     func   +0.243      +2.491      +2.901      +0.255      +0.162      +0.107
+release     shift  +16.720     +17.811     +18.401     +0.266      +0.172      +0.108
 derivative  func   +0.265      +2.270      +3.038      +0.271      +0.169      +0.102
 derivative  shift  +16.656     +17.784     +18.391     +0.281      +0.171      +0.105
 ==========  =====  ==========  ==========  ==========  ==========  ==========  ==========

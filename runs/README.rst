@@ -53,6 +53,8 @@ Run  Commit   Stage reached    WNS     TNS     Hold    Overflow  DRC  Area   Rec
 033  7de76b7  x4, release      +0.265  0       +0.102  1         0    1.934  ``033-release-2.0.rst``
 034  b3f23f5  ECO, record      +0.243  0       +0.107  n/a       0    1.564  ``034-saturating-counts-record.rst``
 034  b3f23f5  x4 ECO, record   +0.265  0       +0.102  n/a       0    1.934  ``034-saturating-counts-record.rst``
+035  268bd83  ECO, release     +0.243  0       +0.107  n/a       0    1.564  ``035-release-2.1.rst``
+035  268bd83  x4 ECO, release  +0.265  0       +0.102  n/a       0    1.934  ``035-release-2.1.rst``
 ===  =======  ===============  ======  ======  ======  ========  ===  =====  ==============================
 
 Hold, overflow and DRC count are reported from routing on. The synthesis
