@@ -381,8 +381,9 @@ floorplan and scan target check, which since then passes the hold stage's
 delay cells on a final layout, and the ECO designs are gone from main.
 The testbench and model are the locked ones, byte for byte the patched
 files of release 1.2. The scripts that a later functional ECO can use
-again stay in ``eco/`` (the cone copy, the frozen table and the ECO
-picture), with the equivalence step that finds the points in ``tools/``.
+again stay in ``eco/`` (the cone copy and the frozen table), with the
+equivalence step that finds the points in ``tools/``. The ECO picture now
+draws release 2.1's spares and nets.
 The scaled extraction is now the flow's own.
 
 Release 1.2's layout stage started from the base design's final
