@@ -26,10 +26,17 @@ module cfa_config_sync (
                                               16'h0000, 16'h0000, 16'h1000};
 
   logic         request_q;
+  logic         returning_q;
+  logic         taken_pclk;
+  logic         withdrawn_pclk;
   logic         acknowledge_pclk;
+  logic         complete_pclk;
+  logic         core_reset_pclk;
   logic         request_core;
   logic         request_seen_q;
-  logic         acknowledge_q;
+  logic         taken_q;
+  logic         withdrawn_q;
+  logic         acknowledge_core;
   logic         stage_matrix;
   logic         matrix_clk;
   logic [143:0] matrix_q;
@@ -54,22 +61,31 @@ module cfa_config_sync (
   logic [180:0] status_q;
 
   // commit request, pclk side
+  // The core answers with two bits that change one at a time: taken alone is its acknowledge, taken and
+  // withdrawn end the transfer, and neither is a core reset. A reset seen after the request was dropped
+  // raises it again, so that the core takes the commit set once more.
+  cfa_sync #(.WIDTH(2)) u_acknowledge_sync (
+    .clk      (pclk),
+    .rst_n    (pclk_rst_n),
+    .async_in ({taken_q, withdrawn_q}),
+    .sync_out ({taken_pclk, withdrawn_pclk})
+  );
+
+  assign acknowledge_pclk = taken_pclk && !withdrawn_pclk;
+  assign complete_pclk    = taken_pclk && withdrawn_pclk;
+  assign core_reset_pclk  = !taken_pclk && !withdrawn_pclk;
+
   always_ff @(posedge pclk or negedge pclk_rst_n) begin
     if (!pclk_rst_n) begin
-      request_q <= 1'b0;
+      request_q   <= 1'b0;
+      returning_q <= 1'b0;
     end else begin
-      request_q <= commit || (request_q && !acknowledge_pclk);
+      request_q   <= commit || (request_q && !acknowledge_pclk) || (returning_q && core_reset_pclk);
+      returning_q <= (request_q && acknowledge_pclk) || (returning_q && !complete_pclk && !core_reset_pclk);
     end
   end
 
-  cfa_sync u_acknowledge_sync (
-    .clk      (pclk),
-    .rst_n    (pclk_rst_n),
-    .async_in (acknowledge_q),
-    .sync_out (acknowledge_pclk)
-  );
-
-  assign pending = request_q || acknowledge_pclk;
+  assign pending = request_q || acknowledge_pclk || (returning_q && !complete_pclk);
 
   // commit request, core side
   cfa_sync u_request_sync (
@@ -82,17 +98,21 @@ module cfa_config_sync (
   always_ff @(posedge core_clk or negedge core_rst_n) begin
     if (!core_rst_n) begin
       request_seen_q <= 1'b0;
-      acknowledge_q  <= 1'b0;
+      taken_q        <= 1'b0;
+      withdrawn_q    <= 1'b0;
     end else begin
       request_seen_q <= request_core;
-      acknowledge_q  <= request_core && (acknowledge_q || cfg_take);
+      taken_q        <= taken_q || cfg_take;
+      withdrawn_q    <= taken_q && (withdrawn_q ? !cfg_take : !request_core);
     end
   end
+
+  assign acknowledge_core = taken_q && !withdrawn_q;
 
   // the lanes copy the matrix in the cfg_take cycle, so it is staged on the
   // first cycle of the request and cfg_request waits one cycle for it
   assign stage_matrix = request_core && !request_seen_q;
-  assign cfg_request  = request_core && request_seen_q && !acknowledge_q;
+  assign cfg_request  = request_core && request_seen_q && !acknowledge_core;
 
   cfa_clock_gate u_matrix_gate (
     .clk         (core_clk),

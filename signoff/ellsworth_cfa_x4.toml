@@ -43,8 +43,8 @@ reason = "APB byte address bits 1:0 are ignored (word access) and every register
 
 [[crossing]]
 scheme = "synchroniser"
-from = ["u_config_sync.request_q", "u_config_sync.acknowledge_q", "u_config_sync.status_request_q", "u_config_sync.status_acknowledge_q"]
-reason = "four-phase handshakes of the configuration commit (pclk to core_clk) and the status snapshot (core_clk to pclk): each request and acknowledge crosses through a two-flop synchronizer"
+from = ["u_config_sync.request_q", "u_config_sync.taken_q", "u_config_sync.withdrawn_q", "u_config_sync.status_request_q", "u_config_sync.status_acknowledge_q"]
+reason = "four-phase handshakes of the configuration commit (pclk to core_clk) and the status snapshot (core_clk to pclk): each request and acknowledge crosses through a two-flop synchronizer, and the core answers a commit with two bits that change one at a time"
 
 [[crossing]]
 scheme = "reset"
