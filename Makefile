@@ -4,38 +4,26 @@ SHELL := /bin/bash
 BUILD := build/$(DESIGN)
 
 # the release, or the four-lane derivative of the same units, each with its own description, flow settings and
-# benches, and each with release 2.1's metal-only ECO (eco2) on its release 2.0 layout
-SATURATING_ECO := $(filter %_eco2,$(DESIGN))
-BASE_DESIGN := $(DESIGN:_eco2=)
-TOP := $(BASE_DESIGN)
-ifeq ($(BASE_DESIGN),ellsworth_cfa)
+# benches
+TOP := $(DESIGN)
+ifeq ($(DESIGN),ellsworth_cfa)
 DESCRIPTION := design.json
 FLOW_CONFIG := flow/config.mk
 BENCH_DIR := tb
 BENCH_TOP := ellsworth_cfa_tb
 XCHECK_TOP := ellsworth_cfa_xcheck_tb
 SCAN_SHIFT_TOP := scan_shift_tb
-else ifeq ($(BASE_DESIGN),ellsworth_cfa_x4)
-DESCRIPTION := designs/$(BASE_DESIGN).json
-FLOW_CONFIG := flow/$(BASE_DESIGN).mk
+else ifeq ($(DESIGN),ellsworth_cfa_x4)
+DESCRIPTION := designs/$(DESIGN).json
+FLOW_CONFIG := flow/$(DESIGN).mk
 BENCH_DIR := tb/x4
-BENCH_TOP := $(BASE_DESIGN)_tb
-XCHECK_TOP := $(BASE_DESIGN)_xcheck_tb
-SCAN_SHIFT_TOP := $(BASE_DESIGN)_scan_shift_tb
+BENCH_TOP := $(DESIGN)_tb
+XCHECK_TOP := $(DESIGN)_xcheck_tb
+SCAN_SHIFT_TOP := $(DESIGN)_scan_shift_tb
 else
-$(error DESIGN is ellsworth_cfa or ellsworth_cfa_x4, or either with _eco2, not $(DESIGN))
+$(error DESIGN is ellsworth_cfa or ellsworth_cfa_x4, not $(DESIGN))
 endif
 MODEL_DIR := model
-
-# An ECO design reads the patched copy of the RTL, model, benches and floorplan check, and its layout starts from
-# the base design's final database.
-ECO_SOURCES := $(BUILD)/src
-ifneq ($(SATURATING_ECO),)
-DESCRIPTION := designs/$(DESIGN).json
-BENCH_DIR := $(ECO_SOURCES)/$(BENCH_DIR)
-MODEL_DIR := $(ECO_SOURCES)/model
-BASE_BUILD := build/$(BASE_DESIGN)
-endif
 include tools/tools.mk
 include tools/eco.mk
 
@@ -79,7 +67,7 @@ $(eval $(call stamp,grt,flow/pre_global_route.tcl))
 
 # synthesis
 synth: $(NETLIST)
-$(BUILD)/synth/$(TOP).v: $(if $(SATURATING_ECO),$(STAMPS)/eco_sources) $(STAMPS)/synth
+$(BUILD)/synth/$(TOP).v: $(STAMPS)/synth
 	@test -n "$(RTL_FILES)" || { echo "synth: no RTL in rtl/"; exit 1; }
 	mkdir -p $(BUILD)/synth
 	$(SYNTH_CMD) $(TOP) $(BUILD)/synth $(SDC) $(RTL_FILES) 2>&1 | tee $(BUILD)/synth/synth.log
@@ -126,7 +114,6 @@ $(BUILD)/4_cts_timing.txt: $(BUILD)/4_cts.def flow/stage_timing.tcl
 # floorplan and scan targets on the floorplan and placed DEF files and the flow's settings
 CHECK_FLOORPLAN_DEF := $(BUILD)/2_floorplan.def
 CHECK_PLACED_DEF ?= $(BUILD)/3_place.def
-ifeq ($(SATURATING_ECO),)
 check-targets: $(call built,$(CHECK_FLOORPLAN_DEF) $(CHECK_PLACED_DEF))
 	FLOORPLAN_DEF=$(CHECK_FLOORPLAN_DEF) PLACED_DEF=$(CHECK_PLACED_DEF) FLOW_CONFIG=$(FLOW_CONFIG) \
 	  $(STAGE_ENV) $(DEF_CMD) flow/check_targets.tcl 2>&1 | grep -E '^(PASS|FAIL|OPEN|placed design|check targets)|ERROR|Error'
@@ -138,7 +125,6 @@ check-targets: $(call built,$(CHECK_FLOORPLAN_DEF) $(CHECK_PLACED_DEF))
 check-targets-fails: $(call built,$(CHECK_FLOORPLAN_DEF) $(CHECK_PLACED_DEF))
 	PLANTED_DIR=$(PLANTED)/targets FLOORPLAN_DEF=$(CHECK_FLOORPLAN_DEF) PLACED_DEF=$(CHECK_PLACED_DEF) \
 	  FLOW_CONFIG=$(FLOW_CONFIG) DEF_CMD="$(DEF_CMD)" $(STAGE_ENV) tests/cases/placement_faults.sh
-endif
 
 cts: $(BUILD)/4_cts.def
 $(BUILD)/4_cts.def: $(BUILD)/3_place.def $(STAMPS)/cts
@@ -162,7 +148,6 @@ $(BUILD)/5_route.def: $(BUILD)/5_1_grt.def
 # filled. The repair commands themselves stand in the hooks, since they take the router's own options.
 # a setting of the flow as make reads it, includes followed
 flow_setting = $(shell printf 'include $(FLOW_CONFIG)\n$$(info $$($(1)))\nnone: ;\n' | $(MAKE) --no-print-directory -s -f -)
-ifeq ($(SATURATING_ECO),)
 ECO_HOLD_TCL ?= tools/eco_hold.tcl
 ECO_POWER_TCL ?= tools/eco_power.tcl
 $(eval $(call stamp,eco,flow/eco.tcl flow/extract.tcl flow/pre_global_route.tcl $(SDC) flow/config.mk $(FLOW_CONFIG) tools/tools.mk \
@@ -193,9 +178,6 @@ eco-fails: $(BUILD)/5_route.def
 	  '^FAIL eco: [0-9]+ slew limit violations' '^eco: .* of which [1-9][0-9]* legalized'; do \
 	  grep -E "$$pattern" $(PLANTED)/eco/eco.log || { echo "FAIL eco-fails: no line '$$pattern' in $(PLANTED)/eco/eco.log"; status=1; }; \
 	done; exit $$status
-else
-include eco/saturating_counts.mk
-endif
 
 # final database and its GDS with the cells' and memories' layouts, copied where sign-off reads them. The block has
 # no metal fill, so the finish's fill step would only copy the routed database: the ECO's database takes its place.
@@ -293,27 +275,56 @@ build/scan_shift/$(DESIGN).v: $(BUILD)/6_final.def flow/write_verilog.tcl
 	mkdir -p $(@D)
 	STAGE_ODB=$(RESULTS)/6_final.odb STAGE_VERILOG=$@ $(DEF_CMD) flow/write_verilog.tcl
 
+# Both error counts driven to 0xFFFF by traffic, on the RTL and on the final netlist. The run and the model's
+# saturating counts are patches to copies of the bench and the model, which stay as the specification holds them.
+SATURATION_PATCHES := eco/saturating_counts_bench.patch eco/saturating_counts_model.patch
+SATURATION_SOURCES := $(BUILD)/saturation
+.PHONY: saturation-sources count-saturation count-saturation-netlist
+saturation-sources: $(STAMPS)/saturation_sources
+$(eval $(call stamp,saturation_patches,$(SATURATION_PATCHES) scripts/derive_x4.py $(shell find rtl tb model -type f | sort)))
+$(STAMPS)/saturation_sources: $(STAMPS)/saturation_patches
+	rm -rf $(SATURATION_SOURCES)
+	mkdir -p $(SATURATION_SOURCES)
+	cp -r rtl model tb $(SATURATION_SOURCES)/
+	for patch in $(SATURATION_PATCHES); do patch -p1 -s -d $(SATURATION_SOURCES) < $$patch || exit 1; done
+	python3 scripts/derive_x4.py --root $(SATURATION_SOURCES)
+	cp $< $@
+
+SATURATION_ARGS = $(SATURATION_SOURCES)/model/cfa_model_pkg.sv $(SATURATION_SOURCES)/$(BENCH_DIR)/$(BENCH_TOP).sv \
+  +test=count_saturation +period_ns=7.501
+define saturation_run
+	mkdir -p $(SIM_CACHE)
+	$(call BENCH_SIM_CMD,$(BENCH_TOP)) $(1) $(SATURATION_ARGS) > $(SATURATION_SOURCES)/$(2).log 2>&1 || true
+	@grep -E 'BENCH (PASS|FAIL)|saturation' $(SATURATION_SOURCES)/$(2).log | tail -5
+	@test "$$(grep -v '^\s*$$' $(SATURATION_SOURCES)/$(2).log | tail -1)" = "BENCH PASS" \
+	  && ! grep -q 'BENCH FAIL' $(SATURATION_SOURCES)/$(2).log \
+	  || { echo "FAIL count saturation on $(2): see $(SATURATION_SOURCES)/$(2).log"; exit 1; }
+endef
+count-saturation: saturation-sources
+	$(call saturation_run,$(RTL_FILES),count_saturation_rtl)
+
+count-saturation-netlist: $(call built,saturation-sources build/scan_shift/$(DESIGN).v)
+	$(call saturation_run,build/scan_shift/$(DESIGN).v,count_saturation_netlist)
+
 clean:
 	rm -rf $(BUILD)
 
 # reference model against its hand-worked cases
-model-check: $(if $(SATURATING_ECO),eco-sources)
+model-check:
 	mkdir -p $(SIM_CACHE)
 	$(MODEL_CHECK_CMD) $(MODEL_DIR)/cfa_model_pkg.sv $(MODEL_DIR)/check_model.sv
 
 # no control output unknown after reset, four-state
-xcheck: $(if $(SATURATING_ECO),$(call built,eco-sources))
+xcheck:
 	mkdir -p $(SIM_CACHE)
 	$(XCHECK_CMD) $(RTL_FILES) $(BENCH_DIR)/$(XCHECK_TOP).sv
 
 # the testbench on the RTL, and its mutants, by the sign-off command
-comma := ,
-FUNCTION_CHECKS := lock,design,bench$(if $(SATURATING_ECO),,$(comma)coverage)
-bench: $(if $(SATURATING_ECO),eco-sources)
-	signoff run signoff/$(DESIGN).toml -j $(THREADS) --only $(FUNCTION_CHECKS) --out build/signoff/$(DESIGN)-function
+bench: saturation-sources
+	signoff run signoff/$(DESIGN).toml -j $(THREADS) --only lock,design,bench,coverage --out build/signoff/$(DESIGN)-function
 
 MUTANT_SEED ?=
-mutants: $(if $(SATURATING_ECO),eco-sources)
+mutants: saturation-sources
 	signoff run signoff/$(DESIGN).toml -j $(THREADS) --only mutants $(if $(MUTANT_SEED),--seed $(MUTANT_SEED)) \
 	  --out build/signoff/$(DESIGN)-mutants$(if $(MUTANT_SEED),-seed$(MUTANT_SEED))
 
@@ -330,7 +341,7 @@ layout-signoff: final
 
 # feed points of the IR-drop analysis at the chip's TopMetal2 crossings, found on the final layout's straps.
 # The sign-off reads the committed copy, which must match the layout.
-SOURCES := signoff/$(BASE_DESIGN).sources.toml
+SOURCES := signoff/$(DESIGN).sources.toml
 SOURCE_GRID = --pitch 200 --offset 50
 power-sources: $(call built,$(BUILD)/final/$(TOP).gds)
 	python3 flow/power_sources.py --def $(BUILD)/final/$(TOP).def $(SOURCE_GRID) --output $(BUILD)/power_sources.toml
@@ -374,8 +385,8 @@ READBACK := $(BUILD)/readback
 READBACK_TABLE := $(BUILD)/views/readback.txt
 READBACK_SESSIONS := func_slow func_fast shift_slow shift_fast
 READBACK_ENV = DESIGN=$(TOP) PLATFORM_DIR=$(PLATFORM_DIR) SIGNOFF_TIMING=$(SIGNOFF_OUT)/timing
-READBACK_LIMITS = python3 flow/readback_limits.py --limits signoff/$(BASE_DESIGN).limits.toml
-view-readback: $(call built,$(VIEWS)/$(TOP).lef) flow/read_views.tcl flow/readback_limits.py signoff/$(BASE_DESIGN).limits.toml
+READBACK_LIMITS = python3 flow/readback_limits.py --limits signoff/$(DESIGN).limits.toml
+view-readback: $(call built,$(VIEWS)/$(TOP).lef) flow/read_views.tcl flow/readback_limits.py signoff/$(DESIGN).limits.toml
 	mkdir -p $(READBACK) $(dir $(READBACK_TABLE))
 	rm -f $(READBACK)/*.txt $(READBACK)/limits_*.tcl $(READBACK_TABLE)
 	$(READBACK_LIMITS) --mode func --output $(READBACK)/limits_func.tcl
@@ -412,20 +423,12 @@ faults:
 # the level from its sources to GDS, every own check, then the whole sign-off run and the checks that read its
 # results. Every check runs even after one fails, and the target fails unless all pass and the verdict is
 # SIGNOFF PASS.
-ifeq ($(SATURATING_ECO),)
 OWN_CHECKS := model-check xcheck stats-check stats-check-fails memory-accesses regions timing-limit check-targets \
   check-targets-fails final-timing slice-check clock-report scan-shift equiv power-sources scan-clock-fails eco-fails \
-  tap-report
-else
-# The ECO keeps the base's placement, so the placement checks are the base design's; the statistics unit and the
-# memory accesses are release 2.0's and checked on the base.
-OWN_CHECKS := model-check xcheck base-placement-checks base-release-match check-targets check-targets-fails \
-  final-timing slice-check clock-report scan-shift equiv power-sources scan-clock-fails tap-report count-saturation \
-  count-saturation-netlist
-endif
+  tap-report count-saturation count-saturation-netlist
 RESULT_CHECKS := current-density view-readback power-breakdown current-density-fails view-readback-fails power-breakdown-fails
 SIGNOFF_FLAGS ?=
-signoff: final views
+signoff: final views saturation-sources
 	@status=0; \
 	for check in $(OWN_CHECKS); do \
 	  $(MAKE) --no-print-directory $$check || { echo "FAIL own check: make $$check"; status=1; }; \
@@ -524,7 +527,7 @@ derived:
 # their read-back are left to make signoff.
 CI_RELEASE := derived model-check xcheck stats-check stats-check-fails bench mutants place regions timing timing-limit \
   check-targets check-targets-fails early final final-timing slice-check clock-report scan-shift scan-clock-fails equiv \
-  power-sources layout-signoff picture eco2
+  power-sources layout-signoff picture count-saturation
 CI_VARIANT_THREADS ?= 4
 .PHONY: ci-release ci-variants
 ci:
@@ -535,14 +538,8 @@ ci-release:
 
 ci-variants:
 	$(MAKE) --no-print-directory -j1 THREADS=$(CI_VARIANT_THREADS) SIM_CACHE=build/poppy-variants ci-x4
-	$(MAKE) --no-print-directory -j1 THREADS=$(CI_VARIANT_THREADS) SIM_CACHE=build/poppy-variants DESIGN=ellsworth_cfa_x4_eco2 bench \
+	$(MAKE) --no-print-directory -j1 THREADS=$(CI_VARIANT_THREADS) SIM_CACHE=build/poppy-variants DESIGN=ellsworth_cfa_x4 \
 	  count-saturation
-
-# release 2.1's ECO stage on the release's routed layout, after the base check, and its function checks with the
-# count saturation run, which the sign-off's bench check leaves out
-.PHONY: eco2
-eco2:
-	$(MAKE) --no-print-directory DESIGN=ellsworth_cfa_eco2 base-release-match eco bench count-saturation
 
 # sign-off power by class and by unit, the flow's flat-named cells placed by the cells they drive, checked against
 # the run's report.json; the failing case drops the memories' rows from a copy of the power table

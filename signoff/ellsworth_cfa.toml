@@ -23,6 +23,13 @@ sdc = ["constraints/ellsworth_cfa.sdc"]
 [[macro]]
 name = "RM_IHPSG13_2P_512x32_c2_bm_bist"
 
+# both error counts driven to 0xFFFF by traffic: about 137,000 cycles, so it stays out of the bench's twelve runs,
+# which the netlists and mutants repeat many times. Its bench and model are patched copies (make saturation-sources).
+[[extra_bench]]
+top = "ellsworth_cfa_tb"
+files = ["build/ellsworth_cfa/saturation/model/cfa_model_pkg.sv", "build/ellsworth_cfa/saturation/tb/ellsworth_cfa_tb.sv"]
+plusargs = ["+test=count_saturation"]
+
 [[inserted]]
 hold = { scan_en = 0 }
 ports = ["scan_in*", "scan_out*"]
