@@ -137,6 +137,7 @@ package cfa_bench_pkg;
   class cfa_bench;
     virtual cfa_bench_if vif;
     real core_period = 7.501;
+    real pclk_period = 20.0;
     inputs_t drive = '0;
     event driven;
 
@@ -1127,8 +1128,8 @@ package cfa_bench_pkg;
       real since = $realtime - vif.pclk_rise_time;
       if (since < 1.2)
         #(1.2 - since);
-      else if (since > 20.0 - 1.2)
-        #(20.0 - since + 1.2);
+      else if (since > pclk_period - 1.2)
+        #(pclk_period - since + 1.2);
     endtask
 
     task assert_core_reset();
@@ -2824,7 +2825,6 @@ module ellsworth_cfa_tb;
 
   real      core_period = 7.501;
   real      core_high = 3.751;
-  real      core_low = 3.75;
   real      pclk_phase = 3.3;
   real      watchdog_ns = 20.0e6;
   string    name = "workload";
@@ -2941,21 +2941,21 @@ module ellsworth_cfa_tb;
       core_period = 7.501;
     void'($value$plusargs("test=%s", name));
     void'($value$plusargs("seed=%d", seed));
-    core_high = $floor(core_period * 500.0 + 0.5) / 1000.0;
-    core_low = core_period - core_high;
     bench = new(bus, core_period, name, seed);
 
+    // the reset sweep changes both periods for a while
     fork
       forever begin
-        #(core_low) core_clk = 1'b1;
+        core_high = $floor(bench.core_period * 500.0 + 0.5) / 1000.0;
+        #(bench.core_period - core_high) core_clk = 1'b1;
         #(core_high) core_clk = 1'b0;
       end
       begin
         #(pclk_phase);
         forever begin
           pclk = 1'b1;
-          #(10.0) pclk = 1'b0;
-          #(10.0);
+          #(bench.pclk_period / 2.0) pclk = 1'b0;
+          #(bench.pclk_period / 2.0);
         end
       end
       begin
