@@ -153,6 +153,8 @@ package cfa_bench_pkg;
     // core side
     bit      core_in_reset = 1'b0;
     real     core_assert_time = -1.0;
+    int      core_assert_pclk_cycle = 1000000;
+    bit      pending_after_core_reset = 1'b0;
     int      core_release_edge = -1000000;
     int      core_resets = 0;
     beat_t   expected[$];
@@ -1134,6 +1136,11 @@ package cfa_bench_pkg;
 
     task assert_core_reset();
       core_assert_time = $realtime;
+      // a pclk edge at the instant of the fall counts as before it, whether or not its count has moved yet
+      core_assert_pclk_cycle = vif.pclk_cycle;
+      if ($realtime - vif.pclk_rise_time > pclk_period - 0.001)
+        core_assert_pclk_cycle++;
+      pending_after_core_reset = 1'b0;
       drive.core_rst_n = 1'b0;
       ->driven;
     endtask
@@ -1241,10 +1248,12 @@ package cfa_bench_pkg;
       return PENDING_MAYBE;
     endfunction
 
+    // A commit that was pending at a core reset may be lost only if no STATUS read registered from the
+    // second pclk edge after the fall on showed it pending.
     function void pending_dropped();
       commit_outstanding = 1'b0;
       if (candidate_valid && candidate_mode == TAKE_OPEN) begin
-        candidate_mode = candidate_after_core_reset ? TAKE_FINAL : TAKE_FORCED;
+        candidate_mode = (candidate_after_core_reset && !pending_after_core_reset) ? TAKE_FINAL : TAKE_FORCED;
         candidate_edge = access_core_cycle + 2;
       end
     endfunction
@@ -1323,9 +1332,11 @@ package cfa_bench_pkg;
       end
     endtask
 
-    function void check_pending_bit(input logic [31:0] value);
+    function void check_pending_bit(input logic [31:0] value, input int registered);
       if (value[31:2] !== '0)
         fail($sformatf("STATUS reads %h", value));
+      if (value[0] === 1'b1 && registered >= core_assert_pclk_cycle + 2)
+        pending_after_core_reset = 1'b1;
       case (pending_now())
         PENDING_IDLE:
           if (value[0] !== 1'b0)
@@ -1354,7 +1365,7 @@ package cfa_bench_pkg;
         if (value !== 32'h0)
           fail($sformatf("read of %h: expected zero, got %h", address, value));
       end else if (kind == REG_STATUS) begin
-        check_pending_bit(value);
+        check_pending_bit(value, access_edge - 1);
       end
     endtask
 
@@ -1436,14 +1447,17 @@ package cfa_bench_pkg;
       bit          state_ok;
       status_t     seen;
       bit          all_zero = 1'b1;
+      int          status_edge;
 
       wait_quiet();
       for (int i = 0; i < 12; i++) begin
         apb_access(1'b0, address[i], 32'h0, value[i], error);
         if (error)
           fail($sformatf("read of %h ended with pslverr", address[i]));
+        if (i == 0)
+          status_edge = access_edge - 1;
       end
-      check_pending_bit(value[0]);
+      check_pending_bit(value[0], status_edge);
       for (int i = 1; i < 11; i++)
         if (value[i][31:16] !== '0)
           fail($sformatf("%s: status register %h reads %h", where, address[i], value[i]));
