@@ -2405,6 +2405,7 @@ package cfa_bench_pkg;
       logic [31:0] value;
       bit error;
       real start;
+      bit pending_seen = 1'b0;
 
       // random start state
       if (chance(50))
@@ -2430,7 +2431,16 @@ package cfa_bench_pkg;
       end
       if (start + offset * core_period > $realtime)
         #(start + offset * core_period - $realtime);
-      reset_pulse(core, apb, RESET_MIN_NS);
+      fork
+        reset_pulse(core, apb, RESET_MIN_NS);
+        if (core && !status_transfer)
+          reg_read(12'h074, value);
+      join
+      if (core && !status_transfer) begin
+        pending_seen = value[0] === 1'b1;
+        if (!apb)
+          check_second_edge_read();
+      end
 
       // first cycles after the reset
       if (apb)
@@ -2460,8 +2470,9 @@ package cfa_bench_pkg;
         if (core_config != default_config())
           fail("configuration after both resets is not the default");
       end else if (core) begin
-        if (core_config != default_config() && (status_transfer || core_config != next))
-          fail($sformatf("configuration after a core reset is %s", config_text(core_config)));
+        if (core_config != (pending_seen ? next : default_config()))
+          fail($sformatf("configuration after a core reset with STATUS pending %0d is %s", pending_seen,
+                         config_text(core_config)));
       end else if (core_config != earlier && (status_transfer || core_config != next)) begin
         fail($sformatf("configuration after an APB reset is %s", config_text(core_config)));
       end
@@ -2472,6 +2483,12 @@ package cfa_bench_pkg;
       if (core_config.lines != 12'd8 || core_config == default_config())
         configure(random_config(8, 8));
     endtask
+
+    function void check_second_edge_read();
+      if (access_edge - 1 != core_assert_pclk_cycle + 2)
+        fail($sformatf("bench: STATUS read registered on pclk edge %0d, not on the second edge after the core reset fell (%0d)",
+                       access_edge - 1, core_assert_pclk_cycle + 2));
+    endfunction
 
     task test_reset_sweep();
       int offsets = 24;
