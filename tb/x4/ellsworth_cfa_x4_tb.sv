@@ -2507,8 +2507,107 @@ package cfa_bench_pkg;
                        access_edge - 1, core_assert_pclk_cycle + 2));
     endfunction
 
+    // A core reset of the given length falls offset core clocks after the pclk edge that registers a
+    // commit, STATUS is read on the second pclk edge after the fall, and beats then show the
+    // configuration in force.
+    task commit_reset_one(input config_t committed, input int offset, input real length,
+                          output bit pending_seen);
+      real         begun = $realtime;
+      real         registered;
+      logic [31:0] value;
+      bit          error;
+      int          errors = error_count;
+      string       where;
+
+      fork
+        begin
+          apb_access(1'b1, 12'h070, 32'h1, value, error, 1'b1);
+          if (error)
+            fail("commit refused");
+          else
+            start_commit();
+          // the bus stays with the STATUS read if the reset fell inside the access phase
+          if (core_assert_time < begun) begin
+            #1;
+            drive.psel = 1'b0;
+            drive.penable = 1'b0;
+            drive.pwrite = 1'b0;
+            ->driven;
+            apb_chained = 1'b0;
+          end
+        end
+        begin
+          repeat (2) @(posedge vif.pclk);
+          registered = $realtime;
+          #(1.0 + offset * core_period);
+          assert_core_reset();
+        end
+      join
+
+      reg_read(12'h074, value);
+      check_second_edge_read();
+      pending_seen = value[0] === 1'b1;
+      where = $sformatf("core reset %0.3f ns after the commit (core_clk %0.3f ns, pclk %0.1f ns), STATUS %h",
+                        core_assert_time - registered, core_period, pclk_period, value);
+      if ($realtime < core_assert_time + length)
+        #(core_assert_time + length - $realtime);
+      release_core_reset();
+
+      // drives of a red pixel and a random one
+      wait_commit_taken();
+      idle(2);
+      put_beat(solid_beat(make_pixel(1000, 0, 0)), 1'b0, 1'b0);
+      put_beat(scene_beat(0, 0), 1'b0, 1'b0);
+      idle(1);
+      settle(2);
+      expect_core_config(pending_seen ? committed : default_config(), where);
+      if (error_count > errors)
+        note($sformatf("the errors above: %s", where));
+    endtask
+
+    // The offsets run to 10 cycles of each clock after the commit, past the end of the transfer, and
+    // the last reset must find the transfer complete.
+    task commit_reset_sweep(input config_t committed, input real core_ns, input real pclk_ns);
+      real length = 4.0 * ((core_ns > pclk_ns) ? core_ns : pclk_ns);
+      int  offsets = int'($ceil((10.0 * pclk_ns + 10.0 * core_ns) / core_ns));
+      int  pending_count = 0;
+      bit  pending_seen;
+
+      core_period = core_ns;
+      pclk_period = pclk_ns;
+      repeat (4) @(posedge vif.pclk);
+      wait_cycles(4);
+      for (int offset = 0; offset <= offsets; offset++) begin
+        commit_reset_one(committed, offset, length, pending_seen);
+        if (pending_seen)
+          pending_count++;
+      end
+      note($sformatf("core_clk %0.3f ns, pclk %0.1f ns: %0d core resets, STATUS pending after %0d",
+                     core_ns, pclk_ns, offsets + 1, pending_count));
+      if (pending_count == 0 || pending_seen)
+        fail($sformatf("bench: the core resets at core_clk %0.3f ns, pclk %0.1f ns do not span the commit transfer",
+                       core_ns, pclk_ns));
+    endtask
+
+    task test_commit_reset();
+      config_t committed = default_config();
+      real     core_ns = core_period;
+      committed.matrix = matrix_of('{7336, 0, 0, 0, 5236, 0, 0, 0, 5344});
+      write_config(committed);
+      scene = SCENE_RANDOM;
+      commit_reset_sweep(committed, core_ns, 20.0);
+      commit_reset_sweep(committed, core_ns, 40.0);
+      commit_reset_sweep(committed, core_ns, 100.0);
+      commit_reset_sweep(committed, 40.0, 40.0);
+      commit_reset_sweep(committed, 40.0, 20.0);
+      core_period = core_ns;
+      pclk_period = 20.0;
+      wait_clean();
+    endtask
+
     task test_reset_sweep();
       int offsets = 24;
+      test_commit_reset();
       configure(random_config(8, 8));
       scene = SCENE_RANDOM;
       plan_frame(8, 16, 1, 8);
