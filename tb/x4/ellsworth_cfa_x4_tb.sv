@@ -138,6 +138,7 @@ package cfa_bench_pkg;
   class cfa_bench;
     virtual cfa_bench_if vif;
     real core_period = 7.501;
+    real pclk_period = 20.0;
     inputs_t drive = '0;
     event driven;
 
@@ -153,6 +154,8 @@ package cfa_bench_pkg;
     // core side
     bit      core_in_reset = 1'b0;
     real     core_assert_time = -1.0;
+    int      core_assert_pclk_cycle = 1000000;
+    bit      pending_after_core_reset = 1'b0;
     int      core_release_edge = -1000000;
     int      core_resets = 0;
     beat_t   expected[$];
@@ -1128,12 +1131,17 @@ package cfa_bench_pkg;
       real since = $realtime - vif.pclk_rise_time;
       if (since < 1.2)
         #(1.2 - since);
-      else if (since > 20.0 - 1.2)
-        #(20.0 - since + 1.2);
+      else if (since > pclk_period - 1.2)
+        #(pclk_period - since + 1.2);
     endtask
 
     task assert_core_reset();
       core_assert_time = $realtime;
+      // a pclk edge at the instant of the fall counts as before it, whether or not its count has moved yet
+      core_assert_pclk_cycle = vif.pclk_cycle;
+      if ($realtime - vif.pclk_rise_time > pclk_period - 0.001)
+        core_assert_pclk_cycle++;
+      pending_after_core_reset = 1'b0;
       drive.core_rst_n = 1'b0;
       ->driven;
     endtask
@@ -1241,10 +1249,12 @@ package cfa_bench_pkg;
       return PENDING_MAYBE;
     endfunction
 
+    // A commit that was pending at a core reset may be lost only if no STATUS read registered from the
+    // second pclk edge after the fall on showed it pending.
     function void pending_dropped();
       commit_outstanding = 1'b0;
       if (candidate_valid && candidate_mode == TAKE_OPEN) begin
-        candidate_mode = candidate_after_core_reset ? TAKE_FINAL : TAKE_FORCED;
+        candidate_mode = (candidate_after_core_reset && !pending_after_core_reset) ? TAKE_FINAL : TAKE_FORCED;
         candidate_edge = access_core_cycle + 2;
       end
     endfunction
@@ -1323,9 +1333,11 @@ package cfa_bench_pkg;
       end
     endtask
 
-    function void check_pending_bit(input logic [31:0] value);
+    function void check_pending_bit(input logic [31:0] value, input int registered);
       if (value[31:2] !== '0)
         fail($sformatf("STATUS reads %h", value));
+      if (value[0] === 1'b1 && registered >= core_assert_pclk_cycle + 2)
+        pending_after_core_reset = 1'b1;
       case (pending_now())
         PENDING_IDLE:
           if (value[0] !== 1'b0)
@@ -1354,7 +1366,7 @@ package cfa_bench_pkg;
         if (value !== 32'h0)
           fail($sformatf("read of %h: expected zero, got %h", address, value));
       end else if (kind == REG_STATUS) begin
-        check_pending_bit(value);
+        check_pending_bit(value, access_edge - 1);
       end
     endtask
 
@@ -1436,14 +1448,17 @@ package cfa_bench_pkg;
       bit          state_ok;
       status_t     seen;
       bit          all_zero = 1'b1;
+      int          status_edge;
 
       wait_quiet();
       for (int i = 0; i < 12; i++) begin
         apb_access(1'b0, address[i], 32'h0, value[i], error);
         if (error)
           fail($sformatf("read of %h ended with pslverr", address[i]));
+        if (i == 0)
+          status_edge = access_edge - 1;
       end
-      check_pending_bit(value[0]);
+      check_pending_bit(value[0], status_edge);
       for (int i = 1; i < 11; i++)
         if (value[i][31:16] !== '0)
           fail($sformatf("%s: status register %h reads %h", where, address[i], value[i]));
@@ -2407,6 +2422,7 @@ package cfa_bench_pkg;
       logic [31:0] value;
       bit error;
       real start;
+      bit pending_seen = 1'b0;
 
       // random start state
       if (chance(50))
@@ -2432,7 +2448,16 @@ package cfa_bench_pkg;
       end
       if (start + offset * core_period > $realtime)
         #(start + offset * core_period - $realtime);
-      reset_pulse(core, apb, RESET_MIN_NS);
+      fork
+        reset_pulse(core, apb, RESET_MIN_NS);
+        if (core && !status_transfer)
+          reg_read(12'h074, value);
+      join
+      if (core && !status_transfer) begin
+        pending_seen = value[0] === 1'b1;
+        if (!apb)
+          check_second_edge_read();
+      end
 
       // first cycles after the reset
       if (apb)
@@ -2462,8 +2487,9 @@ package cfa_bench_pkg;
         if (core_config != default_config())
           fail("configuration after both resets is not the default");
       end else if (core) begin
-        if (core_config != default_config() && (status_transfer || core_config != next))
-          fail($sformatf("configuration after a core reset is %s", config_text(core_config)));
+        if (core_config != (pending_seen ? next : default_config()))
+          fail($sformatf("configuration after a core reset with STATUS pending %0d is %s", pending_seen,
+                         config_text(core_config)));
       end else if (core_config != earlier && (status_transfer || core_config != next)) begin
         fail($sformatf("configuration after an APB reset is %s", config_text(core_config)));
       end
@@ -2475,8 +2501,113 @@ package cfa_bench_pkg;
         configure(random_config(8, 8));
     endtask
 
+    function void check_second_edge_read();
+      if (access_edge - 1 != core_assert_pclk_cycle + 2)
+        fail($sformatf("bench: STATUS read registered on pclk edge %0d, not on the second edge after the core reset fell (%0d)",
+                       access_edge - 1, core_assert_pclk_cycle + 2));
+    endfunction
+
+    // A core reset of the given length falls offset core clocks after the pclk edge that registers a
+    // commit, STATUS is read on the second pclk edge after the fall, and beats then show the
+    // configuration in force.
+    task commit_reset_one(input config_t committed, input int offset, input real length,
+                          output bit pending_seen);
+      real         begun = $realtime;
+      real         registered;
+      logic [31:0] value;
+      bit          error;
+      int          errors = error_count;
+      string       where;
+
+      fork
+        begin
+          apb_access(1'b1, 12'h070, 32'h1, value, error, 1'b1);
+          if (error)
+            fail("commit refused");
+          else
+            start_commit();
+          // the bus stays with the STATUS read if the reset fell inside the access phase
+          if (core_assert_time < begun) begin
+            #1;
+            drive.psel = 1'b0;
+            drive.penable = 1'b0;
+            drive.pwrite = 1'b0;
+            ->driven;
+            apb_chained = 1'b0;
+          end
+        end
+        begin
+          repeat (2) @(posedge vif.pclk);
+          registered = $realtime;
+          #(1.0 + offset * core_period);
+          assert_core_reset();
+        end
+      join
+
+      reg_read(12'h074, value);
+      check_second_edge_read();
+      pending_seen = value[0] === 1'b1;
+      where = $sformatf("core reset %0.3f ns after the commit (core_clk %0.3f ns, pclk %0.1f ns), STATUS %h",
+                        core_assert_time - registered, core_period, pclk_period, value);
+      if ($realtime < core_assert_time + length)
+        #(core_assert_time + length - $realtime);
+      release_core_reset();
+
+      // drives of a red pixel and a random one
+      wait_commit_taken();
+      idle(2);
+      put_beat(solid_beat(make_pixel(1000, 0, 0)), 1'b0, 1'b0);
+      put_beat(scene_beat(0, 0), 1'b0, 1'b0);
+      idle(1);
+      settle(2);
+      expect_core_config(pending_seen ? committed : default_config(), where);
+      if (error_count > errors)
+        note($sformatf("the errors above: %s", where));
+    endtask
+
+    // The offsets run to 10 cycles of each clock after the commit, past the end of the transfer, and
+    // the last reset must find the transfer complete.
+    task commit_reset_sweep(input config_t committed, input real core_ns, input real pclk_ns);
+      real length = 4.0 * ((core_ns > pclk_ns) ? core_ns : pclk_ns);
+      int  offsets = int'($ceil((10.0 * pclk_ns + 10.0 * core_ns) / core_ns));
+      int  pending_count = 0;
+      bit  pending_seen;
+
+      core_period = core_ns;
+      pclk_period = pclk_ns;
+      repeat (4) @(posedge vif.pclk);
+      wait_cycles(4);
+      for (int offset = 0; offset <= offsets; offset++) begin
+        commit_reset_one(committed, offset, length, pending_seen);
+        if (pending_seen)
+          pending_count++;
+      end
+      note($sformatf("core_clk %0.3f ns, pclk %0.1f ns: %0d core resets, STATUS pending after %0d",
+                     core_ns, pclk_ns, offsets + 1, pending_count));
+      if (pending_count == 0 || pending_seen)
+        fail($sformatf("bench: the core resets at core_clk %0.3f ns, pclk %0.1f ns do not span the commit transfer",
+                       core_ns, pclk_ns));
+    endtask
+
+    task test_commit_reset();
+      config_t committed = default_config();
+      real     core_ns = core_period;
+      committed.matrix = matrix_of('{7336, 0, 0, 0, 5236, 0, 0, 0, 5344});
+      write_config(committed);
+      scene = SCENE_RANDOM;
+      commit_reset_sweep(committed, core_ns, 20.0);
+      commit_reset_sweep(committed, core_ns, 40.0);
+      commit_reset_sweep(committed, core_ns, 100.0);
+      commit_reset_sweep(committed, 40.0, 40.0);
+      commit_reset_sweep(committed, 40.0, 20.0);
+      core_period = core_ns;
+      pclk_period = 20.0;
+      wait_clean();
+    endtask
+
     task test_reset_sweep();
       int offsets = 24;
+      test_commit_reset();
       configure(random_config(8, 8));
       scene = SCENE_RANDOM;
       plan_frame(8, 16, 1, 8);
@@ -2841,7 +2972,6 @@ module ellsworth_cfa_x4_tb;
 
   real      core_period = 7.501;
   real      core_high = 3.751;
-  real      core_low = 3.75;
   real      pclk_phase = 3.3;
   real      watchdog_ns = 20.0e6;
   string    name = "workload";
@@ -2958,21 +3088,21 @@ module ellsworth_cfa_x4_tb;
       core_period = 7.501;
     void'($value$plusargs("test=%s", name));
     void'($value$plusargs("seed=%d", seed));
-    core_high = $floor(core_period * 500.0 + 0.5) / 1000.0;
-    core_low = core_period - core_high;
     bench = new(bus, core_period, name, seed);
 
+    // the reset sweep changes both periods for a while
     fork
       forever begin
-        #(core_low) core_clk = 1'b1;
+        core_high = $floor(bench.core_period * 500.0 + 0.5) / 1000.0;
+        #(bench.core_period - core_high) core_clk = 1'b1;
         #(core_high) core_clk = 1'b0;
       end
       begin
         #(pclk_phase);
         forever begin
           pclk = 1'b1;
-          #(10.0) pclk = 1'b0;
-          #(10.0);
+          #(bench.pclk_period / 2.0) pclk = 1'b0;
+          #(bench.pclk_period / 2.0);
         end
       end
       begin
