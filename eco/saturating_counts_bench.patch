@@ -1,6 +1,6 @@
 --- a/tb/ellsworth_cfa_tb.sv
 +++ b/tb/ellsworth_cfa_tb.sv
-@@ -622,7 +622,7 @@
+@@ -625,7 +625,7 @@
                                          input config_t other);
        if (b.user) begin
          if (frame_open) begin
@@ -9,7 +9,7 @@
            if (frame_sampled)
              clear_edge = b.taken;
            snapshot_event(b.taken);
-@@ -634,7 +634,7 @@
+@@ -637,7 +637,7 @@
              note($sformatf("start of frame at edge %0d, sampled", b.taken));
          end else begin
            frame_sampled = 1'b0;
@@ -18,7 +18,7 @@
            log_status(b.taken);
            if (trace)
              note($sformatf("start of frame at edge %0d, overrun", b.taken));
-@@ -679,7 +679,7 @@
+@@ -682,7 +682,7 @@
          tlast_count++;
          if (lines != 0 && tlast_count == lines) begin
            frame_open = 1'b0;
@@ -27,7 +27,7 @@
            snapshot_event(b.taken);
            if (trace)
              note($sformatf("frame closes at edge %0d, %0d samples", b.taken,
-@@ -2755,6 +2755,112 @@
+@@ -2886,6 +2886,112 @@
        check_status("after the hold test");
      endtask
  
@@ -140,7 +140,7 @@
      function new(virtual cfa_bench_if bus, input real period, input string name, input int seed_value);
        logic [63:0] mixed;
        vif = bus;
-@@ -2811,6 +2917,7 @@
+@@ -2942,6 +3048,7 @@
          "reset_sweep": test_reset_sweep();
          "random":      test_random();
          "hold":        test_hold();
@@ -148,13 +148,13 @@
          default:       fail($sformatf("unknown test %s", test_name));
        endcase
        finish_test();
-@@ -2943,6 +3050,9 @@
+@@ -3071,6 +3178,9 @@
+       core_period = 7.501;
+     void'($value$plusargs("test=%s", name));
      void'($value$plusargs("seed=%d", seed));
-     core_high = $floor(core_period * 500.0 + 0.5) / 1000.0;
-     core_low = core_period - core_high;
 +    // a hang in the count run ends at twice its length rather than at 20 ms, to spare the netlist and mutant runs
 +    if (name == "count_saturation")
 +      watchdog_ns = 2.0e6;
      bench = new(bus, core_period, name, seed);
  
-     fork
+     // the reset sweep changes both periods for a while
