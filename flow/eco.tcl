@@ -111,6 +111,26 @@ if {[info exists ::env(ECO_HOLD_TCL)]} {
 }
 put_back "hold repair"
 
+# The timing repairs of placement and of the tree stage can take out a bus input's port buffer and leave the port
+# on logic (paddr[3] and paddr[5] of the derivative). Such a port gets a buffer again beside its pin.
+set port_buffers 0
+foreach bterm [$block getBTerms] {
+  if {[$bterm getIoType] ne "INPUT" || ![regexp {^(paddr|pwdata|psel|penable|pwrite|s_axis_)} [$bterm getName]]} continue
+  set net [$bterm getNet]
+  set bare 0
+  foreach iterm [$net getITerms] {
+    if {![regexp {^sg13g2_(buf_|inv_|dlygate|antenna)} [[[$iterm getInst] getMaster] getName]]} { set bare 1 }
+  }
+  if {!$bare} continue
+  set box [$bterm getBBox]
+  set dbu [expr {double([[[ord::get_db] getTech] getDbUnitsPerMicron])}]
+  set location [list [expr {([$box xMin] + [$box xMax]) / 2 / $dbu}] [expr {([$box yMin] + [$box yMax]) / 2 / $dbu}]]
+  insert_buffer -buffer_cell sg13g2_buf_1 -net [get_nets [$net getName]] -location $location \
+    -buffer_name port_input -net_name port_input
+  incr port_buffers
+}
+puts "eco: $port_buffers bus input ports given a port buffer again"
+
 # A resized cell keeps its origin where its new master fits there. A wider master that would overlap a start
 # cell, a macro or the row's end is legalized instead, with its nets routed again: putting its old master back
 # undid the hold repair's sizing and left the derivative's hold at 0.050 ns after routing.
