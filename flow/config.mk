@@ -61,10 +61,12 @@ export PLACE_DENSITY = 0.64
 # the register's name.
 export STATS_REGION_REGISTERS = u_stats.gen_field?*?.bin0_count_q*
 export STATS_REGION_COUNT = 224
-# The lane bands are held to 95% of their room in global placement, so that the cells that release 2.0 adds go to
-# the corner and the channels. With the bin-0 counts the release's bands still reached 70.3% at 99 and 70.1% at 97,
-# and at 94 its placed slack fell to -0.73 ns.
-export LANE_SCREEN_DENSITY = 95
+# The lane bands are held to 94% of their room in global placement, so that the cells that release 2.0 adds go to
+# the corner and the channels. With release 2.0's RTL the release's bands reached 70.3% at 99 and 70.1% at 97, and
+# at 94 its placed slack fell to -0.73 ns. With release 3.0's, 95 left the release's lane 1 and the derivative's
+# lane 2 at 70.1% and a channel too full to take back every bin-0 count cell, while 94 placed the release's bands at
+# 69.4 to 69.5% with +0.084 ns of placed slack.
+export LANE_SCREEN_DENSITY = 94
 # spare cells for metal-only ECOs, about 1% of the cell area, set before legalization where the placement leaves
 # room. They fill the corner and the channels up to 76%, under the 77% that run 029 allowed there, and a lane band
 # only up to 69.5%, since legalization moved up to 0.3 points of cells across the band's edges and the band's

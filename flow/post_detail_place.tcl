@@ -6,8 +6,15 @@ source $::env(CFA_FLOW_DIR)/stats_cells.tcl
 set cells [stats::cells $::env(STATS_REGION_REGISTERS)]
 if {[llength $cells]} {
   set boxes [stats::region_boxes]
-  set moved [stats::bring_inside [lmap inst $cells { if {[stats::inside $inst $boxes]} continue; set inst }] $boxes]
-  if {$moved} { detailed_placement }
+  # legalizing the cells brought back can push others out of a full channel, so it goes round a few times
+  set moved 0
+  for {set round 0} {$round < 4} {incr round} {
+    set count [stats::bring_inside [lmap inst $cells { if {[stats::inside $inst $boxes]} continue; set inst }] $boxes]
+    if {!$count} break
+    detailed_placement
+    incr moved $count
+  }
   set outside [llength [lmap inst $cells { if {[stats::inside $inst $boxes]} continue; set inst }]]
-  puts "stats region: $moved cells brought back after legalization, $outside of [llength $cells] outside"
+  puts "stats region: $moved cells brought back after legalization in $round rounds, $outside of [llength $cells]\
+    outside"
 }
