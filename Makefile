@@ -282,7 +282,7 @@ SATURATION_SOURCES := $(BUILD)/saturation
 .PHONY: saturation-sources count-saturation count-saturation-netlist
 saturation-sources: $(STAMPS)/saturation_sources
 $(eval $(call stamp,saturation_patches,$(SATURATION_PATCHES) scripts/derive_x4.py $(shell find rtl tb model -type f | sort)))
-$(STAMPS)/saturation_sources: $(STAMPS)/saturation_patches
+$(STAMPS)/saturation_sources: $(STAMPS)/saturation_patches $(if $(wildcard $(SATURATION_SOURCES)/model/cfa_model_pkg.sv),,FORCE)
 	rm -rf $(SATURATION_SOURCES)
 	mkdir -p $(SATURATION_SOURCES)
 	cp -r rtl model tb $(SATURATION_SOURCES)/
