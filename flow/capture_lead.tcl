@@ -8,6 +8,7 @@ set delay_cell sg13g2_dlygate4sd1_1
 estimate_parasitics -placement
 
 set inserted 0
+set rebuffered 0
 foreach macro [get_cells -filter "ref_name == RM_IHPSG13_2P_512x32_c2_bm_bist"] {
   set memory_clock ""
   set clocks {}
@@ -25,12 +26,24 @@ foreach macro [get_cells -filter "ref_name == RM_IHPSG13_2P_512x32_c2_bm_bist"] 
   if {$short <= 0} continue
 
   set leaves [lsort -unique [lmap clock $clocks { get_full_name [get_nets -of_objects $clock] }]]
+  set leaf_buffers [lmap leaf $leaves {
+    set driver [get_cells -of_objects [get_pins -of_objects [get_nets $leaf] -filter "direction == output"]]
+    set buffer [get_property $driver ref_name]
+    expr {[string match sg13g2_buf_* $buffer] ? $buffer : "sg13g2_buf_4"}
+  }]
   for {set k 0} {$k < ceil($short / $step)} {incr k} {
     foreach leaf $leaves {
       insert_buffer -net $leaf -buffer_cell $delay_cell
       incr inserted
     }
   }
+
+  # a delay cell is too weak to drive a leaf of flops (0.18 ns clock slew at the typical corner), so the
+  # leaf's own buffer type comes after the delay cells and drives the flops
+  foreach leaf $leaves leaf_buffer $leaf_buffers {
+    insert_buffer -net $leaf -buffer_cell $leaf_buffer
+    incr rebuffered
+  }
 }
-puts "capture lead: $inserted delay cells inserted"
+puts "capture lead: $inserted delay cells inserted, $rebuffered leaves driven by their own buffer type after them"
 if {$inserted} { estimate_parasitics -placement }
