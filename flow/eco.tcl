@@ -103,6 +103,23 @@ proc put_back {repair} {
 }
 put_back "power recovery"
 
+# setup repair, only where the routed layout is under the setup margin at the slow corner (the derivative's lane 1
+# multiplier inputs after the capture leaves were buffered). Its sized cells keep their new masters below.
+set setup_sized {}
+if {min([lindex [dict get $before func slow] 1], [lindex [dict get $before shift slow] 1]) < $setup_margin} {
+  set masters {}
+  foreach inst [$block getInsts] { dict set masters [$inst getName] [[$inst getMaster] getName] }
+  repair_timing -setup -setup_margin $setup_margin -repair_tns 100 -skip_pin_swap -skip_gate_cloning
+  foreach inst [$block getInsts] {
+    set name [$inst getName]
+    if {[dict exists $masters $name] && [dict get $masters $name] ne [[$inst getMaster] getName]} {
+      dict set setup_sized $name 1
+    }
+  }
+  puts "eco: setup repair sized [dict size $setup_sized] cells"
+  put_back "setup repair"
+}
+
 # hold repair, which weighs every scene of both modes in one call
 if {[info exists ::env(ECO_HOLD_TCL)]} {
   source $::env(ECO_HOLD_TCL)
@@ -205,7 +222,7 @@ for {set round 0} {$round < 20} {incr round} {
         if {[get_property $pin is_port]} continue
         set inst [sta::sta_to_db_inst [get_cells -of_objects $pin]]
         set name [$inst getName]
-        if {![dict exists $cells $name] || [dict exists $moving $name]} continue
+        if {![dict exists $cells $name] || [dict exists $moving $name] || [dict exists $setup_sized $name]} continue
         if {[lindex [dict get $cells $name] 0] eq [[$inst getMaster] getName]} continue
         set master [[$inst getMaster] getName]
         restore $inst
@@ -309,4 +326,4 @@ foreach kind {slew capacitance fanout} count_before $limits_before count_after $
 foreach failure $failures { puts "FAIL eco: $failure" }
 if {[llength $failures]} { exit 1 }
 puts "PASS eco: hold $target ns aimed, at least $margin ns in both modes at the fast corner, setup at least\
-  $setup_margin ns at the slow one, no new limit violation"
+  $setup_margin ns at the slow one or no worse than routed, no new limit violation"
