@@ -380,20 +380,20 @@ boundary.
 Test
 ----
 
-Scan has 12 chains of 9,578 flops in all in release 2.0 (run 032). Chain k
-enters on ``scan_in[k]``
-through a buffer beside the pin and leaves on ``scan_out[k]`` through a
-buffer beside its last flop.
+Scan has 12 chains, whose lengths are given in the specification (Modes).
+Chains 0 and 1 are one flop longer than the others. Chain k enters on
+``scan_in[k]`` through a buffer beside the pin and leaves on
+``scan_out[k]`` through a buffer beside its last flop.
 
-=======  ====================  ===================  ======  ==============================
-Chain    Input                 Output               Flops   Clock
-=======  ====================  ===================  ======  ==============================
-0 to 1   ``scan_in[1:0]``      ``scan_out[1:0]``    799     core_clk
-2 to 9   ``scan_in[9:2]``      ``scan_out[9:2]``    798     core_clk
-10       ``scan_in[10]``       ``scan_out[10]``     798     core_clk, then pclk behind the
-                                                            lockup latch
-11       ``scan_in[11]``       ``scan_out[11]``     798     pclk
-=======  ====================  ===================  ======  ==============================
+=======  ====================  ===================  ==============================
+Chain    Input                 Output               Clock
+=======  ====================  ===================  ==============================
+0 to 1   ``scan_in[1:0]``      ``scan_out[1:0]``    core_clk
+2 to 9   ``scan_in[9:2]``      ``scan_out[9:2]``    core_clk
+10       ``scan_in[10]``       ``scan_out[10]``     core_clk, then pclk behind the
+                                                    lockup latch
+11       ``scan_in[11]``       ``scan_out[11]``     pclk
+=======  ====================  ===================  ==============================
 
 Each chain's scan input and scan output are timed on the clock of the
 flop at that end of the chain, in both modes (Timing). ``scan_in[11]`` and
@@ -748,17 +748,17 @@ Ports                          Clock        Functional                       Shi
 Test
 ~~~~
 
-Scan has 12 chains of 11,414 flops in all in release 2.0, as the flow's
-scan stitching reports them (run 032).
+Scan has 12 chains, whose lengths are given in the specification (Modes).
+As in the release, chains 0 and 1 are one flop longer than the others.
 
-=======  ====================  ===================  ======  ==============================
-Chain    Input                 Output               Flops   Clock
-=======  ====================  ===================  ======  ==============================
-0 to 1   ``scan_in[1:0]``      ``scan_out[1:0]``    952     core_clk
-2 to 10  ``scan_in[10:2]``     ``scan_out[10:2]``   951     core_clk
-11       ``scan_in[11]``       ``scan_out[11]``     951     core_clk, then pclk behind the
-                                                            lockup latch
-=======  ====================  ===================  ======  ==============================
+=======  ====================  ===================  ==============================
+Chain    Input                 Output               Clock
+=======  ====================  ===================  ==============================
+0 to 1   ``scan_in[1:0]``      ``scan_out[1:0]``    core_clk
+2 to 10  ``scan_in[10:2]``     ``scan_out[10:2]``   core_clk
+11       ``scan_in[11]``       ``scan_out[11]``     core_clk, then pclk behind the
+                                                    lockup latch
+=======  ====================  ===================  ==============================
 
 Chain 11 is the only one that changes clock, where the release's is chain
 10, and it holds every ``pclk`` flop of the derivative. Its lockup latch is

@@ -505,7 +505,7 @@ shift         1         1           core_clk and pclk 25 MHz
 
 During shift the memory enables are held low, so shifting cannot write
 the memories. Scan uses 12 chains whose lengths differ by at most one
-flop, 778 and 779 flops in ``ellsworth_cfa`` and 931 and 932 in
+flop, 798 and 799 flops in ``ellsworth_cfa`` and 951 and 952 in
 ``ellsworth_cfa_x4``.
 
 Clocking

@@ -29,9 +29,9 @@ Flow
 ----
 
 The flow takes the RTL to a routed GDS through these stages: synthesis,
-the floorplan, scan swap and stitching (12 chains of 778 and 779 flops in
-the release, one lockup latch), slice placement, clock trees, global
-route, detailed routing with no violation, the ECO (power recovery and
+the floorplan, scan swap and stitching (12 chains of the lengths given in
+the specification under Modes, one lockup latch), slice placement, clock
+trees, global route, detailed routing with no violation, the ECO (power recovery and
 hold repair), filler cells and the GDS. Each stage ends with a DEF. The global route ended with no
 overflow in runs 010 to 017 and in run 021, and with one track over the
 reserve in runs 020 and 022, as the table of runs gives it.
