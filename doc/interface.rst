@@ -175,9 +175,13 @@ commit at a frame boundary                    taken at the next frame gap (every
 commit while a table waits for its swap       the swap comes first, the commit in a later
                                               cycle of the same gap if the gap lasts
 APB write while a commit is pending           refused with pslverr, so the commit set is stable
-core_rst_n during a commit transfer           the core's side returns to idle; after the reset
-                                              the core sees the request again and takes the
-                                              stable commit set at its first frame gap
+core_rst_n during a commit transfer           When STATUS.pending still reads high on the
+                                              second rising edge of ``pclk`` after
+                                              ``core_rst_n`` falls, the core takes the commit
+                                              set again once it leaves reset. A core reset
+                                              that falls after the core has withdrawn its
+                                              acknowledge finds the transfer complete, and the
+                                              configuration is lost with the reset.
 presetn during a commit transfer              the request is withdrawn; the core may already
                                               have taken the commit set, which is complete
                                               either way because it is not reset

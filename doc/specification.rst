@@ -486,9 +486,12 @@ reset alone clears TABLE_HOLD and leaves the core's copy as last
 committed.
 
 Either can be asserted alone, and a level handshake returns to idle when
-either side alone is reset. A request pending at a core reset is taken
-again by the core once it leaves reset, from the stable commit set. A
-request pending at an APB reset is withdrawn. The minimum length of each
+either side alone is reset. When STATUS.pending still reads high on the
+second rising edge of ``pclk`` after ``core_rst_n`` falls, the core takes
+the commit set again once it leaves reset. A core reset that falls after
+the core has withdrawn its acknowledge finds the transfer complete, and
+the configuration is lost with the reset. A request pending at an APB
+reset is withdrawn. The minimum length of each
 reset is 4 cycles of the slower of the two clocks (80 ns at the functional
 clocks), long enough for both synchronizer chains of the handshake to
 clear.
