@@ -109,15 +109,17 @@ Offset     Name                  Bits    Access    Reset      Meaning
 0x074      STATUS                0       R         0          pending
 0x074      STATUS                1       R         0          a snapshot has arrived since APB reset
 0x080      FRAME_COUNT           15:0    R         0          normal frame closes
-0x084      OVERRUN_COUNT         15:0    R         0          frames not sampled, engine busy
+0x084      OVERRUN_COUNT         15:0    R         0          frames not sampled, engine busy or
+                                                               memories not clean
 0x088      LENGTH_ERROR_COUNT    15:0    R         0          frames closed by a start of frame
 0x090      TABLE_DURATION0 .. 6  15:0    R         0          table in force, field f at 0x090 + 4f
-0x0AC      TABLE_ORDER           20:0    R         0          order of the table in force
+0x0AC      TABLE_ORDER           20:0    R         0          order of the table in force, slot k
+                                                               in bits 3k+2:3k, as ``tbl_order``
 =========  ====================  ======  ========  =========  =====================================
 
 The matrix resets to the identity: MATRIX0, MATRIX4 and MATRIX8 are 0x1000
-and the others zero. A write of more than 0x8000 to FILTER_RISE or
-FILTER_FALL stores 0x8000. The read-only registers from 0x080 show the
+and the others zero. A write to FILTER_RISE or FILTER_FALL whose bits 15:0
+exceed 0x8000 stores 0x8000. The read-only registers from 0x080 show the
 last status snapshot that reached the pclk domain (so a swapped table shows
 there from the next frame close on), and read zero until the
 first one after an APB reset.
