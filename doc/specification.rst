@@ -437,6 +437,16 @@ therefore applies to whole frames. With a source that never leaves a frame
 open and idle, for example one that always ends frames in length errors,
 a commit stays pending.
 
+The commit set can be taken on the fourth rising edge of ``core_clk``
+after the ``pclk`` edge that registers the CONTROL write, or on the first
+later edge that ends a frame gap. From the take, the request is withdrawn
+on the third rising edge of ``pclk``, the core's acknowledge on the third
+rising edge of ``core_clk`` after that, and STATUS.pending falls on the
+second rising edge of ``pclk`` after that. At the functional clocks
+pending therefore falls on the fifth or sixth rising edge of ``pclk``
+after the take. With the core in a frame gap the take comes 22.5 to 30 ns
+after the write, and pending falls 120 or 140 ns after it.
+
 Configuration writes while a commit is pending are refused (pslverr) and
 change nothing, so the commit set is stable through the transfer whatever
 either reset does.
@@ -455,6 +465,16 @@ wraps, since software takes frame rates from its differences. From release
 ignores further events of its kind until a core reset clears it. In
 earlier releases they wrap. The pclk side reads zero until its first
 snapshot after an APB reset.
+
+A snapshot is taken on the third rising edge of ``core_clk`` after the
+edge that takes the closing beat, and it reaches the registers from 0x080
+on the third rising edge of ``pclk`` after that. The handshake then
+returns to idle after 3 rising edges of ``core_clk``, then 3 of ``pclk``
+and then 2 of ``core_clk``, and a snapshot that waited for it is taken on
+the next rising edge of ``core_clk``. A frame close therefore reaches the
+registers at most 8 cycles of ``core_clk`` plus 9 of ``pclk`` after the
+edge that takes its closing beat (240 ns at the functional clocks), and 3
+of each where no transfer is under way (82.5 ns).
 
 Resets
 ------
@@ -531,9 +551,12 @@ hold is checked at the fast corner as well. In shift mode both clocks run at
 The two clocks are asynchronous. In functional mode only the configuration
 and status handshakes cross between them, each through a two-stage
 synchronizer, with the data held still by its own domain while the
-handshake is busy. The scan chain that passes from one clock to the other
-does so through a lockup latch, and it carries data only in shift mode,
-where both clocks come from one source. Every
+handshake is busy. The counts of edges given for the handshakes are those
+of the RTL in simulation. In silicon a crossing can take one edge more of
+the receiving clock where its signal changes within the setup and hold
+window of the first synchronizer flop. The scan chain that passes from one
+clock to the other does so through a lockup latch, and it carries data
+only in shift mode, where both clocks come from one source. Every
 crossing path is bounded by a maximum delay of 7.5 ns without clock latency
 and has no hold check. Both resets are asynchronous inputs with the same
 bound. In shift mode the two clocks are timed together, and the handshakes'
