@@ -23,6 +23,13 @@ sdc = ["constraints/ellsworth_cfa.sdc"]
 [[macro]]
 name = "RM_IHPSG13_2P_512x32_c2_bm_bist"
 
+# both error counts driven to 0xFFFF by traffic: about 137,000 cycles, so it stays out of the bench's twelve runs,
+# which the netlists and mutants repeat many times. Its bench and model are patched copies (make saturation-sources).
+[[extra_bench]]
+top = "ellsworth_cfa_tb"
+files = ["build/ellsworth_cfa/saturation/model/cfa_model_pkg.sv", "build/ellsworth_cfa/saturation/tb/ellsworth_cfa_tb.sv"]
+plusargs = ["+test=count_saturation"]
+
 [[inserted]]
 hold = { scan_en = 0 }
 ports = ["scan_in*", "scan_out*"]
@@ -43,8 +50,8 @@ reason = "APB byte address bits 1:0 are ignored (word access) and every register
 
 [[crossing]]
 scheme = "synchroniser"
-from = ["u_config_sync.request_q", "u_config_sync.acknowledge_q", "u_config_sync.status_request_q", "u_config_sync.status_acknowledge_q"]
-reason = "four-phase handshakes of the configuration commit (pclk to core_clk) and the status snapshot (core_clk to pclk): each request and acknowledge crosses through a two-flop synchronizer"
+from = ["u_config_sync.request_q", "u_config_sync.taken_q", "u_config_sync.withdrawn_q", "u_config_sync.status_request_q", "u_config_sync.status_acknowledge_q"]
+reason = "four-phase handshakes of the configuration commit (pclk to core_clk) and the status snapshot (core_clk to pclk): each request and acknowledge crosses through a two-flop synchronizer, and the core answers a commit with two bits that change one at a time"
 
 [[crossing]]
 scheme = "reset"
