@@ -58,7 +58,8 @@ on edge n leaves on ``m_axis_*`` after edge n + 15, so the formatter takes
 it on edge n + 16 (``LATENCY`` = 16, fixed). ``m_axis_tvalid`` is high for
 exactly the beats that entered, in the same order and with the same gaps.
 While ``m_axis_tvalid`` is low, ``m_axis_tdata``, ``m_axis_tuser`` and
-``m_axis_tlast`` hold their last values (zero after a core reset).
+``m_axis_tlast`` hold their last values. These three and ``m_axis_tvalid``
+are zero from the assertion of ``core_rst_n``.
 
 Duration table
 ~~~~~~~~~~~~~~
@@ -70,7 +71,8 @@ between pulses of ``tbl_valid``. ``tbl_valid`` is high for one cycle:
   release of ``core_rst_n``, with the reset table (seven durations of 9362,
   order R, G, B, C, M, Y, W as 0 to 6)
 * in the cycle in which a new table from the analysis engine is swapped
-  in, which is always in vertical blanking with every lane empty
+  in, which is always in vertical blanking with every lane empty, as the
+  specification defines it (Table swap)
 
 A table takes effect for every beat taken on or after the rising edge that
 raises ``tbl_valid``. The lanes are empty at a swap, so no beat sees two
@@ -80,15 +82,16 @@ APB
 ~~~
 
 The register file is an APB3 slave with ``pslverr``. Every access ends in
-its first access phase (``pready`` high with ``penable``), except while
-the APB domain is in reset. From the assertion of ``presetn`` until the
-third rising edge of ``pclk`` after its release, ``pready`` is low,
-``prdata`` is zero and no access takes effect. The outputs are registered
-at the end of the setup phase, so an access whose setup phase ends on or
-after that edge completes in its first access phase, and one under way
-earlier is held with ``pready`` low until then. ``prdata`` is zero outside
-the access phase of a read, and ``pslverr`` is low outside the access
-phase of a refused write.
+its first access phase (``pready`` high with ``penable``), except around
+an APB reset. From the assertion of ``presetn``, ``pready`` is low,
+``prdata`` is zero and no access takes effect before the fourth rising
+edge of ``pclk`` after the release. The outputs are registered at the end
+of the setup phase. An access under way at the reset, or whose setup phase
+ends before the third rising edge of ``pclk`` after the release, is held
+with ``pready`` low and completes on that fourth edge, where it takes
+effect. One whose setup phase ends on the third edge or later completes in
+its first access phase. ``prdata`` is zero outside the access phase of a
+read, and ``pslverr`` is low outside the access phase of a refused write.
 
 Registers
 ---------
@@ -171,8 +174,9 @@ Case                                          Outcome
 ============================================  =================================================
 two samples in one bin one or two cycles      both counted, the later write carries both
 apart
-commit at a frame boundary                    taken at the next frame gap (every lane empty,
-                                              no frame open, engine idle); a frame never sees
+commit at a frame boundary                    taken at the next frame gap (every lane empty
+                                              as in the specification's Table swap, no frame
+                                              open, engine idle); a frame never sees
                                               part of a configuration
 commit while a table waits for its swap       the swap comes first, the commit in a later
                                               cycle of the same gap if the gap lasts
@@ -189,7 +193,8 @@ presetn during a commit transfer              the request is withdrawn; the core
                                               either way because it is not reset
 core_rst_n during a status transfer           the pclk side keeps its last complete snapshot;
                                               a new snapshot follows the reset
-presetn during a status transfer              the pclk side reads zero until the next snapshot
+presetn during a status transfer              the pclk side reads zero until the next snapshot,
+                                              which may be the one in transfer at the reset
 start of frame with the engine busy           overrun counted, frame not sampled
 start of frame while a frame is open          length error counted, new frame not sampled
 overrun or length error with its count at     the event is ignored and the count stays at
@@ -219,5 +224,5 @@ Each reset must be held low for at least 80 ns, 4 cycles of ``pclk``
 edge of its own clock, so that the synchronizer release is exact. After
 the release of ``core_rst_n`` the first beat accepted is the one taken on
 the third rising edge of ``core_clk``. After the release of ``presetn`` the
-first access that takes effect has its setup phase end on the third rising
-edge of ``pclk`` or later, and completes on the fourth.
+first access that takes effect completes on the fourth rising edge of
+``pclk`` (APB).

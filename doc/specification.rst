@@ -384,14 +384,18 @@ Table swap
 
 A computed table, with its gains and capacities, is swapped in during
 vertical blanking with every lane empty: in one cycle the table registers,
-the table ports and every lane's copy take it, and ``tbl_valid`` pulses for
-that cycle. A table finished outside vertical blanking waits for the next
-vertical blanking, which may be that of a later frame. The engine is busy
-from the close of the analyzed frame until its table is swapped in, and
-then idle. A sweep and its computation take at least 530 and at most
-4,000 core clocks from the closing beat, so a table is swapped within
-4,000 cycles of the last active pixel when vertical blanking is longer
-than that.
+the table ports and every lane's copy take it, and ``tbl_valid`` pulses
+for that cycle. Every lane is empty on a rising edge of ``core_clk`` when
+no beat was taken on the 16 edges before it. A table is swapped in or
+discarded under the hold, and a commit is taken, only on such an edge, and
+a beat taken on that edge already uses the new table or configuration. A
+table finished outside vertical blanking waits for the next vertical
+blanking, which may be that of a later frame. The engine is busy from the
+close of the analyzed frame until its table is swapped in, and then idle.
+A start of frame on the edge that raises ``tbl_valid`` finds the engine
+idle. A sweep and its computation take at least 530 and at most 4,000 core
+clocks from the closing beat, so a table is swapped within 4,000 cycles of
+the last active pixel when vertical blanking is longer than that.
 
 After every release of the core reset, ``tbl_valid`` pulses once with the
 reset table, before any drive can leave.
@@ -415,27 +419,34 @@ Clear pass
 
 After a core reset, and after a sampled frame closed with a length error,
 the engine clears all seven memories in 512 cycles (zero written to every
-bin), since SRAM contents are not reset. No frame is sampled until the pass
-has ended. A clear pass does not make the engine busy for the overrun rule,
-but the memories are not clean during it.
+bin), since SRAM contents are not reset. No frame is sampled until the
+pass has ended. After a core reset, a start of frame finds the memories
+clean from the 516th rising edge of ``core_clk`` after the first edge that
+accepts a beat, and one taken earlier is counted as an overrun. After a
+length error the pass first waits for the statistics stages to empty, and
+a start of frame finds the memories clean from the 526th edge after the
+start of frame that closed the sampled frame, or from the 519th when every
+lane was empty at it. A clear pass does not make the engine busy for the
+overrun rule, but the memories are not clean during it. A clear pass does
+not hold off a commit.
 
 Configuration
 -------------
 
 The configuration is the nine matrix coefficients, the seven percentiles,
 the rise and fall constants, ``ACTIVE_LINES`` and, from release 1.2 on,
-the table hold. Software writes the APB
-registers and then the commit bit, which copies them into a commit set in
-the pclk domain and raises a request. The core takes the commit set at its
-next frame gap and acknowledges. A frame gap is a cycle with every lane
-empty, no frame open (after a core reset before any start of frame, or in
+the table hold. Software writes the APB registers and then the commit bit,
+which copies them into a commit set in the pclk domain and raises a
+request. The core takes the commit set at its next frame gap and
+acknowledges. A frame gap is a cycle with every lane empty (Table swap),
+no frame open (after a core reset before any start of frame, or in
 vertical blanking) and the engine idle. A table waiting for its swap keeps
 the engine busy, so in one blanking interval the table is swapped first
-and a commit is taken in a later cycle. The
-lanes' copies of the coefficients load in the same cycle. A configuration
-therefore applies to whole frames. With a source that never leaves a frame
-open and idle, for example one that always ends frames in length errors,
-a commit stays pending.
+and a commit is taken in a later cycle. The lanes' copies of the
+coefficients load in the same cycle. A configuration therefore applies to
+whole frames. With a source that never leaves a frame open and idle, for
+example one that always ends frames in length errors, a commit stays
+pending.
 
 The commit set can be taken on the fourth rising edge of ``core_clk``
 after the ``pclk`` edge that registers the CONTROL write, or on the first
@@ -493,10 +504,11 @@ core_rst_n      Empties the lanes, restores the reset table, the filter
                 asserted and for the two synchronizer cycles after its
                 release. Software must commit again after a core reset.
 presetn         Restores the APB registers to their defaults and the pclk
-                side's status to zero, and ends any transfer in progress
-                (``pready`` low and ``prdata`` zero while asserted). The
-                commit set is not reset, and the core keeps running on its
-                last committed configuration.
+                side's status to zero, and holds an APB access in progress
+                with ``pready`` low and ``prdata`` zero until the fourth
+                rising edge of ``pclk`` after the release (interface, APB).
+                The commit set is not reset, and the core keeps running on
+                its last committed configuration.
 ==============  =============================================================
 
 The table hold follows these rules. A core reset alone turns the core's
@@ -543,10 +555,16 @@ pclk        20 ns       600 ps / 50 ps            APB register file, its half
 ==========  ==========  ========================  ==========================
 
 1 / 133.3125 MHz is 7.50117 ns, so the constraint of 7.501 ns is slightly
-faster than the pixel clock. Timing is closed at the slow corner (1.08 V,
-125 C) with 5% on-chip variation, early and late, on cells and nets, and
-hold is checked at the fast corner as well. In shift mode both clocks run at
-40 ns from the tester.
+faster than the pixel clock. The function and every count of cycles in
+this specification hold for ``core_clk`` up to 133.3125 MHz and ``pclk``
+up to 50 MHz, the frequencies at which timing is closed, at any ratio
+between the two. The design sets no lower limit on either clock. The
+testbench runs at the functional pair, and its commit reset sweep also
+with ``pclk`` at 10 and 25 MHz, both clocks at 25 MHz and ``core_clk`` at
+25 MHz under a 50 MHz ``pclk``. Timing is closed at the slow corner (1.08
+V, 125 C) with 5% on-chip variation, early and late, on cells and nets,
+and hold is checked at the fast corner as well. In shift mode both clocks
+run at 40 ns from the tester.
 
 The two clocks are asynchronous. In functional mode only the configuration
 and status handshakes cross between them, each through a two-stage
