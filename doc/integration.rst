@@ -381,15 +381,14 @@ Test
 ----
 
 Scan has 12 chains, whose lengths are given in the specification (Modes).
-Chains 0 and 1 are one flop longer than the others. Chain k enters on
+In release 3.0 chains 0 to 5 are one flop longer than the others. Chain k enters on
 ``scan_in[k]`` through a buffer beside the pin and leaves on
 ``scan_out[k]`` through a buffer beside its last flop.
 
 =======  ====================  ===================  ==============================
 Chain    Input                 Output               Clock
 =======  ====================  ===================  ==============================
-0 to 1   ``scan_in[1:0]``      ``scan_out[1:0]``    core_clk
-2 to 9   ``scan_in[9:2]``      ``scan_out[9:2]``    core_clk
+0 to 9   ``scan_in[9:0]``      ``scan_out[9:0]``    core_clk
 10       ``scan_in[10]``       ``scan_out[10]``     core_clk, then pclk behind the
                                                     lockup latch
 11       ``scan_in[11]``       ``scan_out[11]``     pclk
@@ -749,13 +748,12 @@ Test
 ~~~~
 
 Scan has 12 chains, whose lengths are given in the specification (Modes).
-As in the release, chains 0 and 1 are one flop longer than the others.
+As in the release, chains 0 to 5 are one flop longer than the others.
 
 =======  ====================  ===================  ==============================
 Chain    Input                 Output               Clock
 =======  ====================  ===================  ==============================
-0 to 1   ``scan_in[1:0]``      ``scan_out[1:0]``    core_clk
-2 to 10  ``scan_in[10:2]``     ``scan_out[10:2]``   core_clk
+0 to 10  ``scan_in[10:0]``     ``scan_out[10:0]``   core_clk
 11       ``scan_in[11]``       ``scan_out[11]``     core_clk, then pclk behind the
                                                     lockup latch
 =======  ====================  ===================  ==============================
