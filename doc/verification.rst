@@ -308,19 +308,9 @@ Target                        What it does and gives
                               the release files they are written from
 ``make ci``                   what continuous integration runs, the derivative's
                               part being ``make ci-x4``
-``make eco``                  with ``DESIGN=ellsworth_cfa_eco2`` or
-                              ``ellsworth_cfa_x4_eco2``: release 2.1's metal-only ECO
-                              on release 2.0's final database, after
-                              ``make base-release-match``; ``make final``, the own
-                              checks, ``make signoff`` and ``make release`` take the
-                              same designs
-``make count-saturation``     the saturation run on the patched RTL
-                              (``make count-saturation-netlist`` on the ECO's final
-                              netlist)
-``make layer-changes``        the nets and mask layers that the ECO changed against
-                              release 2.0
-``make eco-picture``          the ECO's final layout with the used spares and new nets
-``make eco-faults``           the ECO's planted faults, each of which must fail
+``make count-saturation``     the saturation run on the RTL with the patched bench
+                              and model (``make count-saturation-netlist`` on the
+                              final netlist)
 ``make mutants``              with ``MUTANT_SEED=N``, the sign-off's draw of that seed
 ============================  ========================================================
 
@@ -331,15 +321,11 @@ Continuous integration runs ``.ci/run``, which calls ``make ci``. It runs
 two jobs side by side. The first takes the release through the function
 checks, the statistics unit's bench with its planted faults, the flow to
 GDS, the sign-off's early, layout, logic and timing
-checks and the own checks on the layout. The second runs, on four threads,
-the derivative's ``make derived``, four-state check, testbench with
-coverage, mutants and flow through placement with its placed timing,
-floorplan and scan targets and early checks. From release 2.1 on, the
-first job also runs the release's metal-only ECO stage on the routed
-layout that it has built, after the base check, and the ECO design's
-function checks and saturation run on the RTL, and the second job runs
-the derivative ECO design's function checks and saturation run. The
-derivative's ECO layout is built by ``make signoff`` only.
+checks, the own checks on the layout and the saturation run on the RTL.
+The second runs, on four threads, the derivative's ``make derived``,
+four-state check, testbench with coverage, mutants, flow through placement
+with its placed timing, floorplan and scan targets and early checks, and
+its saturation run on the RTL.
 
 It leaves out the release's IR drop, power, DRC, LVS, clock, rtl,
 gate-level simulation, faults and record checks, its hand-off views and
@@ -382,9 +368,8 @@ delay cells on a final layout, and the ECO designs are gone from main.
 The testbench and model are the locked ones, byte for byte the patched
 files of release 1.2. The scripts that a later functional ECO can use
 again stay in ``eco/`` (the cone copy and the frozen table), with the
-equivalence step that finds the points in ``tools/``. The ECO picture now
-draws release 2.1's spares and nets.
-The scaled extraction is now the flow's own.
+equivalence step that finds the points in ``tools/``. The scaled
+extraction is now the flow's own.
 
 Release 1.2's layout stage started from the base design's final
 database:
@@ -440,74 +425,33 @@ the access phase of a write, which release 1.1's bench did not check, and
 the draw with ``--seed 2`` was then caught in full (run 027). That bench
 is now ``tb/``'s.
 
-Saturating counts ECO
----------------------
+Saturating counts
+-----------------
 
-Release 2.1 makes OVERRUN_COUNT and LENGTH_ERROR_COUNT stop at 0xFFFF as a
-metal-only ECO on release 2.0's layouts of both designs, as the ECO
-designs ``ellsworth_cfa_eco2`` and ``ellsworth_cfa_x4_eco2``. Their RTL,
-model, testbench and floorplan check are patched copies
-(``eco/saturating_counts_*.patch``) that make writes to
-``build/DESIGN/src``, so ``rtl/``, ``model/``, ``tb/``, ``constraints/``
-and ``flow/`` stay as released and ``make`` still rebuilds release 2.0. The
-patched RTL is synthesized with the released synthesis script, and that
-netlist is the sign-off's ``files.synth``.
+OVERRUN_COUNT and LENGTH_ERROR_COUNT stop at 0xFFFF. From release 3.0 the
+count gates' enables in ``rtl/cfa_table.sv`` hold each count at all ones,
+and both designs are laid out with them. The testbench and the model stay
+as the specification holds them, and their counts wrap, so the run that
+drives the counts to 0xFFFF is a patch to copies of the two
+(``eco/saturating_counts_bench.patch`` and ``_model.patch``), which
+``make saturation-sources`` applies under ``build/DESIGN/saturation``.
 
-The layout starts from the base design's final database as make rebuilds
-it. ``make base-release-match`` first holds the rebuilt final DEF to the
-hash of release 2.0's release run (run 033, ``eco/release_2.0.sha256``)
-and fails on any difference. The ECO stage (``eco/saturating_counts.tcl``)
-then works in metal and vias alone:
+Release 2.1 added the same logic as a metal-only ECO on release 2.0's
+layouts, as the ECO designs ``ellsworth_cfa_eco2`` and
+``ellsworth_cfa_x4_eco2``. Their descriptions, sign-off configurations,
+RTL and check patches and the ECO stage (``eco/saturating_counts.*``,
+``eco/spare_map.tcl``, ``eco/layer_changes.py``, ``eco/layout_facts.tcl``)
+stay in the tree but outside the build and CI. They run at commit 268bd83,
+where ``make eco DESIGN=ellsworth_cfa_eco2`` first held the rebuilt release
+2.0 to run 033's hash and then worked in metal and vias alone. That stage
+mapped each count's all-ones detector, 17 cells a count, onto free spare
+cells, routed only the changed nets on Metal2 to Metal5, and failed on any
+cell added, removed, moved or resized, on a signal wire on TopVia1 or above
+and on hold or setup under its margins. The sign-off's frozen check held
+each ECO layout to release 2.0's final DEF with nothing excepted (run 034).
 
-#. It finds the 16 registers of each count and the two clock gates
-   (``u_table.u_overrun_gate``, ``u_table.u_length_error_gate``) by name
-   in the database, with their positions, and the event net on each gate's
-   enable.
-#. Each count gets an all-ones detector of 8 NAND2, 4 NOR2, 2 NAND2 and 1
-   NOR2 gates on bit pairs, and the gate's new enable is a NOR2 of the
-   inverted event and the detector, 17 cells a count. The cells are mapped
-   onto free spares of their kind over every region, first nearest the
-   gate and the registers' middle, then by a seeded annealing of the
-   weighted wire length, in which the event's way to the gate weighs eight
-   times and each count bit twice. A net that reaches over 300 um from its
-   driver gets a spare buffer within 40 um of the driver, where one is
-   free.
-#. It lifts ``dont_touch`` from the used spares and their tie nets only,
-   takes each used input off its tie, creates the new nets, connects the
-   count bits, the event and the gate's enable, and puts the mark back
-   after routing. Unused spares keep their ties and the mark.
-#. Only the changed nets lose their wires and are routed again,
-   incrementally, on Metal2 to Metal5.
-#. It fails on any instance added, removed, moved, flipped or resized
-   against the start, fillers and taps included, on any change to the
-   supply grid's special wires, on a signal wire on TopVia1 or above, on a
-   routing violation or an antenna, on a new slew, capacitance or fanout
-   violation, and on hold under the margin (0.1 ns) at the fast corner or
-   setup under 0.05 ns at the slow one on the new paths and the count
-   registers' paths in both modes. The whole layout may not get worse: the
-   derivative's released layout reads 0.081 ns of hold on ``tbl_order[4]``
-   at the fast corner in the stage's timing (0.102 ns in the sign-off),
-   which no metal-only change of the counts can mend, so that figure may
-   stay where it was.
-
-Its timing reads the extraction scaled per corner as release 2.0's ECO
-stage does. It writes the used spares (``build/DESIGN/eco/spares.tsv``)
-and the new and changed nets with their routed length and layers
-(``nets.tsv``). ``make layer-changes`` lists the nets and mask layers that
-differ from release 2.0's final DEF, and ``make eco-picture`` draws the
-used spares and the new nets as routed.
-
-The sign-off configurations ``signoff/ellsworth_cfa_eco2.toml`` and
-``signoff/ellsworth_cfa_x4_eco2.toml`` include each design's locked limits
-unchanged and release 2.0's power goal. Their ``[frozen]`` table starts
-from the base's final DEF and keeps the ports, base layers, placement,
-clock tree, pins, pin order and outline, with TopVia1, TopMetal1, TopVia2
-and TopMetal2 frozen and nothing excepted. Goals hold the cells added,
-removed, moved and resized at 0. Timing is judged as for every release,
-in both modes at the slow and fast corners with 5% derates.
-
-Function
-~~~~~~~~
+Saturation run
+~~~~~~~~~~~~~~
 
 The patched bench adds the run ``+test=count_saturation``, which reaches
 each saturation by traffic alone. Overruns come from back-to-back
@@ -519,7 +463,7 @@ next start is sampled, which the bench expects. The counts are read
 through the status snapshot at 0xFFFE, at 0xFFFF and after 255 and 256
 further events, each against a total counted from the beats driven, and
 after a core reset, which clears them. FRAME_COUNT reads 0xFFFF and then
-wraps. The run takes 137,337 cycles. The patched model gives the counts'
+wraps. The run takes 137,369 cycles. The patched model gives the counts'
 next values, and its hand-worked cases include a wrapping error count,
 which fails them.
 
@@ -527,46 +471,15 @@ The sign-off's bench has twelve runs at most, all full, and the netlists
 and mutants repeat every run many times, so the saturation run stays out
 of the design description. It runs:
 
-* on the patched RTL and on the ECO's final netlist in the simulator
-  (``make count-saturation``, ``make count-saturation-netlist``, about 5
-  and 16 seconds), in ``make signoff`` of both ECO designs, and on the
-  RTL in CI for both;
+* on the RTL and on the final netlist in the simulator (``make
+  count-saturation``, ``make count-saturation-netlist``) in ``make
+  signoff`` of both designs, and on the RTL of both in CI;
 * in the sign-off's coverage and mutants, as an extra bench, outside the
   release bars, where an extra bench does not count.
 
-On release 2.0's RTL the run ends in ``BENCH FAIL`` with five errors, the
-first ``overrun count after further overruns: OVERRUN_COUNT reads
-000000fe, expected 0000ffff``.
-
-Equivalence of the ECO's final netlist with the patched RTL is proved by
-``make equiv`` and by the sign-off's equiv and rtl checks. The scan shift
-simulation, the four-state check and the patched floorplan and scan target
-check run on the ECO layouts. The patched check holds each used spare
-connected, with no input on a tie and a load on its output, holds the
-other spares to the released rules and follows the clock trees' delay
-cells, where the released check, written for the placed layout, stops on a
-final one (``make check-targets-fails`` lists an unused spare as used and
-sees ``is used and still tied``).
-
-Planted faults, each run once:
-
-=================================  ================================================
-Fault                              Caught by
-=================================  ================================================
-detector input on a wrong bit      the equivalence proof of the final netlist
-                                   (``make wrong-bit-fails``, which runs the stage
-                                   with ``ECO_FAULT=wrong_bit``)
-used spare moved in the final DEF  the sign-off's frozen check, on base_layers and
-                                   placement (``make moved-spare-fails``)
-used spare moved by the stage      the stage itself (``make eco-stage-fails``,
-                                   with ``ECO_FAULT=moved_spare``)
-rebuilt base unlike release 2.0    the base check, as a fault of the sign-off's
-                                   faults check (``base_layout_changed``)
-=================================  ================================================
-
-The default mutant draw holds no mutant in the new logic. The draws with
-``--seed 2`` and ``--seed 5`` hold one each (a detector input inverted, and
-the detector stuck at 0), and the saturation run caught both (run 034).
+On release 2.0's RTL, whose counts wrap, the run ends in ``BENCH FAIL``
+with five errors, the first ``overrun count after further overruns:
+OVERRUN_COUNT reads 000000fe, expected 0000ffff``.
 
 Sign-off runs
 -------------
