@@ -747,8 +747,8 @@ own figures.
   registers, which no port path reaches, and there is no typical view. The
   read-back's port check does not see a pin taken out of a Liberty bus
   whose type keeps the full width (run 013).
-* The sign-off's rtl check rests 1,482 of 30,618 compare points (lane
-  multiplier products) on random simulation. The equivalence proof of the
+* The sign-off's rtl check rests 1,482 of 31,353 compare points (lane
+  multiplier products) on random simulation (run 036). The equivalence proof of the
   synthesized netlist against the RTL is complete.
 * The sign-off's lock check reads the specification's limits beside the
   checkout, so in the clean clone of continuous integration it is not
@@ -821,13 +821,13 @@ own figures.
   checker's stage offsets come from the unit's structure, not from the
   specification, which gives no latency from the input to the memory
   ports.
-* Release 2.1's saturation run is outside the sign-off's bench and
-  gate-level simulation, which take twelve runs at most and repeat each
-  run many times. It runs in ``make signoff`` on the patched RTL and on
-  the ECO's final netlist, in CI on the RTL, and as an extra bench in the
-  sign-off's coverage and mutants, which the release bars leave out.
-* The default mutant draw on release 2.1's patched RTL holds no mutant in
-  the new logic; the draws with ``--seed 2`` and ``--seed 5`` hold one
+* The saturation run is outside the sign-off's bench and gate-level
+  simulation, which take twelve runs at most and repeat each run many
+  times. It runs in ``make signoff`` on the RTL and on the final netlist,
+  in CI on the RTL, and as an extra bench in the sign-off's coverage and
+  mutants, which the release bars leave out.
+* The default mutant draw holds no mutant in the saturating counts' logic.
+  On release 2.1's patched RTL the draws with ``--seed 2`` and ``--seed 5`` hold one
   each, which the saturation run caught. The draws with ``--seed 3``, ``4``
   and ``5`` leave survivors in release 2.0's logic, which the ECO does not
   touch: ``read_clear_q`` of field 5 and ``sample_count_q`` of the
@@ -839,25 +839,27 @@ own figures.
   ``duration_sum_q[2]`` stuck at 0, the configuration synchronizer's
   ``stage_matrix`` stuck at 1 and field 5's ``read_sample_q`` stuck at 0 in
   its write select (run 034). No test was written for them in release 2.1.
-* The ECO stage holds the whole layout's hold at no worse than before where
-  it was already under the stage's margin of 0.1 ns: the derivative's
-  released layout reads 0.081 ns on ``tbl_order[4]`` in the stage's timing
-  at the fast corner (0.102 ns in the sign-off). Every new path and the
-  count registers' paths must meet the margin.
-* In the release one long net of the new logic (351 um) found no free
-  spare buffer within 40 um of its driver, and the count bits run up to
-  724 um from their registers to the detectors. The sign-off's slew,
-  capacitance and timing checks pass on them (run 034).
-* Release 2.1's views read back the thinnest output hold at 0.015 ns at
-  the fast corner on ``m_axis_tdata[133]`` (release), against 0.022 ns in
-  release 2.0, and the latest ``core_clk`` register arrival moves by 7 to
-  21 ps, although the clock trees' cells, places and wires are release
-  2.0's. The cause was not traced (run 034).
-* The equivalence checker ended the planted wrong-bit fault inconclusive,
-  with one failing point named in the release and 16 points undecided in
-  the derivative, rather than with a counterexample. Both fail the check.
-* The derivative's ECO leaves one tie net, ``spare_ne_low_163``, with no
-  load. The sign-off's structure check passes it.
-* Only the patched copy of the floorplan and scan target check follows the
-  clock trees' delay cells; the released check reads the placed layout,
-  where there are none.
+* Release 2.1's metal-only ECO has weaknesses of its own (the stage's
+  hold rule on the derivative's ``tbl_order[4]``, a long net without a
+  spare buffer, an inconclusive planted equivalence fault and one tie net
+  without a load), which the verification document at commit 268bd83
+  lists. Release 3.0's layouts do not carry that ECO.
+* The commit reset sweep proves which configuration is in force after a
+  core reset by the matrix alone (R drive 1791 against 1000), not by the
+  percentiles, filter constants, ACTIVE_LINES or the hold. Its error text
+  calls the committed configuration the "current configuration". A core
+  reset that falls inside the CONTROL write's access phase is taken as
+  falling after the write, and a reset that falls exactly on a clock edge
+  is not swept. On release 2.1's RTL the commit was lost for resets from
+  61 to 121 ns after the CONTROL write at the functional clocks, the
+  window in which the sweep fails there.
+* ``sweep_one`` stops reporting at the testbench's limit of 100 errors, so
+  on a design that loses many commits its own message on the STATUS read
+  can be hidden behind the drive errors that come first.
+* The handshake and snapshot edge counts, the clear pass's first clean
+  edge and the outcomes of a start of frame on a swap edge and of a commit
+  during a clear pass, which the specification gives (Configuration,
+  Status, Clear pass, Table swap), were measured by simulating the RTL at
+  the functional clocks with short directed stimulus outside the
+  testbench. No testbench run holds them, and the derivative was not
+  measured.
