@@ -49,7 +49,9 @@ fast and slow corners in one session. Its timing reads one extraction
 with the capacitance scaled per corner as the sign-off scales it (0.88 of
 the nominal at the fast corner, 1.12 at the slow one), and so do the
 routed timing reports (``make final-timing``). It first sizes cells down
-on paths with setup slack, then repairs hold, places the new cells with
+on paths with setup slack. Where the routed layout is under the setup
+margin at the slow corner, it then repairs setup, and the cells that this
+repair sizes keep their new masters. It then repairs hold, places the new cells with
 every start cell held, and routes the new cells' nets. A resized cell
 keeps its origin. The repairs shift the neighbours of a cell that they
 size up, and every start cell is put back. A wider master that would
@@ -254,8 +256,9 @@ Target                        What it does and gives
 ``make early``                the sign-off's early checks on the placed design
 ``make cts``, ``make grt``    clock trees, global route
 ``make eco``                  detailed routing, antenna repair and filler cells, then
-                              cells sized down for power and hold repaired on the
-                              routed layout in both modes, with the new cells' nets
+                              cells sized down for power, setup repaired where
+                              routing left it under the margin, and hold repaired on
+                              the routed layout in both modes, with the new cells' nets
                               routed again (``make eco-fails`` shows it failing on
                               planted faults)
 ``make final``                the final database from the ECO's, and its GDS
@@ -669,31 +672,40 @@ planted faults, the record check, every own check with its failing case
 and the checks that read the run's results. ``signoff/pending`` did not
 exist.
 
+Release 3.0
+~~~~~~~~~~~
+
+Release 3.0 lays out both designs again from main, with the commit
+handshake repaired (specification, Resets) and the saturating counts in
+the RTL. ``make signoff`` with ``--record`` of the release at commit 424a1a2 and
+of the derivative at commit 928018e, where the release's final DEF is the
+same byte for byte, on layouts built in the same checkout, ran every
+check of the sign-off, the kit's extra DRC rules included, every own check
+with its failing case, the saturation run on the RTL and the final netlist
+and the checks that read the run's results, and wrote the record (run
+036)::
+
+   SIGNOFF PASS ellsworth_cfa: 30 passed; not applicable: frozen, rebuilt, levels, record
+   @X4VERDICTLINE@
+
+The release runs of release 3.0, ``make release`` of each design from a
+fresh checkout and an empty build folder against this record, have not
+been made.
+
 Slack by mode and corner
 ~~~~~~~~~~~~~~~~~~~~~~~~
 
-Slack in ns, both designs from run 033, which equals run 032 (release
-2.0):
+Slack in ns, release 3.0, both designs from run 036:
 
 ==========  =====  ==========  ==========  ==========  ==========  ==========  ==========
 Design      Mode   Setup slow  Setup typ   Setup fast  Hold slow   Hold typ    Hold fast
 ==========  =====  ==========  ==========  ==========  ==========  ==========  ==========
-release     func   +0.243      +2.491      +2.900      +0.255      +0.162      +0.106
-release     shift  +16.721     +17.812     +18.402     +0.267      +0.174      +0.110
-derivative  func   +0.265      +2.270      +3.038      +0.271      +0.169      +0.102
-derivative  shift  +16.656     +17.784     +18.391     +0.281      +0.171      +0.105
+release     func   +0.122      +2.152      +2.706      +0.264      +0.163      +0.103
+release     shift  +16.434     +17.638     +18.274     +0.264      +0.163      +0.107
+@X4SLACKROWS@
 ==========  =====  ==========  ==========  ==========  ==========  ==========  ==========
 
-Release 2.1, both ECO designs from run 034:
-
-==========  =====  ==========  ==========  ==========  ==========  ==========  ==========
-Design      Mode   Setup slow  Setup typ   Setup fast  Hold slow   Hold typ    Hold fast
-==========  =====  ==========  ==========  ==========  ==========  ==========  ==========
-release     func   +0.243      +2.491      +2.901      +0.255      +0.162      +0.107
-release     shift  +16.720     +17.811     +18.401     +0.266      +0.172      +0.108
-derivative  func   +0.265      +2.270      +3.038      +0.271      +0.169      +0.102
-derivative  shift  +16.656     +17.784     +18.391     +0.281      +0.171      +0.105
-==========  =====  ==========  ==========  ==========  ==========  ==========  ==========
+Releases 2.0 and 2.1 are given in their run records (runs 032 to 035).
 
 Weaknesses and open items
 -------------------------
@@ -715,27 +727,25 @@ own figures.
   (Supply).
 * The kit's density rules were not run on the block, which carries no
   metal fill. The chip's fill must cover it.
-* The thinnest hold margin of release 2.0 is 0.106 ns at the fast corner
-  in functional mode and 0.110 ns in shift mode. The derivative has
-  0.102 and 0.105 ns (run 032). The ECO stage aims 11 ps above the 0.1 ns margin in
+* The thinnest hold margin of release 3.0 is 0.103 ns at the fast corner
+  in functional mode and 0.107 ns in shift mode. The derivative has
+  @X4HOLD3@ and @X4HOLDS3@ ns (run 036). The ECO stage aims 11 ps above the 0.1 ns margin in
   both designs, because on parasitics scaled per corner the flow read at
   most 10.5 ps (release) and 11.0 ps (derivative) more hold than the
   sign-off on endpoints under 0.2 ns of release 1.2's layouts (run 031).
-  On release 2.0 the stage read 4 ps more than the sign-off (run 032).
-* Setup at the slow corner is +0.243 ns in release 2.0, from
-  ``gen_lane[2].u_lane.s00_pixel[13]`` to
-  ``gen_lane[2].u_lane.s01_product[1][26]``, and +0.265 ns, from
-  ``gen_lane[0].u_lane.s12_demand[6][11]`` to
-  ``gen_lane[0].u_lane.s13_product[6][16]``, in the
-  derivative (run 032).
+  On release 3.0 the stage read 5 ps more than the sign-off (run 036).
+* Setup at the slow corner is +0.122 ns in release 3.0, from
+  ``gen_lane[1].u_lane.s00_pixel[27]`` to
+  ``gen_lane[1].u_lane.s01_product[2][25]``, and @X4SETUP3@ ns, from
+  @X4SETUPPATH@, in the derivative (run 036).
 * The memory clock lead is 0.2 to 0.3 ns at the fast corner. It is judged
   at the slow corner only, where the read path needs it.
-* Lane bands reach 69.7% at placement against the 70% limit, and 69.9% in
-  the derivative, with the bin-0 counts and the spares (run 032). The
-  channels reach 75.7%, and their routing was judged only by the whole
-  run's routing and DRC checks. The derivative's placement puts part of
-  lane 0's and lane 1's logic in the north-east corner beside the
-  analysis engine (``runs/023-x4-placed.png``).
+* Lane bands reach 69.5% at placement against the 70% limit, and 69.8% in
+  the derivative, with the bin-0 counts and the spares, under a lane
+  screen of 94% (run 036). The channels reach 76.2%, and their routing was
+  judged only by the whole run's routing and DRC checks. The derivative's
+  placement puts part of lane 0's and lane 1's logic in the north-east
+  corner beside the analysis engine (``runs/036-x4-placed.png``).
 * The floorplan pictures give each unnamed gate the unit that most cells
   on its signal nets belong to. On the placed layouts of runs 021 and 022,
   9.1% (release) and 8.0% (derivative) of the standard-cell area stays
@@ -800,14 +810,14 @@ own figures.
   hold repair inserts 729 buffers in the release, against 217 in release
   1.2 (run 032).
 * The views read back with no negative slack, but the thinnest hold read
-  back is 0.022 ns at the fast corner, on the output ``m_axis_tdata[133]``
-  of the release and ``tbl_order[4]`` of the derivative, where the block's
-  own sign-off reads 0.212 and 0.179 ns on its outputs (run 033). The
+  back is 0.040 ns at the fast corner on ``tbl_duration[35]`` of the
+  release, where the block's own sign-off reads 0.202 ns, and @X4RB@ in
+  the derivative (run 036). The
   read-back counts the output budgets from the Liberty's longest clock
-  tree path, which lies 0.25 ns (release) and 0.17 ns (derivative) after
-  the block's reference register at the fast corner, because the trees
-  of small buffers spread the registers' clock arrivals. The chip's own
-  timing of the block's outputs decides that margin.
+  tree path, which lies after the block's mean register arrival at the
+  fast corner, because the trees of small buffers spread the registers'
+  clock arrivals. The chip's own timing of the block's outputs decides
+  that margin.
 * The constraints take as reference the register whose clock arrives
   nearest the mean. In the release at the fast corner that is a spare
   flop of the north-east corner (``spare_ne_flop_16``), which is clocked
