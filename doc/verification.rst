@@ -686,7 +686,7 @@ and the checks that read the run's results, and wrote the record (run
 036)::
 
    SIGNOFF PASS ellsworth_cfa: 30 passed; not applicable: frozen, rebuilt, levels, record
-   @X4VERDICTLINE@
+   SIGNOFF PASS ellsworth_cfa_x4: 30 passed; not applicable: frozen, rebuilt, levels, record
 
 The release runs of release 3.0, ``make release`` of each design from a
 fresh checkout and an empty build folder against this record, have not
@@ -702,7 +702,8 @@ Design      Mode   Setup slow  Setup typ   Setup fast  Hold slow   Hold typ    H
 ==========  =====  ==========  ==========  ==========  ==========  ==========  ==========
 release     func   +0.122      +2.152      +2.706      +0.264      +0.163      +0.103
 release     shift  +16.434     +17.638     +18.274     +0.264      +0.163      +0.107
-@X4SLACKROWS@
+derivative  func   +0.088      +2.425      +2.983      +0.258      +0.158      +0.105
+derivative  shift  +17.037     +18.029     +18.551     +0.258      +0.158      +0.105
 ==========  =====  ==========  ==========  ==========  ==========  ==========  ==========
 
 Releases 2.0 and 2.1 are given in their run records (runs 032 to 035).
@@ -729,15 +730,17 @@ own figures.
   metal fill. The chip's fill must cover it.
 * The thinnest hold margin of release 3.0 is 0.103 ns at the fast corner
   in functional mode and 0.107 ns in shift mode. The derivative has
-  @X4HOLD3@ and @X4HOLDS3@ ns (run 036). The ECO stage aims 11 ps above the 0.1 ns margin in
+  0.105 ns in both modes (run 036). The ECO stage aims 11 ps above the 0.1 ns margin in
   both designs, because on parasitics scaled per corner the flow read at
   most 10.5 ps (release) and 11.0 ps (derivative) more hold than the
   sign-off on endpoints under 0.2 ns of release 1.2's layouts (run 031).
   On release 3.0 the stage read 5 ps more than the sign-off (run 036).
 * Setup at the slow corner is +0.122 ns in release 3.0, from
   ``gen_lane[1].u_lane.s00_pixel[27]`` to
-  ``gen_lane[1].u_lane.s01_product[2][25]``, and @X4SETUP3@ ns, from
-  @X4SETUPPATH@, in the derivative (run 036).
+  ``gen_lane[1].u_lane.s01_product[2][25]``, and +0.088 ns, from
+  ``gen_lane[1].u_lane.s00_pixel[28]`` to
+  ``gen_lane[1].u_lane.s01_product[8][21]``, in the derivative, where the
+  ECO stage's setup repair sized 255 cells on those paths (run 036).
 * The memory clock lead is 0.2 to 0.3 ns at the fast corner. It is judged
   at the slow corner only, where the read path needs it.
 * Lane bands reach 69.5% at placement against the 70% limit, and 69.8% in
@@ -809,15 +812,17 @@ own figures.
   0.49 ns at the slow corner (0.22 ns before), and the clock tree stage's
   hold repair inserts 729 buffers in the release, against 217 in release
   1.2 (run 032).
-* The views read back with no negative slack, but the thinnest hold read
-  back is 0.040 ns at the fast corner on ``tbl_duration[35]`` of the
-  release, where the block's own sign-off reads 0.202 ns, and @X4RB@ in
-  the derivative (run 036). The
-  read-back counts the output budgets from the Liberty's longest clock
-  tree path, which lies after the block's mean register arrival at the
-  fast corner, because the trees of small buffers spread the registers'
-  clock arrivals. The chip's own timing of the block's outputs decides
-  that margin.
+* The derivative's views read back a hold slack of -0.025 ns at the fast
+  corner on ``tbl_order[0]``, where the block's own sign-off reads 0.178
+  ns, and the release's thinnest is 0.040 ns on ``tbl_duration[35]``,
+  against 0.202 ns in the sign-off (run 036). The read-back counts the
+  output budgets from the Liberty's longest clock tree path, which lies
+  after the block's mean register arrival at the fast corner, because the
+  trees of small buffers spread the registers' clock arrivals. The view
+  read-back check compares and lists these figures but does not fail on a
+  negative one. A chip that times the derivative's outputs on its Liberty
+  views must mend that hold or time them with the block's own clock
+  arrivals, and the chip's timing decides that margin.
 * The constraints take as reference the register whose clock arrives
   nearest the mean. In the release at the fast corner that is a spare
   flop of the north-east corner (``spare_ne_flop_16``), which is clocked

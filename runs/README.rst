@@ -55,6 +55,11 @@ Run  Commit   Stage reached    WNS     TNS     Hold    Overflow  DRC  Area   Rec
 034  b3f23f5  x4 ECO, record   +0.265  0       +0.102  n/a       0    1.934  ``034-saturating-counts-record.rst``
 035  268bd83  ECO, release     +0.243  0       +0.107  n/a       0    1.564  ``035-release-2.1.rst``
 035  268bd83  x4 ECO, release  +0.265  0       +0.102  n/a       0    1.934  ``035-release-2.1.rst``
+036  1a86a52  GDS, record      +0.147  0       +0.108  n/a       0    1.555  ``036-release-3.0-record.rst``
+036  1a86a52  x4, clocks fail  +0.183  0       +0.106  n/a       0    1.935  ``036-release-3.0-record.rst``
+036  424a1a2  GDS, record      +0.122  0       +0.103  n/a       0    1.556  ``036-release-3.0-record.rst``
+036  424a1a2  x4, slack fail   -0.183  -1.446  n/a     n/a       n/a  n/a    ``036-release-3.0-record.rst``
+036  928018e  x4 GDS, record   +0.088  0       +0.105  n/a       0    1.937  ``036-release-3.0-record.rst``
 ===  =======  ===============  ======  ======  ======  ========  ===  =====  ==============================
 
 Hold, overflow and DRC count are reported from routing on. The synthesis
