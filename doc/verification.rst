@@ -29,9 +29,9 @@ Flow
 ----
 
 The flow takes the RTL to a routed GDS through these stages: synthesis,
-the floorplan, scan swap and stitching (12 chains of 778 and 779 flops in
-the release, one lockup latch), slice placement, clock trees, global
-route, detailed routing with no violation, the ECO (power recovery and
+the floorplan, scan swap and stitching (12 chains of the lengths given in
+the specification under Modes, one lockup latch), slice placement, clock
+trees, global route, detailed routing with no violation, the ECO (power recovery and
 hold repair), filler cells and the GDS. Each stage ends with a DEF. The global route ended with no
 overflow in runs 010 to 017 and in run 021, and with one track over the
 reserve in runs 020 and 022, as the table of runs gives it.
@@ -49,7 +49,9 @@ fast and slow corners in one session. Its timing reads one extraction
 with the capacitance scaled per corner as the sign-off scales it (0.88 of
 the nominal at the fast corner, 1.12 at the slow one), and so do the
 routed timing reports (``make final-timing``). It first sizes cells down
-on paths with setup slack, then repairs hold, places the new cells with
+on paths with setup slack. Where the routed layout is under the setup
+margin at the slow corner, it then repairs setup, and the cells that this
+repair sizes keep their new masters. It then repairs hold, places the new cells with
 every start cell held, and routes the new cells' nets. A resized cell
 keeps its origin. The repairs shift the neighbours of a cell that they
 size up, and every start cell is put back. A wider master that would
@@ -254,8 +256,9 @@ Target                        What it does and gives
 ``make early``                the sign-off's early checks on the placed design
 ``make cts``, ``make grt``    clock trees, global route
 ``make eco``                  detailed routing, antenna repair and filler cells, then
-                              cells sized down for power and hold repaired on the
-                              routed layout in both modes, with the new cells' nets
+                              cells sized down for power, setup repaired where
+                              routing left it under the margin, and hold repaired on
+                              the routed layout in both modes, with the new cells' nets
                               routed again (``make eco-fails`` shows it failing on
                               planted faults)
 ``make final``                the final database from the ECO's, and its GDS
@@ -308,19 +311,9 @@ Target                        What it does and gives
                               the release files they are written from
 ``make ci``                   what continuous integration runs, the derivative's
                               part being ``make ci-x4``
-``make eco``                  with ``DESIGN=ellsworth_cfa_eco2`` or
-                              ``ellsworth_cfa_x4_eco2``: release 2.1's metal-only ECO
-                              on release 2.0's final database, after
-                              ``make base-release-match``; ``make final``, the own
-                              checks, ``make signoff`` and ``make release`` take the
-                              same designs
-``make count-saturation``     the saturation run on the patched RTL
-                              (``make count-saturation-netlist`` on the ECO's final
-                              netlist)
-``make layer-changes``        the nets and mask layers that the ECO changed against
-                              release 2.0
-``make eco-picture``          the ECO's final layout with the used spares and new nets
-``make eco-faults``           the ECO's planted faults, each of which must fail
+``make count-saturation``     the saturation run on the RTL with the patched bench
+                              and model (``make count-saturation-netlist`` on the
+                              final netlist)
 ``make mutants``              with ``MUTANT_SEED=N``, the sign-off's draw of that seed
 ============================  ========================================================
 
@@ -331,15 +324,11 @@ Continuous integration runs ``.ci/run``, which calls ``make ci``. It runs
 two jobs side by side. The first takes the release through the function
 checks, the statistics unit's bench with its planted faults, the flow to
 GDS, the sign-off's early, layout, logic and timing
-checks and the own checks on the layout. The second runs, on four threads,
-the derivative's ``make derived``, four-state check, testbench with
-coverage, mutants and flow through placement with its placed timing,
-floorplan and scan targets and early checks. From release 2.1 on, the
-first job also runs the release's metal-only ECO stage on the routed
-layout that it has built, after the base check, and the ECO design's
-function checks and saturation run on the RTL, and the second job runs
-the derivative ECO design's function checks and saturation run. The
-derivative's ECO layout is built by ``make signoff`` only.
+checks, the own checks on the layout and the saturation run on the RTL.
+The second runs, on four threads, the derivative's ``make derived``,
+four-state check, testbench with coverage, mutants, flow through placement
+with its placed timing, floorplan and scan targets and early checks, and
+its saturation run on the RTL.
 
 It leaves out the release's IR drop, power, DRC, LVS, clock, rtl,
 gate-level simulation, faults and record checks, its hand-off views and
@@ -382,9 +371,8 @@ delay cells on a final layout, and the ECO designs are gone from main.
 The testbench and model are the locked ones, byte for byte the patched
 files of release 1.2. The scripts that a later functional ECO can use
 again stay in ``eco/`` (the cone copy and the frozen table), with the
-equivalence step that finds the points in ``tools/``. The ECO picture now
-draws release 2.1's spares and nets.
-The scaled extraction is now the flow's own.
+equivalence step that finds the points in ``tools/``. The scaled
+extraction is now the flow's own.
 
 Release 1.2's layout stage started from the base design's final
 database:
@@ -440,74 +428,33 @@ the access phase of a write, which release 1.1's bench did not check, and
 the draw with ``--seed 2`` was then caught in full (run 027). That bench
 is now ``tb/``'s.
 
-Saturating counts ECO
----------------------
+Saturating counts
+-----------------
 
-Release 2.1 makes OVERRUN_COUNT and LENGTH_ERROR_COUNT stop at 0xFFFF as a
-metal-only ECO on release 2.0's layouts of both designs, as the ECO
-designs ``ellsworth_cfa_eco2`` and ``ellsworth_cfa_x4_eco2``. Their RTL,
-model, testbench and floorplan check are patched copies
-(``eco/saturating_counts_*.patch``) that make writes to
-``build/DESIGN/src``, so ``rtl/``, ``model/``, ``tb/``, ``constraints/``
-and ``flow/`` stay as released and ``make`` still rebuilds release 2.0. The
-patched RTL is synthesized with the released synthesis script, and that
-netlist is the sign-off's ``files.synth``.
+OVERRUN_COUNT and LENGTH_ERROR_COUNT stop at 0xFFFF. From release 3.0 the
+count gates' enables in ``rtl/cfa_table.sv`` hold each count at all ones,
+and both designs are laid out with them. The testbench and the model stay
+as the specification holds them, and their counts wrap, so the run that
+drives the counts to 0xFFFF is a patch to copies of the two
+(``eco/saturating_counts_bench.patch`` and ``_model.patch``), which
+``make saturation-sources`` applies under ``build/DESIGN/saturation``.
 
-The layout starts from the base design's final database as make rebuilds
-it. ``make base-release-match`` first holds the rebuilt final DEF to the
-hash of release 2.0's release run (run 033, ``eco/release_2.0.sha256``)
-and fails on any difference. The ECO stage (``eco/saturating_counts.tcl``)
-then works in metal and vias alone:
+Release 2.1 added the same logic as a metal-only ECO on release 2.0's
+layouts, as the ECO designs ``ellsworth_cfa_eco2`` and
+``ellsworth_cfa_x4_eco2``. Their descriptions, sign-off configurations,
+RTL and check patches and the ECO stage (``eco/saturating_counts.*``,
+``eco/spare_map.tcl``, ``eco/layer_changes.py``, ``eco/layout_facts.tcl``)
+stay in the tree but outside the build and CI. They run at commit 268bd83,
+where ``make eco DESIGN=ellsworth_cfa_eco2`` first held the rebuilt release
+2.0 to run 033's hash and then worked in metal and vias alone. That stage
+mapped each count's all-ones detector, 17 cells a count, onto free spare
+cells, routed only the changed nets on Metal2 to Metal5, and failed on any
+cell added, removed, moved or resized, on a signal wire on TopVia1 or above
+and on hold or setup under its margins. The sign-off's frozen check held
+each ECO layout to release 2.0's final DEF with nothing excepted (run 034).
 
-#. It finds the 16 registers of each count and the two clock gates
-   (``u_table.u_overrun_gate``, ``u_table.u_length_error_gate``) by name
-   in the database, with their positions, and the event net on each gate's
-   enable.
-#. Each count gets an all-ones detector of 8 NAND2, 4 NOR2, 2 NAND2 and 1
-   NOR2 gates on bit pairs, and the gate's new enable is a NOR2 of the
-   inverted event and the detector, 17 cells a count. The cells are mapped
-   onto free spares of their kind over every region, first nearest the
-   gate and the registers' middle, then by a seeded annealing of the
-   weighted wire length, in which the event's way to the gate weighs eight
-   times and each count bit twice. A net that reaches over 300 um from its
-   driver gets a spare buffer within 40 um of the driver, where one is
-   free.
-#. It lifts ``dont_touch`` from the used spares and their tie nets only,
-   takes each used input off its tie, creates the new nets, connects the
-   count bits, the event and the gate's enable, and puts the mark back
-   after routing. Unused spares keep their ties and the mark.
-#. Only the changed nets lose their wires and are routed again,
-   incrementally, on Metal2 to Metal5.
-#. It fails on any instance added, removed, moved, flipped or resized
-   against the start, fillers and taps included, on any change to the
-   supply grid's special wires, on a signal wire on TopVia1 or above, on a
-   routing violation or an antenna, on a new slew, capacitance or fanout
-   violation, and on hold under the margin (0.1 ns) at the fast corner or
-   setup under 0.05 ns at the slow one on the new paths and the count
-   registers' paths in both modes. The whole layout may not get worse: the
-   derivative's released layout reads 0.081 ns of hold on ``tbl_order[4]``
-   at the fast corner in the stage's timing (0.102 ns in the sign-off),
-   which no metal-only change of the counts can mend, so that figure may
-   stay where it was.
-
-Its timing reads the extraction scaled per corner as release 2.0's ECO
-stage does. It writes the used spares (``build/DESIGN/eco/spares.tsv``)
-and the new and changed nets with their routed length and layers
-(``nets.tsv``). ``make layer-changes`` lists the nets and mask layers that
-differ from release 2.0's final DEF, and ``make eco-picture`` draws the
-used spares and the new nets as routed.
-
-The sign-off configurations ``signoff/ellsworth_cfa_eco2.toml`` and
-``signoff/ellsworth_cfa_x4_eco2.toml`` include each design's locked limits
-unchanged and release 2.0's power goal. Their ``[frozen]`` table starts
-from the base's final DEF and keeps the ports, base layers, placement,
-clock tree, pins, pin order and outline, with TopVia1, TopMetal1, TopVia2
-and TopMetal2 frozen and nothing excepted. Goals hold the cells added,
-removed, moved and resized at 0. Timing is judged as for every release,
-in both modes at the slow and fast corners with 5% derates.
-
-Function
-~~~~~~~~
+Saturation run
+~~~~~~~~~~~~~~
 
 The patched bench adds the run ``+test=count_saturation``, which reaches
 each saturation by traffic alone. Overruns come from back-to-back
@@ -519,7 +466,7 @@ next start is sampled, which the bench expects. The counts are read
 through the status snapshot at 0xFFFE, at 0xFFFF and after 255 and 256
 further events, each against a total counted from the beats driven, and
 after a core reset, which clears them. FRAME_COUNT reads 0xFFFF and then
-wraps. The run takes 137,337 cycles. The patched model gives the counts'
+wraps. The run takes 137,369 cycles. The patched model gives the counts'
 next values, and its hand-worked cases include a wrapping error count,
 which fails them.
 
@@ -527,46 +474,15 @@ The sign-off's bench has twelve runs at most, all full, and the netlists
 and mutants repeat every run many times, so the saturation run stays out
 of the design description. It runs:
 
-* on the patched RTL and on the ECO's final netlist in the simulator
-  (``make count-saturation``, ``make count-saturation-netlist``, about 5
-  and 16 seconds), in ``make signoff`` of both ECO designs, and on the
-  RTL in CI for both;
+* on the RTL and on the final netlist in the simulator (``make
+  count-saturation``, ``make count-saturation-netlist``) in ``make
+  signoff`` of both designs, and on the RTL of both in CI;
 * in the sign-off's coverage and mutants, as an extra bench, outside the
   release bars, where an extra bench does not count.
 
-On release 2.0's RTL the run ends in ``BENCH FAIL`` with five errors, the
-first ``overrun count after further overruns: OVERRUN_COUNT reads
-000000fe, expected 0000ffff``.
-
-Equivalence of the ECO's final netlist with the patched RTL is proved by
-``make equiv`` and by the sign-off's equiv and rtl checks. The scan shift
-simulation, the four-state check and the patched floorplan and scan target
-check run on the ECO layouts. The patched check holds each used spare
-connected, with no input on a tie and a load on its output, holds the
-other spares to the released rules and follows the clock trees' delay
-cells, where the released check, written for the placed layout, stops on a
-final one (``make check-targets-fails`` lists an unused spare as used and
-sees ``is used and still tied``).
-
-Planted faults, each run once:
-
-=================================  ================================================
-Fault                              Caught by
-=================================  ================================================
-detector input on a wrong bit      the equivalence proof of the final netlist
-                                   (``make wrong-bit-fails``, which runs the stage
-                                   with ``ECO_FAULT=wrong_bit``)
-used spare moved in the final DEF  the sign-off's frozen check, on base_layers and
-                                   placement (``make moved-spare-fails``)
-used spare moved by the stage      the stage itself (``make eco-stage-fails``,
-                                   with ``ECO_FAULT=moved_spare``)
-rebuilt base unlike release 2.0    the base check, as a fault of the sign-off's
-                                   faults check (``base_layout_changed``)
-=================================  ================================================
-
-The default mutant draw holds no mutant in the new logic. The draws with
-``--seed 2`` and ``--seed 5`` hold one each (a detector input inverted, and
-the detector stuck at 0), and the saturation run caught both (run 034).
+On release 2.0's RTL, whose counts wrap, the run ends in ``BENCH FAIL``
+with five errors, the first ``overrun count after further overruns:
+OVERRUN_COUNT reads 000000fe, expected 0000ffff``.
 
 Sign-off runs
 -------------
@@ -756,31 +672,41 @@ planted faults, the record check, every own check with its failing case
 and the checks that read the run's results. ``signoff/pending`` did not
 exist.
 
+Release 3.0
+~~~~~~~~~~~
+
+Release 3.0 lays out both designs again from main, with the commit
+handshake repaired (specification, Resets) and the saturating counts in
+the RTL. ``make signoff`` with ``--record`` of the release at commit 424a1a2 and
+of the derivative at commit 928018e, where the release's final DEF is the
+same byte for byte, on layouts built in the same checkout, ran every
+check of the sign-off, the kit's extra DRC rules included, every own check
+with its failing case, the saturation run on the RTL and the final netlist
+and the checks that read the run's results, and wrote the record (run
+036)::
+
+   SIGNOFF PASS ellsworth_cfa: 30 passed; not applicable: frozen, rebuilt, levels, record
+   SIGNOFF PASS ellsworth_cfa_x4: 30 passed; not applicable: frozen, rebuilt, levels, record
+
+The release runs of release 3.0, ``make release`` of each design from a
+fresh checkout and an empty build folder against this record, have not
+been made.
+
 Slack by mode and corner
 ~~~~~~~~~~~~~~~~~~~~~~~~
 
-Slack in ns, both designs from run 033, which equals run 032 (release
-2.0):
+Slack in ns, release 3.0, both designs from run 036:
 
 ==========  =====  ==========  ==========  ==========  ==========  ==========  ==========
 Design      Mode   Setup slow  Setup typ   Setup fast  Hold slow   Hold typ    Hold fast
 ==========  =====  ==========  ==========  ==========  ==========  ==========  ==========
-release     func   +0.243      +2.491      +2.900      +0.255      +0.162      +0.106
-release     shift  +16.721     +17.812     +18.402     +0.267      +0.174      +0.110
-derivative  func   +0.265      +2.270      +3.038      +0.271      +0.169      +0.102
-derivative  shift  +16.656     +17.784     +18.391     +0.281      +0.171      +0.105
+release     func   +0.122      +2.152      +2.706      +0.264      +0.163      +0.103
+release     shift  +16.434     +17.638     +18.274     +0.264      +0.163      +0.107
+derivative  func   +0.088      +2.425      +2.983      +0.258      +0.158      +0.105
+derivative  shift  +17.037     +18.029     +18.551     +0.258      +0.158      +0.105
 ==========  =====  ==========  ==========  ==========  ==========  ==========  ==========
 
-Release 2.1, both ECO designs from run 034:
-
-==========  =====  ==========  ==========  ==========  ==========  ==========  ==========
-Design      Mode   Setup slow  Setup typ   Setup fast  Hold slow   Hold typ    Hold fast
-==========  =====  ==========  ==========  ==========  ==========  ==========  ==========
-release     func   +0.243      +2.491      +2.901      +0.255      +0.162      +0.107
-release     shift  +16.720     +17.811     +18.401     +0.266      +0.172      +0.108
-derivative  func   +0.265      +2.270      +3.038      +0.271      +0.169      +0.102
-derivative  shift  +16.656     +17.784     +18.391     +0.281      +0.171      +0.105
-==========  =====  ==========  ==========  ==========  ==========  ==========  ==========
+Releases 2.0 and 2.1 are given in their run records (runs 032 to 035).
 
 Weaknesses and open items
 -------------------------
@@ -802,27 +728,27 @@ own figures.
   (Supply).
 * The kit's density rules were not run on the block, which carries no
   metal fill. The chip's fill must cover it.
-* The thinnest hold margin of release 2.0 is 0.106 ns at the fast corner
-  in functional mode and 0.110 ns in shift mode. The derivative has
-  0.102 and 0.105 ns (run 032). The ECO stage aims 11 ps above the 0.1 ns margin in
+* The thinnest hold margin of release 3.0 is 0.103 ns at the fast corner
+  in functional mode and 0.107 ns in shift mode. The derivative has
+  0.105 ns in both modes (run 036). The ECO stage aims 11 ps above the 0.1 ns margin in
   both designs, because on parasitics scaled per corner the flow read at
   most 10.5 ps (release) and 11.0 ps (derivative) more hold than the
   sign-off on endpoints under 0.2 ns of release 1.2's layouts (run 031).
-  On release 2.0 the stage read 4 ps more than the sign-off (run 032).
-* Setup at the slow corner is +0.243 ns in release 2.0, from
-  ``gen_lane[2].u_lane.s00_pixel[13]`` to
-  ``gen_lane[2].u_lane.s01_product[1][26]``, and +0.265 ns, from
-  ``gen_lane[0].u_lane.s12_demand[6][11]`` to
-  ``gen_lane[0].u_lane.s13_product[6][16]``, in the
-  derivative (run 032).
+  On release 3.0 the stage read 5 ps more than the sign-off (run 036).
+* Setup at the slow corner is +0.122 ns in release 3.0, from
+  ``gen_lane[1].u_lane.s00_pixel[27]`` to
+  ``gen_lane[1].u_lane.s01_product[2][25]``, and +0.088 ns, from
+  ``gen_lane[1].u_lane.s00_pixel[28]`` to
+  ``gen_lane[1].u_lane.s01_product[8][21]``, in the derivative, where the
+  ECO stage's setup repair sized 255 cells on those paths (run 036).
 * The memory clock lead is 0.2 to 0.3 ns at the fast corner. It is judged
   at the slow corner only, where the read path needs it.
-* Lane bands reach 69.7% at placement against the 70% limit, and 69.9% in
-  the derivative, with the bin-0 counts and the spares (run 032). The
-  channels reach 75.7%, and their routing was judged only by the whole
-  run's routing and DRC checks. The derivative's placement puts part of
-  lane 0's and lane 1's logic in the north-east corner beside the
-  analysis engine (``runs/023-x4-placed.png``).
+* Lane bands reach 69.5% at placement against the 70% limit, and 69.8% in
+  the derivative, with the bin-0 counts and the spares, under a lane
+  screen of 94% (run 036). The channels reach 76.2%, and their routing was
+  judged only by the whole run's routing and DRC checks. The derivative's
+  placement puts part of lane 0's and lane 1's logic in the north-east
+  corner beside the analysis engine (``runs/036-x4-placed.png``).
 * The floorplan pictures give each unnamed gate the unit that most cells
   on its signal nets belong to. On the placed layouts of runs 021 and 022,
   9.1% (release) and 8.0% (derivative) of the standard-cell area stays
@@ -834,8 +760,8 @@ own figures.
   registers, which no port path reaches, and there is no typical view. The
   read-back's port check does not see a pin taken out of a Liberty bus
   whose type keeps the full width (run 013).
-* The sign-off's rtl check rests 1,482 of 30,618 compare points (lane
-  multiplier products) on random simulation. The equivalence proof of the
+* The sign-off's rtl check rests 1,482 of 31,353 compare points (lane
+  multiplier products) on random simulation (run 036). The equivalence proof of the
   synthesized netlist against the RTL is complete.
 * The sign-off's lock check reads the specification's limits beside the
   checkout, so in the clean clone of continuous integration it is not
@@ -886,15 +812,17 @@ own figures.
   0.49 ns at the slow corner (0.22 ns before), and the clock tree stage's
   hold repair inserts 729 buffers in the release, against 217 in release
   1.2 (run 032).
-* The views read back with no negative slack, but the thinnest hold read
-  back is 0.022 ns at the fast corner, on the output ``m_axis_tdata[133]``
-  of the release and ``tbl_order[4]`` of the derivative, where the block's
-  own sign-off reads 0.212 and 0.179 ns on its outputs (run 033). The
-  read-back counts the output budgets from the Liberty's longest clock
-  tree path, which lies 0.25 ns (release) and 0.17 ns (derivative) after
-  the block's reference register at the fast corner, because the trees
-  of small buffers spread the registers' clock arrivals. The chip's own
-  timing of the block's outputs decides that margin.
+* The derivative's views read back a hold slack of -0.025 ns at the fast
+  corner on ``tbl_order[0]``, where the block's own sign-off reads 0.178
+  ns, and the release's thinnest is 0.040 ns on ``tbl_duration[35]``,
+  against 0.202 ns in the sign-off (run 036). The read-back counts the
+  output budgets from the Liberty's longest clock tree path, which lies
+  after the block's mean register arrival at the fast corner, because the
+  trees of small buffers spread the registers' clock arrivals. The view
+  read-back check compares and lists these figures but does not fail on a
+  negative one. A chip that times the derivative's outputs on its Liberty
+  views must mend that hold or time them with the block's own clock
+  arrivals, and the chip's timing decides that margin.
 * The constraints take as reference the register whose clock arrives
   nearest the mean. In the release at the fast corner that is a spare
   flop of the north-east corner (``spare_ne_flop_16``), which is clocked
@@ -908,13 +836,13 @@ own figures.
   checker's stage offsets come from the unit's structure, not from the
   specification, which gives no latency from the input to the memory
   ports.
-* Release 2.1's saturation run is outside the sign-off's bench and
-  gate-level simulation, which take twelve runs at most and repeat each
-  run many times. It runs in ``make signoff`` on the patched RTL and on
-  the ECO's final netlist, in CI on the RTL, and as an extra bench in the
-  sign-off's coverage and mutants, which the release bars leave out.
-* The default mutant draw on release 2.1's patched RTL holds no mutant in
-  the new logic; the draws with ``--seed 2`` and ``--seed 5`` hold one
+* The saturation run is outside the sign-off's bench and gate-level
+  simulation, which take twelve runs at most and repeat each run many
+  times. It runs in ``make signoff`` on the RTL and on the final netlist,
+  in CI on the RTL, and as an extra bench in the sign-off's coverage and
+  mutants, which the release bars leave out.
+* The default mutant draw holds no mutant in the saturating counts' logic.
+  On release 2.1's patched RTL the draws with ``--seed 2`` and ``--seed 5`` hold one
   each, which the saturation run caught. The draws with ``--seed 3``, ``4``
   and ``5`` leave survivors in release 2.0's logic, which the ECO does not
   touch: ``read_clear_q`` of field 5 and ``sample_count_q`` of the
@@ -926,25 +854,27 @@ own figures.
   ``duration_sum_q[2]`` stuck at 0, the configuration synchronizer's
   ``stage_matrix`` stuck at 1 and field 5's ``read_sample_q`` stuck at 0 in
   its write select (run 034). No test was written for them in release 2.1.
-* The ECO stage holds the whole layout's hold at no worse than before where
-  it was already under the stage's margin of 0.1 ns: the derivative's
-  released layout reads 0.081 ns on ``tbl_order[4]`` in the stage's timing
-  at the fast corner (0.102 ns in the sign-off). Every new path and the
-  count registers' paths must meet the margin.
-* In the release one long net of the new logic (351 um) found no free
-  spare buffer within 40 um of its driver, and the count bits run up to
-  724 um from their registers to the detectors. The sign-off's slew,
-  capacitance and timing checks pass on them (run 034).
-* Release 2.1's views read back the thinnest output hold at 0.015 ns at
-  the fast corner on ``m_axis_tdata[133]`` (release), against 0.022 ns in
-  release 2.0, and the latest ``core_clk`` register arrival moves by 7 to
-  21 ps, although the clock trees' cells, places and wires are release
-  2.0's. The cause was not traced (run 034).
-* The equivalence checker ended the planted wrong-bit fault inconclusive,
-  with one failing point named in the release and 16 points undecided in
-  the derivative, rather than with a counterexample. Both fail the check.
-* The derivative's ECO leaves one tie net, ``spare_ne_low_163``, with no
-  load. The sign-off's structure check passes it.
-* Only the patched copy of the floorplan and scan target check follows the
-  clock trees' delay cells; the released check reads the placed layout,
-  where there are none.
+* Release 2.1's metal-only ECO has weaknesses of its own (the stage's
+  hold rule on the derivative's ``tbl_order[4]``, a long net without a
+  spare buffer, an inconclusive planted equivalence fault and one tie net
+  without a load), which the verification document at commit 268bd83
+  lists. Release 3.0's layouts do not carry that ECO.
+* The commit reset sweep proves which configuration is in force after a
+  core reset by the matrix alone (R drive 1791 against 1000), not by the
+  percentiles, filter constants, ACTIVE_LINES or the hold. Its error text
+  calls the committed configuration the "current configuration". A core
+  reset that falls inside the CONTROL write's access phase is taken as
+  falling after the write, and a reset that falls exactly on a clock edge
+  is not swept. On release 2.1's RTL the commit was lost for resets from
+  61 to 121 ns after the CONTROL write at the functional clocks, the
+  window in which the sweep fails there.
+* ``sweep_one`` stops reporting at the testbench's limit of 100 errors, so
+  on a design that loses many commits its own message on the STATUS read
+  can be hidden behind the drive errors that come first.
+* The handshake and snapshot edge counts, the clear pass's first clean
+  edge and the outcomes of a start of frame on a swap edge and of a commit
+  during a clear pass, which the specification gives (Configuration,
+  Status, Clear pass, Table swap), were measured by simulating the RTL at
+  the functional clocks with short directed stimulus outside the
+  testbench. No testbench run holds them, and the derivative was not
+  measured.
