@@ -11,15 +11,14 @@ derivative differs from it only as given under Four-lane derivative, with
 figures of its own layout. The ports and registers are given in the
 interface document and the function in the specification.
 
-Release 2.0's layouts were signed off by the record runs of run 032, at
-commit 421efdc for the release and 277a6c7 for the derivative, which
-differ in a document only. The release runs of run 033 at commit 7de76b7,
-which is release 2.0, rebuilt the same layouts and views and gave the same
-sign-off figures. Every figure on this page is release 2.0's, measured on
-those layouts, the views written from them and their sign-off, unless it
-says otherwise. The section on the table hold ECO keeps release
-1.2's figures. The pin positions, straps and feed points are those of
-release 1.1 and 1.2.
+Release 3.0 is a new layout of both designs from the RTL with the
+repaired commit handshake and the saturating error counts. Its layouts
+were signed off by the record runs of run 036, both at commit 1a86a52,
+after which only documents change. The release runs of release 3.0 have
+not been made. Every figure on this page is release 3.0's, measured on the
+layouts of run 036, the views written from them and their sign-off, unless
+it says otherwise. The pin positions, straps and feed points have not
+moved since release 1.1.
 
 Hand-off
 --------
@@ -90,7 +89,7 @@ a pair, 0.48 um sites and 3.78 um rows. The rows below the memory band are
 split into ``LANES`` equal bands, lane 0 at the north. A slice is the
 lane's band and the stage's sixteenth of the core's width. On the final
 layout the slice check finds 4,546 lane registers in 48 slices, none
-outside.
+outside (run 036).
 
 Placement and pins
 ------------------
@@ -159,13 +158,13 @@ every 200 um, because the block's static IR drop was analyzed with the
 supplies fed only at such crossings. The analysis has one east-west strap
 of each net every 200 um, ``VDD`` at y = 50 um to 1450 um (472 feed points)
 and ``VSS`` 100 um above each, at y = 150 um to 1350 um (413 feed points).
-It gives a drop of 0.120% (1.43 mV) against the specification's 3% per
-rail (run 032). A sparser grid is not covered by that result. The block uses no
-TopMetal2.
+It gives a drop of 0.131% (1.57 mV) against the specification's 3% per
+rail (run 036). A sparser grid is not covered by that result. The block
+uses no TopMetal2.
 
-The block takes 97.6 mW on the testbench's workload at the typical corner
-(run 032), 30.2 mW of it in the memories, 10.7 mW in the clock trees,
-33.4 mW in the flops and 23.3 mW in the logic. Release 1.2 took 129.9 mW.
+The block takes 96.9 mW on the testbench's workload at the typical corner
+(run 036), 30.2 mW of it in the memories, 10.3 mW in the clock trees,
+33.1 mW in the flops and 23.3 mW in the logic.
 The memories' power follows their accesses, so a picture with fewer
 pixels at zero demand reads and writes them more often than the
 workload does. The activity comes from a simulation without cell delays,
@@ -178,17 +177,17 @@ Clocks and resets
 Clock       Pin             Functional                Shift            Uncertainty  Mean insertion
                                                                        setup, hold  slow, fast
 ==========  ==============  ========================  ===============  ===========  ===================
-core_clk    south, Metal4   7.501 ns (133.3125 MHz)   40 ns (25 MHz)   225, 50 ps   2.677 ns, 1.030 ns
-pclk        south, Metal2   20 ns (50 MHz)            40 ns (25 MHz)   600, 50 ps   1.667 ns, 0.632 ns
+core_clk    south, Metal4   7.501 ns (133.3125 MHz)   40 ns (25 MHz)   225, 50 ps   2.597 ns, 1.014 ns
+pclk        south, Metal2   20 ns (50 MHz)            40 ns (25 MHz)   600, 50 ps   1.376 ns, 0.526 ns
 ==========  ==============  ========================  ===============  ===========  ===================
 
 In functional mode the two clocks are asynchronous, and the block needs no
 phase relation between them. In shift mode the constraints create both at
 40 ns with the same edges at the block's pins, as from one tester source,
 and time them together. The insertion is the mean clock arrival at the
-registers on the routed layout. At the slow corner the flops of
-``core_clk`` take 2.474 to 2.960 ns and those of ``pclk`` 1.633 to
-1.735 ns in the block's clock report.
+registers on the routed layout (run 036). At the slow corner the flops of
+``core_clk`` take 2.440 to 2.829 ns and those of ``pclk`` 1.328 to
+1.447 ns in the block's clock report.
 
 ==============  ==============  =========  ===================================  ==========================
 Reset           Pin             Domain     Minimum length                       Release
@@ -223,7 +222,7 @@ Port budgets count from the mean clock arrival at the block's registers.
 The SDC takes as reference the register whose clock arrives nearest the
 mean, through ``at_mean_arrival``, a proc that it sources from the sign-off
 command's SDC helpers. A chip flow without that command must define the
-proc. The port registers lie within 280 ps of the mean.
+proc. The port registers lie within 187 ps of the mean (run 036).
 
 =============================  ===========  ===============================  ================
 Ports                          Clock        Functional                       Shift
@@ -296,13 +295,13 @@ The read-back is compared with the sign-off's timing of the same mode and
 corner, and it lists what it can't compare, which is the typical corner
 and, in functional mode, the two resets. The Liberty views give the
 block's clock latency as clock tree paths, the same in both modes. The
-longest is the latest register, 2.902 ns on ``core_clk`` and 1.698 ns on
-``pclk`` at the slow corner, and 1.278 ns and 0.730 ns at the fast
-corner. The chip's tree must balance its registers against the longest
-figure. The shortest path on ``core_clk`` belongs to the memories, which
-are clocked 0.44 to 0.73 ns early on purpose at the slow corner, so that
-spread is not skew. These figures carry no derate and sit 0.4 to 2.1%
-below the latest flop of the block's own clock report.
+longest is the latest register, 2.696 ns on ``core_clk`` and 1.405 ns on
+``pclk`` at the slow corner, and 1.172 ns and 0.603 ns at the fast
+corner (run 036). The chip's tree must balance its registers against the
+longest figure. The shortest path on ``core_clk`` belongs to the
+memories, which are clocked 0.49 to 0.68 ns early on purpose at the slow
+corner, so that spread is not skew. These figures carry no derate and sit
+1.5 to 4.7% below the latest flop of the block's own clock report.
 
 The chip must time the block on propagated clocks. On ideal clocks the
 timer moves the block's clock pin early by the shortest clock tree path,
@@ -310,72 +309,71 @@ which credits every input with the memories' lead. The chip must also
 apply its own 5% derates, because the clock-to-output arcs are written
 without the block's derates, while the setup and hold arcs include them.
 The boundary slack read back then differs from the block's sign-off as
-follows (run 032).
+follows in both modes (run 036).
 
-* At the slow corner setup reads better in the read-back, by up to 0.28 ns
-  on the APB inputs, while ``s_axis_`` and the scan inputs stay within
-  0.01 ns of the block, and by 0.13 to 0.30 ns on the outputs. At the fast
-  corner it reads worse on the inputs, by 0.12 to 0.16 ns, and within 0.05
-  ns of the block on the outputs. The known difference between the two
+* At the slow corner setup reads better in the read-back, by 0.22 ns on
+  the APB inputs, 0.09 ns on ``s_axis_`` and 0.05 ns on the scan inputs,
+  and by 0.10 to 0.26 ns on the outputs. At the fast corner it reads worse
+  on the inputs, by 0.11 to 0.14 ns, and within 0.04 ns of the block on
+  the outputs. The known difference between the two
   sets of parasitics is in the wire capacitance. The views carry the
   router's extraction with the platform's nominal rules at both corners,
-  810.2 pF in all. That is 2.7% more than the sign-off's own extraction at
-  the typical corner (788.9 pF), and the views carry more on 92% of the
-  nets, by 8.5% at the median, which run 031 traced to about 0.04 fF that
+  802.2 pF in all. That is 2.7% more than the sign-off's own extraction at
+  the typical corner (780.9 pF), and the views carry more on 92% of the
+  nets, by 8.4% at the median, which run 031 traced to about 0.04 fF that
   the router counts at each via end and the sign-off's extraction does
   not. The sign-off scales its capacitance by 1.12 at the slow corner and
   0.88 at the fast corner, so the views carry less wire capacitance than
   the sign-off at the slow corner and more at the fast one. The input
   setup gaps go the same way, as do the Liberty's clock tree paths against
-  the sign-off's register arrivals (2.902 against 2.957 ns on ``core_clk``
-  at the slow corner, 1.278 against 1.160 ns at the fast corner). The
+  the sign-off's register arrivals (2.696 against 2.805 ns on ``core_clk``
+  at the slow corner, 1.172 against 1.108 ns at the fast corner). The
   read-back was not repeated on the sign-off's parasitics, so the share of
   each gap that this accounts for is not shown. On the views' own
   parasitics the block's input setup agreed with the read-back within 0.02
-  ns in run 013, which was not repeated on release 2.0's layout.
-* Hold reads better on the inputs, by 0.16 to 0.43 ns at the slow corner
-  and 0.07 to 0.18 ns at the fast corner, and worse on the outputs, by
-  0.15 to 0.47 ns and 0.06 to 0.19 ns. At the slow corner these gaps are
-  about twice release 1.1's. The thinnest hold read back is the output
-  hold at the fast corner, 0.022 ns on ``m_axis_tdata[133]`` against the
-  block's 0.216 ns on the same port, and ``scan_out[8]`` reads 0.067 ns
-  against 0.255 ns. The block counts its budgets from the derated arrival
-  at a reference register near the mean, and credits output paths with
-  the clock path they share with it. The read-back counts them from the
+  ns in run 013, which was not repeated on release 3.0's layout.
+* Hold reads better on the inputs, by 0.11 to 0.36 ns at the slow corner
+  and 0.06 to 0.16 ns at the fast corner, and worse on the outputs, by
+  0.15 to 0.37 ns and 0.05 to 0.14 ns. The thinnest hold read back is the
+  output hold at the fast corner, 0.059 ns on ``tbl_duration[35]`` against
+  the block's 0.200 ns on the same port, and ``scan_out[5]`` reads
+  0.163 ns against 0.297 ns. The block counts its budgets from the
+  derated arrival at a reference register near the mean, and credits
+  output paths with the clock path they share with it. The read-back counts them from the
   longest clock tree path, which lies after the block's reference by
-  0.225 ns on ``core_clk`` and 0.031 ns on ``pclk`` at the slow corner,
-  and by 0.248 ns and 0.098 ns at the fast corner. That moves hold in the
-  direction seen. At the slow corner it is about half of each
-  ``core_clk`` gap and a fifth of each ``pclk`` gap, and the cause of the
-  rest is not shown. At the fast corner it exceeds each gap of the pixel
-  and APB interfaces by 0.03 to 0.07 ns.
-* In shift mode the removal of the resets reads 0.181 ns at the fast
-  corner, against the block's 0.121 ns on ``presetn``.
+  0.099 ns on ``core_clk`` and 0.029 ns on ``pclk`` at the slow corner,
+  and by 0.158 ns and 0.077 ns at the fast corner. That moves hold in the
+  direction seen. At the slow corner it is about a quarter of each
+  ``core_clk`` gap and a fifth to a quarter of each ``pclk`` gap, and the
+  cause of the rest is not shown. At the fast corner it matches each gap
+  of the pixel and APB interfaces or exceeds it by up to 0.03 ns.
+* In shift mode the removal of the resets reads 0.200 ns at the fast
+  corner (``presetn``), against the block's 0.125 ns (``core_rst_n``).
 * The model's setup and hold arcs on ``s_axis_tvalid`` were within 0.03 ns
   of the layout's paths in run 013. This was not rechecked on release
-  2.0's layout.
+  3.0's layout.
 
-The thinnest hold margin of the block is 0.106 ns at the fast corner in
+The thinnest hold margin of the block is 0.108 ns at the fast corner in
 functional mode, inside the block, from
-``u_stats.gen_field[5].far_count_q[13]`` to ``B_DIN[13]`` of that field's
-memory. In shift mode it is 0.110 ns, also inside the block, from
-``u_stats.gen_field[2].near_count_q[10]`` to
-``u_stats.gen_field[2].far_count_q[10]``. The ECO stage repairs hold in
-both modes on the routed layout at the fast corner, on the flow's
-extraction scaled per corner as the sign-off's. It aims at 0.111 ns,
-0.011 ns past its margin of 0.1 ns, because the flow still reads a little
-more hold than the sign-off (up to 11 ps on release 1.2's layouts in run
-031, 4 ps on release 2.0's), and it fails if either mode ends under the
+``u_stats.gen_field[0].far_count_q[10]`` to ``B_DIN[10]`` of that field's
+memory (run 036). In shift mode it is also 0.108 ns inside the block, from
+``u_config_sync.hold_q[168]`` to the scan input of
+``u_stats.sample_count_q[7]``. The ECO stage repairs hold in both modes
+on the routed layout at the fast corner, on the flow's extraction scaled
+per corner as the sign-off's. It aims at 0.111 ns, 0.011 ns past its
+margin of 0.1 ns, because the flow still reads a little more hold than
+the sign-off (up to 11 ps on release 1.2's layouts in run 031, 3 ps on
+release 3.0's in run 036), and it fails if either mode ends under the
 margin. In shift mode the removal of the resets at their synchronizers
-has 0.216 ns (``core_rst_n``) and 0.121 ns (``presetn``), with the
+has 0.125 ns (``core_rst_n``) and 0.154 ns (``presetn``), with the
 tester's release at the mean clock arrival (the minimum input delay of
-zero). Before the ECO the flow gave the removal of ``core_rst_n`` a
-slack of -0.010 ns at the fast corner. The chip's skew between its reset
-drivers and the block's clock adds to the 50 ps of uncertainty that these
-margins already cover, so a test program that changes the resets in test
-mode with the clocks stopped keeps the most margin. In functional mode
-the resets are asynchronous crossings with no removal check at the
-boundary.
+zero). Before the ECO the flow gave the removal of ``core_rst_n``
+0.013 ns at the fast corner, under the margin. The chip's skew between
+its reset drivers and the block's clock adds to the 50 ps of uncertainty
+that these margins already cover, so a test program that changes the
+resets in test mode with the clocks stopped keeps the most margin. In
+functional mode the resets are asynchronous crossings with no removal
+check at the boundary.
 
 Test
 ----
@@ -453,7 +451,7 @@ tiles of about 40 um of each region, and legalizes them with every other
 cell. It shares them out by each region's room at that point, under 76%
 in the corner and the channels and under 69.5% in a lane band, so a lane
 band takes no more than its headroom under the 70% limit and a full one
-takes none. The cells of release 2.0's bin-0 counts are placed first, so
+takes none. The cells of the bin-0 counts are placed first, so
 the spares take only the room that the counts leave. The floorplan and
 scan target check holds every spare inside the region its name gives,
 every spare flop plain and off the chains with its output open, every
@@ -464,139 +462,45 @@ spares:
 ======  ====  =====  ====  ====  ===  ====  ===  =========
 Region  inv   nand2  nor2  mux2  buf  flop  tie  Area um2
 ======  ====  =====  ====  ====  ===  ====  ===  =========
-lane0   10    10     10    5     5    5     10   780
-lane1   0     0      0     0     0    0     0    0
-lane2   0     0      0     0     0    0     0    0
-ch0     10    10     10    5     5    5     10   780
-ch1     10    10     10    5     5    5     10   780
-ch2     10    10     10    5     5    5     10   780
-ne      148   148    148   74    74   74    148  11,547
+lane0   20    20     20    10    10   10    20   1,560
+lane1   2     2      2     1     1    1     2    156
+lane2   4     4      4     2     2    2     4    312
+ch0     6     6      6     3     3    3     6    468
+ch1     8     8      8     4     4    4     8    624
+ch2     0     0      0     0     0    0     0    0
+ne      142   142    142   71    71   71    142  11,079
 ======  ====  =====  ====  ====  ===  ====  ===  =========
 
-That is 94 clusters, 14,668 um2 and 0.97% of the cell area (run 032).
-The lane bands then start at 69.5 to 69.7%, the channels at 75.5 to 75.7%
+That is 91 clusters, 14,199 um2 and 0.94% of the cell area (run 036).
+The lane bands then start at 69.4 to 69.5%, the channels at 75.5 to 76.2%
 and the corner at 73.0%, each figure with the bin-0 counts and the
-spares.
+spares. Channel 2 holds none, because it had 86 um2 of room under the
+76% limit when they were shared out, less than a cluster.
 The derivative's are given under Four-lane derivative.
 
-The bin-0 counts of release 2.0 and the gates of their fan-in and of the
+The bin-0 counts and the gates of their fan-in and of the
 sweep select are held to the north-east corner and the channels. The
 placement finds the registers by name (``STATS_REGION_REGISTERS``) and
 their gates by tracing the cones to the next registers, memories or
 ports, and fails unless it finds exactly ``STATS_REGION_COUNT`` registers,
 224 (seven fields of 32 bits). The placer keeps a placement
-region as a fence that no other cell may enter, so a region of the new
+region as a fence that no other cell may enter, so a region of the count
 cells alone would push out every other cell of the corner and the
 channels. The region therefore holds every cell that global placement has
-left there beside the new ones, and it is removed before timing repair.
+left there beside the count cells, and it is removed before timing repair.
 Cells that repair or legalization moves out are brought back. Global
-placement also holds each lane band to 95% of its room, because it
-spreads cells evenly and the added cells would otherwise raise every band
+placement also holds each lane band to 94% of its room, because it
+spreads cells evenly and the count cells would otherwise raise every band
 over its limit.
 
 Release 2.1: saturating error counts
 ------------------------------------
 
-Release 2.1 changes one thing for software: OVERRUN_COUNT and
-LENGTH_ERROR_COUNT stop at 0xFFFF and keep that value until a core reset
-(interface document, Registers). The change is a metal-only ECO on release
-2.0's layouts of both designs, built as ``ellsworth_cfa_eco2`` and
-``ellsworth_cfa_x4_eco2``. The top level keeps its name, ports, pins,
-outline, supply grid, clock trees and every cell in its place, fillers
-included, so release 2.0's base layers serve release 2.1 unchanged. Only
-Metal1 to Metal5 and Via1 to Via4 differ (Metal1 only where a new wire
-lands on a cell pin through Via1); TopVia1, TopMetal1 and TopMetal2 are as
-released.
-
-Each count's clock gate (``u_table.u_overrun_gate``,
-``u_table.u_length_error_gate``) now takes the event gated by "count below
-0xFFFF", built from 17 spare gates a count (10 NAND2, 6 NOR2, 1 inverter)
-and spare buffers on long nets:
-
-======================  ===========================  ===========================
-Item                    Release                      Derivative
-======================  ===========================  ===========================
-spares used             41: lane0 23, ch2 14, ch1 4  34, all in ne
-by kind                 20 nand2, 12 nor2, 2 inv,    20 nand2, 12 nor2, 2 inv
-                        7 buf
-new nets                41, 5,350 um in all, the     34, 1,904 um in all, the
-                        longest 759 um               longest 242 um
-count bits rerouted     32, the longest 724 um       32, the longest 179 um
-                        (``overrun_count_q[1]``)
-other nets rerouted     2, moved by the router       none
-======================  ===========================  ===========================
-
-In the release the 32 count registers lie in lane 0's band at x 1164 to
-1433 um, y 533 to 635 um, with their clock gates beside them, so the stage
-took lane 0's and the channels' spares rather than the corner's, some
-800 um away. The derivative's lie in the north-east corner at x 2236 to
-2388 um, y 934 to 1013 um, among its spares. One tie net of the derivative,
-``spare_ne_low_163``, drives no input any more, since the ECO used every
-spare on it. Its tie cell stays in place.
-
-Release 2.1's views are written from the ECO layouts by the same
-``make views``. The LEF abstract's pins are release 2.0's, and its
-obstructions differ only where a new wire fills a gap between two of
-release 2.0's on Metal1 to Metal5. The latest register clock arrival on
-``core_clk`` moves from 2.957 to 2.978 ns at the slow corner and from
-1.160 to 1.167 ns at the fast one, and the Liberty's longest clock path by
-about as much, although the clock trees' cells, places and wires are
-release 2.0's. The cause was not traced; the new wires beside clock wires
-are the likely one. The thinnest output hold read back at the fast corner
-falls from 0.022 to 0.015 ns on ``m_axis_tdata[133]`` (release, run 034).
-The derivative's read-back differs from release 2.0's by 1 ps at most,
-its thinnest output hold staying at 0.022 ns on ``tbl_order[4]``.
-
-The block's own sign-off of release 2.1 (run 034) reads the same worst
-setup as release 2.0 and hold within 2 ps of it:
-
-============================  ======================  ======================
-Figure                        Release 2.1             Derivative 2.1
-============================  ======================  ======================
-setup, slow, func / shift     +0.243 / +16.720 ns     +0.265 / +16.656 ns
-hold, fast, func / shift      +0.107 / +0.108 ns      +0.102 / +0.105 ns
-power on the workload         97.58 mW (97.57 in      99.86 mW (the same as
-                              release 2.0)            release 2.0's)
-static IR drop                0.120%                  0.100%
-mean core_clk insertion,      2.679 ns                2.978 ns
-slow
-============================  ======================  ======================
-
-The other figures on this page are release 2.0's, measured on its
-layouts. Of those that the sign-off reports, the release's port registers
-now lie within 299 ps of the mean clock arrival (280 ps in release 2.0),
-and the derivative's are unchanged.
-
-Spares left
-~~~~~~~~~~~
-
-The spares that the next ECO finds, by region and kind, after release
-2.1. Every spare flop and MUX2 is still free.
-
-======  ====  =====  ====  ====  ===  ====
-Region  inv   nand2  nor2  mux2  buf  flop
-======  ====  =====  ====  ====  ===  ====
-lane0   8     0      3     5     1    5
-ch0     10    10     10    5     5    5
-ch1     10    8      9     5     4    5
-ch2     10    2      6     5     3    5
-ne      148   148    148   74    74   74
-======  ====  =====  ====  ====  ===  ====
-
-The derivative's:
-
-======  ====  =====  ====  ====  ===  ====
-Region  inv   nand2  nor2  mux2  buf  flop
-======  ====  =====  ====  ====  ===  ====
-ch0     12    12     12    6     6    6
-ch1     14    14     14    7     7    7
-ch2     18    18     18    9     9    9
-ne      190   172    180   96    96   96
-======  ====  =====  ====  ====  ===  ====
-
-Near the release's counts, lane 0's band has no NAND2 and three NOR2
-spares left, and the channels 21 NAND2 and 25 NOR2. A later ECO there
-reaches the corner's spares over about 800 um.
+Release 2.1 made OVERRUN_COUNT and LENGTH_ERROR_COUNT saturate as a
+metal-only ECO on release 2.0's layouts (``ellsworth_cfa_eco2`` and
+``ellsworth_cfa_x4_eco2``). It is built at commit 268bd83, and runs 034
+and 035 give its figures. Release 3.0 has the saturating counts in its
+RTL.
 
 Not checked
 -----------
@@ -620,7 +524,7 @@ Not checked
   scan outputs. The chains of the final netlist were checked by shifting a
   pattern through each of them in simulation.
 * The memory clock lead is judged at the slow corner only, where the read
-  path needs it. At the fast corner it is 0.18 to 0.31 ns in the release
+  path needs it. At the fast corner it is 0.21 to 0.29 ns in the release
   and 0.19 to 0.29 ns in the derivative.
 
 Four-lane derivative
@@ -908,71 +812,7 @@ or minus 1.
 Table hold ECO (release 1.2)
 ----------------------------
 
-Release 1.2 adds the table hold register (TABLE_HOLD at 0x06C, interface
-document, Registers) to both designs as a functional ECO on their release
-1.1 layouts, as ``ellsworth_cfa_eco1`` and ``ellsworth_cfa_x4_eco1``. The
-ports, pins, outline, straps, feed points, placement and clock trees of
-release 1.1 are kept, so the chip integrates either ECO design by the
-rules of the sections above, with the cell names ``ellsworth_cfa`` and
-``ellsworth_cfa_x4`` unchanged. At commit 5bcc202, which builds release
-1.2, ``make views DESIGN=ellsworth_cfa_eco1`` (or
-``ellsworth_cfa_x4_eco1``) writes its views to
-``build/ellsworth_cfa_eco1/views``, in the same sessions and with the same
-contents as the release's. Software that never writes TABLE_HOLD sees the
-function of release 1.1, except that 0x06C is a register and no longer
-unmapped.
-
-From release 2.0 on the table hold is part of the RTL of both designs, and
-the ECO designs are no longer built from main. A release 2.0 layout is
-placed and routed anew, so its chains and cell names are its own.
-
-The ECO adds three scan flops, ``u_regs.table_hold_q`` and
-``u_regs.commit_set_q[300]`` on ``pclk`` and ``u_config_sync.table_hold_q``
-on ``core_clk``, and the logic that they feed, and removes the released
-gates that the new logic replaced. The scan chains stay within one flop of
-each other:
-
-=======  ==================  ==================  ===================================
-Chain    Release ECO flops   Derivative ECO      Change
-                             flops
-=======  ==================  ==================  ===================================
-0        779                 932                 none
-1        779                 932                 the new core flop
-2        778                 932                 release none; derivative the core
-                                                 flop ``u_config_sync.hold_q[97]``
-                                                 from the head of chain 11
-3 to 9   778                 931                 none
-10       779                 931                 release ``commit_set_q[300]``
-11       779                 932                 release ``table_hold_q``;
-                                                 derivative both new ``pclk`` flops,
-                                                 less ``hold_q[97]``
-=======  ==================  ==================  ===================================
-
-The release's ECO has 9,340 scan flops in all and the derivative's
-11,176. The scan ports keep their clocks (Timing), since every chain still
-starts and ends on flops of the same clocks: the derivative's chain 11 now
-starts on ``u_config_sync.hold_q[68]``, a ``core_clk`` flop like the
-``hold_q[97]`` that it gave away. The shift procedure is unchanged.
-
-Both ECO designs were signed off with the release bars from commit
-5bcc202 (run 027), as from commit c84c2e3 before it (run 026), with the
-same figures:
-
-===========================  ========================  ========================
-Figure                       ellsworth_cfa_eco1        ellsworth_cfa_x4_eco1
-===========================  ========================  ========================
-Setup, slow, func            +0.263 ns                 +0.175 ns
-Setup, slow, shift           +16.857 ns                +17.113 ns
-Hold, fast, func             +0.108 ns                 +0.112 ns
-Hold, fast, shift            +0.121 ns                 +0.122 ns
-Power, workload              129.9 mW                  132.2 mW
-Static IR drop               0.184%                    0.151%
-Cells added, removed         130, 32                   131, 35
-Nets rerouted                342                       345
-===========================  ========================  ========================
-
-The release's worst setup path is release 1.1's, on the analysis engine's
-shared multiplier, 8 ps below release 1.1's figure. The derivative's worst
-shift hold is the new scan link into ``u_regs.commit_set_q[300]``. The
-memory clock lead is 472 to 654 ps (release) and 466 to 608 ps
-(derivative) at the slow corner.
+Release 1.2 added the table hold register to release 1.1's layouts as a
+functional ECO (``ellsworth_cfa_eco1`` and ``ellsworth_cfa_x4_eco1``). It
+is built at commit 5bcc202, whose integration notes give its figures, and
+release 3.0 has the table hold in its RTL.
