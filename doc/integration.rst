@@ -12,13 +12,16 @@ figures of its own layout. The ports and registers are given in the
 interface document and the function in the specification.
 
 Release 3.0 is a new layout of both designs from the RTL with the
-repaired commit handshake and the saturating error counts. Its layouts
-were signed off by the record runs of run 036, both at commit 1a86a52,
-after which only documents change. The release runs of release 3.0 have
-not been made. Every figure on this page is release 3.0's, measured on the
-layouts of run 036, the views written from them and their sign-off, unless
-it says otherwise. The pin positions, straps and feed points have not
-moved since release 1.1.
+repaired commit handshake and the saturating error counts. The record
+runs of run 036 checked both layouts at commit 1a86a52, after which only
+documents change. The release's layout was signed off (SIGNOFF
+PASS). The derivative's was not, because its clock slew at the typical
+corner exceeds the sign-off's limit (Four-lane derivative, Sign-off
+figures). The release runs of release 3.0 have not been made. Every
+figure on this page is release 3.0's, measured on the layouts of run 036,
+the views written from them and their sign-off, unless it says otherwise.
+The pin positions, straps and feed points have not moved since release
+1.1.
 
 Hand-off
 --------
@@ -525,7 +528,7 @@ Not checked
   pattern through each of them in simulation.
 * The memory clock lead is judged at the slow corner only, where the read
   path needs it. At the fast corner it is 0.21 to 0.29 ns in the release
-  and 0.19 to 0.29 ns in the derivative.
+  and 0.21 to 0.30 ns in the derivative.
 
 Four-lane derivative
 --------------------
@@ -535,9 +538,9 @@ takes four pixels per core clock on a 144-bit input and gives 336 bits of
 field drives, which serves 3840 x 2160 at 60 Hz with reduced blanking. Its
 die is 2426.88 x 1617.84 um. The chip integrates it by the rules of the
 sections above, and this section gives only what differs. Every measured
-figure in it comes from the derivative's layout of run 032 (commit
-277a6c7), read in its final DEF and in the views and sign-off of its
-record run.
+figure in it comes from the derivative's layout of run 036 (commit
+1a86a52), read in its final DEF and in the views and sign-off of its
+record run, which did not sign it off.
 
 Hand-off
 ~~~~~~~~
@@ -626,13 +629,13 @@ driven by sg13g2_buf_4 on the rising edge, they span the following.
 ==========  ==================  ==================
 Clock       Slow corner         Fast corner
 ==========  ==================  ==================
-core_clk    2.156 to 3.115 ns   0.913 to 1.319 ns
-pclk        1.792 to 2.039 ns   0.757 to 0.866 ns
+core_clk    2.042 to 3.057 ns   0.869 to 1.295 ns
+pclk        2.166 to 2.335 ns   0.927 to 1.005 ns
 ==========  ==================  ==================
 
 The chip's tree must balance the block's registers against the longest
-path, 3.115 ns on ``core_clk`` and 2.039 ns on ``pclk`` at the slow
-corner, and 1.319 ns and 0.866 ns at the fast corner.
+path, 3.057 ns on ``core_clk`` and 2.335 ns on ``pclk`` at the slow
+corner, and 1.295 ns and 1.005 ns at the fast corner (run 036).
 
 Each scan port is timed on the clock of the flop at its end of the chain,
 as in the release, and the derivative's chains put only ``scan_out[11]``
@@ -682,57 +685,62 @@ lane2   0     0      0     0     0    0     0    0
 lane3   0     0      0     0     0    0     0    0
 ch0     12    12     12    6     6    6     12   936
 ch1     14    14     14    7     7    7     14   1,092
-ch2     18    18     18    9     9    9     18   1,404
-ne      192   192    192   96    96   96    192  14,980
+ch2     8     8      8     4     4    4     8    624
+ne      202   202    202   101   101  101   202  15,760
 ======  ====  =====  ====  ====  ===  ====  ===  =========
 
-That is 118 clusters, 18,413 um2 and 0.98% of the cell area (run 032).
-No lane band has room for a cluster. The lane bands start at 69.7 to
-69.9%, the channels at 74.5 to 75.5% and the corner at 71.9%.
+That is 118 clusters, 18,413 um2 and 0.98% of the cell area (run 036).
+No lane band has room for a cluster. The lane bands start at 69.6 to
+69.8%, the channels at 75.2 to 75.9% and the corner at 72.7%.
 
 The derivative's placement puts part of lane 0's and lane 1's logic in the
 north-east corner, since its four bands have no room for it. The region
 that holds the bin-0 counts takes every cell already in the corner as a
 member, that lane logic included, so the counts do not push it out into
-the bands. Placed with the RTL of the counts, the corner kept that logic,
-and the bands started at 69.7 to 69.9% with every count cell inside.
+the bands. On the placed layout of run 036 the corner holds 56 lane
+registers (``gain_copy`` of lane 0 and lane 1) and a clock gate of lane 0,
+counting named cells only, and every count cell lies in the corner or the
+channels.
 
 Sign-off figures
 ~~~~~~~~~~~~~~~~
 
-The derivative's release 2.0 layout measured the following in its record
-run (run 032), whose hold ECO aims at 0.111 ns. The verdict is SIGNOFF
-PASS, with 30 checks passed and the frozen, rebuilt, levels and record
-checks not applicable. The record run's make target still exited 2, on
-one own check: the failing case of the current density scaled the supply
-currents by 8, which no longer broke a limit on the derivative, whose
-highest strap or via on ``VDD`` carries 9.9% of its limit. The case now
-scales them by 16, and on the record runs' currents of both designs it
-fails as it must. Every other own check passed.
+The derivative's release 3.0 layout measured the following in its record
+run (run 036), whose hold ECO aims at 0.111 ns. The verdict is SIGNOFF
+FAIL, so the layout is not signed off. 29 checks passed, the frozen,
+rebuilt, levels and record checks were not applicable, and the clocks
+check failed in both modes on the clock slew at the typical corner, which
+reaches 179.6 ps at the clock pin of
+``u_stats.gen_field[4].u_ram.read_data_q[15]`` against the limit of
+150 ps, with 64 of the 11,537 clock pins over it. The record run's make
+target exited 2 on the own check that requires SIGNOFF PASS. Every other
+own check passed, and each own check's failing case failed as it must.
 
 =============================  ================================================
-Item                           Derivative, run 032
+Item                           Derivative, run 036
 =============================  ================================================
-Static IR drop                 0.100% (1.20 mV), fed at the feed points above
-Strap and via current          14.3% of the technology LEF's limit at most
+Clock slew, typical corner     179.6 ps at most against 150 ps, 64 clock pins
+                               over the limit (sign-off failed)
+Static IR drop                 0.102% (1.23 mV), fed at the feed points above
+Strap and via current          15.5% of the technology LEF's limit at most
                                (VSS, Metal1)
-Power                          99.9 mW on the workload at the typical corner,
-                               26.8 mW of it in the memories and 12.4 mW in
+Power                          99.3 mW on the workload at the typical corner,
+                               26.8 mW of it in the memories and 12.0 mW in
                                the clock trees
-Mean clock insertion           core_clk 2.978 ns slow, 1.151 ns fast; pclk
-                               2.025 ns slow, 0.789 ns fast
-Register clock arrivals, slow  core_clk flops 2.736 to 3.263 ns, pclk flops
-                               1.875 to 2.129 ns
-Memory clock lead, slow        450 to 665 ps
-Port registers about the mean  within 225 ps
-Thinnest hold, fast corner     0.102 ns in functional mode, inside
-                               ``u_stats.gen_field[0]`` (``write_bin_q[4]``
-                               to ``B_ADDR[4]`` of its memory), 0.105 ns in
+Mean clock insertion           core_clk 2.831 ns slow, 1.087 ns fast; pclk
+                               2.324 ns slow, 0.914 ns fast
+Register clock arrivals, slow  core_clk flops 2.555 to 3.200 ns, pclk flops
+                               2.257 to 2.424 ns
+Memory clock lead, slow        506 to 695 ps
+Port registers about the mean  within 340 ps
+Thinnest hold, fast corner     0.106 ns in functional mode, inside
+                               ``u_stats.gen_field[5]`` (``far_count_q[7]``
+                               to ``B_DIN[7]`` of its memory), 0.107 ns in
                                shift mode (from
-                               ``u_stats.gen_field[2].access_far_q`` to the
+                               ``u_stats.gen_field[0].write_made_q`` to the
                                scan input of
-                               ``gen_lane[0].u_lane.s05_m_secondary[10]``)
-Reset removal, shift, fast     0.140 ns (``core_rst_n``), 0.134 ns
+                               ``u_stats.gen_field[0].write_clear_q``)
+Reset removal, shift, fast     0.152 ns (``core_rst_n``), 0.129 ns
                                (``presetn``)
 Slice check                    6,061 lane registers in 64 slices, none outside
 =============================  ================================================
@@ -743,25 +751,31 @@ slack in ns, setup / hold, read-back against the block's sign-off:
 ==============  ===  =====  ================  ================  ================  ================
 Interface       Dir  Mode   Slow, read-back   Slow, block       Fast, read-back   Fast, block
 ==============  ===  =====  ================  ================  ================  ================
-s_axis\_        in   func   0.998 / 0.798     0.856 / 0.383     2.893 / 0.279     3.038 / 0.115
-m_axis\_ tbl\_  out  func   2.437 / 0.119     2.260 / 0.515     3.083 / 0.022     3.064 / 0.179
-APB             in   func   5.371 / 0.580     5.207 / 0.394     8.309 / 0.223     8.419 / 0.143
-APB             out  func   8.593 / 0.366     8.439 / 0.578     9.661 / 0.119     9.712 / 0.190
-test            in   func   2.254 / 0.976     2.107 / 0.574     4.113 / 0.353     4.277 / 0.182
-test            out  func   3.775 / 0.282     3.513 / 0.713     4.671 / 0.114     4.687 / 0.265
-test            in   shift  26.628 / 0.976    26.481 / 0.574    28.487 / 0.353    28.652 / 0.182
-test            out  shift  28.150 / 0.282    27.887 / 0.713    29.003 / 0.114    29.030 / 0.265
-resets          in   shift  26.442 / 0.580    26.471 / 0.357    28.143 / 0.207    28.185 / 0.134
+s_axis\_        in   func   1.217 / 0.977     1.185 / 0.453     2.963 / 0.379     3.136 / 0.181
+m_axis\_ tbl\_  out  func   2.278 / 0.103     1.966 / 0.572     3.027 / 0.005     2.971 / 0.205
+APB             in   func   5.694 / 0.569     5.393 / 0.353     8.439 / 0.209     8.549 / 0.127
+APB             out  func   8.341 / 0.396     8.230 / 0.617     9.565 / 0.125     9.626 / 0.202
+test            in   func   3.333 / 0.959     3.392 / 0.528     4.488 / 0.373     4.633 / 0.141
+test            out  func   3.835 / 0.241     3.468 / 0.754     4.743 / 0.077     4.707 / 0.276
+test            in   shift  27.707 / 0.959    27.766 / 0.528    28.862 / 0.373    29.007 / 0.141
+test            out  shift  28.209 / 0.241    27.842 / 0.754    28.941 / 0.077    28.984 / 0.276
+resets          in   shift  26.300 / 0.575    26.381 / 0.364    28.134 / 0.209    28.174 / 0.129
 ==============  ===  =====  ================  ================  ================  ================
 
-The differences have the signs and about the sizes of the release's, and
-the release's account of them under Timing applies. The thinnest hold
-read back is again an output hold at the fast corner, 0.022 ns on
-``tbl_order[4]`` against the block's 0.179 ns. The longest clock tree path
-lies after the block's reference by 0.137 ns on ``core_clk`` and 0.014 ns
-on ``pclk`` at the slow corner, a third or less of each hold gap there,
-and by 0.168 ns and 0.077 ns at the fast corner, where it matches each
-hold gap of the pixel and APB interfaces within 0.02 ns.
+Hold differs with the release's signs, better on the inputs and worse on
+the outputs, by 0.22 to 0.52 ns at the slow corner and 0.08 to 0.23 ns at
+the fast corner. Setup differs with the release's signs too, except that
+the scan inputs read 0.06 ns worse at the slow corner, and at the fast
+corner the outputs stay within 0.06 ns of the block. The release's
+account of these gaps under Timing applies. The thinnest hold read back
+is again an output hold at the fast corner, 0.005 ns on
+``tbl_duration[57]`` against the block's 0.205 ns, and ``scan_out[8]``
+reads 0.077 ns against 0.276 ns. The longest clock tree path lies after
+the block's reference by 0.226 ns on ``core_clk`` and 0.011 ns on
+``pclk`` at the slow corner, about half of each ``core_clk`` hold gap
+there and a twentieth of each APB gap, and by 0.208 ns and 0.091 ns at
+the fast corner, where it matches each hold gap of the pixel and APB
+interfaces within 0.02 ns.
 
 RTL freeze and outline
 ----------------------
@@ -776,9 +790,10 @@ check called for). The derivative's RTL is frozen with the release's units
 and the derived top of commit 251a111. Each outline is fixed from its
 freeze on. The derivative's was sized by ``make outline`` at 66% over the
 free area and 3:2, and its limits hold its die area to at most
-3,926,304 um2. Release 2.0 changes the RTL of both designs (the table
-hold and the statistics unit) within the same outlines, so its cells at
-the floorplan were measured again.
+3,926,304 um2. Releases 2.0 and 3.0 change the RTL of both designs
+within the same outlines (release 2.0 the table hold and the statistics
+unit, release 3.0 the commit handshake and the saturating error counts),
+so release 3.0's cells at the floorplan were measured again.
 
 ====================================  ========================  ========================
 Item                                  ellsworth_cfa             ellsworth_cfa_x4
@@ -792,8 +807,8 @@ Free area                             2,149,220 um2             2,674,634 um2
 Cells at the floorplan, release 1.1   1,399,980 um2             1,761,543 um2
 Utilization, measured, release 1.1    65.14% (run 023)          65.86% (run 023)
 Utilization, estimated at the freeze  65.40%                    65.96%
-Cells at the floorplan, release 2.0   1,429,891 um2             1,776,715 um2
-Utilization, measured, release 2.0    66.53% (run 032)          66.43% (run 032)
+Cells at the floorplan, release 3.0   1,426,556 um2             1,781,124 um2
+Utilization, measured, release 3.0    66.38% (run 036)          66.59% (run 036)
 ====================================  ========================  ========================
 
 The free area is the core less the memories and their 10 um halos. The
@@ -805,8 +820,8 @@ halos as whole rectangles. For the release it reads 65.40% on the frozen
 netlist. The 65.72% that the specification gives for the release
 (Floorplan, Outline) matches neither figure. It is the outline's estimate
 from an earlier synthesis (design review, Review of the release and the
-four-lane derivative, finding 26). Release 2.0's netlists were not
-estimated again. Both designs stay within the floorplan check's 66% plus
+four-lane derivative, finding 26). The netlists of releases 2.0 and 3.0
+were not estimated again. Both designs stay within the floorplan check's 66% plus
 or minus 1.
 
 Table hold ECO (release 1.2)
