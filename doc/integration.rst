@@ -166,12 +166,11 @@ rail (run 036). A sparser grid is not covered by that result. The block
 uses no TopMetal2.
 
 The block takes 96.9 mW on the testbench's workload at the typical corner
-(run 036), 30.2 mW of it in the memories, 10.3 mW in the clock trees,
-33.1 mW in the flops and 23.3 mW in the logic.
-The memories' power follows their accesses, so a picture with fewer
-pixels at zero demand reads and writes them more often than the
-workload does. The activity comes from a simulation without cell delays,
-so glitch power is left out.
+(run 036), 30.2 mW of it in the memories, 10.3 mW in the clock trees, 33.1
+mW in the flops and 23.3 mW in the logic. The memories' power follows
+their accesses, so a picture with fewer pixels at zero demand reads and
+writes them more often than the workload does. The activity comes from a
+simulation without cell delays, so glitch power is left out.
 
 Clocks and resets
 -----------------
@@ -449,18 +448,17 @@ name, for example all spare NAND gates of the corner with
 ``get_cells spare_ne_nand2_*`` and every spare flop with
 ``get_cells spare_*_flop_*``.
 
-The placement sets the clusters after timing repair, at the emptiest
-tiles of about 40 um of each region, and legalizes them with every other
-cell. It shares them out by each region's room at that point, under 76%
-in the corner and the channels and under 69.5% in a lane band, so a lane
-band takes no more than its headroom under the 70% limit and a full one
-takes none. The cells of the bin-0 counts are placed first, so
-the spares take only the room that the counts leave. The floorplan and
-scan target check holds every spare inside the region its name gives,
-every spare flop plain and off the chains with its output open, every
-other input on a spare tie cell, and the spare area at no more than 1.05
-times the set share. The release's layout at this level holds these
-spares:
+The placement sets the clusters after timing repair, at the emptiest tiles
+of about 40 um of each region, and legalizes them with every other cell.
+It shares them out by each region's room at that point, under 76% in the
+corner and the channels and under 69.5% in a lane band, so a lane band
+takes no more than its headroom under the 70% limit and a full one takes
+none. The cells of the bin-0 counts are placed first, so the spares take
+only the room that the counts leave. The floorplan and scan target check
+holds every spare inside the region its name gives, every spare flop plain
+and off the chains with its output open, every other input on a spare tie
+cell, and the spare area at no more than 1.05 times the set share. The
+release's layout at this level holds these spares:
 
 ======  ====  =====  ====  ====  ===  ====  ===  =========
 Region  inv   nand2  nor2  mux2  buf  flop  tie  Area um2
@@ -474,27 +472,26 @@ ch2     0     0      0     0     0    0     0    0
 ne      142   142    142   71    71   71    142  11,079
 ======  ====  =====  ====  ====  ===  ====  ===  =========
 
-That is 91 clusters, 14,199 um2 and 0.94% of the cell area (run 036).
-The lane bands then start at 69.4 to 69.5%, the channels at 75.5 to 76.2%
-and the corner at 73.0%, each figure with the bin-0 counts and the
-spares. Channel 2 holds none, because it had 86 um2 of room under the
-76% limit when they were shared out, less than a cluster.
-The derivative's are given under Four-lane derivative.
+That is 91 clusters, 14,199 um2 and 0.94% of the cell area (run 036). The
+lane bands then start at 69.4 to 69.5%, the channels at 75.5 to 76.2% and
+the corner at 73.0%, each figure with the bin-0 counts and the spares.
+Channel 2 holds none, because it had 86 um2 of room under the 76% limit
+when they were shared out, less than a cluster. The derivative's are given
+under Four-lane derivative.
 
-The bin-0 counts and the gates of their fan-in and of the
-sweep select are held to the north-east corner and the channels. The
-placement finds the registers by name (``STATS_REGION_REGISTERS``) and
-their gates by tracing the cones to the next registers, memories or
-ports, and fails unless it finds exactly ``STATS_REGION_COUNT`` registers,
-224 (seven fields of 32 bits). The placer keeps a placement
-region as a fence that no other cell may enter, so a region of the count
-cells alone would push out every other cell of the corner and the
-channels. The region therefore holds every cell that global placement has
-left there beside the count cells, and it is removed before timing repair.
-Cells that repair or legalization moves out are brought back. Global
-placement also holds each lane band to 94% of its room, because it
-spreads cells evenly and the count cells would otherwise raise every band
-over its limit.
+The bin-0 counts and the gates of their fan-in and of the sweep select are
+held to the north-east corner and the channels. The placement finds the
+registers by name (``STATS_REGION_REGISTERS``) and their gates by tracing
+the cones to the next registers, memories or ports, and fails unless it
+finds exactly ``STATS_REGION_COUNT`` registers, 224 (seven fields of 32
+bits). The placer keeps a placement region as a fence that no other cell
+may enter, so a region of the count cells alone would push out every other
+cell of the corner and the channels. The region therefore holds every cell
+that global placement has left there beside the count cells, and it is
+removed before timing repair. Cells that repair or legalization moves out
+are brought back. Global placement also holds each lane band to 94% of its
+room, because it spreads cells evenly and the count cells would otherwise
+raise every band over its limit.
 
 Release 2.1: saturating error counts
 ------------------------------------
@@ -821,8 +818,8 @@ netlist. The 65.72% that the specification gives for the release
 (Floorplan, Outline) matches neither figure. It is the outline's estimate
 from an earlier synthesis (design review, Review of the release and the
 four-lane derivative, finding 26). The netlists of releases 2.0 and 3.0
-were not estimated again. Both designs stay within the floorplan check's 66% plus
-or minus 1.
+were not estimated again. Both designs stay within the floorplan check's
+66% plus or minus 1.
 
 Table hold ECO (release 1.2)
 ----------------------------
