@@ -360,22 +360,22 @@ functional mode, inside the block, from
 ``u_stats.gen_field[0].far_count_q[10]`` to ``B_DIN[10]`` of that field's
 memory (run 036). In shift mode it is also 0.108 ns inside the block, from
 ``u_config_sync.hold_q[168]`` to the scan input of
-``u_stats.sample_count_q[7]``. The ECO stage repairs hold in both modes
-on the routed layout at the fast corner, on the flow's extraction scaled
-per corner as the sign-off's. It aims at 0.111 ns, 0.011 ns past its
-margin of 0.1 ns, because the flow still reads a little more hold than
-the sign-off (up to 11 ps on release 1.2's layouts in run 031, 3 ps on
-release 3.0's in run 036), and it fails if either mode ends under the
-margin. In shift mode the removal of the resets at their synchronizers
-has 0.125 ns (``core_rst_n``) and 0.154 ns (``presetn``), with the
-tester's release at the mean clock arrival (the minimum input delay of
-zero). Before the ECO the flow gave the removal of ``core_rst_n``
-0.013 ns at the fast corner, under the margin. The chip's skew between
-its reset drivers and the block's clock adds to the 50 ps of uncertainty
-that these margins already cover, so a test program that changes the
-resets in test mode with the clocks stopped keeps the most margin. In
-functional mode the resets are asynchronous crossings with no removal
-check at the boundary.
+``u_stats.sample_count_q[7]``. The ECO stage repairs hold in both modes on
+the routed layout at the fast corner, on the flow's extraction scaled per
+corner as the sign-off's. It aims at 0.111 ns, 0.011 ns past its margin of
+0.1 ns, because the flow still reads a little more hold than the sign-off
+(up to 11 ps on release 1.2's layouts in run 031, 3 ps on the release's
+layout of run 036 and 6 ps on the derivative's), and it fails if either
+mode ends under the margin. In shift mode the removal of the resets at
+their synchronizers has 0.125 ns (``core_rst_n``) and 0.154 ns
+(``presetn``), with the tester's release at the mean clock arrival (the
+minimum input delay of zero). Before the ECO the flow gave the removal of
+``core_rst_n`` 0.013 ns at the fast corner, under the margin. The chip's
+skew between its reset drivers and the block's clock adds to the 50 ps of
+uncertainty that these margins already cover, so a test program that
+changes the resets in test mode with the clocks stopped keeps the most
+margin. In functional mode the resets are asynchronous crossings with no
+removal check at the boundary.
 
 Test
 ----
