@@ -11,17 +11,17 @@ derivative differs from it only as given under Four-lane derivative, with
 figures of its own layout. The ports and registers are given in the
 interface document and the function in the specification.
 
-Release 3.0 is a new layout of both designs from the RTL with the
-repaired commit handshake and the saturating error counts. The record
-runs of run 036 checked both layouts at commit 1a86a52, after which only
-documents change. The release's layout was signed off (SIGNOFF
-PASS). The derivative's was not, because its clock slew at the typical
-corner exceeds the sign-off's limit (Four-lane derivative, Sign-off
-figures). The release runs of release 3.0 have not been made. Every
-figure on this page is release 3.0's, measured on the layouts of run 036,
-the views written from them and their sign-off, unless it says otherwise.
-The pin positions, straps and feed points have not moved since release
-1.1.
+Release 3.0 is a new layout of both designs from the RTL with the repaired
+commit handshake and the saturating error counts. The release's layout was
+built at commit 424a1a2, after which only documents change, and its record
+run of run 036 signed it off in the same checkout (SIGNOFF PASS). The
+derivative's layout of commit 1a86a52 was not signed off, because its
+clock slew at the typical corner exceeds the sign-off's limit (Four-lane
+derivative, Sign-off figures). The release runs of release 3.0 have not
+been made. Every figure on this page is release 3.0's, measured on the
+layouts of run 036, the views written from them and their sign-off, unless
+it says otherwise. The pin positions, straps and feed points have not
+moved since release 1.1.
 
 Hand-off
 --------
@@ -161,13 +161,13 @@ every 200 um, because the block's static IR drop was analyzed with the
 supplies fed only at such crossings. The analysis has one east-west strap
 of each net every 200 um, ``VDD`` at y = 50 um to 1450 um (472 feed points)
 and ``VSS`` 100 um above each, at y = 150 um to 1350 um (413 feed points).
-It gives a drop of 0.131% (1.57 mV) against the specification's 3% per
+It gives a drop of 0.132% (1.58 mV) against the specification's 3% per
 rail (run 036). A sparser grid is not covered by that result. The block
 uses no TopMetal2.
 
-The block takes 96.9 mW on the testbench's workload at the typical corner
-(run 036), 30.2 mW of it in the memories, 10.3 mW in the clock trees, 33.1
-mW in the flops and 23.3 mW in the logic. The memories' power follows
+The block takes 97.1 mW on the testbench's workload at the typical corner
+(run 036), 30.2 mW of it in the memories, 10.4 mW in the clock trees,
+33.2 mW in the flops and 23.3 mW in the logic. The memories' power follows
 their accesses, so a picture with fewer pixels at zero demand reads and
 writes them more often than the workload does. The activity comes from a
 simulation without cell delays, so glitch power is left out.
@@ -179,8 +179,8 @@ Clocks and resets
 Clock       Pin             Functional                Shift            Uncertainty  Mean insertion
                                                                        setup, hold  slow, fast
 ==========  ==============  ========================  ===============  ===========  ===================
-core_clk    south, Metal4   7.501 ns (133.3125 MHz)   40 ns (25 MHz)   225, 50 ps   2.597 ns, 1.014 ns
-pclk        south, Metal2   20 ns (50 MHz)            40 ns (25 MHz)   600, 50 ps   1.376 ns, 0.526 ns
+core_clk    south, Metal4   7.501 ns (133.3125 MHz)   40 ns (25 MHz)   225, 50 ps   2.599 ns, 1.018 ns
+pclk        south, Metal2   20 ns (50 MHz)            40 ns (25 MHz)   600, 50 ps   1.390 ns, 0.530 ns
 ==========  ==============  ========================  ===============  ===========  ===================
 
 In functional mode the two clocks are asynchronous, and the block needs no
@@ -188,8 +188,8 @@ phase relation between them. In shift mode the constraints create both at
 40 ns with the same edges at the block's pins, as from one tester source,
 and time them together. The insertion is the mean clock arrival at the
 registers on the routed layout (run 036). At the slow corner the flops of
-``core_clk`` take 2.440 to 2.829 ns and those of ``pclk`` 1.328 to
-1.447 ns in the block's clock report.
+``core_clk`` take 2.441 to 2.875 ns and those of ``pclk`` 1.347 to
+1.454 ns in the block's clock report.
 
 ==============  ==============  =========  ===================================  ==========================
 Reset           Pin             Domain     Minimum length                       Release
@@ -224,7 +224,7 @@ Port budgets count from the mean clock arrival at the block's registers.
 The SDC takes as reference the register whose clock arrives nearest the
 mean, through ``at_mean_arrival``, a proc that it sources from the sign-off
 command's SDC helpers. A chip flow without that command must define the
-proc. The port registers lie within 187 ps of the mean (run 036).
+proc. The port registers lie within 209 ps of the mean (run 036).
 
 =============================  ===========  ===============================  ================
 Ports                          Clock        Functional                       Shift
@@ -297,13 +297,13 @@ The read-back is compared with the sign-off's timing of the same mode and
 corner, and it lists what it can't compare, which is the typical corner
 and, in functional mode, the two resets. The Liberty views give the
 block's clock latency as clock tree paths, the same in both modes. The
-longest is the latest register, 2.696 ns on ``core_clk`` and 1.405 ns on
-``pclk`` at the slow corner, and 1.172 ns and 0.603 ns at the fast
+longest is the latest register, 2.739 ns on ``core_clk`` and 1.417 ns on
+``pclk`` at the slow corner, and 1.194 ns and 0.611 ns at the fast
 corner (run 036). The chip's tree must balance its registers against the
 longest figure. The shortest path on ``core_clk`` belongs to the
 memories, which are clocked 0.49 to 0.68 ns early on purpose at the slow
 corner, so that spread is not skew. These figures carry no derate and sit
-1.5 to 4.7% below the latest flop of the block's own clock report.
+0.7 to 4.7% below the latest flop of the block's own clock report.
 
 The chip must time the block on propagated clocks. On ideal clocks the
 timer moves the block's clock pin early by the shortest clock tree path,
@@ -313,69 +313,70 @@ without the block's derates, while the setup and hold arcs include them.
 The boundary slack read back then differs from the block's sign-off as
 follows in both modes (run 036).
 
-* At the slow corner setup reads better in the read-back, by 0.22 ns on
-  the APB inputs, 0.09 ns on ``s_axis_`` and 0.05 ns on the scan inputs,
-  and by 0.10 to 0.26 ns on the outputs. At the fast corner it reads worse
-  on the inputs, by 0.11 to 0.14 ns, and within 0.04 ns of the block on
-  the outputs. The known difference between the two
-  sets of parasitics is in the wire capacitance. The views carry the
-  router's extraction with the platform's nominal rules at both corners,
-  802.2 pF in all. That is 2.7% more than the sign-off's own extraction at
-  the typical corner (780.9 pF), and the views carry more on 92% of the
-  nets, by 8.4% at the median, which run 031 traced to about 0.04 fF that
-  the router counts at each via end and the sign-off's extraction does
-  not. The sign-off scales its capacitance by 1.12 at the slow corner and
-  0.88 at the fast corner, so the views carry less wire capacitance than
-  the sign-off at the slow corner and more at the fast one. The input
-  setup gaps go the same way, as do the Liberty's clock tree paths against
-  the sign-off's register arrivals (2.696 against 2.805 ns on ``core_clk``
-  at the slow corner, 1.172 against 1.108 ns at the fast corner). The
-  read-back was not repeated on the sign-off's parasitics, so the share of
-  each gap that this accounts for is not shown. On the views' own
-  parasitics the block's input setup agreed with the read-back within 0.02
-  ns in run 013, which was not repeated on release 3.0's layout.
-* Hold reads better on the inputs, by 0.11 to 0.36 ns at the slow corner
-  and 0.06 to 0.16 ns at the fast corner, and worse on the outputs, by
-  0.15 to 0.37 ns and 0.05 to 0.14 ns. The thinnest hold read back is the
-  output hold at the fast corner, 0.059 ns on ``tbl_duration[35]`` against
-  the block's 0.200 ns on the same port, and ``scan_out[5]`` reads
-  0.163 ns against 0.297 ns. The block counts its budgets from the
-  derated arrival at a reference register near the mean, and credits
-  output paths with the clock path they share with it. The read-back counts them from the
-  longest clock tree path, which lies after the block's reference by
-  0.099 ns on ``core_clk`` and 0.029 ns on ``pclk`` at the slow corner,
-  and by 0.158 ns and 0.077 ns at the fast corner. That moves hold in the
-  direction seen. At the slow corner it is about a quarter of each
-  ``core_clk`` gap and a fifth to a quarter of each ``pclk`` gap, and the
+* At the slow corner setup reads better in the read-back, by 0.21 ns on
+  the APB inputs, 0.07 ns on ``s_axis_`` and 0.04 ns on the scan inputs,
+  and by 0.06 to 0.31 ns on the outputs, while the recovery of the resets
+  in shift mode reads 0.03 ns worse. At the fast corner setup reads worse
+  on the inputs, by 0.10 to 0.16 ns, and within 0.04 ns of the block on
+  the outputs. The known difference between the two sets of parasitics is
+  in the wire capacitance. The views carry the router's extraction with
+  the platform's nominal rules at both corners, 804.2 pF in all. That is
+  2.7% more than the sign-off's own extraction at the typical corner
+  (783.1 pF), and the views carry more on 92% of the nets, by 8.4% at the
+  median, which run 031 traced to about 0.04 fF that the router counts at
+  each via end and the sign-off's extraction does not. The sign-off scales
+  its capacitance by 1.12 at the slow corner and 0.88 at the fast corner,
+  so the views carry less wire capacitance than the sign-off at the slow
+  corner and more at the fast one. The input setup gaps go the same way,
+  as do the Liberty's clock tree paths against the sign-off's register
+  arrivals (2.739 against 2.848 ns on ``core_clk`` at the slow corner,
+  1.194 against 1.134 ns at the fast corner). The read-back was not
+  repeated on the sign-off's parasitics, so the share of each gap that
+  this accounts for is not shown. On the views' own parasitics the block's
+  input setup agreed with the read-back within 0.02 ns in run 013, which
+  was not repeated on release 3.0's layout.
+* Hold reads better on the inputs, by 0.12 to 0.40 ns at the slow corner
+  and 0.05 to 0.19 ns at the fast corner, and worse on the outputs, by
+  0.15 to 0.40 ns and 0.05 to 0.16 ns. The thinnest hold read back is the
+  output hold at the fast corner, 0.040 ns on ``tbl_duration[35]`` against
+  the block's 0.202 ns on the same port, and ``scan_out[7]`` reads
+  0.156 ns against 0.313 ns. The block counts its budgets from the derated
+  arrival at a reference register near the mean, and credits output paths
+  with the clock path they share with it. The read-back counts them from
+  the longest clock tree path, which lies after the block's reference by
+  0.140 ns on ``core_clk`` and 0.027 ns on ``pclk`` at the slow corner,
+  and by 0.176 ns and 0.081 ns at the fast corner. That moves hold in the
+  direction seen. At the slow corner it is about a third of each
+  ``core_clk`` gap and a sixth to a quarter of each ``pclk`` gap, and the
   cause of the rest is not shown. At the fast corner it matches each gap
-  of the pixel and APB interfaces or exceeds it by up to 0.03 ns.
-* In shift mode the removal of the resets reads 0.200 ns at the fast
-  corner (``presetn``), against the block's 0.125 ns (``core_rst_n``).
+  of the pixel and APB interfaces within 0.03 ns.
+* In shift mode the removal of the resets reads 0.164 ns at the fast
+  corner, against the block's 0.118 ns, both on ``presetn``.
 * The model's setup and hold arcs on ``s_axis_tvalid`` were within 0.03 ns
   of the layout's paths in run 013. This was not rechecked on release
   3.0's layout.
 
-The thinnest hold margin of the block is 0.108 ns at the fast corner in
+The thinnest hold margin of the block is 0.103 ns at the fast corner in
 functional mode, inside the block, from
-``u_stats.gen_field[0].far_count_q[10]`` to ``B_DIN[10]`` of that field's
-memory (run 036). In shift mode it is also 0.108 ns inside the block, from
-``u_config_sync.hold_q[168]`` to the scan input of
-``u_stats.sample_count_q[7]``. The ECO stage repairs hold in both modes on
-the routed layout at the fast corner, on the flow's extraction scaled per
-corner as the sign-off's. It aims at 0.111 ns, 0.011 ns past its margin of
-0.1 ns, because the flow still reads a little more hold than the sign-off
-(up to 11 ps on release 1.2's layouts in run 031, 3 ps on the release's
-layout of run 036 and 6 ps on the derivative's), and it fails if either
-mode ends under the margin. In shift mode the removal of the resets at
-their synchronizers has 0.125 ns (``core_rst_n``) and 0.154 ns
-(``presetn``), with the tester's release at the mean clock arrival (the
-minimum input delay of zero). Before the ECO the flow gave the removal of
-``core_rst_n`` 0.013 ns at the fast corner, under the margin. The chip's
-skew between its reset drivers and the block's clock adds to the 50 ps of
-uncertainty that these margins already cover, so a test program that
-changes the resets in test mode with the clocks stopped keeps the most
-margin. In functional mode the resets are asynchronous crossings with no
-removal check at the boundary.
+``u_stats.gen_field[4].write_bin_q[2]`` to ``B_ADDR[2]`` of that field's
+memory (run 036). In shift mode it is 0.107 ns, also inside the block,
+from ``u_stats.gen_field[4].near_count_q[13]`` to
+``u_stats.gen_field[4].far_count_q[13]``. The ECO stage repairs hold in
+both modes on the routed layout at the fast corner, on the flow's
+extraction scaled per corner as the sign-off's. It aims at 0.111 ns,
+0.011 ns past its margin of 0.1 ns, because the flow still reads a little
+more hold than the sign-off (up to 11 ps on release 1.2's layouts in run
+031, 5 ps on the release's layout of run 036 and 6 ps on the
+derivative's), and it fails if either mode ends under the margin. In shift
+mode the removal of the resets at their synchronizers has 0.125 ns
+(``core_rst_n``) and 0.118 ns (``presetn``), with the tester's release at
+the mean clock arrival (the minimum input delay of zero). Before the ECO
+the flow gave the removal of ``core_rst_n`` 0.013 ns at the fast corner,
+under the margin. The chip's skew between its reset drivers and the
+block's clock adds to the 50 ps of uncertainty that these margins already
+cover, so a test program that changes the resets in test mode with the
+clocks stopped keeps the most margin. In functional mode the resets are
+asynchronous crossings with no removal check at the boundary.
 
 Test
 ----
