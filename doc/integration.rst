@@ -12,16 +12,15 @@ figures of its own layout. The ports and registers are given in the
 interface document and the function in the specification.
 
 Release 3.0 is a new layout of both designs from the RTL with the repaired
-commit handshake and the saturating error counts. The release's layout was
-built at commit 424a1a2, after which only documents change, and its record
-run of run 036 signed it off in the same checkout (SIGNOFF PASS). The
-derivative's layout of commit 1a86a52 was not signed off, because its
-clock slew at the typical corner exceeds the sign-off's limit (Four-lane
-derivative, Sign-off figures). The release runs of release 3.0 have not
-been made. Every figure on this page is release 3.0's, measured on the
-layouts of run 036, the views written from them and their sign-off, unless
-it says otherwise. The pin positions, straps and feed points have not
-moved since release 1.1.
+commit handshake and the saturating error counts. Both layouts were built
+at commit 424a1a2 and checked by the record runs of run 036 in the same
+checkout. The release's layout was signed off (SIGNOFF PASS). The
+derivative's was not, because its setup at the slow corner misses the
+sign-off's limit (Four-lane derivative, Sign-off figures). The release
+runs of release 3.0 have not been made. Every figure on this page is
+release 3.0's, measured on the layouts of run 036, the views written from
+them and their sign-off, unless it says otherwise. The pin positions,
+straps and feed points have not moved since release 1.1.
 
 Hand-off
 --------
@@ -366,7 +365,7 @@ both modes on the routed layout at the fast corner, on the flow's
 extraction scaled per corner as the sign-off's. It aims at 0.111 ns,
 0.011 ns past its margin of 0.1 ns, because the flow still reads a little
 more hold than the sign-off (up to 11 ps on release 1.2's layouts in run
-031, 5 ps on the release's layout of run 036 and 6 ps on the
+031, 5 ps on the release's layout of run 036 and 7 ps on the
 derivative's), and it fails if either mode ends under the margin. In shift
 mode the removal of the resets at their synchronizers has 0.125 ns
 (``core_rst_n``) and 0.118 ns (``presetn``), with the tester's release at
@@ -537,8 +536,14 @@ field drives, which serves 3840 x 2160 at 60 Hz with reduced blanking. Its
 die is 2426.88 x 1617.84 um. The chip integrates it by the rules of the
 sections above, and this section gives only what differs. Every measured
 figure in it comes from the derivative's layout of run 036 (commit
-1a86a52), read in its final DEF and in the views and sign-off of its
-record run, which did not sign it off.
+424a1a2), read in its final DEF and in the sign-off of its record run,
+unless it says otherwise. That run did not sign the layout off, and it
+stopped before it read back the views, so the Liberty clock tree paths and
+the read-back below are those of the earlier layout of commit 1a86a52,
+whose placement is the same. On that layout the delay cells of the memory
+clock lead drove their capture leaves directly, and on the layout of
+commit 424a1a2 each such leaf is driven by a buffer of its own type after
+them.
 
 Hand-off
 ~~~~~~~~
@@ -622,7 +627,9 @@ Clocks and timing
 The clocks, uncertainties, resets and port budgets are the release's. The
 Liberty views give the derivative's clock latency as clock tree paths, the
 same in both modes. Read as the read-back reads them, from a clock port
-driven by sg13g2_buf_4 on the rising edge, they span the following.
+driven by sg13g2_buf_4 on the rising edge, they span the following on the
+layout of commit 1a86a52. They were not measured on the layout of commit
+424a1a2.
 
 ==========  ==================  ==================
 Clock       Slow corner         Fast corner
@@ -633,7 +640,8 @@ pclk        2.166 to 2.335 ns   0.927 to 1.005 ns
 
 The chip's tree must balance the block's registers against the longest
 path, 3.057 ns on ``core_clk`` and 2.335 ns on ``pclk`` at the slow
-corner, and 1.295 ns and 1.005 ns at the fast corner (run 036).
+corner, and 1.295 ns and 1.005 ns at the fast corner (layout of commit
+1a86a52).
 
 Each scan port is timed on the clock of the flop at its end of the chain,
 as in the release, and the derivative's chains put only ``scan_out[11]``
@@ -704,47 +712,54 @@ Sign-off figures
 ~~~~~~~~~~~~~~~~
 
 The derivative's release 3.0 layout measured the following in its record
-run (run 036), whose hold ECO aims at 0.111 ns. The verdict is SIGNOFF
-FAIL, so the layout is not signed off. 29 checks passed, the frozen,
-rebuilt, levels and record checks were not applicable, and the clocks
-check failed in both modes on the clock slew at the typical corner, which
-reaches 179.6 ps at the clock pin of
-``u_stats.gen_field[4].u_ram.read_data_q[15]`` against the limit of
-150 ps, with 64 of the 11,537 clock pins over it. The record run's make
-target exited 2 on the own check that requires SIGNOFF PASS. Every other
-own check passed, and each own check's failing case failed as it must.
+run (run 036), whose hold ECO aims at 0.111 ns. The layout is not signed
+off, because the sign-off's slack check failed on setup in functional
+mode at the slow corner:
+
+.. code-block:: text
+
+   FAIL  slack        41 of 42 items passed, 512 s
+           fail setup/func/slow_1p08V_125C: -0.1826 ns (at least 0), gen_lane[1].u_lane.s00_pixel[26]$_DFF_P_/Q to gen_lane[1].u_lane.s01_product[5][25]$_DFF_P_/D; 28 of 23387 endpoints miss, by 1.446 ns in all
+
+Of the 28 endpoints, 26 are product registers of the lanes' first
+multiplier stage (``s01_product``). The flow's own timing of the routed
+layout read -0.252 ns there before and after the ECO stage. The other 26
+checks that ran passed, the clocks check among them, and the frozen and
+rebuilt checks were not applicable. The record run was stopped during the
+drc check, so the drc, levels, goals, faults and record checks, the
+verdict, the own checks after the sign-off and the read-back were not run.
 
 =============================  ================================================
 Item                           Derivative, run 036
 =============================  ================================================
-Clock slew, typical corner     179.6 ps at most against 150 ps, 64 clock pins
-                               over the limit (sign-off failed)
-Static IR drop                 0.102% (1.23 mV), fed at the feed points above
-Strap and via current          15.5% of the technology LEF's limit at most
-                               (VSS, Metal1)
-Power                          99.3 mW on the workload at the typical corner,
+Worst setup, slow, func        -0.183 ns, 28 of 23,387 endpoints under zero
+                               (sign-off failed)
+Clock slew, typical corner     67.0 ps at most against 150 ps, none of the
+                               11,537 clock pins over the limit
+Static IR drop                 0.105% (1.26 mV), fed at the feed points above
+Strap and via current          not measured on this layout, since the record
+                               run stopped before it
+Power                          99.2 mW on the workload at the typical corner,
                                26.8 mW of it in the memories and 12.0 mW in
                                the clock trees
-Mean clock insertion           core_clk 2.831 ns slow, 1.087 ns fast; pclk
-                               2.324 ns slow, 0.914 ns fast
-Register clock arrivals, slow  core_clk flops 2.555 to 3.200 ns, pclk flops
-                               2.257 to 2.424 ns
-Memory clock lead, slow        506 to 695 ps
-Port registers about the mean  within 340 ps
-Thinnest hold, fast corner     0.106 ns in functional mode, inside
-                               ``u_stats.gen_field[5]`` (``far_count_q[7]``
-                               to ``B_DIN[7]`` of its memory), 0.107 ns in
-                               shift mode (from
-                               ``u_stats.gen_field[0].write_made_q`` to the
-                               scan input of
-                               ``u_stats.gen_field[0].write_clear_q``)
-Reset removal, shift, fast     0.152 ns (``core_rst_n``), 0.129 ns
+Mean clock insertion           core_clk 2.847 ns slow, 1.095 ns fast; pclk
+                               2.337 ns slow, 0.921 ns fast
+Register clock arrivals, slow  core_clk flops 2.601 to 3.231 ns, pclk flops
+                               2.264 to 2.428 ns
+Memory clock lead, slow        500 to 705 ps
+Port registers about the mean  not measured on this layout
+Thinnest hold, fast corner     0.105 ns in both modes, inside
+                               ``u_stats.gen_field[1]`` (from
+                               ``access_bin_q[2]`` to the scan input of
+                               ``read_bin_q[2]``)
+Reset removal, shift, fast     0.155 ns (``core_rst_n``), 0.125 ns
                                (``presetn``)
 Slice check                    6,061 lane registers in 64 slices, none outside
 =============================  ================================================
 
-The views read back with no negative slack in either mode. Worst boundary
-slack in ns, setup / hold, read-back against the block's sign-off:
+The views of the layout of commit 1a86a52 read back with no negative slack
+in either mode. Worst boundary slack in ns, setup / hold, read-back
+against that layout's sign-off:
 
 ==============  ===  =====  ================  ================  ================  ================
 Interface       Dir  Mode   Slow, read-back   Slow, block       Fast, read-back   Fast, block
