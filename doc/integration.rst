@@ -12,15 +12,14 @@ figures of its own layout. The ports and registers are given in the
 interface document and the function in the specification.
 
 Release 3.0 is a new layout of both designs from the RTL with the repaired
-commit handshake and the saturating error counts. Both layouts were built
-at commit 424a1a2 and checked by the record runs of run 036 in the same
-checkout. The release's layout was signed off (SIGNOFF PASS). The
-derivative's was not, because its setup at the slow corner misses the
-sign-off's limit (Four-lane derivative, Sign-off figures). The release
-runs of release 3.0 have not been made. Every figure on this page is
-release 3.0's, measured on the layouts of run 036, the views written from
-them and their sign-off, unless it says otherwise. The pin positions,
-straps and feed points have not moved since release 1.1.
+commit handshake and the saturating error counts. Both designs are signed
+off (SIGNOFF PASS) by the record runs of run 036, the release's layout at
+commit 424a1a2 and the derivative's at commit 928018e, which builds the
+release's layout unchanged. The release runs of release 3.0 have not been
+made. Every figure on this page is release 3.0's, measured on the layouts
+of run 036, the views written from them and their sign-off, unless it
+says otherwise. The pin positions, straps and feed points have not moved
+since release 1.1.
 
 Hand-off
 --------
@@ -366,8 +365,11 @@ extraction scaled per corner as the sign-off's. It aims at 0.111 ns,
 0.011 ns past its margin of 0.1 ns, because the flow still reads a little
 more hold than the sign-off (up to 11 ps on release 1.2's layouts in run
 031, 5 ps on the release's layout of run 036 and 7 ps on the
-derivative's), and it fails if either mode ends under the margin. In shift
-mode the removal of the resets at their synchronizers has 0.125 ns
+derivative's), and it fails if either mode ends under the margin. Before
+the hold repair the stage sizes cells where routing left setup at the
+slow corner under 0.05 ns, which the release's layout did not need
+(0.060 ns after routing in the flow's timing). In shift mode the removal
+of the resets at their synchronizers has 0.125 ns
 (``core_rst_n``) and 0.118 ns (``presetn``), with the tester's release at
 the mean clock arrival (the minimum input delay of zero). Before the ECO
 the flow gave the removal of ``core_rst_n`` 0.013 ns at the fast corner,
@@ -536,14 +538,8 @@ field drives, which serves 3840 x 2160 at 60 Hz with reduced blanking. Its
 die is 2426.88 x 1617.84 um. The chip integrates it by the rules of the
 sections above, and this section gives only what differs. Every measured
 figure in it comes from the derivative's layout of run 036 (commit
-424a1a2), read in its final DEF and in the sign-off of its record run,
-unless it says otherwise. That run did not sign the layout off, and it
-stopped before it read back the views, so the Liberty clock tree paths and
-the read-back below are those of the earlier layout of commit 1a86a52,
-whose placement is the same. On that layout the delay cells of the memory
-clock lead drove their capture leaves directly, and on the layout of
-commit 424a1a2 each such leaf is driven by a buffer of its own type after
-them.
+928018e), read in its final DEF and in the views and sign-off of its
+record run.
 
 Hand-off
 ~~~~~~~~
@@ -627,21 +623,18 @@ Clocks and timing
 The clocks, uncertainties, resets and port budgets are the release's. The
 Liberty views give the derivative's clock latency as clock tree paths, the
 same in both modes. Read as the read-back reads them, from a clock port
-driven by sg13g2_buf_4 on the rising edge, they span the following on the
-layout of commit 1a86a52. They were not measured on the layout of commit
-424a1a2.
+driven by sg13g2_buf_4 on the rising edge, they span the following.
 
 ==========  ==================  ==================
 Clock       Slow corner         Fast corner
 ==========  ==================  ==================
-core_clk    2.042 to 3.057 ns   0.869 to 1.295 ns
-pclk        2.166 to 2.335 ns   0.927 to 1.005 ns
+core_clk    2.048 to 3.086 ns   0.874 to 1.306 ns
+pclk        2.170 to 2.336 ns   0.932 to 1.007 ns
 ==========  ==================  ==================
 
 The chip's tree must balance the block's registers against the longest
-path, 3.057 ns on ``core_clk`` and 2.335 ns on ``pclk`` at the slow
-corner, and 1.295 ns and 1.005 ns at the fast corner (layout of commit
-1a86a52).
+path, 3.086 ns on ``core_clk`` and 2.336 ns on ``pclk`` at the slow
+corner, and 1.306 ns and 1.007 ns at the fast corner (run 036).
 
 Each scan port is timed on the clock of the flop at its end of the chain,
 as in the release, and the derivative's chains put only ``scan_out[11]``
@@ -711,43 +704,34 @@ channels.
 Sign-off figures
 ~~~~~~~~~~~~~~~~
 
-The derivative's release 3.0 layout measured the following in its record
-run (run 036), whose hold ECO aims at 0.111 ns. The layout is not signed
-off, because the sign-off's slack check failed on setup in functional
-mode at the slow corner:
-
-.. code-block:: text
-
-   FAIL  slack        41 of 42 items passed, 512 s
-           fail setup/func/slow_1p08V_125C: -0.1826 ns (at least 0), gen_lane[1].u_lane.s00_pixel[26]$_DFF_P_/Q to gen_lane[1].u_lane.s01_product[5][25]$_DFF_P_/D; 28 of 23387 endpoints miss, by 1.446 ns in all
-
-Of the 28 endpoints, 26 are product registers of the lanes' first
-multiplier stage (``s01_product``). The flow's own timing of the routed
-layout read -0.252 ns there before and after the ECO stage. The other 26
-checks that ran passed, the clocks check among them, and the frozen and
-rebuilt checks were not applicable. The record run was stopped during the
-drc check, so the drc, levels, goals, faults and record checks, the
-verdict, the own checks after the sign-off and the read-back were not run.
+The derivative's release 3.0 layout was signed off by its record run
+(run 036), in which 30 checks passed and the frozen, rebuilt, levels and
+record checks were not applicable. Its ECO stage aims hold at 0.111 ns,
+as the release's does. Before that it sized 255 cells on the lane 1
+multiplier inputs, where routing had left setup at -0.252 ns at the slow
+corner in the flow's timing, and the flow then read +0.020 ns there. The
+layout measured the following in the record run.
 
 =============================  ================================================
 Item                           Derivative, run 036
 =============================  ================================================
-Worst setup, slow, func        -0.183 ns, 28 of 23,387 endpoints under zero
-                               (sign-off failed)
+Worst setup, slow, func        0.088 ns, from
+                               ``gen_lane[1].u_lane.s00_pixel[28]`` to
+                               ``gen_lane[1].u_lane.s01_product[8][21]``
 Clock slew, typical corner     67.0 ps at most against 150 ps, none of the
                                11,537 clock pins over the limit
 Static IR drop                 0.105% (1.26 mV), fed at the feed points above
-Strap and via current          not measured on this layout, since the record
-                               run stopped before it
-Power                          99.2 mW on the workload at the typical corner,
+Strap and via current          15.2% of the technology LEF's limit at most
+                               (VSS, Metal1)
+Power                          99.3 mW on the workload at the typical corner,
                                26.8 mW of it in the memories and 12.0 mW in
                                the clock trees
 Mean clock insertion           core_clk 2.847 ns slow, 1.095 ns fast; pclk
                                2.337 ns slow, 0.921 ns fast
-Register clock arrivals, slow  core_clk flops 2.601 to 3.231 ns, pclk flops
+Register clock arrivals, slow  core_clk flops 2.601 to 3.230 ns, pclk flops
                                2.264 to 2.428 ns
 Memory clock lead, slow        500 to 705 ps
-Port registers about the mean  not measured on this layout
+Port registers about the mean  within 350 ps
 Thinnest hold, fast corner     0.105 ns in both modes, inside
                                ``u_stats.gen_field[1]`` (from
                                ``access_bin_q[2]`` to the scan input of
@@ -757,38 +741,44 @@ Reset removal, shift, fast     0.155 ns (``core_rst_n``), 0.125 ns
 Slice check                    6,061 lane registers in 64 slices, none outside
 =============================  ================================================
 
-The views of the layout of commit 1a86a52 read back with no negative slack
-in either mode. Worst boundary slack in ns, setup / hold, read-back
-against that layout's sign-off:
+Worst boundary slack of the views in ns, setup / hold, read-back against
+the block's sign-off:
 
 ==============  ===  =====  ================  ================  ================  ================
 Interface       Dir  Mode   Slow, read-back   Slow, block       Fast, read-back   Fast, block
 ==============  ===  =====  ================  ================  ================  ================
-s_axis\_        in   func   1.217 / 0.977     1.185 / 0.453     2.963 / 0.379     3.136 / 0.181
-m_axis\_ tbl\_  out  func   2.278 / 0.103     1.966 / 0.572     3.027 / 0.005     2.971 / 0.205
-APB             in   func   5.694 / 0.569     5.393 / 0.353     8.439 / 0.209     8.549 / 0.127
-APB             out  func   8.341 / 0.396     8.230 / 0.617     9.565 / 0.125     9.626 / 0.202
-test            in   func   3.333 / 0.959     3.392 / 0.528     4.488 / 0.373     4.633 / 0.141
-test            out  func   3.835 / 0.241     3.468 / 0.754     4.743 / 0.077     4.707 / 0.276
-test            in   shift  27.707 / 0.959    27.766 / 0.528    28.862 / 0.373    29.007 / 0.141
-test            out  shift  28.209 / 0.241    27.842 / 0.754    28.941 / 0.077    28.984 / 0.276
-resets          in   shift  26.300 / 0.575    26.381 / 0.364    28.134 / 0.209    28.174 / 0.129
+s_axis\_        in   func   1.175 / 0.975     1.144 / 0.430     2.944 / 0.376     3.124 / 0.172
+m_axis\_ tbl\_  out  func   2.329 / 0.029     2.003 / 0.513     3.047 / -0.025    2.983 / 0.178
+APB             in   func   5.529 / 0.551     5.267 / 0.341     8.375 / 0.201     8.456 / 0.122
+APB             out  func   8.413 / 0.409     8.303 / 0.613     9.595 / 0.133     9.653 / 0.206
+test            in   func   3.236 / 1.003     3.369 / 0.550     4.418 / 0.397     4.618 / 0.157
+test            out  func   3.922 / 0.227     3.550 / 0.758     4.780 / 0.070     4.731 / 0.271
+test            in   shift  27.610 / 1.003    27.743 / 0.550    28.792 / 0.397    28.992 / 0.157
+test            out  shift  28.296 / 0.227    27.924 / 0.758    28.947 / 0.070    28.989 / 0.271
+resets          in   shift  26.382 / 0.561    26.492 / 0.357    28.161 / 0.202    28.193 / 0.125
 ==============  ===  =====  ================  ================  ================  ================
 
+The views read back with one negative slack, the output hold of
+``tbl_order[0]`` at the fast corner, -0.025 ns in both modes against the
+block's 0.178 ns on the same port. The read-back reports its slacks and
+does not judge them. A chip that times the block with these views at the
+budgets' minimum output delay of zero will see the same hold, so it must
+close that path in its own timing. Every other boundary slack read back
+is positive, and the next thinnest is ``scan_out[8]`` at the fast
+corner, 0.070 ns against 0.271 ns.
+
 Hold differs with the release's signs, better on the inputs and worse on
-the outputs, by 0.22 to 0.52 ns at the slow corner and 0.08 to 0.23 ns at
+the outputs, by 0.20 to 0.55 ns at the slow corner and 0.07 to 0.24 ns at
 the fast corner. Setup differs with the release's signs too, except that
-the scan inputs read 0.06 ns worse at the slow corner, and at the fast
-corner the outputs stay within 0.06 ns of the block. The release's
-account of these gaps under Timing applies. The thinnest hold read back
-is again an output hold at the fast corner, 0.005 ns on
-``tbl_duration[57]`` against the block's 0.205 ns, and ``scan_out[8]``
-reads 0.077 ns against 0.276 ns. The longest clock tree path lies after
-the block's reference by 0.226 ns on ``core_clk`` and 0.011 ns on
-``pclk`` at the slow corner, about half of each ``core_clk`` hold gap
-there and a twentieth of each APB gap, and by 0.208 ns and 0.091 ns at
-the fast corner, where it matches each hold gap of the pixel and APB
-interfaces within 0.02 ns.
+the scan inputs read 0.13 ns worse at the slow corner, and at the fast
+corner the outputs stay within 0.07 ns of the block. The release's
+account of these gaps under Timing applies. The longest clock tree path
+lies after the block's reference by 0.239 ns on ``core_clk`` at the slow
+corner, about half of each ``core_clk`` hold gap there. On ``pclk`` it
+lies within 0.001 ns of the reference, so it accounts for none of the APB
+gaps. At the fast corner it lies after the reference by 0.211 ns and
+0.086 ns, and it matches each hold gap of the pixel and APB interfaces
+within 0.02 ns, the gap on ``tbl_order[0]`` included.
 
 RTL freeze and outline
 ----------------------
