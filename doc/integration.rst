@@ -11,15 +11,15 @@ derivative differs from it only as given under Four-lane derivative, with
 figures of its own layout. The ports and registers are given in the
 interface document and the function in the specification.
 
-Release 2.0's layouts were signed off by the record runs of run 032, at
-commit 421efdc for the release and 277a6c7 for the derivative, which
-differ in a document only. The release runs of run 033 at commit 7de76b7,
-which is release 2.0, rebuilt the same layouts and views and gave the same
-sign-off figures. Every figure on this page is release 2.0's, measured on
-those layouts, the views written from them and their sign-off, unless it
-says otherwise. The section on the table hold ECO keeps release
-1.2's figures. The pin positions, straps and feed points are those of
-release 1.1 and 1.2.
+Release 3.0 is a new layout of both designs from the RTL with the repaired
+commit handshake and the saturating error counts. Both designs are signed
+off (SIGNOFF PASS) by the record runs of run 036, the release's layout at
+commit 424a1a2 and the derivative's at commit 928018e, which builds the
+release's layout unchanged. The release runs of release 3.0 have not been
+made. Every figure on this page is release 3.0's, measured on the layouts
+of run 036, the views written from them and their sign-off, unless it
+says otherwise. The pin positions, straps and feed points have not moved
+since release 1.1.
 
 Hand-off
 --------
@@ -90,7 +90,7 @@ a pair, 0.48 um sites and 3.78 um rows. The rows below the memory band are
 split into ``LANES`` equal bands, lane 0 at the north. A slice is the
 lane's band and the stage's sixteenth of the core's width. On the final
 layout the slice check finds 4,546 lane registers in 48 slices, none
-outside.
+outside (run 036).
 
 Placement and pins
 ------------------
@@ -159,17 +159,16 @@ every 200 um, because the block's static IR drop was analyzed with the
 supplies fed only at such crossings. The analysis has one east-west strap
 of each net every 200 um, ``VDD`` at y = 50 um to 1450 um (472 feed points)
 and ``VSS`` 100 um above each, at y = 150 um to 1350 um (413 feed points).
-It gives a drop of 0.120% (1.43 mV) against the specification's 3% per
-rail (run 032). A sparser grid is not covered by that result. The block uses no
-TopMetal2.
+It gives a drop of 0.132% (1.58 mV) against the specification's 3% per
+rail (run 036). A sparser grid is not covered by that result. The block
+uses no TopMetal2.
 
-The block takes 97.6 mW on the testbench's workload at the typical corner
-(run 032), 30.2 mW of it in the memories, 10.7 mW in the clock trees,
-33.4 mW in the flops and 23.3 mW in the logic. Release 1.2 took 129.9 mW.
-The memories' power follows their accesses, so a picture with fewer
-pixels at zero demand reads and writes them more often than the
-workload does. The activity comes from a simulation without cell delays,
-so glitch power is left out.
+The block takes 97.1 mW on the testbench's workload at the typical corner
+(run 036), 30.2 mW of it in the memories, 10.4 mW in the clock trees,
+33.2 mW in the flops and 23.3 mW in the logic. The memories' power follows
+their accesses, so a picture with fewer pixels at zero demand reads and
+writes them more often than the workload does. The activity comes from a
+simulation without cell delays, so glitch power is left out.
 
 Clocks and resets
 -----------------
@@ -178,17 +177,17 @@ Clocks and resets
 Clock       Pin             Functional                Shift            Uncertainty  Mean insertion
                                                                        setup, hold  slow, fast
 ==========  ==============  ========================  ===============  ===========  ===================
-core_clk    south, Metal4   7.501 ns (133.3125 MHz)   40 ns (25 MHz)   225, 50 ps   2.677 ns, 1.030 ns
-pclk        south, Metal2   20 ns (50 MHz)            40 ns (25 MHz)   600, 50 ps   1.667 ns, 0.632 ns
+core_clk    south, Metal4   7.501 ns (133.3125 MHz)   40 ns (25 MHz)   225, 50 ps   2.599 ns, 1.018 ns
+pclk        south, Metal2   20 ns (50 MHz)            40 ns (25 MHz)   600, 50 ps   1.390 ns, 0.530 ns
 ==========  ==============  ========================  ===============  ===========  ===================
 
 In functional mode the two clocks are asynchronous, and the block needs no
 phase relation between them. In shift mode the constraints create both at
 40 ns with the same edges at the block's pins, as from one tester source,
 and time them together. The insertion is the mean clock arrival at the
-registers on the routed layout. At the slow corner the flops of
-``core_clk`` take 2.474 to 2.960 ns and those of ``pclk`` 1.633 to
-1.735 ns in the block's clock report.
+registers on the routed layout (run 036). At the slow corner the flops of
+``core_clk`` take 2.441 to 2.875 ns and those of ``pclk`` 1.347 to
+1.454 ns in the block's clock report.
 
 ==============  ==============  =========  ===================================  ==========================
 Reset           Pin             Domain     Minimum length                       Release
@@ -223,7 +222,7 @@ Port budgets count from the mean clock arrival at the block's registers.
 The SDC takes as reference the register whose clock arrives nearest the
 mean, through ``at_mean_arrival``, a proc that it sources from the sign-off
 command's SDC helpers. A chip flow without that command must define the
-proc. The port registers lie within 280 ps of the mean.
+proc. The port registers lie within 209 ps of the mean (run 036).
 
 =============================  ===========  ===============================  ================
 Ports                          Clock        Functional                       Shift
@@ -296,13 +295,13 @@ The read-back is compared with the sign-off's timing of the same mode and
 corner, and it lists what it can't compare, which is the typical corner
 and, in functional mode, the two resets. The Liberty views give the
 block's clock latency as clock tree paths, the same in both modes. The
-longest is the latest register, 2.902 ns on ``core_clk`` and 1.698 ns on
-``pclk`` at the slow corner, and 1.278 ns and 0.730 ns at the fast
-corner. The chip's tree must balance its registers against the longest
-figure. The shortest path on ``core_clk`` belongs to the memories, which
-are clocked 0.44 to 0.73 ns early on purpose at the slow corner, so that
-spread is not skew. These figures carry no derate and sit 0.4 to 2.1%
-below the latest flop of the block's own clock report.
+longest is the latest register, 2.739 ns on ``core_clk`` and 1.417 ns on
+``pclk`` at the slow corner, and 1.194 ns and 0.611 ns at the fast
+corner (run 036). The chip's tree must balance its registers against the
+longest figure. The shortest path on ``core_clk`` belongs to the
+memories, which are clocked 0.49 to 0.68 ns early on purpose at the slow
+corner, so that spread is not skew. These figures carry no derate and sit
+0.7 to 4.7% below the latest flop of the block's own clock report.
 
 The chip must time the block on propagated clocks. On ideal clocks the
 timer moves the block's clock pin early by the shortest clock tree path,
@@ -310,72 +309,75 @@ which credits every input with the memories' lead. The chip must also
 apply its own 5% derates, because the clock-to-output arcs are written
 without the block's derates, while the setup and hold arcs include them.
 The boundary slack read back then differs from the block's sign-off as
-follows (run 032).
+follows in both modes (run 036).
 
-* At the slow corner setup reads better in the read-back, by up to 0.28 ns
-  on the APB inputs, while ``s_axis_`` and the scan inputs stay within
-  0.01 ns of the block, and by 0.13 to 0.30 ns on the outputs. At the fast
-  corner it reads worse on the inputs, by 0.12 to 0.16 ns, and within 0.05
-  ns of the block on the outputs. The known difference between the two
-  sets of parasitics is in the wire capacitance. The views carry the
-  router's extraction with the platform's nominal rules at both corners,
-  810.2 pF in all. That is 2.7% more than the sign-off's own extraction at
-  the typical corner (788.9 pF), and the views carry more on 92% of the
-  nets, by 8.5% at the median, which run 031 traced to about 0.04 fF that
-  the router counts at each via end and the sign-off's extraction does
-  not. The sign-off scales its capacitance by 1.12 at the slow corner and
-  0.88 at the fast corner, so the views carry less wire capacitance than
-  the sign-off at the slow corner and more at the fast one. The input
-  setup gaps go the same way, as do the Liberty's clock tree paths against
-  the sign-off's register arrivals (2.902 against 2.957 ns on ``core_clk``
-  at the slow corner, 1.278 against 1.160 ns at the fast corner). The
-  read-back was not repeated on the sign-off's parasitics, so the share of
-  each gap that this accounts for is not shown. On the views' own
-  parasitics the block's input setup agreed with the read-back within 0.02
-  ns in run 013, which was not repeated on release 2.0's layout.
-* Hold reads better on the inputs, by 0.16 to 0.43 ns at the slow corner
-  and 0.07 to 0.18 ns at the fast corner, and worse on the outputs, by
-  0.15 to 0.47 ns and 0.06 to 0.19 ns. At the slow corner these gaps are
-  about twice release 1.1's. The thinnest hold read back is the output
-  hold at the fast corner, 0.022 ns on ``m_axis_tdata[133]`` against the
-  block's 0.216 ns on the same port, and ``scan_out[8]`` reads 0.067 ns
-  against 0.255 ns. The block counts its budgets from the derated arrival
-  at a reference register near the mean, and credits output paths with
-  the clock path they share with it. The read-back counts them from the
-  longest clock tree path, which lies after the block's reference by
-  0.225 ns on ``core_clk`` and 0.031 ns on ``pclk`` at the slow corner,
-  and by 0.248 ns and 0.098 ns at the fast corner. That moves hold in the
-  direction seen. At the slow corner it is about half of each
-  ``core_clk`` gap and a fifth of each ``pclk`` gap, and the cause of the
-  rest is not shown. At the fast corner it exceeds each gap of the pixel
-  and APB interfaces by 0.03 to 0.07 ns.
-* In shift mode the removal of the resets reads 0.181 ns at the fast
-  corner, against the block's 0.121 ns on ``presetn``.
+* At the slow corner setup reads better in the read-back, by 0.21 ns on
+  the APB inputs, 0.07 ns on ``s_axis_`` and 0.04 ns on the scan inputs,
+  and by 0.06 to 0.31 ns on the outputs, while the recovery of the resets
+  in shift mode reads 0.03 ns worse. At the fast corner setup reads worse
+  on the inputs, by 0.10 to 0.16 ns, and within 0.04 ns of the block on
+  the outputs. The known difference between the two sets of parasitics is
+  in the wire capacitance. The views carry the router's extraction with
+  the platform's nominal rules at both corners, 804.2 pF in all. That is
+  2.7% more than the sign-off's own extraction at the typical corner
+  (783.1 pF), and the views carry more on 92% of the nets, by 8.4% at the
+  median, which run 031 traced to about 0.04 fF that the router counts at
+  each via end and the sign-off's extraction does not. The sign-off scales
+  its capacitance by 1.12 at the slow corner and 0.88 at the fast corner,
+  so the views carry less wire capacitance than the sign-off at the slow
+  corner and more at the fast one. The input setup gaps go the same way,
+  as do the Liberty's clock tree paths against the sign-off's register
+  arrivals (2.739 against 2.848 ns on ``core_clk`` at the slow corner,
+  1.194 against 1.134 ns at the fast corner). The read-back was not
+  repeated on the sign-off's parasitics, so the share of each gap that
+  this accounts for is not shown. On the views' own parasitics the block's
+  input setup agreed with the read-back within 0.02 ns in run 013, which
+  was not repeated on release 3.0's layout.
+* Hold reads better on the inputs, by 0.12 to 0.40 ns at the slow corner
+  and 0.05 to 0.19 ns at the fast corner, and worse on the outputs, by
+  0.15 to 0.40 ns and 0.05 to 0.16 ns. The thinnest hold read back is the
+  output hold at the fast corner, 0.040 ns on ``tbl_duration[35]`` against
+  the block's 0.202 ns on the same port, and ``scan_out[7]`` reads
+  0.156 ns against 0.313 ns. The block counts its budgets from the derated
+  arrival at a reference register near the mean, and credits output paths
+  with the clock path they share with it. The read-back counts them from
+  the longest clock tree path, which lies after the block's reference by
+  0.140 ns on ``core_clk`` and 0.027 ns on ``pclk`` at the slow corner,
+  and by 0.176 ns and 0.081 ns at the fast corner. That moves hold in the
+  direction seen. At the slow corner it is about a third of each
+  ``core_clk`` gap and a sixth to a quarter of each ``pclk`` gap, and the
+  cause of the rest is not shown. At the fast corner it matches each gap
+  of the pixel and APB interfaces within 0.03 ns.
+* In shift mode the removal of the resets reads 0.164 ns at the fast
+  corner, against the block's 0.118 ns, both on ``presetn``.
 * The model's setup and hold arcs on ``s_axis_tvalid`` were within 0.03 ns
   of the layout's paths in run 013. This was not rechecked on release
-  2.0's layout.
+  3.0's layout.
 
-The thinnest hold margin of the block is 0.106 ns at the fast corner in
+The thinnest hold margin of the block is 0.103 ns at the fast corner in
 functional mode, inside the block, from
-``u_stats.gen_field[5].far_count_q[13]`` to ``B_DIN[13]`` of that field's
-memory. In shift mode it is 0.110 ns, also inside the block, from
-``u_stats.gen_field[2].near_count_q[10]`` to
-``u_stats.gen_field[2].far_count_q[10]``. The ECO stage repairs hold in
+``u_stats.gen_field[4].write_bin_q[2]`` to ``B_ADDR[2]`` of that field's
+memory (run 036). In shift mode it is 0.107 ns, also inside the block,
+from ``u_stats.gen_field[4].near_count_q[13]`` to
+``u_stats.gen_field[4].far_count_q[13]``. The ECO stage repairs hold in
 both modes on the routed layout at the fast corner, on the flow's
 extraction scaled per corner as the sign-off's. It aims at 0.111 ns,
 0.011 ns past its margin of 0.1 ns, because the flow still reads a little
 more hold than the sign-off (up to 11 ps on release 1.2's layouts in run
-031, 4 ps on release 2.0's), and it fails if either mode ends under the
-margin. In shift mode the removal of the resets at their synchronizers
-has 0.216 ns (``core_rst_n``) and 0.121 ns (``presetn``), with the
-tester's release at the mean clock arrival (the minimum input delay of
-zero). Before the ECO the flow gave the removal of ``core_rst_n`` a
-slack of -0.010 ns at the fast corner. The chip's skew between its reset
-drivers and the block's clock adds to the 50 ps of uncertainty that these
-margins already cover, so a test program that changes the resets in test
-mode with the clocks stopped keeps the most margin. In functional mode
-the resets are asynchronous crossings with no removal check at the
-boundary.
+031, 5 ps on the release's layout of run 036 and 7 ps on the
+derivative's), and it fails if either mode ends under the margin. Before
+the hold repair the stage sizes cells where routing left setup at the
+slow corner under 0.05 ns, which the release's layout did not need
+(0.060 ns after routing in the flow's timing). In shift mode the removal
+of the resets at their synchronizers has 0.125 ns
+(``core_rst_n``) and 0.118 ns (``presetn``), with the tester's release at
+the mean clock arrival (the minimum input delay of zero). Before the ECO
+the flow gave the removal of ``core_rst_n`` 0.013 ns at the fast corner,
+under the margin. The chip's skew between its reset drivers and the
+block's clock adds to the 50 ps of uncertainty that these margins already
+cover, so a test program that changes the resets in test mode with the
+clocks stopped keeps the most margin. In functional mode the resets are
+asynchronous crossings with no removal check at the boundary.
 
 Test
 ----
@@ -448,155 +450,59 @@ name, for example all spare NAND gates of the corner with
 ``get_cells spare_ne_nand2_*`` and every spare flop with
 ``get_cells spare_*_flop_*``.
 
-The placement sets the clusters after timing repair, at the emptiest
-tiles of about 40 um of each region, and legalizes them with every other
-cell. It shares them out by each region's room at that point, under 76%
-in the corner and the channels and under 69.5% in a lane band, so a lane
-band takes no more than its headroom under the 70% limit and a full one
-takes none. The cells of release 2.0's bin-0 counts are placed first, so
-the spares take only the room that the counts leave. The floorplan and
-scan target check holds every spare inside the region its name gives,
-every spare flop plain and off the chains with its output open, every
-other input on a spare tie cell, and the spare area at no more than 1.05
-times the set share. The release's layout at this level holds these
-spares:
+The placement sets the clusters after timing repair, at the emptiest tiles
+of about 40 um of each region, and legalizes them with every other cell.
+It shares them out by each region's room at that point, under 76% in the
+corner and the channels and under 69.5% in a lane band, so a lane band
+takes no more than its headroom under the 70% limit and a full one takes
+none. The cells of the bin-0 counts are placed first, so the spares take
+only the room that the counts leave. The floorplan and scan target check
+holds every spare inside the region its name gives, every spare flop plain
+and off the chains with its output open, every other input on a spare tie
+cell, and the spare area at no more than 1.05 times the set share. The
+release's layout at this level holds these spares:
 
 ======  ====  =====  ====  ====  ===  ====  ===  =========
 Region  inv   nand2  nor2  mux2  buf  flop  tie  Area um2
 ======  ====  =====  ====  ====  ===  ====  ===  =========
-lane0   10    10     10    5     5    5     10   780
-lane1   0     0      0     0     0    0     0    0
-lane2   0     0      0     0     0    0     0    0
-ch0     10    10     10    5     5    5     10   780
-ch1     10    10     10    5     5    5     10   780
-ch2     10    10     10    5     5    5     10   780
-ne      148   148    148   74    74   74    148  11,547
+lane0   20    20     20    10    10   10    20   1,560
+lane1   2     2      2     1     1    1     2    156
+lane2   4     4      4     2     2    2     4    312
+ch0     6     6      6     3     3    3     6    468
+ch1     8     8      8     4     4    4     8    624
+ch2     0     0      0     0     0    0     0    0
+ne      142   142    142   71    71   71    142  11,079
 ======  ====  =====  ====  ====  ===  ====  ===  =========
 
-That is 94 clusters, 14,668 um2 and 0.97% of the cell area (run 032).
-The lane bands then start at 69.5 to 69.7%, the channels at 75.5 to 75.7%
-and the corner at 73.0%, each figure with the bin-0 counts and the
-spares.
-The derivative's are given under Four-lane derivative.
+That is 91 clusters, 14,199 um2 and 0.94% of the cell area (run 036). The
+lane bands then start at 69.4 to 69.5%, the channels at 75.5 to 76.2% and
+the corner at 73.0%, each figure with the bin-0 counts and the spares.
+Channel 2 holds none, because it had 86 um2 of room under the 76% limit
+when they were shared out, less than a cluster. The derivative's are given
+under Four-lane derivative.
 
-The bin-0 counts of release 2.0 and the gates of their fan-in and of the
-sweep select are held to the north-east corner and the channels. The
-placement finds the registers by name (``STATS_REGION_REGISTERS``) and
-their gates by tracing the cones to the next registers, memories or
-ports, and fails unless it finds exactly ``STATS_REGION_COUNT`` registers,
-224 (seven fields of 32 bits). The placer keeps a placement
-region as a fence that no other cell may enter, so a region of the new
-cells alone would push out every other cell of the corner and the
-channels. The region therefore holds every cell that global placement has
-left there beside the new ones, and it is removed before timing repair.
-Cells that repair or legalization moves out are brought back. Global
-placement also holds each lane band to 95% of its room, because it
-spreads cells evenly and the added cells would otherwise raise every band
-over its limit.
+The bin-0 counts and the gates of their fan-in and of the sweep select are
+held to the north-east corner and the channels. The placement finds the
+registers by name (``STATS_REGION_REGISTERS``) and their gates by tracing
+the cones to the next registers, memories or ports, and fails unless it
+finds exactly ``STATS_REGION_COUNT`` registers, 224 (seven fields of 32
+bits). The placer keeps a placement region as a fence that no other cell
+may enter, so a region of the count cells alone would push out every other
+cell of the corner and the channels. The region therefore holds every cell
+that global placement has left there beside the count cells, and it is
+removed before timing repair. Cells that repair or legalization moves out
+are brought back. Global placement also holds each lane band to 94% of its
+room, because it spreads cells evenly and the count cells would otherwise
+raise every band over its limit.
 
 Release 2.1: saturating error counts
 ------------------------------------
 
-Release 2.1 changes one thing for software: OVERRUN_COUNT and
-LENGTH_ERROR_COUNT stop at 0xFFFF and keep that value until a core reset
-(interface document, Registers). The change is a metal-only ECO on release
-2.0's layouts of both designs, built as ``ellsworth_cfa_eco2`` and
-``ellsworth_cfa_x4_eco2``. The top level keeps its name, ports, pins,
-outline, supply grid, clock trees and every cell in its place, fillers
-included, so release 2.0's base layers serve release 2.1 unchanged. Only
-Metal1 to Metal5 and Via1 to Via4 differ (Metal1 only where a new wire
-lands on a cell pin through Via1); TopVia1, TopMetal1 and TopMetal2 are as
-released.
-
-Each count's clock gate (``u_table.u_overrun_gate``,
-``u_table.u_length_error_gate``) now takes the event gated by "count below
-0xFFFF", built from 17 spare gates a count (10 NAND2, 6 NOR2, 1 inverter)
-and spare buffers on long nets:
-
-======================  ===========================  ===========================
-Item                    Release                      Derivative
-======================  ===========================  ===========================
-spares used             41: lane0 23, ch2 14, ch1 4  34, all in ne
-by kind                 20 nand2, 12 nor2, 2 inv,    20 nand2, 12 nor2, 2 inv
-                        7 buf
-new nets                41, 5,350 um in all, the     34, 1,904 um in all, the
-                        longest 759 um               longest 242 um
-count bits rerouted     32, the longest 724 um       32, the longest 179 um
-                        (``overrun_count_q[1]``)
-other nets rerouted     2, moved by the router       none
-======================  ===========================  ===========================
-
-In the release the 32 count registers lie in lane 0's band at x 1164 to
-1433 um, y 533 to 635 um, with their clock gates beside them, so the stage
-took lane 0's and the channels' spares rather than the corner's, some
-800 um away. The derivative's lie in the north-east corner at x 2236 to
-2388 um, y 934 to 1013 um, among its spares. One tie net of the derivative,
-``spare_ne_low_163``, drives no input any more, since the ECO used every
-spare on it. Its tie cell stays in place.
-
-Release 2.1's views are written from the ECO layouts by the same
-``make views``. The LEF abstract's pins are release 2.0's, and its
-obstructions differ only where a new wire fills a gap between two of
-release 2.0's on Metal1 to Metal5. The latest register clock arrival on
-``core_clk`` moves from 2.957 to 2.978 ns at the slow corner and from
-1.160 to 1.167 ns at the fast one, and the Liberty's longest clock path by
-about as much, although the clock trees' cells, places and wires are
-release 2.0's. The cause was not traced; the new wires beside clock wires
-are the likely one. The thinnest output hold read back at the fast corner
-falls from 0.022 to 0.015 ns on ``m_axis_tdata[133]`` (release, run 034).
-The derivative's read-back differs from release 2.0's by 1 ps at most,
-its thinnest output hold staying at 0.022 ns on ``tbl_order[4]``.
-
-The block's own sign-off of release 2.1 (run 034) reads the same worst
-setup as release 2.0 and hold within 2 ps of it:
-
-============================  ======================  ======================
-Figure                        Release 2.1             Derivative 2.1
-============================  ======================  ======================
-setup, slow, func / shift     +0.243 / +16.720 ns     +0.265 / +16.656 ns
-hold, fast, func / shift      +0.107 / +0.108 ns      +0.102 / +0.105 ns
-power on the workload         97.58 mW (97.57 in      99.86 mW (the same as
-                              release 2.0)            release 2.0's)
-static IR drop                0.120%                  0.100%
-mean core_clk insertion,      2.679 ns                2.978 ns
-slow
-============================  ======================  ======================
-
-The other figures on this page are release 2.0's, measured on its
-layouts. Of those that the sign-off reports, the release's port registers
-now lie within 299 ps of the mean clock arrival (280 ps in release 2.0),
-and the derivative's are unchanged.
-
-Spares left
-~~~~~~~~~~~
-
-The spares that the next ECO finds, by region and kind, after release
-2.1. Every spare flop and MUX2 is still free.
-
-======  ====  =====  ====  ====  ===  ====
-Region  inv   nand2  nor2  mux2  buf  flop
-======  ====  =====  ====  ====  ===  ====
-lane0   8     0      3     5     1    5
-ch0     10    10     10    5     5    5
-ch1     10    8      9     5     4    5
-ch2     10    2      6     5     3    5
-ne      148   148    148   74    74   74
-======  ====  =====  ====  ====  ===  ====
-
-The derivative's:
-
-======  ====  =====  ====  ====  ===  ====
-Region  inv   nand2  nor2  mux2  buf  flop
-======  ====  =====  ====  ====  ===  ====
-ch0     12    12     12    6     6    6
-ch1     14    14     14    7     7    7
-ch2     18    18     18    9     9    9
-ne      190   172    180   96    96   96
-======  ====  =====  ====  ====  ===  ====
-
-Near the release's counts, lane 0's band has no NAND2 and three NOR2
-spares left, and the channels 21 NAND2 and 25 NOR2. A later ECO there
-reaches the corner's spares over about 800 um.
+Release 2.1 made OVERRUN_COUNT and LENGTH_ERROR_COUNT saturate as a
+metal-only ECO on release 2.0's layouts (``ellsworth_cfa_eco2`` and
+``ellsworth_cfa_x4_eco2``). It is built at commit 268bd83, and runs 034
+and 035 give its figures. Release 3.0 has the saturating counts in its
+RTL.
 
 Not checked
 -----------
@@ -620,8 +526,8 @@ Not checked
   scan outputs. The chains of the final netlist were checked by shifting a
   pattern through each of them in simulation.
 * The memory clock lead is judged at the slow corner only, where the read
-  path needs it. At the fast corner it is 0.18 to 0.31 ns in the release
-  and 0.19 to 0.29 ns in the derivative.
+  path needs it. At the fast corner it is 0.21 to 0.29 ns in the release
+  and 0.21 to 0.30 ns in the derivative.
 
 Four-lane derivative
 --------------------
@@ -631,8 +537,8 @@ takes four pixels per core clock on a 144-bit input and gives 336 bits of
 field drives, which serves 3840 x 2160 at 60 Hz with reduced blanking. Its
 die is 2426.88 x 1617.84 um. The chip integrates it by the rules of the
 sections above, and this section gives only what differs. Every measured
-figure in it comes from the derivative's layout of run 032 (commit
-277a6c7), read in its final DEF and in the views and sign-off of its
+figure in it comes from the derivative's layout of run 036 (commit
+928018e), read in its final DEF and in the views and sign-off of its
 record run.
 
 Hand-off
@@ -722,13 +628,13 @@ driven by sg13g2_buf_4 on the rising edge, they span the following.
 ==========  ==================  ==================
 Clock       Slow corner         Fast corner
 ==========  ==================  ==================
-core_clk    2.156 to 3.115 ns   0.913 to 1.319 ns
-pclk        1.792 to 2.039 ns   0.757 to 0.866 ns
+core_clk    2.048 to 3.086 ns   0.874 to 1.306 ns
+pclk        2.170 to 2.336 ns   0.932 to 1.007 ns
 ==========  ==================  ==================
 
 The chip's tree must balance the block's registers against the longest
-path, 3.115 ns on ``core_clk`` and 2.039 ns on ``pclk`` at the slow
-corner, and 1.319 ns and 0.866 ns at the fast corner.
+path, 3.086 ns on ``core_clk`` and 2.336 ns on ``pclk`` at the slow
+corner, and 1.306 ns and 1.007 ns at the fast corner (run 036).
 
 Each scan port is timed on the clock of the flop at its end of the chain,
 as in the release, and the derivative's chains put only ``scan_out[11]``
@@ -778,86 +684,101 @@ lane2   0     0      0     0     0    0     0    0
 lane3   0     0      0     0     0    0     0    0
 ch0     12    12     12    6     6    6     12   936
 ch1     14    14     14    7     7    7     14   1,092
-ch2     18    18     18    9     9    9     18   1,404
-ne      192   192    192   96    96   96    192  14,980
+ch2     8     8      8     4     4    4     8    624
+ne      202   202    202   101   101  101   202  15,760
 ======  ====  =====  ====  ====  ===  ====  ===  =========
 
-That is 118 clusters, 18,413 um2 and 0.98% of the cell area (run 032).
-No lane band has room for a cluster. The lane bands start at 69.7 to
-69.9%, the channels at 74.5 to 75.5% and the corner at 71.9%.
+That is 118 clusters, 18,413 um2 and 0.98% of the cell area (run 036).
+No lane band has room for a cluster. The lane bands start at 69.6 to
+69.8%, the channels at 75.2 to 75.9% and the corner at 72.7%.
 
 The derivative's placement puts part of lane 0's and lane 1's logic in the
 north-east corner, since its four bands have no room for it. The region
 that holds the bin-0 counts takes every cell already in the corner as a
 member, that lane logic included, so the counts do not push it out into
-the bands. Placed with the RTL of the counts, the corner kept that logic,
-and the bands started at 69.7 to 69.9% with every count cell inside.
+the bands. On the placed layout of run 036 the corner holds 56 lane
+registers (``gain_copy`` of lane 0 and lane 1) and a clock gate of lane 0,
+counting named cells only, and every count cell lies in the corner or the
+channels.
 
 Sign-off figures
 ~~~~~~~~~~~~~~~~
 
-The derivative's release 2.0 layout measured the following in its record
-run (run 032), whose hold ECO aims at 0.111 ns. The verdict is SIGNOFF
-PASS, with 30 checks passed and the frozen, rebuilt, levels and record
-checks not applicable. The record run's make target still exited 2, on
-one own check: the failing case of the current density scaled the supply
-currents by 8, which no longer broke a limit on the derivative, whose
-highest strap or via on ``VDD`` carries 9.9% of its limit. The case now
-scales them by 16, and on the record runs' currents of both designs it
-fails as it must. Every other own check passed.
+The derivative's release 3.0 layout was signed off by its record run
+(run 036), in which 30 checks passed and the frozen, rebuilt, levels and
+record checks were not applicable. Its ECO stage aims hold at 0.111 ns,
+as the release's does. Before that it sized 255 cells on the lane 1
+multiplier inputs, where routing had left setup at -0.252 ns at the slow
+corner in the flow's timing, and the flow then read +0.020 ns there. The
+layout measured the following in the record run.
 
 =============================  ================================================
-Item                           Derivative, run 032
+Item                           Derivative, run 036
 =============================  ================================================
-Static IR drop                 0.100% (1.20 mV), fed at the feed points above
-Strap and via current          14.3% of the technology LEF's limit at most
+Worst setup, slow, func        0.088 ns, from
+                               ``gen_lane[1].u_lane.s00_pixel[28]`` to
+                               ``gen_lane[1].u_lane.s01_product[8][21]``
+Clock slew, typical corner     67.0 ps at most against 150 ps, none of the
+                               11,537 clock pins over the limit
+Static IR drop                 0.105% (1.26 mV), fed at the feed points above
+Strap and via current          15.2% of the technology LEF's limit at most
                                (VSS, Metal1)
-Power                          99.9 mW on the workload at the typical corner,
-                               26.8 mW of it in the memories and 12.4 mW in
+Power                          99.3 mW on the workload at the typical corner,
+                               26.8 mW of it in the memories and 12.0 mW in
                                the clock trees
-Mean clock insertion           core_clk 2.978 ns slow, 1.151 ns fast; pclk
-                               2.025 ns slow, 0.789 ns fast
-Register clock arrivals, slow  core_clk flops 2.736 to 3.263 ns, pclk flops
-                               1.875 to 2.129 ns
-Memory clock lead, slow        450 to 665 ps
-Port registers about the mean  within 225 ps
-Thinnest hold, fast corner     0.102 ns in functional mode, inside
-                               ``u_stats.gen_field[0]`` (``write_bin_q[4]``
-                               to ``B_ADDR[4]`` of its memory), 0.105 ns in
-                               shift mode (from
-                               ``u_stats.gen_field[2].access_far_q`` to the
-                               scan input of
-                               ``gen_lane[0].u_lane.s05_m_secondary[10]``)
-Reset removal, shift, fast     0.140 ns (``core_rst_n``), 0.134 ns
+Mean clock insertion           core_clk 2.847 ns slow, 1.095 ns fast; pclk
+                               2.337 ns slow, 0.921 ns fast
+Register clock arrivals, slow  core_clk flops 2.601 to 3.230 ns, pclk flops
+                               2.264 to 2.428 ns
+Memory clock lead, slow        500 to 705 ps
+Port registers about the mean  within 350 ps
+Thinnest hold, fast corner     0.105 ns in both modes, inside
+                               ``u_stats.gen_field[1]`` (from
+                               ``access_bin_q[2]`` to the scan input of
+                               ``read_bin_q[2]``)
+Reset removal, shift, fast     0.155 ns (``core_rst_n``), 0.125 ns
                                (``presetn``)
 Slice check                    6,061 lane registers in 64 slices, none outside
 =============================  ================================================
 
-The views read back with no negative slack in either mode. Worst boundary
-slack in ns, setup / hold, read-back against the block's sign-off:
+Worst boundary slack of the views in ns, setup / hold, read-back against
+the block's sign-off:
 
 ==============  ===  =====  ================  ================  ================  ================
 Interface       Dir  Mode   Slow, read-back   Slow, block       Fast, read-back   Fast, block
 ==============  ===  =====  ================  ================  ================  ================
-s_axis\_        in   func   0.998 / 0.798     0.856 / 0.383     2.893 / 0.279     3.038 / 0.115
-m_axis\_ tbl\_  out  func   2.437 / 0.119     2.260 / 0.515     3.083 / 0.022     3.064 / 0.179
-APB             in   func   5.371 / 0.580     5.207 / 0.394     8.309 / 0.223     8.419 / 0.143
-APB             out  func   8.593 / 0.366     8.439 / 0.578     9.661 / 0.119     9.712 / 0.190
-test            in   func   2.254 / 0.976     2.107 / 0.574     4.113 / 0.353     4.277 / 0.182
-test            out  func   3.775 / 0.282     3.513 / 0.713     4.671 / 0.114     4.687 / 0.265
-test            in   shift  26.628 / 0.976    26.481 / 0.574    28.487 / 0.353    28.652 / 0.182
-test            out  shift  28.150 / 0.282    27.887 / 0.713    29.003 / 0.114    29.030 / 0.265
-resets          in   shift  26.442 / 0.580    26.471 / 0.357    28.143 / 0.207    28.185 / 0.134
+s_axis\_        in   func   1.175 / 0.975     1.144 / 0.430     2.944 / 0.376     3.124 / 0.172
+m_axis\_ tbl\_  out  func   2.329 / 0.029     2.003 / 0.513     3.047 / -0.025    2.983 / 0.178
+APB             in   func   5.529 / 0.551     5.267 / 0.341     8.375 / 0.201     8.456 / 0.122
+APB             out  func   8.413 / 0.409     8.303 / 0.613     9.595 / 0.133     9.653 / 0.206
+test            in   func   3.236 / 1.003     3.369 / 0.550     4.418 / 0.397     4.618 / 0.157
+test            out  func   3.922 / 0.227     3.550 / 0.758     4.780 / 0.070     4.731 / 0.271
+test            in   shift  27.610 / 1.003    27.743 / 0.550    28.792 / 0.397    28.992 / 0.157
+test            out  shift  28.296 / 0.227    27.924 / 0.758    28.947 / 0.070    28.989 / 0.271
+resets          in   shift  26.382 / 0.561    26.492 / 0.357    28.161 / 0.202    28.193 / 0.125
 ==============  ===  =====  ================  ================  ================  ================
 
-The differences have the signs and about the sizes of the release's, and
-the release's account of them under Timing applies. The thinnest hold
-read back is again an output hold at the fast corner, 0.022 ns on
-``tbl_order[4]`` against the block's 0.179 ns. The longest clock tree path
-lies after the block's reference by 0.137 ns on ``core_clk`` and 0.014 ns
-on ``pclk`` at the slow corner, a third or less of each hold gap there,
-and by 0.168 ns and 0.077 ns at the fast corner, where it matches each
-hold gap of the pixel and APB interfaces within 0.02 ns.
+The views read back with one negative slack, the output hold of
+``tbl_order[0]`` at the fast corner, -0.025 ns in both modes against the
+block's 0.178 ns on the same port. The read-back reports its slacks and
+does not judge them. A chip that times the block with these views at the
+budgets' minimum output delay of zero will see the same hold, so it must
+close that path in its own timing. Every other boundary slack read back
+is positive, and the next thinnest is ``scan_out[8]`` at the fast
+corner, 0.070 ns against 0.271 ns.
+
+Hold differs with the release's signs, better on the inputs and worse on
+the outputs, by 0.20 to 0.55 ns at the slow corner and 0.07 to 0.24 ns at
+the fast corner. Setup differs with the release's signs too, except that
+the scan inputs read 0.13 ns worse at the slow corner, and at the fast
+corner the outputs stay within 0.07 ns of the block. The release's
+account of these gaps under Timing applies. The longest clock tree path
+lies after the block's reference by 0.239 ns on ``core_clk`` at the slow
+corner, about half of each ``core_clk`` hold gap there. On ``pclk`` it
+lies within 0.001 ns of the reference, so it accounts for none of the APB
+gaps. At the fast corner it lies after the reference by 0.211 ns and
+0.086 ns, and it matches each hold gap of the pixel and APB interfaces
+within 0.02 ns, the gap on ``tbl_order[0]`` included.
 
 RTL freeze and outline
 ----------------------
@@ -872,9 +793,10 @@ check called for). The derivative's RTL is frozen with the release's units
 and the derived top of commit 251a111. Each outline is fixed from its
 freeze on. The derivative's was sized by ``make outline`` at 66% over the
 free area and 3:2, and its limits hold its die area to at most
-3,926,304 um2. Release 2.0 changes the RTL of both designs (the table
-hold and the statistics unit) within the same outlines, so its cells at
-the floorplan were measured again.
+3,926,304 um2. Releases 2.0 and 3.0 change the RTL of both designs
+within the same outlines (release 2.0 the table hold and the statistics
+unit, release 3.0 the commit handshake and the saturating error counts),
+so release 3.0's cells at the floorplan were measured again.
 
 ====================================  ========================  ========================
 Item                                  ellsworth_cfa             ellsworth_cfa_x4
@@ -888,8 +810,8 @@ Free area                             2,149,220 um2             2,674,634 um2
 Cells at the floorplan, release 1.1   1,399,980 um2             1,761,543 um2
 Utilization, measured, release 1.1    65.14% (run 023)          65.86% (run 023)
 Utilization, estimated at the freeze  65.40%                    65.96%
-Cells at the floorplan, release 2.0   1,429,891 um2             1,776,715 um2
-Utilization, measured, release 2.0    66.53% (run 032)          66.43% (run 032)
+Cells at the floorplan, release 3.0   1,426,556 um2             1,781,124 um2
+Utilization, measured, release 3.0    66.38% (run 036)          66.59% (run 036)
 ====================================  ========================  ========================
 
 The free area is the core less the memories and their 10 um halos. The
@@ -901,78 +823,14 @@ halos as whole rectangles. For the release it reads 65.40% on the frozen
 netlist. The 65.72% that the specification gives for the release
 (Floorplan, Outline) matches neither figure. It is the outline's estimate
 from an earlier synthesis (design review, Review of the release and the
-four-lane derivative, finding 26). Release 2.0's netlists were not
-estimated again. Both designs stay within the floorplan check's 66% plus
-or minus 1.
+four-lane derivative, finding 26). The netlists of releases 2.0 and 3.0
+were not estimated again. Both designs stay within the floorplan check's
+66% plus or minus 1.
 
 Table hold ECO (release 1.2)
 ----------------------------
 
-Release 1.2 adds the table hold register (TABLE_HOLD at 0x06C, interface
-document, Registers) to both designs as a functional ECO on their release
-1.1 layouts, as ``ellsworth_cfa_eco1`` and ``ellsworth_cfa_x4_eco1``. The
-ports, pins, outline, straps, feed points, placement and clock trees of
-release 1.1 are kept, so the chip integrates either ECO design by the
-rules of the sections above, with the cell names ``ellsworth_cfa`` and
-``ellsworth_cfa_x4`` unchanged. At commit 5bcc202, which builds release
-1.2, ``make views DESIGN=ellsworth_cfa_eco1`` (or
-``ellsworth_cfa_x4_eco1``) writes its views to
-``build/ellsworth_cfa_eco1/views``, in the same sessions and with the same
-contents as the release's. Software that never writes TABLE_HOLD sees the
-function of release 1.1, except that 0x06C is a register and no longer
-unmapped.
-
-From release 2.0 on the table hold is part of the RTL of both designs, and
-the ECO designs are no longer built from main. A release 2.0 layout is
-placed and routed anew, so its chains and cell names are its own.
-
-The ECO adds three scan flops, ``u_regs.table_hold_q`` and
-``u_regs.commit_set_q[300]`` on ``pclk`` and ``u_config_sync.table_hold_q``
-on ``core_clk``, and the logic that they feed, and removes the released
-gates that the new logic replaced. The scan chains stay within one flop of
-each other:
-
-=======  ==================  ==================  ===================================
-Chain    Release ECO flops   Derivative ECO      Change
-                             flops
-=======  ==================  ==================  ===================================
-0        779                 932                 none
-1        779                 932                 the new core flop
-2        778                 932                 release none; derivative the core
-                                                 flop ``u_config_sync.hold_q[97]``
-                                                 from the head of chain 11
-3 to 9   778                 931                 none
-10       779                 931                 release ``commit_set_q[300]``
-11       779                 932                 release ``table_hold_q``;
-                                                 derivative both new ``pclk`` flops,
-                                                 less ``hold_q[97]``
-=======  ==================  ==================  ===================================
-
-The release's ECO has 9,340 scan flops in all and the derivative's
-11,176. The scan ports keep their clocks (Timing), since every chain still
-starts and ends on flops of the same clocks: the derivative's chain 11 now
-starts on ``u_config_sync.hold_q[68]``, a ``core_clk`` flop like the
-``hold_q[97]`` that it gave away. The shift procedure is unchanged.
-
-Both ECO designs were signed off with the release bars from commit
-5bcc202 (run 027), as from commit c84c2e3 before it (run 026), with the
-same figures:
-
-===========================  ========================  ========================
-Figure                       ellsworth_cfa_eco1        ellsworth_cfa_x4_eco1
-===========================  ========================  ========================
-Setup, slow, func            +0.263 ns                 +0.175 ns
-Setup, slow, shift           +16.857 ns                +17.113 ns
-Hold, fast, func             +0.108 ns                 +0.112 ns
-Hold, fast, shift            +0.121 ns                 +0.122 ns
-Power, workload              129.9 mW                  132.2 mW
-Static IR drop               0.184%                    0.151%
-Cells added, removed         130, 32                   131, 35
-Nets rerouted                342                       345
-===========================  ========================  ========================
-
-The release's worst setup path is release 1.1's, on the analysis engine's
-shared multiplier, 8 ps below release 1.1's figure. The derivative's worst
-shift hold is the new scan link into ``u_regs.commit_set_q[300]``. The
-memory clock lead is 472 to 654 ps (release) and 466 to 608 ps
-(derivative) at the slow corner.
+Release 1.2 added the table hold register to release 1.1's layouts as a
+functional ECO (``ellsworth_cfa_eco1`` and ``ellsworth_cfa_x4_eco1``). It
+is built at commit 5bcc202, whose integration notes give its figures, and
+release 3.0 has the table hold in its RTL.
