@@ -159,7 +159,7 @@ every 200 um, because the block's static IR drop was analyzed with the
 supplies fed only at such crossings. The analysis has one east-west strap
 of each net every 200 um, ``VDD`` at y = 50 um to 1450 um (472 feed points)
 and ``VSS`` 100 um above each, at y = 150 um to 1350 um (413 feed points).
-It gives a drop of 0.132% (1.58 mV) against the specification's 3% per
+It gives a drop of 0.131% (1.58 mV) against the specification's 3% per
 rail (run 036). A sparser grid is not covered by that result. The block
 uses no TopMetal2.
 
