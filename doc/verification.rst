@@ -333,11 +333,9 @@ its saturation run on the RTL.
 It leaves out the release's IR drop, power, DRC, LVS, clock, rtl,
 gate-level simulation, faults and record checks, its hand-off views and
 their read-back, which the whole sign-off and ``make signoff`` run, the
-derivative's clock trees, routing and everything after them. A clean clone with an empty home folder took 31 minutes at
-eight threads, with four in the second job and nothing else running
-(commit 7d54f87), where one job had taken 35 minutes with less to run
-(commit bf13f9a). At commit 796cf44 it took 30 minutes beside two DRC
-runs of six threads in all.
+derivative's clock trees, routing and everything after them. A clean
+clone of commit 2295f51 with an empty home folder took 19 minutes at eight
+threads, with four in the second job and nothing else running.
 
 Four-lane derivative
 --------------------
