@@ -4,11 +4,13 @@ SHELL := /bin/bash
 BUILD := build/$(DESIGN)
 
 # the release, or the four-lane derivative of the same units, each with its own description, flow settings and
-# benches
+# benches. Synthesis and the layout's stages run at a thread count pinned for each design, the one that its
+# recorded layout was built at, so that the layout repeats exactly whatever THREADS the checks and the sign-off take.
 TOP := $(DESIGN)
 ifeq ($(DESIGN),ellsworth_cfa)
 DESCRIPTION := design.json
 FLOW_CONFIG := flow/config.mk
+LAYOUT_THREADS := 8
 BENCH_DIR := tb
 BENCH_TOP := ellsworth_cfa_tb
 XCHECK_TOP := ellsworth_cfa_xcheck_tb
@@ -16,6 +18,7 @@ SCAN_SHIFT_TOP := scan_shift_tb
 else ifeq ($(DESIGN),ellsworth_cfa_x4)
 DESCRIPTION := designs/$(DESIGN).json
 FLOW_CONFIG := flow/$(DESIGN).mk
+LAYOUT_THREADS := 4
 BENCH_DIR := tb/x4
 BENCH_TOP := $(DESIGN)_tb
 XCHECK_TOP := $(DESIGN)_xcheck_tb
@@ -36,7 +39,7 @@ NETLIST ?= $(BUILD)/synth/$(TOP).v
 SLOW_LIBERTY := $(PLATFORM_DIR)/lib/sg13g2_stdcell_slow_1p08V_125C.lib
 
 STAGE_ENV = PLATFORM_DIR=$(PLATFORM_DIR) SRAM_DIR=$(SRAM_DIR) CFA_FLOW_DIR=$(CURDIR)/flow CFA_SDC=$(CURDIR)/$(SDC)
-FLOW = $(FLOW_CMD) DESIGN_CONFIG=$(CURDIR)/$(FLOW_CONFIG) NUM_CORES=$(THREADS) WORK_HOME=$(CURDIR)/$(BUILD)/orfs
+FLOW = $(FLOW_CMD) DESIGN_CONFIG=$(CURDIR)/$(FLOW_CONFIG) NUM_CORES=$(LAYOUT_THREADS) WORK_HOME=$(CURDIR)/$(BUILD)/orfs
 RESULTS := $(BUILD)/orfs/results/ihp-sg13g2/$(TOP)/base
 STAMPS := $(BUILD)/stamps
 FLOORPLAN_INPUTS := $(NETLIST) $(SDC) $(sort flow/config.mk $(FLOW_CONFIG)) tools/tools.mk \
@@ -152,7 +155,7 @@ ECO_HOLD_TCL ?= tools/eco_hold.tcl
 ECO_POWER_TCL ?= tools/eco_power.tcl
 $(eval $(call stamp,eco,flow/eco.tcl flow/extract.tcl flow/pre_global_route.tcl $(SDC) flow/config.mk $(FLOW_CONFIG) tools/tools.mk \
   $(ECO_HOLD_TCL) $(ECO_POWER_TCL)))
-ECO_ENV = THREADS=$(THREADS) HOLD_SLACK_MARGIN=$(call flow_setting,HOLD_SLACK_MARGIN) \
+ECO_ENV = THREADS=$(LAYOUT_THREADS) HOLD_SLACK_MARGIN=$(call flow_setting,HOLD_SLACK_MARGIN) \
   ECO_HOLD_ALLOWANCE=$(call flow_setting,ECO_HOLD_ALLOWANCE) ECO_SETUP_MARGIN=$(call flow_setting,ECO_SETUP_MARGIN) \
   FILL_CELLS="$(call flow_setting,FILL_CELLS)" \
   MIN_ROUTING_LAYER=$(call flow_setting,MIN_ROUTING_LAYER) MAX_ROUTING_LAYER=$(call flow_setting,MAX_ROUTING_LAYER) \

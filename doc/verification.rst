@@ -239,7 +239,9 @@ Make targets
 ------------
 
 Every target takes ``DESIGN=ellsworth_cfa_x4`` for the derivative, and
-``THREADS`` sets the thread count of each step.
+``THREADS`` sets the thread count of the checks and the sign-off.
+Synthesis and the layout's stages run at eight threads for the release and
+four for the derivative, whatever ``THREADS`` is, so that a layout repeats.
 
 ============================  ========================================================
 Target                        What it does and gives
