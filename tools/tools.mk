@@ -6,7 +6,7 @@ SRAM_DIR ?= $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram
 THREADS ?= 8
 
 # synthesis: gatesyn, by tools/synth.tcl with the words TOP OUT_DIR SDC RTL_FILES
-SYNTH_CMD = PLATFORM_DIR=$(PLATFORM_DIR) SRAM_DIR=$(SRAM_DIR) SYNTH_THREADS=$(THREADS) gatesyn tools/synth.tcl
+SYNTH_CMD = PLATFORM_DIR=$(PLATFORM_DIR) SRAM_DIR=$(SRAM_DIR) SYNTH_THREADS=$(LAYOUT_THREADS) gatesyn tools/synth.tcl
 
 # place and route: OpenROAD-flow-scripts with laypnr in place of openroad, fed gatesyn's netlist
 OPENROAD_EXE := $(shell command -v laypnr)
