@@ -15,11 +15,12 @@ Release 3.0 is a new layout of both designs from the RTL with the repaired
 commit handshake and the saturating error counts. Both designs are signed
 off (SIGNOFF PASS) by the record runs of run 036, the release's layout at
 commit 424a1a2 and the derivative's at commit 928018e, which builds the
-release's layout unchanged. The release runs of release 3.0 have not been
-made. Every figure on this page is release 3.0's, measured on the layouts
-of run 036, the views written from them and their sign-off, unless it
-says otherwise. The pin positions, straps and feed points have not moved
-since release 1.1.
+release's layout unchanged. Release 3.0 is commit 9aec594, whose release
+runs (run 037) built the same layouts byte for byte and gave SIGNOFF PASS
+against that record. Every figure on this page is release 3.0's, measured
+on the layouts of run 036, the views written from them and their
+sign-off, unless it says otherwise. The pin positions, straps and feed
+points have not moved since release 1.1.
 
 Hand-off
 --------
@@ -383,8 +384,8 @@ Test
 ----
 
 Scan has 12 chains, whose lengths are given in the specification (Modes).
-In release 3.0 chains 0 to 5 are one flop longer than the others. Chain k enters on
-``scan_in[k]`` through a buffer beside the pin and leaves on
+In release 3.0 chains 0 to 5 are one flop longer than the others. Chain
+k enters on ``scan_in[k]`` through a buffer beside the pin and leaves on
 ``scan_out[k]`` through a buffer beside its last flop.
 
 =======  ====================  ===================  ==============================

@@ -214,5 +214,5 @@ Open
 ----
 
 The release runs of release 3.0 (``make release`` of each design from a
-fresh checkout with empty build folders, against this record) have not
-been made.
+fresh checkout with empty build folders, against this record) were not
+part of this run. Run 037 made them, at commit 9aec594.

@@ -60,6 +60,9 @@ Run  Commit   Stage reached    WNS     TNS     Hold    Overflow  DRC  Area   Rec
 036  424a1a2  GDS, record      +0.122  0       +0.103  n/a       0    1.556  ``036-release-3.0-record.rst``
 036  424a1a2  x4, slack fail   -0.183  -1.446  n/a     n/a       n/a  n/a    ``036-release-3.0-record.rst``
 036  928018e  x4 GDS, record   +0.088  0       +0.105  n/a       0    1.937  ``036-release-3.0-record.rst``
+037  9aec594  GDS, no lock     +0.122  0       +0.103  n/a       0    1.556  ``037-release-3.0.rst``
+037  9aec594  GDS, release     +0.122  0       +0.103  n/a       0    1.556  ``037-release-3.0.rst``
+037  9aec594  x4 GDS, release  +0.088  0       +0.105  n/a       0    1.937  ``037-release-3.0.rst``
 ===  =======  ===============  ======  ======  ======  ========  ===  =====  ==============================
 
 Hold, overflow and DRC count are reported from routing on. The synthesis
