@@ -61,9 +61,13 @@ module cfa_config_sync (
   logic [180:0] status_q;
 
   // commit request, pclk side
-  // The core answers with two bits that change one at a time: taken alone is its acknowledge, taken and
-  // withdrawn end the transfer, and neither is a core reset. A reset seen after the request was dropped
-  // raises it again, so that the core takes the commit set once more.
+  // The core answers with two bits: taken alone is its acknowledge, taken and withdrawn end the transfer,
+  // and neither is a core reset. They change one at a time, except that a core reset after a completed
+  // transfer clears both at once, and the synchronizer can then show either bit alone for a cycle. So the
+  // acknowledge counts only while the request is up, and pending is the request or the return phase. A
+  // false acknowledge there drops the request for one cycle, and the core reset seen next raises it again
+  // before the core leaves reset. A reset seen after the request was dropped raises it again, so that the
+  // core takes the commit set once more.
   cfa_sync #(.WIDTH(2)) u_acknowledge_sync (
     .clk      (pclk),
     .rst_n    (pclk_rst_n),
@@ -85,7 +89,7 @@ module cfa_config_sync (
     end
   end
 
-  assign pending = request_q || acknowledge_pclk || (returning_q && !complete_pclk);
+  assign pending = request_q || (returning_q && !complete_pclk);
 
   // commit request, core side
   cfa_sync u_request_sync (
