@@ -449,14 +449,16 @@ example one that always ends frames in length errors, a commit stays
 pending.
 
 The commit set can be taken on the fourth rising edge of ``core_clk``
-after the ``pclk`` edge that registers the CONTROL write, or on the first
-later edge that ends a frame gap. From the take, the request is withdrawn
-on the third rising edge of ``pclk``, the core's acknowledge on the third
-rising edge of ``core_clk`` after that, and STATUS.pending falls on the
-second rising edge of ``pclk`` after that. At the functional clocks
-pending therefore falls on the fifth or sixth rising edge of ``pclk``
-after the take. With the core in a frame gap the take comes 22.5 to 30 ns
-after the write, and pending falls 120 or 140 ns after it.
+after the ``pclk`` edge that completes the CONTROL write, and after a core
+reset not before the third rising edge after the first edge that accepts a
+beat, or on the first later edge that ends a frame gap. From the take, the
+request is withdrawn on the third rising edge of ``pclk``, the core's
+acknowledge on the third rising edge of ``core_clk`` after that, and
+STATUS.pending falls on the second rising edge of ``pclk`` after that. At
+the functional clocks pending therefore falls on the fifth or sixth rising
+edge of ``pclk`` after the take. With the core in a frame gap the take
+comes 22.5 to 30 ns after the write, and pending falls 120 or 140 ns after
+it.
 
 Configuration writes while a commit is pending are refused (pslverr) and
 change nothing, so the commit set is stable through the transfer whatever
