@@ -157,6 +157,7 @@ $(eval $(call stamp,eco,flow/eco.tcl flow/extract.tcl flow/pre_global_route.tcl 
   $(ECO_HOLD_TCL) $(ECO_POWER_TCL)))
 ECO_ENV = THREADS=$(LAYOUT_THREADS) HOLD_SLACK_MARGIN=$(call flow_setting,HOLD_SLACK_MARGIN) \
   ECO_HOLD_ALLOWANCE=$(call flow_setting,ECO_HOLD_ALLOWANCE) ECO_SETUP_MARGIN=$(call flow_setting,ECO_SETUP_MARGIN) \
+  ECO_WIRE_ALLOWANCE=$(call flow_setting,ECO_WIRE_ALLOWANCE) \
   FILL_CELLS="$(call flow_setting,FILL_CELLS)" \
   MIN_ROUTING_LAYER=$(call flow_setting,MIN_ROUTING_LAYER) MAX_ROUTING_LAYER=$(call flow_setting,MAX_ROUTING_LAYER) \
   $(if $(ECO_HOLD_TCL),ECO_HOLD_TCL=$(CURDIR)/$(ECO_HOLD_TCL)) $(if $(ECO_POWER_TCL),ECO_POWER_TCL=$(CURDIR)/$(ECO_POWER_TCL)) \

@@ -49,8 +49,8 @@ fast and slow corners in one session. Its timing reads one extraction
 with the capacitance scaled per corner as the sign-off scales it (0.88 of
 the nominal at the fast corner, 1.12 at the slow one), and so do the
 routed timing reports (``make final-timing``). It first sizes cells down
-on paths with setup slack. Where the routed layout is under the setup
-margin at the slow corner, it then repairs setup, and the cells that this
+on paths with setup slack. Where the routed layout is under the repairs'
+setup margin at the slow corner, it then repairs setup, and the cells that this
 repair sizes keep their new masters. It then repairs hold, places the new cells with
 every start cell held, and routes the new cells' nets. A resized cell
 keeps its origin. The repairs shift the neighbours of a cell that they
@@ -76,11 +76,17 @@ Setting                 Release   Derivative  Derived from
                                               sign-off's setup on endpoints under
                                               1 ns at the slow corner, 27.5 and
                                               11.6 ps, with 20 ps to spare
+``ECO_WIRE_ALLOWANCE``  0.06 ns   0.06 ns     the most that the route after the
+                                              repairs took from a path's setup
+                                              where they aimed at the margin, 38
+                                              and 41 ps (run 038)
 ======================  ========  ==========  ========================================
 
-The hold repair aims at the margin plus the allowance. The setup floor for
-the restored masters is the setup margin, or the routed layout's setup
-where that is less, plus 30 ps for what the new wires take. The wires of
+The hold repair aims at the margin plus the allowance. The power
+recovery, the setup repair and the floor for the restored masters aim at
+the setup margin plus the wire allowance, because the stage times the
+repairs on the routed wires and the changed nets get new ones only in the
+route that follows. The wires of
 resized cells stay, and the router mends their ends, because taking them
 up rerouted long nets and cost a path up to 0.17 ns.
 

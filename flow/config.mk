@@ -95,6 +95,9 @@ export HOLD_SLACK_MARGIN = 0.1
 # the flow reads at most 27.5 ps more setup than the sign-off on any endpoint under 1 ns.
 export ECO_HOLD_ALLOWANCE = 0.011
 export ECO_SETUP_MARGIN = 0.05
+# The repairs aim above that margin by the most that the route after them took from a path's setup, 38 ps on the
+# release and 41 ps on the derivative where they aimed at the margin (run 038).
+export ECO_WIRE_ALLOWANCE = 0.06
 
 # routing
 export PRE_GLOBAL_ROUTE_TCL = $(CFA_FLOW_DIR)/pre_global_route.tcl

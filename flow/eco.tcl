@@ -70,6 +70,10 @@ set margin $::env(HOLD_SLACK_MARGIN)
 set target [expr {$margin + $::env(ECO_HOLD_ALLOWANCE)}]
 set setup_margin $::env(ECO_SETUP_MARGIN)
 
+# The incremental route at the end gives the changed nets new wires, which the repairs cannot see, so they aim above
+# the setup margin by the wire allowance.
+set repair_margin [expr {$setup_margin + $::env(ECO_WIRE_ALLOWANCE)}]
+
 # cells as they stand, then the rows freed of their filler
 set cells {}
 foreach inst [$block getInsts] {
@@ -83,7 +87,7 @@ global_route -start_incremental
 if {[info exists ::env(ECO_POWER_TCL)]} {
   source $::env(ECO_POWER_TCL)
 } else {
-  repair_timing -recover_power 100 -setup_margin $setup_margin
+  repair_timing -recover_power 100 -setup_margin $repair_margin
 }
 
 # Both repairs shift the neighbours of a cell that they size up where the row is full. Every start cell goes back to
@@ -103,13 +107,13 @@ proc put_back {repair} {
 }
 put_back "power recovery"
 
-# setup repair, only where the routed layout is under the setup margin at the slow corner (the derivative's lane 1
-# multiplier inputs after the capture leaves were buffered). Its sized cells keep their new masters below.
+# setup repair, only where the routed layout is under the repairs' margin at the slow corner (the derivative's lane
+# multiplier inputs). Its sized cells keep their new masters below.
 set setup_sized {}
-if {min([lindex [dict get $before func slow] 1], [lindex [dict get $before shift slow] 1]) < $setup_margin} {
+if {min([lindex [dict get $before func slow] 1], [lindex [dict get $before shift slow] 1]) < $repair_margin} {
   set masters {}
   foreach inst [$block getInsts] { dict set masters [$inst getName] [[$inst getMaster] getName] }
-  repair_timing -setup -setup_margin $setup_margin -repair_tns 100 -skip_pin_swap -skip_gate_cloning
+  repair_timing -setup -setup_margin $repair_margin -repair_tns 100 -skip_pin_swap -skip_gate_cloning
   foreach inst [$block getInsts] {
     set name [$inst getName]
     if {[dict exists $masters $name] && [dict get $masters $name] ne [[$inst getMaster] getName]} {
@@ -204,12 +208,9 @@ foreach inst [$block getInsts] {
   if {![fits $inst]} { dict set moving $name 1 }
 }
 
-# Cells sized down on a path that falls
-# under the setup margin, or under the routed layout's setup where that was less, take their start masters back
-# where these fit, until no such path is left. The floor is kept 30 ps higher for what the new wires take: 10 ps
-# left the worst end 1 ps under the routed layout's setup.
-set floor [expr {min($setup_margin, [lindex [dict get $before func slow] 1], [lindex [dict get $before shift slow] 1])\
-  + 0.03}]
+# Cells sized down on a path that falls under the repairs' margin take their start masters back where these fit,
+# until no such path is left.
+set floor $repair_margin
 set restored 0
 for {set round 0} {$round < 20} {incr round} {
   set count 0
