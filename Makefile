@@ -426,9 +426,9 @@ faults:
 # the level from its sources to GDS, every own check, then the whole sign-off run and the checks that read its
 # results. Every check runs even after one fails, and the target fails unless all pass and the verdict is
 # SIGNOFF PASS.
-OWN_CHECKS := model-check xcheck stats-check stats-check-fails memory-accesses regions timing-limit check-targets \
-  check-targets-fails final-timing slice-check clock-report scan-shift equiv power-sources scan-clock-fails eco-fails \
-  tap-report count-saturation count-saturation-netlist
+OWN_CHECKS := model-check xcheck stats-check stats-check-fails handshake-check handshake-check-fails memory-accesses \
+  regions timing-limit check-targets check-targets-fails final-timing slice-check clock-report scan-shift equiv \
+  power-sources scan-clock-fails eco-fails tap-report count-saturation count-saturation-netlist
 RESULT_CHECKS := current-density view-readback power-breakdown current-density-fails view-readback-fails power-breakdown-fails
 SIGNOFF_FLAGS ?=
 signoff: final views saturation-sources
@@ -528,9 +528,9 @@ derived:
 # continuous integration: the release's flow and checks in one job, and beside it the derivative's function and
 # placement in another, on fewer threads. The planted faults, the hand-off views and
 # their read-back are left to make signoff.
-CI_RELEASE := derived model-check xcheck stats-check stats-check-fails bench mutants place regions timing timing-limit \
-  check-targets check-targets-fails early final final-timing slice-check clock-report scan-shift scan-clock-fails equiv \
-  power-sources layout-signoff picture count-saturation
+CI_RELEASE := derived model-check xcheck stats-check stats-check-fails handshake-check handshake-check-fails bench \
+  mutants place regions timing timing-limit check-targets check-targets-fails early final final-timing slice-check \
+  clock-report scan-shift scan-clock-fails equiv power-sources layout-signoff picture count-saturation
 CI_VARIANT_THREADS ?= 4
 .PHONY: ci-release ci-variants
 ci:
@@ -646,4 +646,54 @@ memory-accesses:
 	  grep -q '^BENCH PASS' $$log || { echo "FAIL memory accesses: the workload did not pass in $$bench, see $$log"; status=1; }; \
 	  echo "$$bench with $(ACCESS_RTL)"; sed -n 's/^ACCESSES //p' $$log; \
 	done; \
+	exit $$status
+
+# Commit handshake: its own bench on the unit, with a crossing model in place of every synchronizer, on each seed,
+# and the planted faults, each applied to a copy of the unit, which the bench must fail with the message named in
+# the patch on every seed. HANDSHAKE_RTL takes another copy of the unit.
+HANDSHAKE_RTL ?= rtl/cfa_config_sync.sv
+HANDSHAKE_OUT := build/handshake
+HANDSHAKE_SEEDS := 1 2 3 4
+HANDSHAKE_BENCH := rtl/cfa_clock_gate.sv tests/handshake/sync_model.sv tests/handshake/handshake_tb.sv
+HANDSHAKE_FAULTS := $(sort $(wildcard tests/cases/handshake_*.patch))
+handshake_run = $(call BENCH_SIM_CMD,handshake_tb) $(3) $(HANDSHAKE_BENCH) +seed=$(1) > $(2) 2>&1
+.PHONY: handshake-check handshake-check-fails
+
+handshake-check:
+	@mkdir -p $(HANDSHAKE_OUT) $(SIM_CACHE)
+	@status=0; \
+	for seed in $(HANDSHAKE_SEEDS); do \
+	  log=$(HANDSHAKE_OUT)/seed$$seed.log; \
+	  $(call handshake_run,$$seed,$$log,$(HANDSHAKE_RTL)) || status=1; \
+	  grep -E '^HANDSHAKE (PASS|FAIL)' $$log || { echo "FAIL handshake bench, seed $$seed: no verdict in $$log"; \
+	    tail -3 $$log; status=1; }; \
+	  grep -q '^HANDSHAKE PASS' $$log || { grep -m 8 '^HANDSHAKE ERROR' $$log; status=1; }; \
+	done; \
+	if [ $$status = 0 ]; then echo "PASS handshake check: $(HANDSHAKE_RTL)"; else echo "FAIL handshake check: $(HANDSHAKE_RTL)"; fi; \
+	exit $$status
+
+handshake-check-fails:
+	@mkdir -p $(HANDSHAKE_OUT)/faults $(SIM_CACHE)
+	@test -n "$(HANDSHAKE_FAULTS)" || { echo "FAIL handshake faults: no tests/cases/handshake_*.patch"; exit 1; }
+	@status=0; \
+	for patch in $(HANDSHAKE_FAULTS); do \
+	  name=$$(basename $$patch .patch); dir=$(HANDSHAKE_OUT)/faults/$$name; \
+	  says=$$(sed -n 's/^caught by: //p' $$patch); \
+	  rm -rf $$dir; mkdir -p $$dir; \
+	  if [ -z "$$says" ]; then echo "FAIL $$name: the patch names no message"; status=1; continue; fi; \
+	  if ! patch -s -r - -o - $(HANDSHAKE_RTL) $$patch > $$dir/cfa_config_sync.sv 2> $$dir/patch.log; then \
+	    echo "FAIL $$name: the patch does not apply to $(HANDSHAKE_RTL)"; status=1; continue; \
+	  fi; \
+	  for seed in $(HANDSHAKE_SEEDS); do \
+	    log=$$dir/seed$$seed.log; \
+	    if $(call handshake_run,$$seed,$$log,$$dir/cfa_config_sync.sv); then \
+	      echo "FAIL $$name: the bench passed the planted fault on seed $$seed"; status=1; \
+	    elif grep -q -F "$$says" $$log; then \
+	      echo "caught $$name on seed $$seed: $$(grep -m 1 -F "$$says" $$log)"; \
+	    else \
+	      echo "FAIL $$name: the bench failed without '$$says' on seed $$seed, see $$log"; status=1; \
+	    fi; \
+	  done; \
+	done; \
+	if [ $$status = 0 ]; then echo "PASS handshake faults: $(words $(HANDSHAKE_FAULTS)) caught"; else echo "FAIL handshake faults"; fi; \
 	exit $$status
