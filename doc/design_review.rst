@@ -66,15 +66,21 @@ First review
        a mix of old and default configuration bits.
      - high
      - The core captures from a commit set that presetn does not reset.
-       Pending is the request, the synchronized acknowledge, or the return
-       phase until the core's withdrawal is seen, and a core reset seen in
-       the return phase raises the request again. The status holding
+       Pending is the request or the return phase until the core's
+       withdrawal is seen, and a core reset seen in the return phase raises
+       the request again. The core answers with two bits (taken,
+       withdrawn), which a core reset after a completed transfer clears at
+       once. The pclk side takes the acknowledge only while its request is
+       up, so no sample of that reset raises pending. The status holding
        register has no reset.
      - ``reset_sweep``: each reset alone and both, at minimum length, in
        every cycle of a configuration and a status transfer, with a STATUS
        read on the second pclk edge after each core reset of a
        configuration transfer, and a core reset alone at every core clock
-       offset of a commit transfer at five clock pairs.
+       offset of a commit transfer at five clock pairs. ``make
+       handshake-check``: the unit with each synchronized bit on its own
+       delay of up to 7.5 ns, resolving at random near the edge, under
+       random commits and resets.
    * - 7
      - Every line starts at lane 0, so only a quarter of the columns are
        sampled.

@@ -51,7 +51,7 @@ reason = "APB byte address bits 1:0 are ignored (word access) and every register
 [[crossing]]
 scheme = "synchroniser"
 from = ["u_config_sync.request_q", "u_config_sync.taken_q", "u_config_sync.withdrawn_q", "u_config_sync.status_request_q", "u_config_sync.status_acknowledge_q"]
-reason = "four-phase handshakes of the configuration commit (pclk to core_clk) and the status snapshot (core_clk to pclk): each request and acknowledge crosses through a two-flop synchronizer, and the core answers a commit with two bits that change one at a time"
+reason = "four-phase handshakes of the configuration commit (pclk to core_clk) and the status snapshot (core_clk to pclk): each request and acknowledge crosses through a two-flop synchronizer, and the core answers a commit with two bits (taken, withdrawn). They change one at a time, except that a core reset after a completed transfer clears both at once. The pclk side takes the acknowledge only while its request is up, and pending is the request or the return phase, so a sample of that reset with either bit alone cannot raise pending, and a false acknowledge while the request is up drops it for one pclk cycle, after which the core reset seen next raises it again before the core leaves reset"
 
 [[crossing]]
 scheme = "reset"
