@@ -241,6 +241,48 @@ and 70 reads fewer in release 2.0, which skips bin 0 in each sweep). The
 samples' accesses fall to 34% of release 1.2's in the release and to 30%
 in the derivative, and all accesses to 46% and 45%.
 
+Commit handshake
+----------------
+
+The configuration unit's commit handshake has a bench of its own in
+``tests/handshake``, because its crossings behave in RTL simulation as if
+every bit of a crossing reached its synchronizer at once and every first
+flop saw a settled input. The bench drives ``cfa_config_sync`` alone, with
+a register file model that refuses a commit while pending is high and a
+core model that takes the commit set after 0 to 40 cycles of the request.
+A model of the two-flop synchronizer stands in for ``cfa_sync``: each bit
+reaches the first flop through its own transport delay, drawn at random
+up to the crossing bound of 7.5 ns, and a first flop whose input moved
+less than 0.1 ns before the edge takes the old or the new value at
+random. Each seed runs 1,500 random sequences of commits, core resets and
+APB resets of at least the minimum length, most core resets falling
+within 200 ns after pending has fallen on a completed commit. The bench
+holds the unit to these rules:
+
+==========================  ==================================================
+Rule                        Checked
+==========================  ==================================================
+pending                     rises only on the pclk edge after a commit
+configuration               once pending is low and the handshake has
+                            settled, the core holds the last commit set where
+                            pending read high on the second pclk edge after
+                            the last core reset fell, and the reset values
+                            where it did not
+pending bound               every commit ends within the documented edge
+                            counts, each crossing taking up to 7.6 ns more,
+                            plus the core model's take delay
+APB reset                   pending is low after it and stays low until a new
+                            commit
+==========================  ==================================================
+
+``make handshake-check`` runs seeds 1 to 4 (about a second each). On each,
+157 to 188 core resets found the two answer bits sampled apart, 86 to 107
+of them as taken alone. The planted fault puts the synchronized
+acknowledge back into pending, as in release 3.0, and the bench fails it on
+every seed with ``HANDSHAKE ERROR pending: rose on the last pclk edge with
+no commit`` (``make handshake-check-fails``), followed by configuration
+errors where the false pending still read high on the second pclk edge.
+
 Make targets
 ------------
 
@@ -311,6 +353,11 @@ Target                        What it does and gives
 ``make stats-check``          the statistics unit's bench at three and four lanes;
                               ``STATS_RTL`` names another copy of the unit
                               (``make stats-check-fails`` shows it failing on each
+                              planted fault)
+``make handshake-check``      the commit handshake's bench on seeds 1 to 4, with
+                              skewed synchronizer inputs; ``HANDSHAKE_RTL`` names
+                              another copy of the unit (``make
+                              handshake-check-fails`` shows it failing on the
                               planted fault)
 ``make memory-accesses``      each field's memory reads and writes on the workload
                               of both designs; ``ACCESS_RTL`` names another copy of
@@ -891,6 +938,27 @@ own figures.
 * ``sweep_one`` stops reporting at the testbench's limit of 100 errors, so
   on a design that loses many commits its own message on the STATUS read
   can be hidden behind the drive errors that come first.
+* The commit handshake's bench holds the retake rule to pending as it
+  stands after the second pclk edge from the core reset's fall. With the
+  skewed crossing model, 6 to 11 core resets per seed fell where pending
+  went low on exactly that edge and the configuration was lost, so a
+  STATUS read registered on that edge could still see pending high. The
+  specification's Clocking section allows a crossing one edge more than
+  the counts, and this is such a case.
+* In the same bench 118 to 153 core resets per seed fell after the core
+  had withdrawn its acknowledge while pending still read high, and about
+  half of them were taken again. The rule on STATUS.pending decides these
+  (specification, Resets), while the sentence that such a reset finds the
+  transfer complete holds only once the withdrawal has reached the pclk
+  side. The bench follows the pending rule.
+* The handshake bench's bound on pending leaves about one pclk period of
+  slack (182.9 ns against 160 ns seen), so a change that adds one pclk
+  edge to the return path would pass it. Core and APB resets do not
+  overlap in it, the status handshake and scan are not exercised, it does
+  not run in Verilator, and it counts split answer samples from the
+  unit's internal flops. That a false acknowledge with the request up
+  leaves the take after the reset on the same edge rests on the minimum
+  reset length, not on a measurement.
 * The handshake and snapshot edge counts, the clear pass's first clean
   edge and the outcomes of a start of frame on a swap edge and of a commit
   during a clear pass, which the specification gives (Configuration,
