@@ -1,8 +1,9 @@
 # read-capture clock lead
-# The capture flops of each memory must be clocked at least 0.4 ns after its A_CLK pin, since the read path has no
-# slack without it. The tree builder does not aim at this, so where the built tree gives less, delay cells go on
-# the capture flops' leaf nets, one for each 0.35 ns short.
-set lead 0.4
+# The capture flops of each memory must be clocked at least 0.4 ns after its A_CLK pin on the routed layout, since
+# the read path has no slack without it. The tree builder does not aim at this, so where the built tree gives less
+# than the aim, delay cells go on the capture flops' leaf nets, one for each 0.35 ns short. The aim is 70 ps over the
+# limit, because routing took up to 60 ps from the lead that is estimated here (run 038).
+set lead 0.47
 set step 0.35
 set delay_cell sg13g2_dlygate4sd1_1
 estimate_parasitics -placement
