@@ -757,21 +757,38 @@ every figure of run 036 is release 3.0's. The release bars leave out the
 kit's extra DRC rules at this size (590 rules ran); run 036 ran them on
 the same layouts.
 
+Release 3.1
+~~~~~~~~~~~
+
+Release 3.1 lays out both designs again from main, with the commit
+handshake's pending mended (specification, Resets) and the ECO stage's
+repairs aimed at the setup margin plus its wire allowance, and the
+read-capture lead aimed at 0.47 ns. ``make
+signoff`` with ``--record`` of both designs at commit a9c076d, on layouts
+built in the same checkout, ran every check of the sign-off, the kit's
+extra DRC rules included, every own check with its failing case, the
+handshake bench and the saturation run among them, and the checks that
+read the run's results, and wrote the record (run 038)::
+
+   SIGNOFF PASS ellsworth_cfa: 30 passed; not applicable: frozen, rebuilt, levels, record
+   SIGNOFF PASS ellsworth_cfa_x4: 30 passed; not applicable: frozen, rebuilt, levels, record
+
 Slack by mode and corner
 ~~~~~~~~~~~~~~~~~~~~~~~~
 
-Slack in ns, release 3.0, both designs from run 036:
+Slack in ns, release 3.1, both designs from run 038:
 
 ==========  =====  ==========  ==========  ==========  ==========  ==========  ==========
 Design      Mode   Setup slow  Setup typ   Setup fast  Hold slow   Hold typ    Hold fast
 ==========  =====  ==========  ==========  ==========  ==========  ==========  ==========
-release     func   +0.122      +2.152      +2.706      +0.264      +0.163      +0.103
-release     shift  +16.434     +17.638     +18.274     +0.264      +0.163      +0.107
-derivative  func   +0.088      +2.425      +2.983      +0.258      +0.158      +0.105
-derivative  shift  +17.037     +18.029     +18.551     +0.258      +0.158      +0.105
+release     func   +0.185      +2.198      +2.746      +0.262      +0.168      +0.106
+release     shift  +16.207     +17.492     +18.189     +0.262      +0.168      +0.108
+derivative  func   +0.213      +2.488      +3.026      +0.237      +0.163      +0.108
+derivative  shift  +17.291     +18.132     +18.572     +0.237      +0.163      +0.108
 ==========  =====  ==========  ==========  ==========  ==========  ==========  ==========
 
-Releases 2.0 and 2.1 are given in their run records (runs 032 to 035).
+Release 3.0 is given in runs 036 and 037, releases 2.0 and 2.1 in runs 032
+to 035.
 
 Weaknesses and open items
 -------------------------
@@ -793,24 +810,29 @@ own figures.
   (Supply).
 * The kit's density rules were not run on the block, which carries no
   metal fill. The chip's fill must cover it.
-* The thinnest hold margin of release 3.0 is 0.103 ns at the fast corner
-  in functional mode and 0.107 ns in shift mode. The derivative has
-  0.105 ns in both modes (run 036). The ECO stage aims 11 ps above the 0.1 ns margin in
+* The thinnest hold margin of release 3.1 is 0.106 ns at the fast corner
+  in functional mode and 0.108 ns in shift mode. The derivative has
+  0.108 ns in both modes (run 038). The ECO stage aims 11 ps above the 0.1 ns margin in
   both designs, because on parasitics scaled per corner the flow read at
   most 10.5 ps (release) and 11.0 ps (derivative) more hold than the
   sign-off on endpoints under 0.2 ns of release 1.2's layouts (run 031).
-  On release 3.0 the stage read 5 ps more than the sign-off (run 036).
-* Setup at the slow corner is +0.122 ns in release 3.0, from
-  ``gen_lane[1].u_lane.s00_pixel[27]`` to
-  ``gen_lane[1].u_lane.s01_product[2][25]``, and +0.088 ns, from
-  ``gen_lane[1].u_lane.s00_pixel[28]`` to
-  ``gen_lane[1].u_lane.s01_product[8][21]``, in the derivative, where the
-  ECO stage's setup repair sized 255 cells on those paths (run 036).
+  On release 3.1 the stage's worst hold at the fast corner was 0.110 ns,
+  against 0.106 ns in the sign-off (run 038).
+* Setup at the slow corner is +0.185 ns in release 3.1, from
+  ``u_analysis.field_q[2]`` to ``u_analysis.order_q[5]``, where the ECO
+  stage's setup repair sized 21 cells, and +0.213 ns, from ``gen_lane[1].u_lane.s00_pixel[15]`` to
+  ``gen_lane[1].u_lane.s01_product[1][27]``, in the derivative
+  (run 038).
+* The clock tree stage sets the read-capture lead on placement
+  parasitics, aiming at 0.47 ns, because routing took up to 60 ps from it
+  (run 038). A layout whose routing takes more than 70 ps from a lead
+  near the aim fails the clock report, and the stage after routing does
+  not mend it.
 * The memory clock lead is 0.2 to 0.3 ns at the fast corner. It is judged
   at the slow corner only, where the read path needs it.
-* Lane bands reach 69.5% at placement against the 70% limit, and 69.8% in
+* Lane bands reach 69.5% at placement against the 70% limit, and 69.7% in
   the derivative, with the bin-0 counts and the spares, under a lane
-  screen of 94% (run 036). The channels reach 76.2%, and their routing was
+  screen of 94% (run 038). The channels reach 76.0%, and their routing was
   judged only by the whole run's routing and DRC checks. The derivative's
   placement puts part of lane 0's and lane 1's logic in the north-east
   corner beside the analysis engine (``runs/036-x4-placed.png``).
@@ -825,13 +847,14 @@ own figures.
   registers, which no port path reaches, and there is no typical view. The
   read-back's port check does not see a pin taken out of a Liberty bus
   whose type keeps the full width (run 013).
-* The sign-off's rtl check rests 1,482 of 31,353 compare points (lane
-  multiplier products) on random simulation (run 036). The equivalence proof of the
+* The sign-off's rtl check rests 1,481 of 31,353 compare points (lane
+  multiplier products) on random simulation (run 038). The equivalence proof of the
   synthesized netlist against the RTL is complete.
 * The sign-off's lock check reads the specification's limits beside the
   checkout, so in the clean clone of continuous integration it is not
-  applicable. It passed in runs 015 to 024 and in the record and release
-  runs of releases 2.0 and 3.0 (runs 032, 033, 036 and 037). A first pair
+  applicable. It passed in runs 015 to 024, in the record and release
+  runs of releases 2.0 and 3.0 (runs 032, 033, 036 and 037) and in
+  release 3.1's record runs (run 038). A first pair
   of release 3.0's release runs in checkouts outside the work folder found
   no limits to compare and did not count (run 037).
 * The record runs of run 032 built the layouts that the release runs of
@@ -879,16 +902,17 @@ own figures.
   0.49 ns at the slow corner (0.22 ns before), and the clock tree stage's
   hold repair inserts 729 buffers in the release, against 217 in release
   1.2 (run 032).
-* The derivative's views read back a hold slack of -0.025 ns at the fast
-  corner on ``tbl_order[0]``, where the block's own sign-off reads 0.178
-  ns, and the release's thinnest is 0.040 ns on ``tbl_duration[35]``,
-  against 0.202 ns in the sign-off (run 036). The read-back counts the
+* The release's views read back a hold slack of -0.006 ns at the fast
+  corner on ``m_axis_tdata[79]``, where the block's own sign-off reads
+  0.221 ns on that port, and the derivative's thinnest
+  is -0.007 ns on ``tbl_order[15]``, against at least 0.186 ns on
+  the outputs in the sign-off (run 038). The read-back counts the
   output budgets from the Liberty's longest clock tree path, which lies
   after the block's mean register arrival at the fast corner, because the
   trees of small buffers spread the registers' clock arrivals. The view
   read-back check compares and lists these figures but does not fail on a
-  negative one. A chip that times the derivative's outputs on its Liberty
-  views must mend that hold or time them with the block's own clock
+  negative one. A chip that times the outputs of either design on its
+  Liberty views must mend that hold or time them with the block's own clock
   arrivals, and the chip's timing decides that margin.
 * The constraints take as reference the register whose clock arrives
   nearest the mean. In the release at the fast corner that is a spare
