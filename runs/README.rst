@@ -63,7 +63,7 @@ Run  Commit   Stage reached    WNS     TNS     Hold    Overflow  DRC  Area   Rec
 037  9aec594  GDS, no lock     +0.122  0       +0.103  n/a       0    1.556  ``037-release-3.0.rst``
 037  9aec594  GDS, release     +0.122  0       +0.103  n/a       0    1.556  ``037-release-3.0.rst``
 037  9aec594  x4 GDS, release  +0.088  0       +0.105  n/a       0    1.937  ``037-release-3.0.rst``
-038  f605eba  ECO, setup fail  +0.043   0       +0.111  n/a       n/a  n/a    ``038-release-3.1-record.rst``
+038  f605eba  ECO, setup fail  +0.043  0       +0.111  n/a       n/a  n/a    ``038-release-3.1-record.rst``
 038  daf7889  GDS, record      +0.145  0       +0.104  n/a       0    1.559  ``038-release-3.1-record.rst``
 038  daf7889  x4, clocks fail  n/a     n/a     n/a     n/a       n/a  n/a    ``038-release-3.1-record.rst``
 038  a9c076d  GDS, record      +0.185  0       +0.106  n/a       0    1.571  ``038-release-3.1-record.rst``
