@@ -773,6 +773,21 @@ read the run's results, and wrote the record (run 038)::
    SIGNOFF PASS ellsworth_cfa: 30 passed; not applicable: frozen, rebuilt, levels, record
    SIGNOFF PASS ellsworth_cfa_x4: 30 passed; not applicable: frozen, rebuilt, levels, record
 
+The release runs of release 3.1 (run 039), ``make release`` of each
+design at commit 6eb7cce from a fresh checkout with an empty build folder
+and an empty home folder, built both designs from the RTL to GDS and
+views, ran every own check with its failing case, the whole sign-off with
+its release bars against this record and the checks that read its
+results::
+
+   SIGNOFF PASS ellsworth_cfa: 31 passed; not applicable: frozen, rebuilt, levels
+   SIGNOFF PASS ellsworth_cfa_x4: 31 passed; not applicable: frozen, rebuilt, levels
+
+They built run 038's netlists, DEFs of every stage, views and parasitics
+byte for byte, and GDS files that differ only in their time stamps, so
+every figure of run 038 is release 3.1's. The release bars leave out the
+kit's extra DRC rules at this size; run 038 ran them on the same layouts.
+
 Slack by mode and corner
 ~~~~~~~~~~~~~~~~~~~~~~~~
 
@@ -853,8 +868,7 @@ own figures.
 * The sign-off's lock check reads the specification's limits beside the
   checkout, so in the clean clone of continuous integration it is not
   applicable. It passed in runs 015 to 024, in the record and release
-  runs of releases 2.0 and 3.0 (runs 032, 033, 036 and 037) and in
-  release 3.1's record runs (run 038). A first pair
+  runs of releases 2.0, 3.0 and 3.1 (runs 032, 033 and 036 to 039). A first pair
   of release 3.0's release runs in checkouts outside the work folder found
   no limits to compare and did not count (run 037).
 * The record runs of run 032 built the layouts that the release runs of

@@ -195,4 +195,4 @@ Open
 
 The release runs of release 3.1 (``make release`` of each design from a
 fresh checkout with empty build folders, against this record) were not
-part of this run.
+part of this run. Run 039 made them, at commit 6eb7cce.

@@ -68,6 +68,8 @@ Run  Commit   Stage reached    WNS     TNS     Hold    Overflow  DRC  Area   Rec
 038  daf7889  x4, clocks fail  n/a     n/a     n/a     n/a       n/a  n/a    ``038-release-3.1-record.rst``
 038  a9c076d  GDS, record      +0.185  0       +0.106  n/a       0    1.571  ``038-release-3.1-record.rst``
 038  a9c076d  x4 GDS, record   +0.213  0       +0.108  n/a       0    1.935  ``038-release-3.1-record.rst``
+039  6eb7cce  GDS, release     +0.185  0       +0.106  n/a       0    1.571  ``039-release-3.1.rst``
+039  6eb7cce  x4 GDS, release  +0.213  0       +0.108  n/a       0    1.935  ``039-release-3.1.rst``
 ===  =======  ===============  ======  ======  ======  ========  ===  =====  ==============================
 
 Hold, overflow and DRC count are reported from routing on. The synthesis
