@@ -11,16 +11,18 @@ derivative differs from it only as given under Four-lane derivative, with
 figures of its own layout. The ports and registers are given in the
 interface document and the function in the specification.
 
-Release 3.0 is a new layout of both designs from the RTL with the repaired
-commit handshake and the saturating error counts. Both designs are signed
-off (SIGNOFF PASS) by the record runs of run 036, the release's layout at
-commit 424a1a2 and the derivative's at commit 928018e, which builds the
-release's layout unchanged. Release 3.0 is commit 9aec594, whose release
-runs (run 037) built the same layouts byte for byte and gave SIGNOFF PASS
-against that record. Every figure on this page is release 3.0's, measured
-on the layouts of run 036, the views written from them and their
-sign-off, unless it says otherwise. The pin positions, straps and feed
-points have not moved since release 1.1.
+Release 3.1 is a new layout of both designs with two changes. The commit
+handshake no longer counts a bare acknowledge in STATUS.pending, so
+pending can no longer rise without a commit at a core reset
+(specification, Resets). The ECO stage's setup repairs aim 0.06 ns above
+its setup margin, to allow for the wires that its own route changes
+(Timing). The release's layout is signed off (SIGNOFF PASS) by its record
+run of run 038. The derivative's record run of run 038 had not ended when
+these notes were written, so the figures under Four-lane derivative are
+still those of its release 3.0 layout (run 036). Every other figure on
+this page is release 3.1's, measured on the release's layout of run 038,
+the views written from it and its sign-off, unless it says otherwise. The
+pin positions, straps and feed points have not moved since release 1.1.
 
 Hand-off
 --------
@@ -91,7 +93,7 @@ a pair, 0.48 um sites and 3.78 um rows. The rows below the memory band are
 split into ``LANES`` equal bands, lane 0 at the north. A slice is the
 lane's band and the stage's sixteenth of the core's width. On the final
 layout the slice check finds 4,546 lane registers in 48 slices, none
-outside (run 036).
+outside (run 038).
 
 Placement and pins
 ------------------
@@ -160,13 +162,13 @@ every 200 um, because the block's static IR drop was analyzed with the
 supplies fed only at such crossings. The analysis has one east-west strap
 of each net every 200 um, ``VDD`` at y = 50 um to 1450 um (472 feed points)
 and ``VSS`` 100 um above each, at y = 150 um to 1350 um (413 feed points).
-It gives a drop of 0.131% (1.58 mV) against the specification's 3% per
-rail (run 036). A sparser grid is not covered by that result. The block
+It gives a drop of 0.109% (1.30 mV) against the specification's 3% per
+rail (run 038). A sparser grid is not covered by that result. The block
 uses no TopMetal2.
 
-The block takes 97.1 mW on the testbench's workload at the typical corner
-(run 036), 30.2 mW of it in the memories, 10.4 mW in the clock trees,
-33.2 mW in the flops and 23.3 mW in the logic. The memories' power follows
+The block takes 97.5 mW on the testbench's workload at the typical corner
+(run 038), 30.2 mW of it in the memories, 10.6 mW in the clock trees,
+33.4 mW in the flops and 23.3 mW in the logic. The memories' power follows
 their accesses, so a picture with fewer pixels at zero demand reads and
 writes them more often than the workload does. The activity comes from a
 simulation without cell delays, so glitch power is left out.
@@ -178,17 +180,17 @@ Clocks and resets
 Clock       Pin             Functional                Shift            Uncertainty  Mean insertion
                                                                        setup, hold  slow, fast
 ==========  ==============  ========================  ===============  ===========  ===================
-core_clk    south, Metal4   7.501 ns (133.3125 MHz)   40 ns (25 MHz)   225, 50 ps   2.599 ns, 1.018 ns
-pclk        south, Metal2   20 ns (50 MHz)            40 ns (25 MHz)   600, 50 ps   1.390 ns, 0.530 ns
+core_clk    south, Metal4   7.501 ns (133.3125 MHz)   40 ns (25 MHz)   225, 50 ps   2.793 ns, 1.082 ns
+pclk        south, Metal2   20 ns (50 MHz)            40 ns (25 MHz)   600, 50 ps   1.370 ns, 0.526 ns
 ==========  ==============  ========================  ===============  ===========  ===================
 
 In functional mode the two clocks are asynchronous, and the block needs no
 phase relation between them. In shift mode the constraints create both at
 40 ns with the same edges at the block's pins, as from one tester source,
 and time them together. The insertion is the mean clock arrival at the
-registers on the routed layout (run 036). At the slow corner the flops of
-``core_clk`` take 2.441 to 2.875 ns and those of ``pclk`` 1.347 to
-1.454 ns in the block's clock report.
+registers on the routed layout (run 038). At the slow corner the flops of
+``core_clk`` take 2.620 to 3.094 ns and those of ``pclk`` 1.302 to
+1.427 ns in the block's clock report.
 
 ==============  ==============  =========  ===================================  ==========================
 Reset           Pin             Domain     Minimum length                       Release
@@ -223,7 +225,7 @@ Port budgets count from the mean clock arrival at the block's registers.
 The SDC takes as reference the register whose clock arrives nearest the
 mean, through ``at_mean_arrival``, a proc that it sources from the sign-off
 command's SDC helpers. A chip flow without that command must define the
-proc. The port registers lie within 209 ps of the mean (run 036).
+proc. The port registers lie within 182 ps of the mean (run 038).
 
 =============================  ===========  ===============================  ================
 Ports                          Clock        Functional                       Shift
@@ -296,13 +298,14 @@ The read-back is compared with the sign-off's timing of the same mode and
 corner, and it lists what it can't compare, which is the typical corner
 and, in functional mode, the two resets. The Liberty views give the
 block's clock latency as clock tree paths, the same in both modes. The
-longest is the latest register, 2.739 ns on ``core_clk`` and 1.417 ns on
-``pclk`` at the slow corner, and 1.194 ns and 0.611 ns at the fast
-corner (run 036). The chip's tree must balance its registers against the
+longest is the latest register, 3.043 ns on ``core_clk`` and 1.397 ns on
+``pclk`` at the slow corner, and 1.348 ns and 0.605 ns at the fast
+corner (run 038). The chip's tree must balance its registers against the
 longest figure. The shortest path on ``core_clk`` belongs to the
-memories, which are clocked 0.49 to 0.68 ns early on purpose at the slow
+memories, which are clocked 0.40 to 0.68 ns early on purpose at the slow
 corner, so that spread is not skew. These figures carry no derate and sit
-0.7 to 4.7% below the latest flop of the block's own clock report.
+up to 2.1% below the latest flop of the block's own clock report, which
+the ``pclk`` figure at the fast corner equals.
 
 The chip must time the block on propagated clocks. On ideal clocks the
 timer moves the block's clock pin early by the shortest clock tree path,
@@ -310,81 +313,92 @@ which credits every input with the memories' lead. The chip must also
 apply its own 5% derates, because the clock-to-output arcs are written
 without the block's derates, while the setup and hold arcs include them.
 The boundary slack read back then differs from the block's sign-off as
-follows in both modes (run 036).
+follows in both modes (run 038).
 
-* At the slow corner setup reads better in the read-back, by 0.21 ns on
-  the APB inputs, 0.07 ns on ``s_axis_`` and 0.04 ns on the scan inputs,
-  and by 0.06 to 0.31 ns on the outputs, while the recovery of the resets
-  in shift mode reads 0.03 ns worse. At the fast corner setup reads worse
-  on the inputs, by 0.10 to 0.16 ns, and within 0.04 ns of the block on
-  the outputs. The known difference between the two sets of parasitics is
-  in the wire capacitance. The views carry the router's extraction with
-  the platform's nominal rules at both corners, 804.2 pF in all. That is
-  2.7% more than the sign-off's own extraction at the typical corner
-  (783.1 pF), and the views carry more on 92% of the nets, by 8.4% at the
-  median, which run 031 traced to about 0.04 fF that the router counts at
-  each via end and the sign-off's extraction does not. The sign-off scales
-  its capacitance by 1.12 at the slow corner and 0.88 at the fast corner,
-  so the views carry less wire capacitance than the sign-off at the slow
-  corner and more at the fast one. The input setup gaps go the same way,
-  as do the Liberty's clock tree paths against the sign-off's register
-  arrivals (2.739 against 2.848 ns on ``core_clk`` at the slow corner,
-  1.194 against 1.134 ns at the fast corner). The read-back was not
-  repeated on the sign-off's parasitics, so the share of each gap that
-  this accounts for is not shown. On the views' own parasitics the block's
-  input setup agreed with the read-back within 0.02 ns in run 013, which
-  was not repeated on release 3.0's layout.
-* Hold reads better on the inputs, by 0.12 to 0.40 ns at the slow corner
-  and 0.05 to 0.19 ns at the fast corner, and worse on the outputs, by
-  0.15 to 0.40 ns and 0.05 to 0.16 ns. The thinnest hold read back is the
-  output hold at the fast corner, 0.040 ns on ``tbl_duration[35]`` against
-  the block's 0.202 ns on the same port, and ``scan_out[7]`` reads
-  0.156 ns against 0.313 ns. The block counts its budgets from the derated
-  arrival at a reference register near the mean, and credits output paths
-  with the clock path they share with it. The read-back counts them from
-  the longest clock tree path, which lies after the block's reference by
-  0.140 ns on ``core_clk`` and 0.027 ns on ``pclk`` at the slow corner,
-  and by 0.176 ns and 0.081 ns at the fast corner. That moves hold in the
-  direction seen. At the slow corner it is about a third of each
-  ``core_clk`` gap and a sixth to a quarter of each ``pclk`` gap, and the
-  cause of the rest is not shown. At the fast corner it matches each gap
-  of the pixel and APB interfaces within 0.03 ns.
-* In shift mode the removal of the resets reads 0.164 ns at the fast
-  corner, against the block's 0.118 ns, both on ``presetn``.
+* At the slow corner setup reads better in the read-back, by 0.56 ns on
+  the APB inputs and 0.03 ns on ``s_axis_``, and by 0.13 to 0.41 ns on the
+  outputs, while the scan inputs read within 0.002 ns of the block and the
+  recovery of the resets in shift mode reads 0.08 ns worse. At the fast
+  corner setup reads worse on the inputs, by 0.17 to 0.18 ns, and within
+  0.04 ns of the block on the outputs. The known difference between the
+  two sets of parasitics is in the wire capacitance. The views carry the
+  router's extraction with the platform's nominal rules at both corners,
+  818.1 pF in all. That is 2.6% more than the sign-off's own extraction at
+  the typical corner (797.2 pF), and the views carry more on 92% of the
+  nets, by 8.4% at the median, which run 031 traced to about 0.04 fF that
+  the router counts at each via end and the sign-off's extraction does
+  not. The sign-off scales its capacitance by 1.12 at the slow corner and
+  0.88 at the fast corner, so the views carry less wire capacitance than
+  the sign-off at the slow corner and more at the fast one. The input
+  setup gaps of the pixel and APB interfaces go the same way, as do the
+  Liberty's clock tree paths against the sign-off's register arrivals
+  (3.043 against 3.066 ns on ``core_clk`` at the slow corner, 1.348
+  against 1.226 ns at the fast corner). The read-back was not repeated on
+  the sign-off's parasitics, so the share of each gap that this accounts
+  for is not shown. On the views' own parasitics the block's input setup
+  agreed with the read-back within 0.02 ns in run 013, which was not
+  repeated on release 3.1's layout.
+* Hold reads better on the inputs, by 0.11 to 0.44 ns at the slow corner
+  and 0.05 to 0.22 ns at the fast corner, and worse on the outputs, by
+  0.13 to 0.49 ns and 0.05 to 0.21 ns. The thinnest hold read back is the
+  output hold of ``m_axis_tdata[62]`` at the fast corner, -0.013 ns in
+  both modes against the block's 0.199 ns on the same port, and
+  ``scan_out[5]`` reads 0.083 ns against 0.285 ns. The read-back reports
+  its slacks and does not judge them. A chip that times the block with
+  these views at the budgets' minimum output delay of zero will see the
+  same negative hold, so it must close that path in its own timing. The
+  block counts its budgets from the derated arrival at a reference
+  register near the mean, and credits output paths with the clock path
+  they share with it. The read-back counts them from the longest clock
+  tree path, which lies after the block's reference by 0.250 ns on
+  ``core_clk`` and 0.027 ns on ``pclk`` at the slow corner, and by
+  0.266 ns and 0.079 ns at the fast corner. That moves hold in the
+  direction seen. At the slow corner it is about half of each ``core_clk``
+  gap and a fifth to a third of each ``pclk`` gap, port by port, and the
+  cause of the rest is not shown. At the fast corner it exceeds each gap
+  of the pixel and APB interfaces by 0.03 to 0.05 ns.
+* In shift mode the removal of the resets reads 0.193 ns at the fast
+  corner on ``presetn``, against the block's 0.145 ns on the same port
+  (0.144 ns on ``core_rst_n``).
 * The model's setup and hold arcs on ``s_axis_tvalid`` were within 0.03 ns
   of the layout's paths in run 013. This was not rechecked on release
-  3.0's layout.
+  3.1's layout.
 
-The thinnest hold margin of the block is 0.103 ns at the fast corner in
+The thinnest hold margin of the block is 0.104 ns at the fast corner in
 functional mode, inside the block, from
-``u_stats.gen_field[4].write_bin_q[2]`` to ``B_ADDR[2]`` of that field's
-memory (run 036). In shift mode it is 0.107 ns, also inside the block,
-from ``u_stats.gen_field[4].near_count_q[13]`` to
-``u_stats.gen_field[4].far_count_q[13]``. The ECO stage repairs hold in
-both modes on the routed layout at the fast corner, on the flow's
-extraction scaled per corner as the sign-off's. It aims at 0.111 ns,
-0.011 ns past its margin of 0.1 ns, because the flow still reads a little
-more hold than the sign-off (up to 11 ps on release 1.2's layouts in run
-031, 5 ps on the release's layout of run 036 and 7 ps on the
-derivative's), and it fails if either mode ends under the margin. Before
-the hold repair the stage sizes cells where routing left setup at the
-slow corner under 0.05 ns, which the release's layout did not need
-(0.060 ns after routing in the flow's timing). In shift mode the removal
-of the resets at their synchronizers has 0.125 ns
-(``core_rst_n``) and 0.118 ns (``presetn``), with the tester's release at
-the mean clock arrival (the minimum input delay of zero). Before the ECO
-the flow gave the removal of ``core_rst_n`` 0.013 ns at the fast corner,
-under the margin. The chip's skew between its reset drivers and the
-block's clock adds to the 50 ps of uncertainty that these margins already
-cover, so a test program that changes the resets in test mode with the
-clocks stopped keeps the most margin. In functional mode the resets are
-asynchronous crossings with no removal check at the boundary.
+``u_stats.gen_field[4].bin0_count_q[28]`` to ``B_DIN[28]`` of that field's
+memory (run 038). In shift mode it is 0.107 ns, also inside the block,
+from ``u_stats.gen_field[5].bin0_count_q[24]`` to the scan input of
+``u_stats.gen_field[5].hit_far_q``. The ECO stage repairs hold in both
+modes on the routed layout at the fast corner, on the flow's extraction
+scaled per corner as the sign-off's. It aims at 0.111 ns, 0.011 ns past
+its margin of 0.1 ns, because the flow still reads a little more hold than
+the sign-off (up to 11 ps on release 1.2's layouts in run 031, 8 ps on the
+release's layout of run 038 and 7 ps on the derivative's of run 036), and
+it fails if either mode ends under the margin. Before the hold repair the
+stage repairs setup where routing left it at the slow corner under
+0.11 ns, which is the stage's setup margin of 0.05 ns plus a wire
+allowance of 0.06 ns. The repairs are timed on the routed wires, and the
+route that follows them gives the changed nets new wires, which took up to
+41 ps from a path's setup while the repairs aimed at the margin. On the
+release's layout routing left 0.101 ns in the flow's timing, on
+``gen_lane[1].u_lane.s08_y1_secondary[14]``, so the repair sized one cell
+and inserted five buffers, and the stage ended at 0.084 ns after its
+route. In shift mode the removal of the resets at their synchronizers has
+0.144 ns (``core_rst_n``) and 0.145 ns (``presetn``), with the tester's
+release at the mean clock arrival (the minimum input delay of zero).
+Before the ECO the flow gave the removal of ``core_rst_n`` 0.032 ns at the
+fast corner, under the margin. The chip's skew between its reset drivers
+and the block's clock adds to the 50 ps of uncertainty that these margins
+already cover, so a test program that changes the resets in test mode with
+the clocks stopped keeps the most margin. In functional mode the resets
+are asynchronous crossings with no removal check at the boundary.
 
 Test
 ----
 
 Scan has 12 chains, whose lengths are given in the specification (Modes).
-In release 3.0 chains 0 to 5 are one flop longer than the others. Chain
+In release 3.1 chains 0 to 5 are one flop longer than the others. Chain
 k enters on ``scan_in[k]`` through a buffer beside the pin and leaves on
 ``scan_out[k]`` through a buffer beside its last flop.
 
@@ -466,21 +480,19 @@ release's layout at this level holds these spares:
 ======  ====  =====  ====  ====  ===  ====  ===  =========
 Region  inv   nand2  nor2  mux2  buf  flop  tie  Area um2
 ======  ====  =====  ====  ====  ===  ====  ===  =========
-lane0   20    20     20    10    10   10    20   1,560
+lane0   10    10     10    5     5    5     10   780
 lane1   2     2      2     1     1    1     2    156
-lane2   4     4      4     2     2    2     4    312
-ch0     6     6      6     3     3    3     6    468
+lane2   2     2      2     1     1    1     2    156
+ch0     10    10     10    5     5    5     10   780
 ch1     8     8      8     4     4    4     8    624
-ch2     0     0      0     0     0    0     0    0
-ne      142   142    142   71    71   71    142  11,079
+ch2     8     8      8     4     4    4     8    624
+ne      144   144    144   72    72   72    144  11,235
 ======  ====  =====  ====  ====  ===  ====  ===  =========
 
-That is 91 clusters, 14,199 um2 and 0.94% of the cell area (run 036). The
-lane bands then start at 69.4 to 69.5%, the channels at 75.5 to 76.2% and
-the corner at 73.0%, each figure with the bin-0 counts and the spares.
-Channel 2 holds none, because it had 86 um2 of room under the 76% limit
-when they were shared out, less than a cluster. The derivative's are given
-under Four-lane derivative.
+That is 92 clusters, 14,356 um2 and 0.95% of the cell area (run 038). The
+lane bands then start at 69.4 to 69.5%, the channels at 75.5 to 76.0% and
+the corner at 72.8%, each figure with the bin-0 counts and the spares. The
+derivative's are given under Four-lane derivative.
 
 The bin-0 counts and the gates of their fan-in and of the sweep select are
 held to the north-east corner and the channels. The placement finds the
@@ -502,8 +514,8 @@ Release 2.1: saturating error counts
 Release 2.1 made OVERRUN_COUNT and LENGTH_ERROR_COUNT saturate as a
 metal-only ECO on release 2.0's layouts (``ellsworth_cfa_eco2`` and
 ``ellsworth_cfa_x4_eco2``). It is built at commit 268bd83, and runs 034
-and 035 give its figures. Release 3.0 has the saturating counts in its
-RTL.
+and 035 give its figures. Releases 3.0 and 3.1 have the saturating counts
+in their RTL.
 
 Not checked
 -----------
@@ -527,7 +539,7 @@ Not checked
   scan outputs. The chains of the final netlist were checked by shifting a
   pattern through each of them in simulation.
 * The memory clock lead is judged at the slow corner only, where the read
-  path needs it. At the fast corner it is 0.21 to 0.29 ns in the release
+  path needs it. At the fast corner it is 0.15 to 0.28 ns in the release
   and 0.21 to 0.30 ns in the derivative.
 
 Four-lane derivative
@@ -834,4 +846,4 @@ Table hold ECO (release 1.2)
 Release 1.2 added the table hold register to release 1.1's layouts as a
 functional ECO (``ellsworth_cfa_eco1`` and ``ellsworth_cfa_x4_eco1``). It
 is built at commit 5bcc202, whose integration notes give its figures, and
-release 3.0 has the table hold in its RTL.
+releases 3.0 and 3.1 have the table hold in their RTL.
