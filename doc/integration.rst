@@ -11,18 +11,24 @@ derivative differs from it only as given under Four-lane derivative, with
 figures of its own layout. The ports and registers are given in the
 interface document and the function in the specification.
 
-Release 3.1 is a new layout of both designs with two changes. The commit
-handshake no longer counts a bare acknowledge in STATUS.pending, so
-pending can no longer rise without a commit at a core reset
-(specification, Resets). The ECO stage's setup repairs aim 0.06 ns above
-its setup margin, to allow for the wires that its own route changes
-(Timing). The release's layout is signed off (SIGNOFF PASS) by its record
-run of run 038. The derivative's record run of run 038 had not ended when
-these notes were written, so the figures under Four-lane derivative are
-still those of its release 3.0 layout (run 036). Every other figure on
-this page is release 3.1's, measured on the release's layout of run 038,
-the views written from it and its sign-off, unless it says otherwise. The
-pin positions, straps and feed points have not moved since release 1.1.
+Release 3.1 is a new layout of both designs. The commit handshake no
+longer counts a bare acknowledge in STATUS.pending, so pending can no
+longer rise without a commit at a core reset (specification, Resets). The
+ECO stage's setup repairs aim 0.06 ns above its setup margin, to allow for
+the wires that its own route changes (Timing). The clock tree stage also
+aims the memories' read-capture lead at 0.47 ns, 70 ps over the 0.4 ns
+that the routed layout must keep. The release's layout is signed off
+(SIGNOFF PASS) by its record run of run 038. The derivative's first record
+run of run 038 failed its clock report with ``FAIL lead
+u_stats.gen_field[3].u_ram.u_macro: A_CLK 2.477 ns, first capture clock
+2.853 ns, lead 0.376 ns (at least 0.4 at the slow corner)`` and was
+stopped. Its layout was built again with the new lead aim, and the record
+run of that layout had not ended when these notes were written, so the
+figures under Four-lane derivative are still those of its release 3.0
+layout (run 036). Every other figure on this page is release 3.1's,
+measured on the release's layout of run 038, the views written from it and
+its sign-off, unless it says otherwise. The pin positions, straps and feed
+points have not moved since release 1.1.
 
 Hand-off
 --------
@@ -162,13 +168,13 @@ every 200 um, because the block's static IR drop was analyzed with the
 supplies fed only at such crossings. The analysis has one east-west strap
 of each net every 200 um, ``VDD`` at y = 50 um to 1450 um (472 feed points)
 and ``VSS`` 100 um above each, at y = 150 um to 1350 um (413 feed points).
-It gives a drop of 0.109% (1.30 mV) against the specification's 3% per
+It gives a drop of 0.114% (1.36 mV) against the specification's 3% per
 rail (run 038). A sparser grid is not covered by that result. The block
 uses no TopMetal2.
 
-The block takes 97.5 mW on the testbench's workload at the typical corner
+The block takes 97.8 mW on the testbench's workload at the typical corner
 (run 038), 30.2 mW of it in the memories, 10.6 mW in the clock trees,
-33.4 mW in the flops and 23.3 mW in the logic. The memories' power follows
+33.4 mW in the flops and 23.6 mW in the logic. The memories' power follows
 their accesses, so a picture with fewer pixels at zero demand reads and
 writes them more often than the workload does. The activity comes from a
 simulation without cell delays, so glitch power is left out.
@@ -180,8 +186,8 @@ Clocks and resets
 Clock       Pin             Functional                Shift            Uncertainty  Mean insertion
                                                                        setup, hold  slow, fast
 ==========  ==============  ========================  ===============  ===========  ===================
-core_clk    south, Metal4   7.501 ns (133.3125 MHz)   40 ns (25 MHz)   225, 50 ps   2.793 ns, 1.082 ns
-pclk        south, Metal2   20 ns (50 MHz)            40 ns (25 MHz)   600, 50 ps   1.370 ns, 0.526 ns
+core_clk    south, Metal4   7.501 ns (133.3125 MHz)   40 ns (25 MHz)   225, 50 ps   2.804 ns, 1.085 ns
+pclk        south, Metal2   20 ns (50 MHz)            40 ns (25 MHz)   600, 50 ps   1.364 ns, 0.524 ns
 ==========  ==============  ========================  ===============  ===========  ===================
 
 In functional mode the two clocks are asynchronous, and the block needs no
@@ -189,8 +195,8 @@ phase relation between them. In shift mode the constraints create both at
 40 ns with the same edges at the block's pins, as from one tester source,
 and time them together. The insertion is the mean clock arrival at the
 registers on the routed layout (run 038). At the slow corner the flops of
-``core_clk`` take 2.620 to 3.094 ns and those of ``pclk`` 1.302 to
-1.427 ns in the block's clock report.
+``core_clk`` take 2.630 to 3.108 ns and those of ``pclk`` 1.287 to
+1.428 ns in the block's clock report.
 
 ==============  ==============  =========  ===================================  ==========================
 Reset           Pin             Domain     Minimum length                       Release
@@ -225,7 +231,7 @@ Port budgets count from the mean clock arrival at the block's registers.
 The SDC takes as reference the register whose clock arrives nearest the
 mean, through ``at_mean_arrival``, a proc that it sources from the sign-off
 command's SDC helpers. A chip flow without that command must define the
-proc. The port registers lie within 182 ps of the mean (run 038).
+proc. The port registers lie within 267 ps of the mean (run 038).
 
 =============================  ===========  ===============================  ================
 Ports                          Clock        Functional                       Shift
@@ -298,14 +304,13 @@ The read-back is compared with the sign-off's timing of the same mode and
 corner, and it lists what it can't compare, which is the typical corner
 and, in functional mode, the two resets. The Liberty views give the
 block's clock latency as clock tree paths, the same in both modes. The
-longest is the latest register, 3.043 ns on ``core_clk`` and 1.397 ns on
-``pclk`` at the slow corner, and 1.348 ns and 0.605 ns at the fast
+longest is the latest register, 3.057 ns on ``core_clk`` and 1.397 ns on
+``pclk`` at the slow corner, and 1.366 ns and 0.604 ns at the fast
 corner (run 038). The chip's tree must balance its registers against the
 longest figure. The shortest path on ``core_clk`` belongs to the
-memories, which are clocked 0.40 to 0.68 ns early on purpose at the slow
+memories, which are clocked 0.48 to 0.78 ns early on purpose at the slow
 corner, so that spread is not skew. These figures carry no derate and sit
-up to 2.1% below the latest flop of the block's own clock report, which
-the ``pclk`` figure at the fast corner equals.
+0.2 to 2.2% below the latest flop of the block's own clock report.
 
 The chip must time the block on propagated clocks. On ideal clocks the
 timer moves the block's clock pin early by the shortest clock tree path,
@@ -315,65 +320,64 @@ without the block's derates, while the setup and hold arcs include them.
 The boundary slack read back then differs from the block's sign-off as
 follows in both modes (run 038).
 
-* At the slow corner setup reads better in the read-back, by 0.56 ns on
-  the APB inputs and 0.03 ns on ``s_axis_``, and by 0.13 to 0.41 ns on the
-  outputs, while the scan inputs read within 0.002 ns of the block and the
-  recovery of the resets in shift mode reads 0.08 ns worse. At the fast
-  corner setup reads worse on the inputs, by 0.17 to 0.18 ns, and within
-  0.04 ns of the block on the outputs. The known difference between the
-  two sets of parasitics is in the wire capacitance. The views carry the
-  router's extraction with the platform's nominal rules at both corners,
-  818.1 pF in all. That is 2.6% more than the sign-off's own extraction at
-  the typical corner (797.2 pF), and the views carry more on 92% of the
-  nets, by 8.4% at the median, which run 031 traced to about 0.04 fF that
-  the router counts at each via end and the sign-off's extraction does
-  not. The sign-off scales its capacitance by 1.12 at the slow corner and
-  0.88 at the fast corner, so the views carry less wire capacitance than
-  the sign-off at the slow corner and more at the fast one. The input
-  setup gaps of the pixel and APB interfaces go the same way, as do the
-  Liberty's clock tree paths against the sign-off's register arrivals
-  (3.043 against 3.066 ns on ``core_clk`` at the slow corner, 1.348
-  against 1.226 ns at the fast corner). The read-back was not repeated on
-  the sign-off's parasitics, so the share of each gap that this accounts
-  for is not shown. On the views' own parasitics the block's input setup
-  agreed with the read-back within 0.02 ns in run 013, which was not
-  repeated on release 3.1's layout.
-* Hold reads better on the inputs, by 0.11 to 0.44 ns at the slow corner
-  and 0.05 to 0.22 ns at the fast corner, and worse on the outputs, by
-  0.13 to 0.49 ns and 0.05 to 0.21 ns. The thinnest hold read back is the
-  output hold of ``m_axis_tdata[62]`` at the fast corner, -0.013 ns in
-  both modes against the block's 0.199 ns on the same port, and
-  ``scan_out[5]`` reads 0.083 ns against 0.285 ns. The read-back reports
+* At the slow corner setup reads better in the read-back, by 0.29 ns on
+  the APB inputs and 0.05 ns on ``s_axis_``, and by 0.11 to 0.36 ns on the
+  outputs, while the scan inputs read 0.03 ns worse and the recovery of
+  the resets in shift mode 0.08 ns worse. At the fast corner setup reads
+  worse on the inputs, by 0.11 to 0.21 ns, and within 0.05 ns of the block
+  on the outputs. The known difference between the two sets of parasitics
+  is in the wire capacitance. The views carry the router's extraction with
+  the platform's nominal rules at both corners, 819.4 pF in all. That is
+  2.7% more than the sign-off's own extraction at the typical corner
+  (798.0 pF), and the views carry more on 92% of the nets, by 8.4% at the
+  median, which run 031 traced to about 0.04 fF that the router counts at
+  each via end and the sign-off's extraction does not. The sign-off scales
+  its capacitance by 1.12 at the slow corner and 0.88 at the fast corner,
+  so the views carry less wire capacitance than the sign-off at the slow
+  corner and more at the fast one. The input setup gaps of the pixel and
+  APB interfaces go the same way, as do the Liberty's clock tree paths
+  against the sign-off's register arrivals (3.057 against 3.082 ns on
+  ``core_clk`` at the slow corner, 1.366 against 1.241 ns at the fast
+  corner). The read-back was not repeated on the sign-off's parasitics, so
+  the share of each gap that this accounts for is not shown. On the views'
+  own parasitics the block's input setup agreed with the read-back within
+  0.02 ns in run 013, which was not repeated on release 3.1's layout.
+* Hold reads better on the inputs, by 0.15 to 0.45 ns at the slow corner
+  and 0.06 to 0.23 ns at the fast corner, and worse on the outputs, by
+  0.14 to 0.50 ns and 0.05 to 0.23 ns. The thinnest hold read back is the
+  output hold of ``m_axis_tdata[79]`` at the fast corner, -0.006 ns in
+  both modes against the block's 0.221 ns on the same port, and
+  ``scan_out[5]`` reads 0.060 ns against 0.275 ns. The read-back reports
   its slacks and does not judge them. A chip that times the block with
   these views at the budgets' minimum output delay of zero will see the
   same negative hold, so it must close that path in its own timing. The
   block counts its budgets from the derated arrival at a reference
   register near the mean, and credits output paths with the clock path
   they share with it. The read-back counts them from the longest clock
-  tree path, which lies after the block's reference by 0.250 ns on
-  ``core_clk`` and 0.027 ns on ``pclk`` at the slow corner, and by
-  0.266 ns and 0.079 ns at the fast corner. That moves hold in the
+  tree path, which lies after the block's reference by 0.253 ns on
+  ``core_clk`` and 0.033 ns on ``pclk`` at the slow corner, and by
+  0.281 ns and 0.080 ns at the fast corner. That moves hold in the
   direction seen. At the slow corner it is about half of each ``core_clk``
   gap and a fifth to a third of each ``pclk`` gap, port by port, and the
   cause of the rest is not shown. At the fast corner it exceeds each gap
-  of the pixel and APB interfaces by 0.03 to 0.05 ns.
-* In shift mode the removal of the resets reads 0.193 ns at the fast
+  of the pixel and APB interfaces by 0.02 to 0.05 ns.
+* In shift mode the removal of the resets reads 0.197 ns at the fast
   corner on ``presetn``, against the block's 0.145 ns on the same port
-  (0.144 ns on ``core_rst_n``).
+  (0.152 ns on ``core_rst_n``).
 * The model's setup and hold arcs on ``s_axis_tvalid`` were within 0.03 ns
   of the layout's paths in run 013. This was not rechecked on release
   3.1's layout.
 
-The thinnest hold margin of the block is 0.104 ns at the fast corner in
+The thinnest hold margin of the block is 0.106 ns at the fast corner in
 functional mode, inside the block, from
-``u_stats.gen_field[4].bin0_count_q[28]`` to ``B_DIN[28]`` of that field's
-memory (run 038). In shift mode it is 0.107 ns, also inside the block,
+``u_stats.gen_field[6].write_bin_q[1]`` to ``B_ADDR[1]`` of that field's
+memory (run 038). In shift mode it is 0.108 ns, also inside the block,
 from ``u_stats.gen_field[5].bin0_count_q[24]`` to the scan input of
 ``u_stats.gen_field[5].hit_far_q``. The ECO stage repairs hold in both
 modes on the routed layout at the fast corner, on the flow's extraction
 scaled per corner as the sign-off's. It aims at 0.111 ns, 0.011 ns past
 its margin of 0.1 ns, because the flow still reads a little more hold than
-the sign-off (up to 11 ps on release 1.2's layouts in run 031, 8 ps on the
+the sign-off (up to 11 ps on release 1.2's layouts in run 031, 4 ps on the
 release's layout of run 038 and 7 ps on the derivative's of run 036), and
 it fails if either mode ends under the margin. Before the hold repair the
 stage repairs setup where routing left it at the slow corner under
@@ -381,18 +385,18 @@ stage repairs setup where routing left it at the slow corner under
 allowance of 0.06 ns. The repairs are timed on the routed wires, and the
 route that follows them gives the changed nets new wires, which took up to
 41 ps from a path's setup while the repairs aimed at the margin. On the
-release's layout routing left 0.101 ns in the flow's timing, on
-``gen_lane[1].u_lane.s08_y1_secondary[14]``, so the repair sized one cell
-and inserted five buffers, and the stage ended at 0.084 ns after its
-route. In shift mode the removal of the resets at their synchronizers has
-0.144 ns (``core_rst_n``) and 0.145 ns (``presetn``), with the tester's
-release at the mean clock arrival (the minimum input delay of zero).
-Before the ECO the flow gave the removal of ``core_rst_n`` 0.032 ns at the
-fast corner, under the margin. The chip's skew between its reset drivers
-and the block's clock adds to the 50 ps of uncertainty that these margins
-already cover, so a test program that changes the resets in test mode with
-the clocks stopped keeps the most margin. In functional mode the resets
-are asynchronous crossings with no removal check at the boundary.
+release's layout routing left -0.002 ns in the flow's timing, on
+``gen_lane[0].u_lane.s01_product[1][27]``, so the repair sized 21 cells,
+and the stage ended at 0.117 ns after its route. In shift mode the removal
+of the resets at their synchronizers has 0.152 ns (``core_rst_n``) and
+0.145 ns (``presetn``), with the tester's release at the mean clock
+arrival (the minimum input delay of zero). Before the ECO the flow gave
+the removal of ``core_rst_n`` 0.040 ns at the fast corner, under the
+margin. The chip's skew between its reset drivers and the block's clock
+adds to the 50 ps of uncertainty that these margins already cover, so a
+test program that changes the resets in test mode with the clocks stopped
+keeps the most margin. In functional mode the resets are asynchronous
+crossings with no removal check at the boundary.
 
 Test
 ----
@@ -539,7 +543,7 @@ Not checked
   scan outputs. The chains of the final netlist were checked by shifting a
   pattern through each of them in simulation.
 * The memory clock lead is judged at the slow corner only, where the read
-  path needs it. At the fast corner it is 0.15 to 0.28 ns in the release
+  path needs it. At the fast corner it is 0.21 to 0.31 ns in the release
   and 0.21 to 0.30 ns in the derivative.
 
 Four-lane derivative
