@@ -810,10 +810,11 @@ check called for). The derivative's RTL is frozen with the release's units
 and the derived top of commit 251a111. Each outline is fixed from its
 freeze on. The derivative's was sized by ``make outline`` at 66% over the
 free area and 3:2, and its limits hold its die area to at most
-3,926,304 um2. Releases 2.0 and 3.0 change the RTL of both designs
+3,926,304 um2. Releases 2.0, 3.0 and 3.1 change the RTL of both designs
 within the same outlines (release 2.0 the table hold and the statistics
-unit, release 3.0 the commit handshake and the saturating error counts),
-so release 3.0's cells at the floorplan were measured again.
+unit, release 3.0 the commit handshake and the saturating error counts,
+release 3.1 the commit handshake's pending), so the cells at the floorplan
+were measured again, for the derivative last at release 3.0.
 
 ====================================  ========================  ========================
 Item                                  ellsworth_cfa             ellsworth_cfa_x4
@@ -829,6 +830,8 @@ Utilization, measured, release 1.1    65.14% (run 023)          65.86% (run 023)
 Utilization, estimated at the freeze  65.40%                    65.96%
 Cells at the floorplan, release 3.0   1,426,556 um2             1,781,124 um2
 Utilization, measured, release 3.0    66.38% (run 036)          66.59% (run 036)
+Cells at the floorplan, release 3.1   1,423,963 um2
+Utilization, measured, release 3.1    66.25% (run 038)
 ====================================  ========================  ========================
 
 The free area is the core less the memories and their 10 um halos. The
@@ -840,9 +843,9 @@ halos as whole rectangles. For the release it reads 65.40% on the frozen
 netlist. The 65.72% that the specification gives for the release
 (Floorplan, Outline) matches neither figure. It is the outline's estimate
 from an earlier synthesis (design review, Review of the release and the
-four-lane derivative, finding 26). The netlists of releases 2.0 and 3.0
-were not estimated again. Both designs stay within the floorplan check's
-66% plus or minus 1.
+four-lane derivative, finding 26). The netlists of releases 2.0, 3.0 and
+3.1 were not estimated again. Both designs stay within the floorplan
+check's 66% plus or minus 1.
 
 Table hold ECO (release 1.2)
 ----------------------------
