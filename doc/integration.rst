@@ -17,18 +17,13 @@ longer rise without a commit at a core reset (specification, Resets). The
 ECO stage's setup repairs aim 0.06 ns above its setup margin, to allow for
 the wires that its own route changes (Timing). The clock tree stage also
 aims the memories' read-capture lead at 0.47 ns, 70 ps over the 0.4 ns
-that the routed layout must keep. The release's layout is signed off
-(SIGNOFF PASS) by its record run of run 038. The derivative's first record
-run of run 038 failed its clock report with ``FAIL lead
-u_stats.gen_field[3].u_ram.u_macro: A_CLK 2.477 ns, first capture clock
-2.853 ns, lead 0.376 ns (at least 0.4 at the slow corner)`` and was
-stopped. Its layout was built again with the new lead aim, and the record
-run of that layout had not ended when these notes were written, so the
-figures under Four-lane derivative are still those of its release 3.0
-layout (run 036). Every other figure on this page is release 3.1's,
-measured on the release's layout of run 038, the views written from it and
-its sign-off, unless it says otherwise. The pin positions, straps and feed
-points have not moved since release 1.1.
+that the routed layout must keep. Both designs are signed off (SIGNOFF
+PASS) by the record runs of run 038 at commit a9c076d. Release 3.1 is
+commit 6eb7cce, whose release runs (run 039) built the same layouts byte
+for byte and gave SIGNOFF PASS against that record. Every figure on this
+page is release 3.1's, measured on the layouts of run 038, the views
+written from them and their sign-off, unless it says otherwise. The pin
+positions, straps and feed points have not moved since release 1.1.
 
 Hand-off
 --------
@@ -378,7 +373,7 @@ modes on the routed layout at the fast corner, on the flow's extraction
 scaled per corner as the sign-off's. It aims at 0.111 ns, 0.011 ns past
 its margin of 0.1 ns, because the flow still reads a little more hold than
 the sign-off (up to 11 ps on release 1.2's layouts in run 031, 4 ps on the
-release's layout of run 038 and 7 ps on the derivative's of run 036), and
+release's layout of run 038 and 3 ps on the derivative's), and
 it fails if either mode ends under the margin. Before the hold repair the
 stage repairs setup where routing left it at the slow corner under
 0.11 ns, which is the stage's setup margin of 0.05 ns plus a wire
@@ -554,8 +549,8 @@ takes four pixels per core clock on a 144-bit input and gives 336 bits of
 field drives, which serves 3840 x 2160 at 60 Hz with reduced blanking. Its
 die is 2426.88 x 1617.84 um. The chip integrates it by the rules of the
 sections above, and this section gives only what differs. Every measured
-figure in it comes from the derivative's layout of run 036 (commit
-928018e), read in its final DEF and in the views and sign-off of its
+figure in it comes from the derivative's layout of run 038 (commit
+a9c076d), read in its final DEF and in the views and sign-off of its
 record run.
 
 Hand-off
@@ -645,13 +640,13 @@ driven by sg13g2_buf_4 on the rising edge, they span the following.
 ==========  ==================  ==================
 Clock       Slow corner         Fast corner
 ==========  ==================  ==================
-core_clk    2.048 to 3.086 ns   0.874 to 1.306 ns
-pclk        2.170 to 2.336 ns   0.932 to 1.007 ns
+core_clk    2.102 to 3.087 ns   0.896 to 1.337 ns
+pclk        2.026 to 2.185 ns   0.870 to 0.935 ns
 ==========  ==================  ==================
 
 The chip's tree must balance the block's registers against the longest
-path, 3.086 ns on ``core_clk`` and 2.336 ns on ``pclk`` at the slow
-corner, and 1.306 ns and 1.007 ns at the fast corner (run 036).
+path, 3.087 ns on ``core_clk`` and 2.185 ns on ``pclk`` at the slow
+corner, and 1.337 ns and 0.935 ns at the fast corner (run 038).
 
 Each scan port is timed on the clock of the flop at its end of the chain,
 as in the release, and the derivative's chains put only ``scan_out[11]``
@@ -699,61 +694,61 @@ lane0   0     0      0     0     0    0     0    0
 lane1   0     0      0     0     0    0     0    0
 lane2   0     0      0     0     0    0     0    0
 lane3   0     0      0     0     0    0     0    0
-ch0     12    12     12    6     6    6     12   936
-ch1     14    14     14    7     7    7     14   1,092
+ch0     10    10     10    5     5    5     10   780
+ch1     10    10     10    5     5    5     10   780
 ch2     8     8      8     4     4    4     8    624
-ne      202   202    202   101   101  101   202  15,760
+ne      206   206    206   103   103  103   206  16,072
 ======  ====  =====  ====  ====  ===  ====  ===  =========
 
-That is 118 clusters, 18,413 um2 and 0.98% of the cell area (run 036).
-No lane band has room for a cluster. The lane bands start at 69.6 to
-69.8%, the channels at 75.2 to 75.9% and the corner at 72.7%.
+That is 117 clusters, 18,256 um2 and 0.97% of the cell area (run 038).
+No lane band has room for a cluster. The lane bands start at 69.4 to
+69.7%, the channels at 75.4 to 75.9% and the corner at 72.9%.
 
 The derivative's placement puts part of lane 0's and lane 1's logic in the
 north-east corner, since its four bands have no room for it. The region
 that holds the bin-0 counts takes every cell already in the corner as a
 member, that lane logic included, so the counts do not push it out into
-the bands. On the placed layout of run 036 the corner holds 56 lane
-registers (``gain_copy`` of lane 0 and lane 1) and a clock gate of lane 0,
-counting named cells only, and every count cell lies in the corner or the
+the bands. On the placed layout of run 038 the corner holds 79 lane
+registers (``gain_copy``) and two lane clock gates, counting named cells
+only, and every count cell lies in the corner or the
 channels.
 
 Sign-off figures
 ~~~~~~~~~~~~~~~~
 
-The derivative's release 3.0 layout was signed off by its record run
-(run 036), in which 30 checks passed and the frozen, rebuilt, levels and
+The derivative's release 3.1 layout was signed off by its record run
+(run 038), in which 30 checks passed and the frozen, rebuilt, levels and
 record checks were not applicable. Its ECO stage aims hold at 0.111 ns,
-as the release's does. Before that it sized 255 cells on the lane 1
-multiplier inputs, where routing had left setup at -0.252 ns at the slow
-corner in the flow's timing, and the flow then read +0.020 ns there. The
-layout measured the following in the record run.
+as the release's does. Routing left setup at the slow corner over the
+stage's repair margin, so the stage sized 2,240 cells down for power and
+repaired no setup, and the flow then read +0.123 ns. The layout measured
+the following in the record run.
 
 =============================  ================================================
-Item                           Derivative, run 036
+Item                           Derivative, run 038
 =============================  ================================================
-Worst setup, slow, func        0.088 ns, from
-                               ``gen_lane[1].u_lane.s00_pixel[28]`` to
-                               ``gen_lane[1].u_lane.s01_product[8][21]``
-Clock slew, typical corner     67.0 ps at most against 150 ps, none of the
-                               11,537 clock pins over the limit
-Static IR drop                 0.105% (1.26 mV), fed at the feed points above
-Strap and via current          15.2% of the technology LEF's limit at most
+Worst setup, slow, func        0.213 ns, from
+                               ``gen_lane[1].u_lane.s00_pixel[15]`` to
+                               ``gen_lane[1].u_lane.s01_product[1][27]``
+Clock slew, typical corner     55.7 ps at most against 150 ps, none of the
+                               11,536 clock pins over the limit
+Static IR drop                 0.099% (1.18 mV), fed at the feed points above
+Strap and via current          11.2% of the technology LEF's limit at most
                                (VSS, Metal1)
-Power                          99.3 mW on the workload at the typical corner,
-                               26.8 mW of it in the memories and 12.0 mW in
+Power                          100.0 mW on the workload at the typical corner,
+                               26.8 mW of it in the memories and 12.6 mW in
                                the clock trees
-Mean clock insertion           core_clk 2.847 ns slow, 1.095 ns fast; pclk
-                               2.337 ns slow, 0.921 ns fast
-Register clock arrivals, slow  core_clk flops 2.601 to 3.230 ns, pclk flops
-                               2.264 to 2.428 ns
-Memory clock lead, slow        500 to 705 ps
-Port registers about the mean  within 350 ps
-Thinnest hold, fast corner     0.105 ns in both modes, inside
-                               ``u_stats.gen_field[1]`` (from
-                               ``access_bin_q[2]`` to the scan input of
-                               ``read_bin_q[2]``)
-Reset removal, shift, fast     0.155 ns (``core_rst_n``), 0.125 ns
+Mean clock insertion           core_clk 2.928 ns slow, 1.128 ns fast; pclk
+                               2.238 ns slow, 0.869 ns fast
+Register clock arrivals, slow  core_clk flops 2.686 to 3.234 ns, pclk flops
+                               2.127 to 2.292 ns
+Memory clock lead, slow        497 to 776 ps
+Port registers about the mean  within 211 ps
+Thinnest hold, fast corner     0.108 ns in both modes, inside
+                               ``u_stats.gen_field[6]`` (from
+                               ``read_far_q`` to the scan input of
+                               ``read_made_q``)
+Reset removal, shift, fast     0.249 ns (``core_rst_n``), 0.156 ns
                                (``presetn``)
 Slice check                    6,061 lane registers in 64 slices, none outside
 =============================  ================================================
@@ -764,38 +759,35 @@ the block's sign-off:
 ==============  ===  =====  ================  ================  ================  ================
 Interface       Dir  Mode   Slow, read-back   Slow, block       Fast, read-back   Fast, block
 ==============  ===  =====  ================  ================  ================  ================
-s_axis\_        in   func   1.175 / 0.975     1.144 / 0.430     2.944 / 0.376     3.124 / 0.172
-m_axis\_ tbl\_  out  func   2.329 / 0.029     2.003 / 0.513     3.047 / -0.025    2.983 / 0.178
-APB             in   func   5.529 / 0.551     5.267 / 0.341     8.375 / 0.201     8.456 / 0.122
-APB             out  func   8.413 / 0.409     8.303 / 0.613     9.595 / 0.133     9.653 / 0.206
-test            in   func   3.236 / 1.003     3.369 / 0.550     4.418 / 0.397     4.618 / 0.157
-test            out  func   3.922 / 0.227     3.550 / 0.758     4.780 / 0.070     4.731 / 0.271
-test            in   shift  27.610 / 1.003    27.743 / 0.550    28.792 / 0.397    28.992 / 0.157
-test            out  shift  28.296 / 0.227    27.924 / 0.758    28.947 / 0.070    28.989 / 0.271
-resets          in   shift  26.382 / 0.561    26.492 / 0.357    28.161 / 0.202    28.193 / 0.125
+s_axis\_        in   func   1.318 / 0.900     1.279 / 0.427     2.979 / 0.380     3.131 / 0.189
+m_axis\_ tbl\_  out  func   2.476 / 0.036     2.229 / 0.484     3.081 / -0.007    3.026 / 0.186
+APB             in   func   5.048 / 0.594     4.698 / 0.481     8.199 / 0.211     8.302 / 0.136
+APB             out  func   8.382 / 0.369     8.256 / 0.504     9.578 / 0.128     9.657 / 0.192
+test            in   func   2.566 / 1.041     2.571 / 0.581     4.190 / 0.406     4.424 / 0.198
+test            out  func   3.610 / 0.260     3.280 / 0.762     4.657 / 0.089     4.630 / 0.276
+test            in   shift  26.940 / 1.041    26.945 / 0.581    28.564 / 0.406    28.799 / 0.198
+test            out  shift  27.985 / 0.260    27.654 / 0.762    28.959 / 0.089    29.004 / 0.276
+resets          in   shift  26.133 / 0.611    26.163 / 0.458    28.092 / 0.220    28.226 / 0.156
 ==============  ===  =====  ================  ================  ================  ================
 
 The views read back with one negative slack, the output hold of
-``tbl_order[0]`` at the fast corner, -0.025 ns in both modes against the
-block's 0.178 ns on the same port. The read-back reports its slacks and
+``tbl_order[15]`` at the fast corner, -0.007 ns in both modes against the
+block's 0.187 ns on the same port. The read-back reports its slacks and
 does not judge them. A chip that times the block with these views at the
 budgets' minimum output delay of zero will see the same hold, so it must
 close that path in its own timing. Every other boundary slack read back
-is positive, and the next thinnest is ``scan_out[8]`` at the fast
-corner, 0.070 ns against 0.271 ns.
+is positive, and the next thinnest is ``scan_out[7]`` at the fast
+corner, 0.089 ns against 0.276 ns.
 
 Hold differs with the release's signs, better on the inputs and worse on
-the outputs, by 0.20 to 0.55 ns at the slow corner and 0.07 to 0.24 ns at
-the fast corner. Setup differs with the release's signs too, except that
-the scan inputs read 0.13 ns worse at the slow corner, and at the fast
-corner the outputs stay within 0.07 ns of the block. The release's
-account of these gaps under Timing applies. The longest clock tree path
-lies after the block's reference by 0.239 ns on ``core_clk`` at the slow
-corner, about half of each ``core_clk`` hold gap there. On ``pclk`` it
-lies within 0.001 ns of the reference, so it accounts for none of the APB
-gaps. At the fast corner it lies after the reference by 0.211 ns and
-0.086 ns, and it matches each hold gap of the pixel and APB interfaces
-within 0.02 ns, the gap on ``tbl_order[0]`` included.
+the outputs, by 0.11 to 0.50 ns at the slow corner and 0.06 to 0.21 ns at
+the fast corner. At the slow corner setup reads better in the read-back
+on the pixel and APB interfaces and on the outputs, by 0.04 to 0.35 ns,
+and within 0.01 ns on the scan inputs. At the fast corner the inputs read
+0.10 to 0.23 ns worse and the outputs stay within 0.08 ns of the block.
+The release's account of these gaps under Timing applies. How much of
+each gap the longest clock tree path accounts for was not measured on
+release 3.1's derivative.
 
 RTL freeze and outline
 ----------------------
@@ -814,7 +806,7 @@ free area and 3:2, and its limits hold its die area to at most
 within the same outlines (release 2.0 the table hold and the statistics
 unit, release 3.0 the commit handshake and the saturating error counts,
 release 3.1 the commit handshake's pending), so the cells at the floorplan
-were measured again, for the derivative last at release 3.0.
+were measured again at each.
 
 ====================================  ========================  ========================
 Item                                  ellsworth_cfa             ellsworth_cfa_x4
@@ -830,8 +822,8 @@ Utilization, measured, release 1.1    65.14% (run 023)          65.86% (run 023)
 Utilization, estimated at the freeze  65.40%                    65.96%
 Cells at the floorplan, release 3.0   1,426,556 um2             1,781,124 um2
 Utilization, measured, release 3.0    66.38% (run 036)          66.59% (run 036)
-Cells at the floorplan, release 3.1   1,423,963 um2
-Utilization, measured, release 3.1    66.25% (run 038)
+Cells at the floorplan, release 3.1   1,423,963 um2             1,771,531 um2
+Utilization, measured, release 3.1    66.25% (run 038)          66.23% (run 038)
 ====================================  ========================  ========================
 
 The free area is the core less the memories and their 10 um halos. The
