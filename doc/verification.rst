@@ -388,9 +388,11 @@ its saturation run on the RTL.
 It leaves out the release's IR drop, power, DRC, LVS, clock, rtl,
 gate-level simulation, faults and record checks, its hand-off views and
 their read-back, which the whole sign-off and ``make signoff`` run, the
-derivative's clock trees, routing and everything after them. A clean
-clone of commit 2295f51 with an empty home folder took 19 minutes at eight
-threads, with four in the second job and nothing else running.
+derivative's clock trees, routing and everything after them, and it runs
+the commit handshake's bench with its planted fault. A clean clone of
+commit 5951de8 (release 3.1's docs on commit 6eb7cce) with an empty home
+folder took 16 minutes at eight threads, with four in the second job and
+nothing else running.
 
 Four-lane derivative
 --------------------
