@@ -390,7 +390,7 @@ gate-level simulation, faults and record checks, its hand-off views and
 their read-back, which the whole sign-off and ``make signoff`` run, the
 derivative's clock trees, routing and everything after them, and it runs
 the commit handshake's bench with its planted fault. A clean clone of
-commit 5951de8 (release 3.1's docs on commit 6eb7cce) with an empty home
+commit 5951de8, which names release 3.1, with an empty home
 folder took 16 minutes at eight threads, with four in the second job and
 nothing else running.
 
